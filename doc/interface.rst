@@ -1,0 +1,539 @@
+.. -----------------------------------------------------------------------------
+.. interface.rst : ports, descriptors, registers and ordering rules
+.. -----------------------------------------------------------------------------
+
+========================================
+mpcp_dba Interface Specification
+========================================
+
+The block ``mpcp_dba`` schedules the upstream channel of one 10G-EPON OLT port.
+It takes REPORT, REGISTER_REQ and REGISTER_ACK descriptors from the MAC receive
+path, places one grant for each REPORT, runs discovery and registration, and
+hands GATE and REGISTER descriptors to the MAC transmit path. Software
+configures it over AHB-Lite. This document states what is seen at the ports
+and registers, and is complete enough to verify the block from.
+
+Times on the MPCP side are in time quanta (TQ, 16 ns). Cycles are ``core_clk``
+cycles unless stated. A handshake happens at a rising edge of the port's clock
+where both valid and ready are sampled high.
+
+1 Ports
+=======
+
+The ports are listed below by interface. Every input is sampled on the rising
+edge of its clock. Resets are asynchronous and active low.
+
+==================  =====  ======  ==========  =========  ==================================
+Port                Dir    Width   Clock       Edge       Function
+==================  =====  ======  ==========  =========  ==================================
+``core_clk``        in     1       --          south      core clock, 115 MHz
+``core_rst_n``      in     1       --          south      core reset
+``fabric_clk``      in     1       --          north      configuration clock, 50 MHz
+``fabric_rst_n``    in     1       --          north      AHB reset
+``rx_valid``        in     1       core_clk    west       receive descriptor valid
+``rx_ready``        out    1       core_clk    west       receive descriptor accepted
+``rx_data``         in     160     core_clk    west       receive descriptor
+``tx_valid``        out    1       core_clk    east       transmit descriptor valid
+``tx_ready``        in     1       core_clk    east       transmit descriptor taken
+``tx_data``         out    128     core_clk    east       transmit descriptor
+``mpcp_time``       in     32      core_clk    north      OLT MPCP time in TQ
+``cfg_hsel``        in     1       fabric_clk  north      AHB-Lite select
+``cfg_haddr``       in     12      fabric_clk  north      AHB-Lite byte address
+``cfg_htrans``      in     2       fabric_clk  north      AHB-Lite transfer type
+``cfg_hwrite``      in     1       fabric_clk  north      AHB-Lite write
+``cfg_hsize``       in     3       fabric_clk  north      AHB-Lite size
+``cfg_hwdata``      in     32      fabric_clk  north      AHB-Lite write data
+``cfg_hready``      in     1       fabric_clk  north      AHB-Lite ready of the bus
+``cfg_hreadyout``   out    1       fabric_clk  north      AHB-Lite ready of this slave
+``cfg_hrdata``      out    32      fabric_clk  north      AHB-Lite read data
+``cfg_hresp``       out    1       fabric_clk  north      AHB-Lite response, 1 is ERROR
+``cfg_irq``         out    1       fabric_clk  north      interrupt, active high, level
+``scan_en``         in     1       --          south      scan shift enable
+``scan_mode``       in     1       --          south      scan test mode
+``scan_in``         in     8       --          south      scan chain inputs
+``scan_out``        out    8       --          south      scan chain outputs
+==================  =====  ======  ==========  =========  ==================================
+
+In functional mode ``scan_en`` and ``scan_mode`` are held at 0. The chains are
+inserted after synthesis, so in the RTL ``scan_out`` is tied low and
+``scan_in`` is unread.
+
+``mpcp_time`` may advance by at most one per core cycle. It is registered at
+the pin before any use. In this document *t(E)* is the value of ``mpcp_time``
+sampled at edge *E*.
+
+2 Descriptor formats
+====================
+
+2.1 Receive descriptor
+----------------------
+
+The receive descriptor is 160 bits wide. Its fields are given below, from the
+most significant bit.
+
+=============  =========  ===========================================
+Bits           Field      Content
+=============  =========  ===========================================
+159:156        type       message type (table below)
+155:144        flags      type-specific flags
+143:128        llid       logical link identifier
+127:96         arrival    OLT MPCP time at which the message arrived
+95:64          timestamp  ONU timestamp carried by the message
+63:0           payload    type-specific payload
+=============  =========  ===========================================
+
+The receive types and their payloads are as follows.
+
+=========  ==============  ================================================
+type       Message         Payload and flags
+=========  ==============  ================================================
+4'h3       REPORT          bits 63:48, 47:32, 31:16, 15:0: queue reports 0
+                           to 3 in TQ. ``llid`` is the reporting LLID.
+4'h4       REGISTER_REQ    bits 63:16: the ONU's MAC address. Bit 1: the
+                           ONU can transmit at 10 Gb/s (rate class 10G),
+                           otherwise rate class 1G. ``llid`` is ignored.
+4'h6       REGISTER_ACK    bits 63:16: the ONU's MAC address (echo, not
+                           checked). Flag bit 0: 1 acknowledges, 0 refuses.
+                           ``llid`` is the LLID being acknowledged.
+others     --              dropped and counted in ``RX_DROPPED``
+=========  ==============  ================================================
+
+Valid LLIDs are 0 to 511. A descriptor whose ``llid`` is 512 or more is
+dropped and counted in ``RX_DROPPED``, except for REGISTER_REQ, whose ``llid``
+is ignored. The round-trip time of a message is ``arrival - timestamp``
+modulo 2^32, kept as its low 16 bits.
+
+2.2 Transmit descriptor
+-----------------------
+
+The transmit descriptor is 128 bits wide.
+
+=============  =========  ===========================================
+Bits           Field      Content
+=============  =========  ===========================================
+127:124        type       4'h2 GATE or 4'h5 REGISTER
+123:112        flags      see below
+111:96         llid       destination LLID, 16'h7FFE for discovery
+95:64          start      grant start time in the ONU's time base
+63:48          length     grant length in TQ
+47:0           mac        ONU MAC address (REGISTER), else zero
+=============  =========  ===========================================
+
+The flag bits of both transmit types are as follows. Unlisted bits are zero.
+
+======  ==================  ================================================
+Bit     Name                Meaning
+======  ==================  ================================================
+0       discovery           GATE opens a discovery window
+1       force_report        the ONU must send a REPORT in this grant
+3:2     kind                0 REPORT grant, 1 poll, 2 registration,
+                            3 discovery
+4       rate_10g            the LLID's rate class is 10G
+5       deregister          REGISTER that deregisters the LLID
+======  ==================  ================================================
+
+The four kinds of transmit descriptor carry these fields.
+
+==================  ======  =====  ======  =======================  ===================  =====
+Descriptor          type    kind   llid    start                    length               mac
+==================  ======  =====  ======  =======================  ===================  =====
+REPORT grant        GATE    0      LLID    placed start - RTT       grant length         0
+Poll grant          GATE    1      LLID    placed start - RTT       grant length         0
+Discovery GATE      GATE    3      7FFE    placed start             ``DISC_LENGTH``      0
+Registration        REG.    2      LLID    placed start - RTT       registration length  MAC
+Deregistration      REG.    2      LLID    0                        0                    MAC
+==================  ======  =====  ======  =======================  ===================  =====
+
+``force_report`` is 1 on REPORT, poll and registration grants. ``rate_10g``
+is the LLID's rate class on every descriptor that names an LLID. The RTT used
+for a REPORT grant is the one measured from that REPORT. Poll grants use the
+stored RTT, and registration grants the RTT of the REGISTER_REQ. A
+Registration descriptor stands for the REGISTER message followed by the GATE
+for the ONU's REGISTER_ACK, which the MAC transmit path sends as two frames.
+
+3 Receive path and grant sizing
+===============================
+
+3.1 Accepting descriptors
+-------------------------
+
+The core counts a frame of four cycles, phases 0 to 3. ``rx_ready`` is high
+only in phase-0 cycles, so at most one descriptor is accepted per four cycles.
+In a phase-0 cycle ``rx_ready`` is high when all of these hold:
+
+- the core is out of reset and its table clear has finished (section 7),
+- the transmit queue has a free credit (section 5.2),
+- the registration queue has a free entry, counting REGISTER_REQ and
+  REGISTER_ACK descriptors already accepted and not yet queued.
+
+``rx_ready`` does not depend on ``rx_valid`` or ``rx_data``.
+
+3.2 REPORT processing
+---------------------
+
+A REPORT from an LLID that is not registered (section 6) is dropped and
+counted in ``RX_DROPPED``. Otherwise it clears the LLID's silent count, stores
+its RTT, and is sized as follows. W is the LLID's SLA window (``u_sla``), q0
+to q3 the queue reports, and the overhead O is the sum of the laser-on,
+synchronization and laser-off times of the LLID's rate class
+(``OVERHEAD_1G`` or ``OVERHEAD_10G``). R is the REPORT frame time of the rate
+class (``REPORT_TIME``).
+
+1. Each report is capped: ci = min(qi, W).
+2. The capped sum S = c0 + c1 + c2 + c3 is limited: G = min(S, 65535 - O - R).
+3. The grant length is L = G + O + R.
+4. G is given to the queues in order, queue 0 first:
+   gi = min(ci, G - g0 - ... - g(i-1)).
+5. The residuals ri = qi - gi are written to ``u_queue_rpt``.
+
+The grant is placed by the allocator (section 4) and sent as a REPORT grant
+GATE. The time of the last REPORT (low 16 bits of ``arrival``) and the
+grant's placed start and length are written to ``u_grant_hist``.
+
+3.3 Fixed schedule
+------------------
+
+A REPORT moves through the core on the schedule below. E0 is the edge at which
+it is accepted. Nothing between acceptance and the transmit queue stalls.
+
+=====  =====  ===================================================
+Edge   Phase  Action
+=====  =====  ===================================================
+E0     0      descriptor registered
+E1     1      ``u_reg_state`` and ``u_sla`` read; RTT registered
+E2     2      SRAM read data captured
+E3     3      caps and residuals registered; RTT and silent count
+              written
+E4     0      grant registered as the slot A request; residuals
+              written
+E5     1      allocator stage A
+E6     2      allocator stage B: start and next-free registered
+E7     3      GATE loaded into the transmit register; grant
+              history written
+E8     0      earliest ``tx_valid`` handshake
+=====  =====  ===================================================
+
+Without contention and with ``tx_ready`` high, the GATE is handed over 8
+cycles after its REPORT was accepted. The limit is 10 cycles.
+
+4 Grant placement
+=================
+
+4.1 Requests and slots
+----------------------
+
+The allocator takes one request every two cycles, in two stages. Slot A is
+loaded at the end of phase 0 and belongs to REPORT grants. Slot B is loaded
+at the end of phase 2 and is shared in this fixed priority: registration and
+deregistration messages, discovery windows, software window bookings, polls.
+A lower-priority request waits while a higher one is pending.
+
+4.2 Placement rule
+------------------
+
+All time compares are modulo 2^32, relative to the current time. NF is the
+next-free time, ``GUARD`` the guard time and ``LEAD`` the lead. The reserved
+windows are held sorted by start and disjoint, each as [start, end). For a
+request of length L whose stage A ends at edge S:
+
+1. The candidate is C = later of NF and t(S - 2) + ``LEAD``. For a REPORT
+   grant, S is E5, so the time sampled at E3 is used.
+2. Entry j is the first window whose end + ``GUARD`` is after C.
+3. If there is no such entry, or C + L + ``GUARD`` is at or before the start
+   of entry j, the grant starts at C.
+4. Otherwise it starts at end(m) + ``GUARD`` for the first entry m at or
+   after j whose gap to the next entry holds the burst:
+   start(m+1) - end(m) >= L + 2 x ``GUARD``. The gap after the last valid
+   entry is unbounded.
+5. NF becomes start + L + ``GUARD``.
+
+Every burst is therefore at least ``GUARD`` away from every other burst and
+every window. A grant whose end (start + L) would lie more than 2^26 TQ
+(1.07 s) after the current time is refused: nothing is sent, NF is unchanged,
+``GRANTS_REFUSED`` counts it and the interrupt bit GRANT_REFUSED is set.
+
+Every slot B, whether or not it holds a request, raises NF to at least the
+current time + ``LEAD`` and removes the windows whose end has passed. A core
+reset loads NF from the time register. Together these keep every stored time
+within 2^31 TQ of the current time.
+
+4.3 Reserved windows
+--------------------
+
+The table holds ``RESERVED_WINDOWS`` entries (16 in this build). One entry is
+kept for discovery: a software booking is refused when it would leave no free
+entry.
+
+A discovery window is placed like a grant of length ``DISC_LENGTH`` +
+``DISC_RTT`` and inserted into the table with that length, without moving NF.
+The discovery GATE announces only ``DISC_LENGTH``. The extra ``DISC_RTT``
+covers the spread of arrival times of ONUs whose round-trip time is not yet
+known. When the table is full the discovery window is skipped and counted in
+``DISC_SKIPPED``.
+
+A software booking gives [``BOOK_START``, ``BOOK_END``). It is refused, and
+``BOOK_STATUS`` and ``BOOK_REFUSED`` say so, when any of these hold:
+
+- ``BOOK_END`` is not after ``BOOK_START``, or the booking is longer than
+  2^26 TQ,
+- ``BOOK_START`` is before NF,
+- the interval widened by ``GUARD`` on each side overlaps a window,
+- it would take the last free entry.
+
+5 Transmit path
+===============
+
+5.1 Transmit queue
+------------------
+
+Placed descriptors enter an eight-entry queue in placement order, followed by
+the transmit register that drives ``tx_valid`` and ``tx_data``. Once
+``tx_valid`` is high, ``tx_data`` holds until the handshake. While ``tx_valid``
+is low, ``tx_data`` is zero. When a GATE or
+Registration descriptor reaches the transmit register and its placed start
+(OLT time) is less than ``ONU_MIN_LEAD`` after the current time, it is
+dropped instead, counted in ``GATES_LATE``, and the interrupt bit GATE_LATE is
+set. Deregistration descriptors are never dropped.
+
+5.2 Credits
+-----------
+
+A credit is taken for each accepted receive descriptor and for each slot B
+request that produces a transmit descriptor. It is returned when the
+descriptor leaves the queue, or when the work ends without one (a dropped
+REPORT, a registration descriptor, a refused grant, a late drop). Eight
+credits exist, one per queue entry, so the queue never overflows and nothing
+upstream of it ever waits.
+
+6 Registration
+==============
+
+6.1 LLID state
+--------------
+
+Each LLID is free, pending (REGISTER sent, REGISTER_ACK awaited) or
+registered. Only a registered LLID is granted for REPORTs and polls. The
+state word is listed in section 8.3.
+
+6.2 Discovery
+-------------
+
+While ``CTRL.discovery_enable`` is 1, the core requests a discovery window at
+once and then every ``DISC_PERIOD`` TQ, measured on ``mpcp_time``. Discovery
+is off after every core reset, so that no ONU registers before software has
+written its SLA.
+
+6.3 Address table
+-----------------
+
+A MAC address M has four places: both ways at hash h0(M) and both ways at
+hash h1(M). With the 9-bit chunks c_k = M[9k+8:9k] for k = 0 to 4 and
+c_5 = {6'b0, M[47:45]}, h0 is the XOR of all c_k and h1 is the XOR of
+rotl9(c_k, k), where rotl9 rotates a 9-bit value left by k places.
+
+A REGISTER_REQ is processed in order from the four-entry registration queue:
+
+1. If M is found in any of its places, the REGISTER is sent again with the
+   LLID that M already holds, and no new LLID is taken.
+2. Otherwise M needs a place. The places are tried in the order (way 0, h0),
+   (way 1, h0), (way 0, h1), (way 1, h1). If all are taken, occupants are
+   moved to their other places, at most 16 moves.
+3. If no place is found, the ONU is refused: no LLID is taken, nothing is
+   sent, ``REG_REFUSED`` counts it and the interrupt bit REG_REFUSED is set.
+   The ONU retries in a later discovery window.
+4. Otherwise the lowest-numbered free LLID is taken and becomes pending, its
+   residual and grant history words are cleared, and a Registration
+   descriptor is sent with a grant of ``REG_LENGTH`` TQ plus the overhead of
+   the ONU's rate class.
+
+When no LLID is free the ONU is refused as in step 3.
+
+A REGISTER_ACK that acknowledges a pending LLID makes it registered and is
+counted in ``REG_COMPLETED``. One that refuses frees the LLID and its place.
+A REGISTER_ACK for an LLID that is not pending is dropped and counted in
+``RX_DROPPED``.
+
+6.4 Silent sweep and retirement
+-------------------------------
+
+While ``CTRL.sweep_enable`` is 1, the sweep visits one LLID every
+``SWEEP_FRAMES`` frames, in index order. At each visit of a pending or
+registered LLID its silent count rises by one. A REPORT clears it. When the
+count reaches ``SILENT_LIMIT`` the LLID is retired: it becomes free, its
+address table place is released, a Deregistration descriptor is sent,
+``LLIDS_RETIRED`` counts it and the interrupt bit LLID_RETIRED is set.
+
+6.5 Polling
+-----------
+
+While ``CTRL.poll_enable`` is 1, the poll sweep visits the LLIDs in index
+order, one per two frames. A registered LLID with a non-zero poll interval is
+polled when its last grant started at least 64 x interval TQ ago. A last
+start more than 2^26 TQ ahead of the current time counts as old. A poll is
+not made while NF lies more than 2^26 TQ ahead, nor while the LLID has a
+REPORT between acceptance and its residual write.
+
+A poll is sized from the stored residuals exactly as a REPORT is from its
+queue reports (section 3.2), writes the new residuals back, and is sent as a
+poll grant.
+
+7 Resets
+========
+
+7.1 Core reset
+--------------
+
+``core_rst_n`` low clears the core and holds ``rx_ready`` and ``tx_valid``
+low. The release passes a two-stage synchronizer. The core then clears all
+six tables, one word per cycle in 512 cycles, before ``rx_ready`` can rise.
+Configuration registers return to their reset values. Until the clear has
+finished, every AHB access to a core register ends with an ERROR response.
+The fabric side keeps running. After the clear ``STATUS.core_ready`` reads 1.
+
+7.2 Fabric reset
+----------------
+
+``fabric_rst_n`` is the AHB reset, released synchronously to ``fabric_clk``.
+It clears the AHB slave and the fabric half of the bridge only. The core keeps
+scheduling and keeps its registers. A transfer in the first cycle after the
+release is answered. If the core half still holds an access started before the
+reset, the new access waits (``cfg_hreadyout`` low) until the core half has
+finished it and returned to idle, and its result is discarded.
+
+8 Registers
+===========
+
+8.1 Access rules
+----------------
+
+Registers are 32 bits wide at word addresses. Only word transfers
+(``cfg_hsize`` = 2) with ``cfg_haddr[1:0]`` = 0 are supported. Others end with
+ERROR. An unlisted address reads 0 and ignores writes. ``ID`` and ``STATUS``
+are answered by the fabric side at once. Every other register is in the core:
+its access waits for the bridge (several wait states) and ends with ERROR
+while the core is in reset or clearing its tables. ERROR is the usual
+two-cycle AHB response. ``cfg_hrdata`` is zero except in the last cycle of the
+data phase of a read that ends with OKAY.
+
+8.2 Register map
+----------------
+
+The registers are listed below. Counters are 32 bits, stop at all ones, and
+are cleared by a write of any value. Interrupt status bits are cleared by
+writing 1.
+
+=======  ================  ====  ============  =========================================
+Offset   Name              Acc.  Reset         Fields
+=======  ================  ====  ============  =========================================
+0x000    ID                RO    0x4D50_0100   block and version
+0x004    STATUS            RO    --            0: core_ready
+0x010    CTRL              RW    0x0000_0000   0: discovery_enable, 1: poll_enable,
+                                               2: sweep_enable
+0x014    GUARD             RW    0x0000_0040   15:0 guard time, TQ
+0x018    LEAD              RW    0x0000_0400   15:0 lead, TQ
+0x01C    ONU_MIN_LEAD      RW    0x0000_0100   15:0 minimum lead at the ONU, TQ
+0x020    OVERHEAD_1G       RW    0x0040_2020   7:0 laser on, 15:8 laser off, 31:16 sync
+0x024    OVERHEAD_10G      RW    0x0080_2020   7:0 laser on, 15:8 laser off, 31:16 sync
+0x028    REPORT_TIME       RW    0x0000_052A   7:0 rate class 1G, 15:8 rate class 10G
+0x02C    REG_LENGTH        RW    0x0000_0100   15:0 registration grant, TQ
+0x030    DISC_PERIOD       RW    0x0010_0000   31:0 discovery period, TQ
+0x034    DISC_LENGTH       RW    0x0000_0400   15:0 discovery GATE length, TQ
+0x038    DISC_RTT          RW    0x0000_30D4   15:0 largest round-trip time, TQ
+0x03C    SWEEP             RW    0x0007_0400   15:0 SWEEP_FRAMES, 18:16 SILENT_LIMIT
+0x040    BOOK_START        RW    0             31:0 booking start, TQ
+0x044    BOOK_END          RW    0             31:0 booking end, TQ
+0x048    BOOK_CMD          WO    --            0: write 1 to request the booking
+0x04C    BOOK_STATUS       RO    0             0: busy, 1: accepted, 2: refused
+0x050    IND_SELECT        RW    0             8:0 index, 18:16 table
+0x054    IND_CMD           WO    --            0: read, 1: write
+0x058    IND_DATA_LO       RW    0             31:0 data bits 31:0
+0x05C    IND_DATA_HI       RW    0             31:0 data bits 63:32
+0x060    WINDOWS_USED      RO    0             5:0 valid entries in the window table
+0x080    RX_REPORTS        RC    0             REPORTs granted
+0x084    RX_DROPPED        RC    0             receive descriptors dropped
+0x088    GATES_SENT        RC    0             transmit descriptors handed over
+0x08C    GATES_LATE        RC    0             descriptors dropped as late
+0x090    GRANTS_REFUSED    RC    0             grants beyond the horizon
+0x094    REG_REFUSED       RC    0             ONUs refused
+0x098    REG_COMPLETED     RC    0             registrations acknowledged
+0x09C    LLIDS_RETIRED     RC    0             LLIDs retired by the sweep
+0x0A0    DISC_SKIPPED      RC    0             discovery windows skipped
+0x0A4    BOOK_REFUSED      RC    0             software bookings refused
+0x0A8    POLLS_SENT        RC    0             poll grants placed
+0x0C0    IRQ_STATUS        W1C   0             see below
+0x0C4    IRQ_ENABLE        RW    0             same bits as IRQ_STATUS
+=======  ================  ====  ============  =========================================
+
+The interrupt bits are 0 REG_REFUSED, 1 BOOK_REFUSED, 2 GRANT_REFUSED,
+3 GATE_LATE, 4 LLID_RETIRED and 5 DISC_SKIPPED. ``cfg_irq`` is high while any
+enabled status bit is set, a few fabric cycles after the event.
+
+8.3 Indirect table access
+-------------------------
+
+``IND_SELECT`` names a table (0 ``u_reg_state``, 1 ``u_sla``, 2 ``u_queue_rpt``,
+3 ``u_grant_hist``, 4 ``u_addr_way0``, 5 ``u_addr_way1``) and an index. A write
+of 1 to ``IND_CMD`` reads the word into ``IND_DATA_HI`` and ``IND_DATA_LO``.
+A write of 2 writes them to the word, whole. The AHB write to ``IND_CMD``
+completes only when the access has been made. The address table is read only:
+a write command to it ends with ERROR. Reads of the address table wait while
+the registration controller is using it.
+
+The words of the tables are as follows.
+
+===============  =========  ==========================================
+Table            Bits       Field
+===============  =========  ==========================================
+u_reg_state      31         registered
+                 30         pending
+                 29         rate class, 1 is 10G
+                 28:26      silent count
+                 25:10      round-trip time, TQ
+                 9          address table way
+                 8:0        address table index
+u_sla            31:16      SLA window W, TQ
+                 15:0       poll interval, units of 64 TQ, 0 is off
+u_queue_rpt      63:0       residuals r0 (63:48) to r3 (15:0)
+u_grant_hist     63:32      start of the last grant, OLT time
+                 31:16      length of the last grant
+                 15:0       low 16 bits of the last REPORT's arrival
+u_addr_way0/1    63         valid
+                 56:48      LLID
+                 47:0       MAC address
+===============  =========  ==========================================
+
+9 Ordering rules
+================
+
+Where two requests can meet on one address or resource, the outcome is given
+below. The order is free only where the table says so.
+
+========================================  ===========================================
+Requests                                  Outcome
+========================================  ===========================================
+Silent sweep read-modify-write of an      The REPORT's write wins. The sweep's write
+LLID against a REPORT's write of its      is cancelled and the LLID is visited again
+state (silent count clear)                at the next round; it is not retired.
+Poll read-modify-write of residuals       Cannot interleave: the sizer writes at
+against the sizer's residual write        phase 0, the poll reads at phase 1 and
+                                          writes at phase 3 of one frame. A poll is
+                                          not started while its LLID has a REPORT
+                                          in flight.
+Poll read-modify-write against a          The poll is cancelled and the LLID is
+configuration or registration write of    polled again at its next visit.
+its residuals or registration state
+REPORT read of registration state         A write at phase 0 is seen by a read at
+against a registration or configuration   phase 1 of the same frame.
+write of it
+Slot A against slot B                     Each request sees NF and the window table
+                                          as left by the one before it, in the order
+                                          slot B, slot A, slot B.
+Window insert against expiry              Passed windows are removed first, then the
+                                          insert is made.
+Two slot B requests at once               Fixed priority (section 4.1).
+Configuration write of a setting          Takes effect for work that starts after the
+(GUARD, LEAD, SLA word) against work      write has completed. For work already in
+in flight                                 flight the order is free.
+Software read of the address table        Waits until the registration controller is
+against registration                      idle.
+========================================  ===========================================
