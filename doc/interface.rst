@@ -144,7 +144,7 @@ Registration        REG.    2      LLID    placed start - RTT       registration
 Deregistration      REG.    2      LLID    0                        0                    MAC
 ==================  ======  =====  ======  =======================  ===================  =====
 
-``force_report`` is 1 on REPORT, poll and registration grants. ``rate_10g``
+``force_report`` is 1 on REPORT and poll grants. ``rate_10g``
 is the LLID's rate class on every descriptor that names an LLID. The RTT used
 for a REPORT grant is the one measured from that REPORT. Poll grants use the
 stored RTT, and registration grants the RTT of the REGISTER_REQ. A
@@ -181,6 +181,7 @@ class (``REPORT_TIME``).
 
 1. Each report is capped: ci = min(qi, W).
 2. The capped sum S = c0 + c1 + c2 + c3 is limited: G = min(S, 65535 - O - R).
+   Software must keep O + R below 65535.
 3. The grant length is L = G + O + R.
 4. G is given to the queues in order, queue 0 first:
    gi = min(ci, G - g0 - ... - g(i-1)).
@@ -251,6 +252,7 @@ Every burst is therefore at least ``GUARD`` away from every other burst and
 every window. A grant whose end (start + L) would lie more than 2^26 TQ
 (1.07 s) after the current time is refused: nothing is sent, NF is unchanged,
 ``GRANTS_REFUSED`` counts it and the interrupt bit GRANT_REFUSED is set.
+This holds for every placed request, discovery windows included.
 
 Every slot B, whether or not it holds a request, raises NF to at least the
 current time + ``LEAD`` and removes the windows whose end has passed. A core
@@ -274,8 +276,8 @@ known. When the table is full the discovery window is skipped and counted in
 A software booking gives [``BOOK_START``, ``BOOK_END``). It is refused, and
 ``BOOK_STATUS`` and ``BOOK_REFUSED`` say so, when any of these hold:
 
-- ``BOOK_END`` is not after ``BOOK_START``, or the booking is longer than
-  2^26 TQ,
+- ``BOOK_END`` is not after ``BOOK_START``, or ``BOOK_END`` lies more than
+  2^26 TQ after the current time,
 - ``BOOK_START`` is before NF,
 - the interval widened by ``GUARD`` on each side overlaps a window,
 - it would take the last free entry.
@@ -334,7 +336,8 @@ rotl9(c_k, k), where rotl9 rotates a 9-bit value left by k places.
 A REGISTER_REQ is processed in order from the four-entry registration queue:
 
 1. If M is found in any of its places, the REGISTER is sent again with the
-   LLID that M already holds, and no new LLID is taken.
+   LLID that M already holds, and no new LLID is taken. That LLID becomes
+   pending again until its REGISTER_ACK.
 2. Otherwise M needs a place. The places are tried in the order (way 0, h0),
    (way 1, h0), (way 0, h1), (way 1, h1). If all are taken, occupants are
    moved to their other places, at most 16 moves.
@@ -442,14 +445,14 @@ Offset   Name              Acc.  Reset         Fields
 0x03C    SWEEP             RW    0x0007_0400   15:0 SWEEP_FRAMES, 18:16 SILENT_LIMIT
 0x040    BOOK_START        RW    0             31:0 booking start, TQ
 0x044    BOOK_END          RW    0             31:0 booking end, TQ
-0x048    BOOK_CMD          WO    --            0: write 1 to request the booking
+0x048    BOOK_CMD          WO    --            0: write 1 to request; ignored while busy
 0x04C    BOOK_STATUS       RO    0             0: busy, 1: accepted, 2: refused
 0x050    IND_SELECT        RW    0             8:0 index, 18:16 table
 0x054    IND_CMD           WO    --            0: read, 1: write
 0x058    IND_DATA_LO       RW    0             31:0 data bits 31:0
 0x05C    IND_DATA_HI       RW    0             31:0 data bits 63:32
 0x060    WINDOWS_USED      RO    0             5:0 valid entries in the window table
-0x080    RX_REPORTS        RC    0             REPORTs granted
+0x080    RX_REPORTS        RC    0             REPORTs whose grant was placed
 0x084    RX_DROPPED        RC    0             receive descriptors dropped
 0x088    GATES_SENT        RC    0             transmit descriptors handed over
 0x08C    GATES_LATE        RC    0             descriptors dropped as late
@@ -466,7 +469,8 @@ Offset   Name              Acc.  Reset         Fields
 
 The interrupt bits are 0 REG_REFUSED, 1 BOOK_REFUSED, 2 GRANT_REFUSED,
 3 GATE_LATE, 4 LLID_RETIRED and 5 DISC_SKIPPED. ``cfg_irq`` is high while any
-enabled status bit is set, a few fabric cycles after the event.
+enabled status bit is set. It rises no later than five ``fabric_clk``
+cycles after the core cycle of the event.
 
 8.3 Indirect table access
 -------------------------
@@ -474,7 +478,9 @@ enabled status bit is set, a few fabric cycles after the event.
 ``IND_SELECT`` names a table (0 ``u_reg_state``, 1 ``u_sla``, 2 ``u_queue_rpt``,
 3 ``u_grant_hist``, 4 ``u_addr_way0``, 5 ``u_addr_way1``) and an index. A write
 of 1 to ``IND_CMD`` reads the word into ``IND_DATA_HI`` and ``IND_DATA_LO``.
-A write of 2 writes them to the word, whole. The AHB write to ``IND_CMD``
+A write of 2 writes them to the word, whole. A 32-bit table uses
+``IND_DATA_LO`` alone. A write of 3 acts as a read, and a write of 0 does
+nothing. The AHB write to ``IND_CMD``
 completes only when the access has been made. The address table is read only:
 a write command to it ends with ERROR. Reads of the address table wait while
 the registration controller is using it.

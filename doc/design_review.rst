@@ -1,0 +1,194 @@
+.. -----------------------------------------------------------------------------
+.. design_review.rst : design review findings, fixes and coverage
+.. -----------------------------------------------------------------------------
+
+========================================
+mpcp_dba Design Review
+========================================
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it. The findings (DR-1 to DR-16) and
+six cases found in a second reading of the plan (R2-1 to R2-6) are listed
+below with their fixes and the runs that cover them. The runs are those of the
+top-level testbench (``tb/mpcp_dba_tb.sv``) and the protocol models
+``model/registration.m`` and ``model/pipeline.m``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - After an idle spell one REPORT finds allocator stage B and
+       ``gate_build`` gated off. The GATE repeats on ``tx_valid``, and
+       returned credits are missed until ``rx_ready`` stays low.
+     - serious
+     - A clock gate is enabled while its unit holds a valid stage, queued
+       descriptor, transmit valid or outstanding credit, and one cycle ahead
+       by the upstream valid.
+     - ``latency``, ``backpressure``. Gate-level simulation not run yet.
+   * - DR-2
+     - A core reset with the time at 0x9000_0000 sets NF to 0, which reads
+       as 30 s ahead. Passed windows are not expired without a request.
+     - serious
+     - Each slot B raises NF to the current time plus the lead and expires
+       passed windows. A core reset loads NF from the time register.
+     - ``wrap``, ``model/pipeline.m``
+   * - DR-3
+     - The silent sweep's write-back overwrites a REPORT's clear of the
+       silent count and retires an LLID with a GATE in flight. A poll's late
+       write-back loses the sizer's residual, and the LLID is granted twice.
+     - serious
+     - The poll reads and writes the residuals at phases 1 and 3 of one
+       frame. An operation whose word was written in between is cancelled
+       and retried, and a poll waits while its LLID has a REPORT in flight.
+     - ``races``, ``model/pipeline.m``
+   * - DR-4
+     - Windows [1000,1100) and [1100,1600), C = 992, L = 50, guard 4. The
+       room test passes at the second window, and the burst [992,1042)
+       overlaps the first.
+     - serious
+     - The room test counts only for the first entry that C meets. Later
+       entries take a burst only after their end.
+     - ``windows`` with these numbers, the overlap assertion on every grant,
+       ``model/pipeline.m``
+   * - DR-5
+     - With one hash and two ways, a third MAC on a full set is refused at
+       every discovery window. At 128 ONUs two fills in three lock an ONU
+       out.
+     - serious
+     - Two independent hashes with two ways each, up to 16 relocations, and
+       a counted refusal before any LLID is taken.
+     - ``registration`` with MACs that collide in the first hash,
+       ``model/registration.m``
+   * - DR-6
+     - W = 20,000 TQ and four reports of 25,000 TQ. The sum of 80,000 plus
+       overhead wraps to 14,564 in 16 bits, while the residuals record
+       80,000 as granted.
+     - serious
+     - The sum saturates at the length field less the overhead, and the
+       residuals follow what was granted, queue 0 first.
+     - ``sizing`` with these numbers
+   * - DR-7
+     - A third sizer stage registers the length in phase 1. Slot A loads at
+       E8 and the GATE leaves at E12, over the limit of 10.
+     - serious
+     - Spare cycles go only to ``gate_build``. A third sizer stage needs the
+       frame moved by one phase.
+     - ``latency`` (``FIGURE report_to_gate_cycles``, limit 10)
+   * - DR-8
+     - With the SRAM branch 0.4 ns early, registers driving ``A_DIN`` and
+       ``A_BM`` miss the 1.05 ns hold at the slow corner by about 0.49 ns on
+       694 pins, and the kit update bans the delay cells that would fix it.
+     - serious
+     - The SRAM branch is built about 1.0 ns early at the slow corner
+       (0.45 ns at the fast corner). No delay cells on SRAM inputs.
+     - Routed hold sign-off at slow and fast, not run yet. ECO hold-buffer
+       figure, not run yet.
+   * - DR-9
+     - A transfer in the first cycle after ``fabric_rst_n`` rises meets a
+       slave still held by its synchronizer and is answered OKAY. A reset
+       across the bridge clears held buses in the middle of a core write.
+     - serious
+     - ``cfg_ahb`` uses the AHB reset directly, each bridge half resets only
+       itself, and the core's state reaches the fabric half as a
+       synchronized status bit. Waiting accesses end with ERROR.
+     - ``reset_core``, ``reset_fabric``. Crossing check at sign-off, not run
+       yet.
+   * - DR-10
+     - Software fills all 16 entries, and the next discovery insert pushes
+       out a software window.
+     - minor
+     - One entry is kept for discovery.
+     - ``windows`` (full table)
+   * - DR-11
+     - With ``tx_ready`` low for longer than the lead, GATEs whose start has
+       passed are still sent.
+     - minor
+     - Such GATEs are dropped at the transmit register and counted.
+     - ``backpressure``
+   * - DR-12
+     - After a core reset discovery restarts while all SLA words are zero.
+     - minor
+     - Discovery stays off until software enables it.
+     - ``reset_core``
+   * - DR-13
+     - The allocator only writes ``u_grant_hist``, so a grant count there
+       cannot be incremented.
+     - minor
+     - The word holds the last grant and the last REPORT's arrival time,
+       written with masks.
+     - ``workload`` (poll grants checked against the reference model)
+   * - DR-14
+     - ONU B gets LLID 5 and is first polled from ONU A's leftover
+       residuals.
+     - minor
+     - ``reg_ctrl`` clears the LLID's residual and grant history words at
+       assignment.
+     - ``registration`` (retire, then register again to the same LLID)
+   * - DR-15
+     - 5,500 scan flip-flops take 349,000 um2, so 560,000 um2 of standard
+       cells leaves 8.3 um2 for each other cell.
+     - minor
+     - About 610,000 um2 and a core of about 1,833 x 1,410 um, derived
+       again from the first netlist with scan flip-flops.
+     - First synthesis, and the floorplan check on the placed design
+   * - DR-16
+     - Three chained 32-bit carry paths after the distant time register
+       exceed the period. The shallow form costs about 600 cells a window.
+     - minor
+     - 400 to 600 cells a window in the budget, and a registered copy of
+       the current time plus the lead beside the allocator.
+     - Placed timing at the slow corner
+   * - R2-1
+     - Guard 64, window [10000,20000) and C = 20,001. The window does not
+       end after C, so the burst starts at 20,001 with no guard after the
+       window.
+     - serious
+     - The first entry is the one whose end plus guard lies after C, and
+       the burst then starts at its end plus guard (20,064).
+     - ``windows`` with these numbers, ``model/pipeline.m``
+   * - R2-2
+     - A discovery window reserves only its GATE length, so a REGISTER_REQ
+       from an ONU at 20 km, up to 12,500 TQ later, lands in time granted to
+       a registered ONU.
+     - serious
+     - The table reserves ``DISC_LENGTH`` + ``DISC_RTT``, and the GATE
+       announces ``DISC_LENGTH``.
+     - ``windows``
+   * - R2-3
+     - An ONU that reports empty queues gets only its laser and sync
+       overhead, has no time to send a REPORT and is retired as silent.
+     - serious
+     - The REPORT time of the rate class is added outside the SLA cap and
+       inside the saturation limit, and the GATE sets ``force_report``.
+     - ``sizing`` (empty queues)
+   * - R2-4
+     - A REGISTER_ACK that arrives while ``reg_ctrl`` is busy with a
+       REGISTER_REQ can neither wait nor be refused, and is lost.
+     - serious
+     - A four-entry registration queue stands in front of ``reg_ctrl``, and
+       ``rx_ready`` needs a free entry, counting descriptors in flight.
+     - ``races``, ``model/registration.m``
+   * - R2-5
+     - After a fabric reset the late acknowledge of an old access in the
+       core half completes a new write with OKAY, and the write is never
+       made.
+     - serious
+     - After a fabric reset the slave inserts wait states until the core
+       half has ended the old access and reports idle. The status bit
+       resets to busy.
+     - ``reset_fabric``
+   * - R2-6
+     - At full rate with grants of 1,000 TQ, NF gains about 998 TQ per
+       REPORT and is 2^31 TQ ahead after about 75 ms. It then reads as past,
+       and new grants overlap grants already sent.
+     - serious
+     - A grant that would end more than 2^26 TQ ahead is refused and
+       counted, with NF unchanged. No poll is made while NF lies beyond that
+       horizon.
+     - ``wrap``, ``model/pipeline.m``

@@ -1,0 +1,232 @@
+.. -----------------------------------------------------------------------------
+.. integration.rst : notes for integrating the block into the OLT chip
+.. -----------------------------------------------------------------------------
+
+========================================
+mpcp_dba Integration Notes
+========================================
+
+The OLT chip carries one ``mpcp_dba`` block for each PON port, four in all.
+Each instance is a hardened macro of about 1,833 x 1,410 um with six SRAMs
+inside, so the four take about 10.3 mm2. The instances share nothing inside
+the block. Each instance has MAC receive and transmit ports, an MPCP time
+input, an AHB-Lite slave with a 4 KB address window and an interrupt.
+
+The ports, registers and ordering rules are given in the mpcp_dba Interface
+Specification, and the internal design in the mpcp_dba Design
+Specification.
+
+1 Clocks
+========
+
+The block has two clock inputs, listed below.
+
+==============  =========  ==========  ====================================================
+Clock           Frequency  Pin edge    Ports timed on it
+==============  =========  ==========  ====================================================
+``core_clk``    115 MHz    south       ``rx_*``, ``tx_*``, ``mpcp_time``, scan chains 0 to 6
+``fabric_clk``  50 MHz     north       ``cfg_*``, scan chain 7
+==============  =========  ==========  ====================================================
+
+The two clocks are asynchronous to each other, and the block assumes no phase
+relation between them. The crossing between them is inside the block.
+
+The MAC receive and transmit ports and ``mpcp_time`` must be synchronous to
+the ``core_clk`` that reaches the block. A MAC or an MPCP time counter that
+runs on another clock crosses into ``core_clk`` at the chip level.
+``mpcp_time`` may advance by at most one per core cycle, and its 32 bits are
+registered once at the pin and used together, so a counter kept on another
+clock must cross in a form that never shows a torn value (Gray code, for
+example). Where the chip derives a clock by division, the divided clock
+itself, or its phase, is connected to the block's clock pin, so that the
+block's port budgets count from the edge that launches and captures the data.
+
+The four instances may share one ``core_clk`` tree and one ``fabric_clk``
+tree. The port budgets below count from the clock edge as it arrives at the
+block's registers, which is the mean insertion delay of the block's tree.
+The Liberty view gives that delay for each corner, and the chip's tree must
+be balanced to it.
+
+2 Resets
+========
+
+2.1 Behaviour
+-------------
+
+Both resets are active low and asserted asynchronously. They can be used
+together or each alone, in any order. The effect of each reset alone is given
+below.
+
+==================  ==================================  ==================================  ==========================
+Reset               Core side                           Fabric side                         Ports
+==================  ==================================  ==================================  ==========================
+``core_rst_n``      cleared, all six tables cleared     keeps running, ``ID`` and           ``rx_ready`` and
+                    after the release (512 cycles)      ``STATUS`` answered, core           ``tx_valid`` low until the
+                                                        registers answer ERROR              table clear has finished
+``fabric_rst_n``    keeps scheduling and keeps its      AHB slave and the fabric half of    MAC ports unaffected
+                    registers                           the bridge cleared
+==================  ==================================  ==================================  ==========================
+
+A core reset ends all registrations, so all ONUs must register again after
+software has enabled discovery. It also withdraws ``tx_valid`` without a
+handshake, and the MAC transmit path must discard a descriptor that was
+offered and not taken. No descriptor is accepted on the receive port while the
+core is in reset or clearing its tables.
+
+2.2 Timing of the releases
+--------------------------
+
+``core_rst_n`` can be released at any time. It passes a two-stage synchronizer
+inside the block and has no timing relation to the clock. ``core_clk`` must
+run for the release to take effect. ``STATUS.core_ready`` rises after the
+synchronizer and the table clear, about 514 core cycles (4.5 us) after the
+release.
+
+``fabric_rst_n`` is the AHB reset and must be released synchronously to
+``fabric_clk``, like the other AHB inputs. The block uses it directly in the
+AHB slave and allows it the 9 ns that the 11 ns input budget leaves of the
+20 ns period. The slave answers a transfer in the first cycle after the
+release. If an access from before the reset is still open in the core half of
+the bridge, the first new access is held with ``cfg_hreadyout`` low until
+that access has ended.
+
+At power-on both resets are held low while the clocks start. They may then be
+released in either order.
+
+3 Port budgets
+==============
+
+The port budgets at the slow corner are listed below. An input budget is the
+time after the clock edge by which the chip delivers the input at the pin. An
+output budget is the time before the next clock edge that the chip needs from
+the pin onward. The last column is what the block keeps of the period.
+
+=================  ======================================  ==========  =========  ==========  ====================
+Interface          Ports                                   Clock       Input, ns  Output, ns  Left to the block, ns
+=================  ======================================  ==========  =========  ==========  ====================
+MAC receive        ``rx_valid``, ``rx_data`` in,           core_clk    3.5        3.5         5.2
+                   ``rx_ready`` out
+MAC transmit       ``tx_ready`` in, ``tx_valid``,          core_clk    3.9        3.9         4.8
+                   ``tx_data`` out
+MPCP time          ``mpcp_time`` in                        core_clk    4.3        none        4.4
+Configuration      ``cfg_*``                               fabric_clk  11         9           9.0 in, 11.0 out
+=================  ======================================  ==========  =========  ==========  ====================
+
+The minimum delays are zero on every port. Each input is timed with a
+``sg13g2_buf_2`` driving it and each output with a 20 fF load. A bus that
+feeds several instances, such as one ``mpcp_time`` bus for all four, gets a
+driver of that strength for each instance. The uncertainties are 0.26 ns for
+setup and 0.05 ns for hold on ``core_clk``, and 0.6 ns and 0.05 ns on
+``fabric_clk``.
+
+4 Pins and abstract
+===================
+
+The pins lie on the edges below. Their exact places are in the LEF.
+
+=====  ============================================================  =========================================
+Edge   Ports                                                         Place
+=====  ============================================================  =========================================
+west   ``rx_valid``, ``rx_ready``, ``rx_data[159:0]``                230 um channel, 191 to 421 um from the
+                                                                     south edge
+east   ``tx_valid``, ``tx_ready``, ``tx_data[127:0]``                between the corner macros
+north  ``mpcp_time[31:0]``, ``cfg_*``, ``fabric_clk``,               264 um gap at the middle of the edge
+       ``fabric_rst_n``
+south  ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``,     264 um gap at the middle of the edge
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+=====  ============================================================  =========================================
+
+Signals inside the block use Metal1 to Metal5, and TopMetal1 and TopMetal2
+carry its power grid, so chip signals are routed around the block. The LEF
+abstract carries no antenna figures for the block's pins. The chip therefore
+places an antenna diode (``sg13g2_antennanp``) beside each block input and
+beside each gate that a block output drives.
+
+5 Power
+=======
+
+The block has one supply, VDD and VSS, with the SRAM array supply joined to
+VDD inside. Its supply pins are straps on TopMetal2, and the chip's grid
+joins them on that layer.
+
+The static IR drop of the block is held to 3% of the supply on each rail,
+counted from its TopMetal2 pins to its cells. This is the block's share.
+The drops of the levels add, so the chip's grid and package must hold their
+own drop to the block's pins within what the chip's total budget leaves. With
+a total of 5%, for example, the chip may lose 2% up to each instance.
+
+6 Hand-off views
+================
+
+The views below are delivered for the frozen design and again for the design
+after the ECO that applies the late kit update. The Makefile of the block
+builds them from the routed database. The views of the ECO design assume the
+updated kit, with the banned cells removed and the raised wire capacitance.
+
+=========  =========================================================================
+View       Content
+=========  =========================================================================
+GDS        the routed block, with the standard cells and SRAMs merged in
+LEF        abstract with pins, obstructions and supply pins
+Liberty    timing model for the slow (1.08 V, 125 C) and fast corners, with the
+           clock insertion delays
+netlist    Verilog netlist of the routed block, with the scan chains
+SPEF       parasitics of the routed block for each extraction corner
+SDC        constraints for the modes ``func`` and ``shift``
+=========  =========================================================================
+
+7 Scan and test mode
+====================
+
+Each instance has eight scan chains. Chains 0 to 6 are on ``core_clk`` and
+chain 7 on ``fabric_clk``, and no chain mixes the clocks. The chains are
+stitched by location, so their order follows the layout. The netlist gives
+each chain's length.
+
+The pins are used as listed below.
+
+=================  =========  =========  ====================================================
+Mode               scan_mode  scan_en    Notes
+=================  =========  =========  ====================================================
+functional         0          0          both pins tied or driven low by the chip
+shift              1          1          both clocks at 25 MHz (40 ns), clock gates forced
+                                         open, reset synchronizers bypassed
+=================  =========  =========  ====================================================
+
+The scan inputs and outputs are given 20% of their chain's clock period on
+each side (8 ns at 40 ns). With ``scan_mode`` high the resets act directly,
+so the tester controls them from ``core_rst_n`` and ``fabric_rst_n``. The
+chains of the four instances can be concatenated at the chip or taken to
+separate tester channels. A concatenated chain joins only chains of one clock.
+
+8 Software start-up
+===================
+
+After the resets, software brings each instance into service in the order
+below. ``ID`` and ``STATUS`` answer at once, while the other registers end
+with ERROR until the core has cleared its tables.
+
+====  ==================================================================================
+Step  Action
+====  ==================================================================================
+1     Read ``STATUS`` until ``core_ready`` is 1 (about 4.5 us after the core reset ends).
+2     Write the settings that differ from their reset values: ``GUARD``, ``LEAD``,
+      ``ONU_MIN_LEAD``, ``OVERHEAD_1G``, ``OVERHEAD_10G``, ``REPORT_TIME``,
+      ``REG_LENGTH``, ``DISC_PERIOD``, ``DISC_LENGTH``, ``DISC_RTT`` and ``SWEEP``.
+3     Write the SLA word of each LLID that can be assigned, through ``IND_SELECT``
+      (table 1 and the LLID), ``IND_DATA_LO`` (window in bits 31:16, poll interval in
+      bits 15:0) and a write of 2 to ``IND_CMD``.
+4     Write ``IRQ_ENABLE``.
+5     Write ``CTRL`` with ``discovery_enable``, ``poll_enable`` and ``sweep_enable``.
+====  ==================================================================================
+
+LLIDs are assigned lowest first, so the SLA words of all 512 LLIDs are
+normally written. That takes three AHB writes per LLID, 1,536 in all. The
+write to ``IND_CMD`` completes only when the table access has been made.
+
+Discovery must stay off until step 5, because an ONU that registers earlier
+is granted with an SLA window of zero. After a core reset alone the settings
+return to their reset values and all LLIDs are free, so software repeats the
+sequence from step 1. It sees the reset as ``STATUS.core_ready`` at 0 or as
+ERROR responses from core registers. A fabric reset alone leaves the core and
+its settings as they were, and software only resumes its accesses.

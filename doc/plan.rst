@@ -1,0 +1,650 @@
+.. -----------------------------------------------------------------------------
+.. plan.rst : block specification, floorplan and clocking
+.. -----------------------------------------------------------------------------
+
+========================================
+mpcp_dba Design Specification
+========================================
+
+The block ``mpcp_dba`` is the MPCP discovery and DBA scheduler of one
+10G-EPON OLT port, built on IHP SG13G2 for a core clock of 115 MHz
+(8.695 ns). It holds about 31,000 standard cells and six single-port SRAMs of
+512 words. The OLT chip carries four instances, one per PON port, so the block
+is hardened and handed over as one flat macro.
+
+Its ports, descriptors, registers and ordering rules are given in the mpcp_dba
+Interface Specification. Times on the MPCP side are in time quanta (TQ,
+16 ns).
+
+1 Function and data flow
+========================
+
+A REPORT enters from the MAC receive path as a 160-bit descriptor. The ingest
+unit accepts it, checks its LLID, forms the round-trip time and reads the
+LLID's registration state and SLA word. The sizer caps each of the four queue
+reports at the SLA window, adds the laser-on, synchronization and laser-off
+overhead of the LLID's rate class and the time of one REPORT frame, and writes
+back the residual reports. The allocator places the grant after the previous
+burst plus guard and past any reserved window. The GATE builder converts the
+start time to the ONU's time base and queues the 128-bit descriptor for the
+MAC transmit path.
+
+REGISTER_REQ and REGISTER_ACK descriptors take the same accept slot and go to
+a four-entry registration queue. The registration controller opens discovery
+windows, looks up ONU MAC addresses in a hashed address table, assigns LLIDs
+and retires LLIDs that have gone silent. The poll scheduler grants registered
+LLIDs from their stored residuals when they have not been granted for their
+poll interval. Software configures the block over AHB-Lite on the 50 MHz
+fabric clock, through a request and acknowledge bridge into the core clock.
+
+The data flow of the core is drawn below. The memories are listed in
+section 7.
+
+.. code-block:: text
+
+   rx_* --> rx_ingest --> report_sizer --> grant_merge --> grant_alloc --> gate_build --> tx_*
+                |                             ^  ^  ^      resv_windows
+                v                             |  |  |
+        registration queue --> reg_ctrl ------+  |  |      registration, discovery
+                               poll_sched -------+  |      polls
+   cfg_* --> cfg_ahb --> cfg_cdc --> cfg_regs ------+      window bookings
+
+2 Units
+=======
+
+Each unit is one module in its own file. The planned sizes at 16 reserved
+windows are listed below.
+
+==========================  =================================================  ===============
+Unit                        Function                                           Planned cells
+==========================  =================================================  ===============
+``rx_ingest``               accept slot, decode, LLID range check,             1,800
+                            round-trip time, SRAM requests
+``report_sizer``            two stages: caps, sum, overhead, residuals         1,600
+``poll_sched``              sweep of registered LLIDs, poll requests           900
+``grant_merge``             slot B priority, transmit credits                  600
+``grant_alloc``             next-free time, guard, lead, placement             2,500
+``resv_windows``            sorted window table, insert, expiry,               6,500 to 9,600
+                            per-entry compares
+``gate_build``              ONU time base, eight-entry queue, transmit         3,200
+                            register, late drop
+``reg_ctrl``, ``mac_hash``  discovery timer, two MAC hashes, address table,    5,000
+                            LLID search, REGISTER messages, silent sweep
+``mem_sched``               frame counter, SRAM multiplexers, table clear      1,500
+``cfg_regs``                core registers, indirect table access, counters    3,500
+``cfg_ahb``, ``cfg_cdc``    AHB-Lite slave, clock-crossing bridge              1,200
+wrappers                    ``sram_512x32``, ``sram_512x64`` with capture      3,200
+                            rows, ``clock_gate``, ``sync_cell``,
+                            ``reset_sync``
+==========================  =================================================  ===============
+
+The units add up to 31,500 to 34,600 cells, with about 5,500 flip-flops.
+The window count ``RESERVED_WINDOWS`` moves the area most and may be set from
+8 to 24. It is fixed after the first synthesis to bring the total nearest
+31,000 cells. At 600 cells a window, for example,
+10 windows save 3,600 cells and give 31,000.
+
+3 Frame and SRAM ownership
+==========================
+
+3.1 Frame
+---------
+
+The core counts a frame of four cycles, phases 0 to 3. Edge E\ *p* ends a
+phase-*p* cycle. The frame lasts 34.78 ns, or 2.17 TQ. Each SRAM is owned by
+one user in each phase, so the REPORT path never waits for a memory and its
+latency is a constant. An SRAM read is requested in a phase-*p* cycle, the
+macro samples it at E\ *p*, and the capture row holds the word from E\ *p*\ +1,
+so the word can be used in the phase-(*p*\ +2) cycle.
+
+3.2 Phase ownership
+-------------------
+
+The owner of each SRAM in each phase is given below. ``mem_sched`` multiplexes
+the requests by phase.
+
+================  ==================  ============  ====================  ====================
+SRAM              Phase 0             Phase 1       Phase 2               Phase 3
+================  ==================  ============  ====================  ====================
+``u_reg_state``   registration, else  ingest read   poll read             ingest write
+                  configuration                                           (masked)
+``u_sla``         configuration       ingest read   poll read             configuration
+``u_queue_rpt``   sizer residual      poll read     registration clear,   poll residual
+                  write                             else configuration    write
+``u_grant_hist``  poll read           slot B grant  registration clear,   slot A grant
+                                      write         else configuration    write
+================  ==================  ============  ====================  ====================
+
+The two address table ways are used by ``reg_ctrl`` in any phase. They are
+lent to configuration reads while ``reg_ctrl`` is idle. When ``reg_ctrl``
+assigns an LLID it takes the phase-2 slots of ``u_queue_rpt`` and
+``u_grant_hist`` to clear that LLID's residual and grant history words.
+
+3.3 Read-modify-write
+---------------------
+
+A read-modify-write of one word needs a read, a capture one edge later and a
+write at the next owned slot. The poll and the silent sweep work this way.
+The poll
+reads ``u_queue_rpt`` at phase 1 and writes the new residuals at phase 3 of
+the same frame, so the sizer's phase-0 write cannot fall between them. The
+silent sweep reads ``u_reg_state`` at phase 0 and writes the raised silent
+count at phase 0 of the next frame.
+
+Where another unit writes the same LLID between such a read and its write,
+the later operation is cancelled and retried at its next visit.
+``mem_sched`` registers each write to ``u_reg_state`` and ``u_queue_rpt``
+with its address for that comparison. A poll is not started while its LLID
+has a REPORT between acceptance and its residual write. The outcome of each
+pair of requests that can meet on one word is listed in the interface
+specification, section 9.
+
+The poll runs over three frames. In frame *k* it reads ``u_grant_hist`` at
+phase 0 and ``u_reg_state`` and ``u_sla`` at phase 2. At phase 0 of frame
+*k*\ +1 it claims slot B and a credit from ``grant_merge``, then reads and
+writes the residuals. Its request is loaded into slot B at the end of phase 2
+of frame *k*\ +2.
+
+4 Pipeline timing
+=================
+
+4.1 REPORT schedule
+-------------------
+
+A REPORT follows the fixed schedule below. E0 is the edge at which it is
+accepted.
+
+=====  =====  ==============================================================
+Edge   Phase  Action
+=====  =====  ==============================================================
+E0     0      descriptor registered in ``rx_ingest``
+E1     1      ``u_reg_state`` and ``u_sla`` read, round-trip time registered
+E2     2      SRAM words captured at the macro pins
+E3     3      caps and residuals registered, round-trip time and silent
+              count written
+E4     0      grant length registered as the slot A request, residuals
+              written
+E5     1      allocator stage A, window compares registered
+E6     2      allocator stage B, start and next-free time registered
+E7     3      GATE loaded into the transmit register, grant history written
+E8     0      earliest ``tx_valid`` and ``tx_ready`` handshake
+=====  =====  ==============================================================
+
+The latency from an accepted REPORT to its GATE is 8 cycles (69.6 ns) against
+a limit of 10. The two spare cycles may only be used in ``gate_build``.
+
+4.2 Cost of a further sizer stage
+---------------------------------
+
+The sizer has two stages, and its result meets the phase-0 load of slot A
+at E4. A third sizer stage would register the length at E5, in phase 1.
+Slot A is loaded only at phase-0 edges, so the request would wait for E8,
+and the GATE would be handed over at E12, which breaks the limit of 10. The
+residual write at phase 0 slips by a frame in the same way. A third stage is
+possible only if the whole frame moves by one phase (slot A at phase 1, slot
+B at phase 3 and the SRAM slots with them), which gives a latency of 9.
+
+4.3 Longest paths
+-----------------
+
+The longest register-to-register paths are the two allocator stages. Stage A
+takes the later of two 32-bit times and compares the result with each window
+entry. Stage B picks the first qualifying entries by priority, selects a
+32-bit time and adds three terms. Each must fit the period less the 0.26 ns
+setup uncertainty and 5% derate, which is 8.695 - 0.26 - 0.43 = 8.00 ns at
+the slow corner, with scan flip-flops and clock gate insertion delay
+included. At the slow corner a 32-bit compare takes about 1.5 ns and a 16-bit
+adder about 1.3 ns. To keep stage A short, ``grant_alloc`` holds a
+registered copy of the current time plus the lead, so the stage does not start
+from the distant time register at the north pins.
+
+5 Grant allocator
+=================
+
+5.1 Two-cycle recurrence
+------------------------
+
+The allocator takes one request every two cycles in two stages. Slot A is
+loaded at the end of phase 0 and carries REPORT grants. Slot B is loaded at
+the end of phase 2 and serves registration messages, discovery windows,
+software window bookings and polls, in that priority, so that a steady stream
+of polls cannot hold back a registration.
+
+Stage A reads the next-free time NF and the window table. Stage B writes NF
+and is the only stage that changes the table. Both are written at the end of
+stage B, which is the edge before the next request's stage A, so each request
+sees NF and the table as left by the one before it. This loop of two cycles is
+the only loop in the path, and it sets the rate of one REPORT and one slot B
+request per frame.
+
+5.2 Placement and compares
+--------------------------
+
+The placement rule is stated in the interface specification, section 4.2.
+The candidate C is the later of NF and the current time plus ``LEAD``. The
+first entry whose end plus ``GUARD`` lies after C is the entry that C meets.
+The burst starts at C if it ends, with its guard, before that entry, and
+otherwise at the end plus ``GUARD`` of the first entry from there on whose gap
+holds the burst and two guards. The room test counts only for the first entry,
+because C lies before it or inside its guard, and a later entry can take a
+burst only after its end.
+
+Stage A makes three compares for each entry:
+
+- the entry's end plus ``GUARD`` lies after C,
+- C + L + ``GUARD`` is at or before the entry's start,
+- the gap from the entry's end to the next entry's start is at least
+  L + 2 x ``GUARD`` (the gap after the last valid entry is unbounded).
+
+Stage B picks the first entry of each kind and forms the start and the new NF.
+The cost of the table is linear in ``RESERVED_WINDOWS``, about 400 to 600
+cells a window.
+
+5.3 Time range
+--------------
+
+Times are 32-bit MPCP times and wrap every 2^32 TQ (68.7 s). All compares
+are made modulo 2^32 relative to the current time, which orders two times
+correctly while both lie within 2^31 TQ (34.4 s) of it. Three rules keep
+the stored times inside that range:
+
+- Each slot B, with or without a request, raises NF to at least the current
+  time plus ``LEAD`` and removes the windows whose end has passed. The NF
+  register and this clamp run on the free-running core clock, and the window
+  table stays clocked while it holds an entry. A core reset loads NF from the
+  time register.
+- A grant that would end more than 2^26 TQ (1.07 s) after the current time is
+  refused and counted, and NF keeps its value. ``poll_sched`` makes no poll
+  while NF lies beyond that horizon, and treats a last grant start more than
+  2^26 TQ ahead of the current time as old.
+- A software booking is refused when it is longer than 2^26 TQ or when its
+  end lies more than 2^26 TQ after the current time.
+
+The farthest stored time is then NF, at most 2^26 TQ plus one burst and its
+guard (2^26 + 2^17 TQ) ahead, which is a thirty-second of the 2^31 TQ
+range. A slot B passes every 2.17 TQ, so no expired window or stale NF stays
+behind the current time for longer than that. NF reaches the horizon only if
+the grants outrun the line by more than a second of traffic.
+
+5.4 Reserved windows
+--------------------
+
+The window table holds ``RESERVED_WINDOWS`` entries, sorted by start and
+disjoint. One entry is kept for discovery, and a booking that would take the
+last free entry is refused. A discovery window is placed like a grant of
+length ``DISC_LENGTH`` + ``DISC_RTT`` and inserted into the table without
+moving NF. The GATE announces only ``DISC_LENGTH``. The extra ``DISC_RTT``
+covers the arrival spread of ONUs whose round-trip time is not yet known. With
+the reset values (1,024 TQ, 12,500 TQ for 20 km of fibre, and a period of
+1,048,576 TQ) a discovery window reserves 13,524 TQ (216 us) every 16.8 ms,
+or 1.3% of the upstream time.
+
+5.5 Sizing limits
+-----------------
+
+The sum of the capped reports is limited so that the grant length, with its
+overhead O and the REPORT time R, fits the 16-bit GATE length field. The
+residuals are formed from what was granted, queue 0 first. R is added outside
+the SLA cap, so an LLID that reports empty queues still gets time to send its
+next REPORT, and its GATE asks for one.
+
+6 Flow control
+==============
+
+The transmit queue has eight entries, and ``grant_merge`` holds one credit
+for each. It admits a REPORT (``rx_ingest`` raises ``rx_ready``) or a slot B
+request that will produce a descriptor only while a credit is free. Nothing
+between the accept slot and the transmit queue ever stalls. The credit is
+returned when the descriptor leaves the queue or when the work ends without
+one.
+
+At full rate with ``tx_ready`` high the credits do not throttle the receive
+port. A REPORT holds its credit for at most 10 cycles, so no more than three
+REPORT credits are out at a time. A slot B request holds its credit from the
+claim to the handshake, at most 12 cycles at one request per frame, which is
+three more. Six of the eight credits are therefore the most in use.
+
+A GATE whose start is less than ``ONU_MIN_LEAD`` after the current time when
+it reaches the transmit register is dropped and counted, because the ONU could
+not use it. With the reset values a GATE leaves at E8 with a lead of about
+1,020 TQ against a minimum of 256 TQ, so a GATE is dropped only after a
+``tx_ready`` stall of about 768 TQ (12.3 us).
+
+7 Memories
+==========
+
+7.1 Tables
+----------
+
+The six SRAMs are ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (416.64 x 191.34 um)
+and ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34 um). Four are
+addressed by the 9-bit LLID and the two address table ways by a 9-bit MAC
+hash. Their words and users are listed below. The bit fields are given in the
+interface specification, section 8.3.
+
+==================  ======  =============================================  =============================
+Instance            Macro   Word                                           Users
+==================  ======  =============================================  =============================
+``u_reg_state``     512x32  registered, pending, rate class, silent        ingest, poll, registration,
+                            count, round-trip time, address table place    configuration
+``u_sla``           512x32  SLA window, poll interval                      ingest (for the sizer), poll,
+                                                                           configuration
+``u_queue_rpt``     512x64  four 16-bit residual reports                   sizer, poll, registration,
+                                                                           configuration
+``u_grant_hist``    512x64  last grant start and length, arrival time      allocator, poll, registration,
+                            of the last REPORT (masked writes)             configuration
+``u_addr_way0``,    512x64  valid, LLID, MAC address                       registration, configuration
+``u_addr_way1``
+==================  ======  =============================================  =============================
+
+7.2 Address table
+-----------------
+
+A MAC address has four places: both ways at its first hash and both ways at
+a second, independent hash. An insert takes a free place, or else moves at
+most 16 occupants to their other places and updates their place in
+``u_reg_state``. An ONU that still finds no place is refused before any LLID
+is taken, and the refusal is counted and raised as an interrupt. With 512
+ONUs in 1,024 places the table is at most half full, and refusals are rare.
+
+7.3 Capture rows and read margin
+--------------------------------
+
+Each wrapper captures the read data in a register row at the macro pins, with
+no logic between. The row is clocked from the register leaves of the core
+clock tree and the macro from the early SRAM branch (section 8.3). The
+``A_BIST`` inputs are tied inactive, and ``A_DLY`` is tied high.
+
+Both macros give their read data 6.45 ns after the clock at the slow corner.
+The margin of the read path is worked out below.
+
+=============================================  ==========
+Term                                           ns
+=============================================  ==========
+clock period                                   8.695
+setup uncertainty                              -0.26
+5% derate, taken on the period                 -0.43
+time available                                 8.00
+macro clock-to-output, slow corner             -6.45
+left for wire, capture setup and skew          1.55
+early SRAM branch                              +1.0
+read margin                                    2.55
+=============================================  ==========
+
+7.4 Table clear
+---------------
+
+After ``core_rst_n`` is released, ``mem_sched`` writes zeros to all words
+of the six tables, one index per cycle, in 512 cycles (4.45 us). ``rx_ready``
+stays low and configuration accesses to the core end with an error until the
+clear has finished. Discovery stays off after a core reset until software
+enables it, so that no ONU registers before its SLA word is written.
+
+8 Clocks
+========
+
+8.1 Core clock
+--------------
+
+``core_clk`` enters at the south edge and feeds a root buffer at the centre
+of the core. The clock gates (``clock_gate`` on ``sg13g2_slgcp_1``) stand
+near the root, one for each unit subtree (``u_cg_<unit>``) and one more
+(``u_cg_sram``) for the SRAM clock pins. A gate is enabled while its unit
+holds any valid stage, queued descriptor, transmit valid or outstanding
+credit, and one cycle ahead of new work by the upstream stage's valid, so
+waking adds no latency and no held state is frozen.
+
+With the PON dark and no ONU registered, only the frame counter, the time
+register, the discovery timer, the NF clamp, the gate enables, the
+synchronizers and the root stay clocked. The standard-cell power in that state
+must be at most 15% of full load. The ``idle`` testbench run gives the
+activity of that state, and the ``workload`` run that of full load.
+
+8.2 Fabric clock and crossing
+-----------------------------
+
+``fabric_clk`` (50 MHz) is asynchronous to the core. It clocks ``cfg_ahb``
+and the fabric half of ``cfg_cdc`` only. A four-phase request and acknowledge
+pair crosses in each direction through two-flop synchronizers. The address,
+data and response buses are held stable while the request is raised, and each
+crossing wire is held under one core period. The core's reset and clear state
+and the interrupt level reach the fabric side through synchronizers as well.
+
+8.3 Early SRAM branch
+---------------------
+
+Hold at the macro inputs is the binding check of the SRAM interface. The data
+and mask inputs (``A_DIN``, ``A_BM``) need about 1.05 ns of hold at the slow
+corner, and the address and enables about 0.9 ns. At the fast corner all of
+them need about 0.42 ns. The shortest path into a macro input is the
+clock-to-output of a lightly loaded ``sg13g2_sdfrbpq_1``, about 0.27 ns at the
+slow corner and 0.12 ns at the fast corner, or 0.26 ns and 0.11 ns after the
+5% early derate. With the macro clock on time, such a path would miss by
+up to 1.05 + 0.05 - 0.26 = 0.84 ns, on 694 data, mask and address pins.
+
+The SRAM branch is therefore built about 1.0 ns earlier than the register
+leaves at the slow corner, which is about 0.45 ns at the fast corner. The
+resulting hold margins, before derate on the clock branches, are given below.
+The required data delay is the hold time plus the 0.05 ns hold uncertainty,
+less the early branch. All values are in ns.
+
+======  =================  ======  =============  ==============  ===========  ======
+Corner  Pins               Hold    Early branch   Required delay  Shortest     Margin
+======  =================  ======  =============  ==============  ===========  ======
+slow    A_DIN, A_BM        1.05    1.00           0.10            0.26         0.16
+slow    A_ADDR, enables    0.90    1.00           -0.05           0.26         0.31
+fast    all inputs         0.42    0.45           0.02            0.11         0.09
+======  =================  ======  =============  ==============  ===========  ======
+
+The 5% derate on the two branches, from the point where they divide, takes
+about 0.05 ns for each nanosecond of their delay, and the router's hold repair
+closes the rest with buffers of drive 2 or more. Delay cells are not used on
+the macro inputs, because the late kit update bans them (section 13).
+
+The early branch costs the same 1.0 ns of setup on the paths into the macros.
+These paths are a register and the phase multiplexer of ``mem_sched``, and
+the data and address setup times are below zero, so about 7 ns of the 8.00 ns
+remain for them. On the read path the early branch adds to the margin, as
+section 7.3 shows.
+
+9 Resets and modes
+==================
+
+9.1 Resets
+----------
+
+Each reset is asserted asynchronously. ``core_rst_n`` is released through a
+``reset_sync`` in the core domain. ``fabric_rst_n`` is the AHB reset, which
+the fabric releases synchronously to ``fabric_clk``, so ``cfg_ahb`` uses it
+directly and answers a transfer in the first cycle after its release. Its
+copy for the core side passes a ``reset_sync``. Control flip-flops (valids,
+states, counters) have a reset, and wide data registers have none.
+
+A core reset alone clears the core and its tables, holds ``rx_ready`` and
+``tx_valid`` low, and ends configuration accesses to the core with the
+two-cycle error response, while the fabric side keeps running. A fabric reset
+alone clears the AHB slave and the fabric half of the bridge, and the core
+keeps scheduling. Each half of the bridge resets only its flip-flops.
+
+The fabric half learns through a synchronized status bit that the core is in
+reset or clearing its tables, and then ends a waiting access with an error.
+This status bit resets to busy. After a fabric reset the fabric half inserts
+wait states until the core half has finished any access left from before the
+reset, seen the request low and reported idle. The result of the old access is
+discarded, and the first new access is then carried out.
+
+9.2 Modes
+---------
+
+The block has two timing modes, listed below.
+
+=======  ============================  ==========================  ==========================
+Mode     Clocks                        ``scan_mode``, ``scan_en``  Effect
+=======  ============================  ==========================  ==========================
+func     core 8.695 ns, fabric 20 ns   0, 0                        normal operation
+shift    both 40 ns (25 MHz)           1, 1                        chains shift, clock gates
+                                                                   forced open, reset
+                                                                   synchronizers bypassed
+=======  ============================  ==========================  ==========================
+
+10 Floorplan
+============
+
+10.1 Core size
+--------------
+
+The core is a rectangle 1.3 times as wide as it is high, at 53% starting
+utilization counting standard cells and macros. Its size is derived below.
+The standard-cell area is an estimate (5,500 scan flip-flops of
+``sg13g2_sdfrbpq_1`` at 63.5 um2 and 26,000 other cells at about 10 um2), to
+be replaced by the area of the first netlist with scan flip-flops.
+
+==========================================================  ==================
+Item                                                        Area, um2
+==========================================================  ==================
+four 512x64 macros, 784.48 x 191.34 um                      600,410
+two 512x32 macros, 416.64 x 191.34 um                       159,440
+macros                                                      759,850
+standard cells (estimate, to be replaced)                   610,000
+cells and macros                                            1,369,850
+core at 53%                                                 2,584,620
+==========================================================  ==================
+
+At 1.3:1 the core is then sqrt(2,584,620 x 1.3) = 1,833 um wide and 1,410 um
+high. Four instances take about 10.3 mm2 of the chip.
+
+10.2 Macro bands
+----------------
+
+The SRAMs block Metal1 to Metal4 over their whole area, so signals can cross
+them only on Metal5. They therefore stand in bands along the north and south
+edges and in the west half of the middle, with their pin edges facing the
+logic. The placement is listed below. Each macro keeps a 40 um halo.
+
+==================  ============================  ===========  ================
+Instance            Place                         Orientation  Pin edge faces
+==================  ============================  ===========  ================
+``u_addr_way0``     north-west corner             R0           south
+``u_addr_way1``     north-east corner             R0           south
+``u_queue_rpt``     south-west corner             MX           north
+``u_grant_hist``    south-east corner             MX           north
+``u_reg_state``     middle band, west             R0           south
+``u_sla``           middle band, beside           R0           south
+                    ``u_reg_state``
+==================  ============================  ===========  ================
+
+From the south edge up, the bands lie as follows. The south macros take 0 to
+191 um. A channel of 230 um follows, up to 421 um, between the pins of
+``u_queue_rpt`` and those of ``u_reg_state`` and ``u_sla``. The middle macros
+take 421 to 613 um. The logic region above them runs to the north band at
+1,219 um, which is 606 um high. Inside the channel the two halos leave 150 um,
+or 39 rows of 3.78 um.
+
+The channel holds ``rx_ingest`` and ``report_sizer``, so the sizer receives
+its three wide words from pin edges that face it. The two units are about
+3,400 cells, or about 67,000 um2 at the block's mean of 19.7 um2 a cell. The
+west half of the channel offers 150 x 917 = 137,000 um2 of rows, a local
+utilization near 49%.
+
+The middle macros fill the west half, with 833 um of macros and an 80 um
+spacing for their halos within 917 um. The east half of the middle holds
+``poll_sched``, ``grant_merge``, ``grant_alloc`` and ``resv_windows`` above the
+pins of ``u_grant_hist``, with ``gate_build`` against the east edge.
+``reg_ctrl`` and the configuration units stand below the north gap, near the
+address table ways.
+
+10.3 Pins
+---------
+
+The pins are placed by edge as listed below. The gaps between the corner
+macros are 1,833 - 2 x 784.48 = 264 um on the north and the south edge. On
+the east edge the pins keep out of the corner halos, which leaves
+1,410 - 2 x (191.34 + 40) = 947 um. The pitch is the span divided
+by the pin count.
+
+======  ===============================================  =====  ===========================  =========
+Edge    Ports                                            Pins   Span                         Pitch, um
+======  ===============================================  =====  ===========================  =========
+west    ``rx_valid``, ``rx_ready``, ``rx_data``          162    230 um channel               1.42
+east    ``tx_valid``, ``tx_ready``, ``tx_data``          130    947 um between halos         7.28
+north   ``mpcp_time``, ``cfg_*``, ``fabric_clk``,        121    264 um gap                   2.18
+        ``fabric_rst_n``
+south   ``core_clk``, ``core_rst_n``, ``scan_*``         20     264 um gap                   13.2
+======  ===============================================  =====  ===========================  =========
+
+The west pins are the densest. At three horizontal tracks (1.26 um) the 162
+receive pins take 204 um of the 230 um channel. The other edges have room to
+spare, and the transmit pins are kept near ``gate_build``.
+
+10.4 Power grid
+---------------
+
+The standard cells take Metal1 rails along the rows. TopMetal1 straps run
+vertically and TopMetal2 straps horizontally over the whole core. The SRAM
+supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) run upright on Metal4, and a
+macro grid of Metal5 straps crosses them and ties them to TopMetal1. The array
+supply is joined to VDD. The block's supply pins are on TopMetal2. The static
+drop must stay within 3% of the supply on each rail.
+
+Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry only the
+grid.
+
+11 Scan
+=======
+
+All flip-flops are swapped for their scan equivalents after the floorplan, and
+the chains are stitched by location after the first placement. There are eight
+chains, seven on ``core_clk`` and one on ``fabric_clk``, on ``scan_in[7:0]``
+and ``scan_out[7:0]`` (chain 7 is the fabric chain). No chain mixes the
+clocks. No chain ends on the first stage of a synchronizer, so that no port is
+driven by a node that can go metastable. A core chain holds about a seventh of
+the core flip-flops, under 800, and a load of 800 bits at 25 MHz takes 32 us.
+
+The scan ports are given 20% of the period of their chain's clock on each
+side. A shift simulation through each chain checks the stitched netlist.
+
+12 Figures and checks
+=====================
+
+The testbench prints three figures that the limits hold as goals. They are
+listed below with the testbench run that prints them.
+
+==================================  ==========  ====================================================  ======
+Figure                              Run         Meaning                                               Limit
+==================================  ==========  ====================================================  ======
+``FIGURE report_interval_cycles``   workload    core cycles per accepted REPORT in steady state       4
+``FIGURE gate_interval_cycles``     workload    core cycles per REPORT-driven GATE in steady state    4
+``FIGURE report_to_gate_cycles``    latency     worst cycles from an accepted REPORT to its GATE,     10
+                                                with no other traffic and ``tx_ready`` high
+==================================  ==========  ====================================================  ======
+
+The idle power ratio, the utilization and aspect ratio, the pin edges, the
+scan chains and, after the ECO, the banned cells and the hold buffer area are
+measured by the project's own scripts. Figures that rest on the SRAMs'
+abstract or on typical-only views are marked as estimates where they are
+reported.
+
+13 Late kit update and ECO
+==========================
+
+After sign-off the foundry's kit update bans ``sg13g2_inv_1``,
+``sg13g2_buf_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and the delay cells
+``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` and
+``sg13g2_dlygate4sd3_1``. It also raises the capacitance of Metal1 to Metal5
+by 10%. A script applies the update to a run-time copy of the installed kit.
+
+The frozen design keeps its RTL and scripts, so that make rebuilds its
+database. The ECO is a script on that routed database. It swaps each banned
+cell for its drive-2 equivalent, times the design with the raised
+capacitance, recovers setup by sizing and repairs hold with buffers only, and
+then routes incrementally. The outline, pins and macros do not change. Any RTL
+or test change is a patch applied to a copy. The ECO has a separate sign-off
+configuration with the same limits.
+
+No banned cell may remain, and hold buffers must stay under 8% of the cell
+area. With the estimated 610,000 um2 that is 48,800 um2, or about 5,400
+``sg13g2_buf_2`` cells of 9.07 um2. The swaps themselves add 1.8 um2 for each
+inverter or buffer and 3.6 um2 for each NAND or NOR gate, which the 53%
+starting utilization absorbs. A delay cell left in the frozen design is
+replaced by buffers of at least its delay. No delay cell stands on an SRAM
+input, so the ban leaves the macro hold repair in place.
