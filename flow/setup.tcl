@@ -1,0 +1,72 @@
+# -----------------------------------------------------------------------------
+# setup.tcl : paths, corners and shared procedures of every stage
+# -----------------------------------------------------------------------------
+
+set design    mpcp_dba
+set results   $::env(FLOW_RESULTS)
+set pdk       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set stdcell   $pdk/sg13g2_stdcell
+set sram      $pdk/sg13g2_sram
+set macros    {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+
+set_thread_count $::env(FLOW_THREADS)
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+# The sign-off command reads the platform's copies of the kit's views (its
+# technology LEF differs in the top metal pitch and via rules), so each view
+# is taken from there where the platform has one, else from the kit.
+proc kit_view {kind name} {
+    foreach folder [list $::platform/$kind $::stdcell/$kind $::sram/$kind] {
+        if {[file exists $folder/$name]} {
+            return $folder/$name
+        }
+    }
+    error "setup: no view $kind/$name in the platform or the kit"
+}
+
+# -----------------------------------------------------------------------------
+# Corners
+# -----------------------------------------------------------------------------
+# Setup is judged at the slow corner and hold at both. The SRAM fast view is
+# characterized at -55 C, the nearest that the kit gives to the cells' -40 C.
+define_corners slow fast
+
+read_liberty -corner slow [kit_view lib sg13g2_stdcell_slow_1p08V_125C.lib]
+read_liberty -corner fast [kit_view lib sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach macro $macros {
+    read_liberty -corner slow [kit_view lib ${macro}_slow_1p08V_125C.lib]
+    read_liberty -corner fast [kit_view lib ${macro}_fast_1p32V_m55C.lib]
+}
+
+# -----------------------------------------------------------------------------
+# Procedures
+# -----------------------------------------------------------------------------
+proc read_technology {} {
+    read_lef [kit_view lef sg13g2_tech.lef]
+    read_lef [kit_view lef sg13g2_stdcell.lef]
+    foreach macro $::macros {
+        read_lef [kit_view lef $macro.lef]
+    }
+}
+
+proc load_stage {stage} {
+    read_db $::results/$stage/$::design.odb
+}
+
+# The DEF is for openroad and the sign-off command, which cannot read this odb.
+proc save_stage {stage} {
+    file mkdir $::results/$stage
+    write_db  $::results/$stage/$::design.odb
+    write_def $::results/$stage/$::design.def
+}
+
+# Scan twin of a plain flip-flop master, or "" for any other master.
+proc scan_twin {master} {
+    if {[regexp {^sg13g2_(dfrbpq?_[0-9]+)$} $master -> base]} {
+        return sg13g2_s$base
+    }
+    return ""
+}

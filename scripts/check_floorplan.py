@@ -1,0 +1,375 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# check_floorplan.py : placed layout held to the floorplan and scan plan
+# -----------------------------------------------------------------------------
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+ORIENTATIONS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+TOP_SIGNAL_LAYER = "Metal5"
+UTILIZATION_TOLERANCE = 0.01
+ASPECT_TOLERANCE = 0.01
+
+
+# -----------------------------------------------------------------------------
+# Readers
+# -----------------------------------------------------------------------------
+def tcl_words(text):
+    """Words of a Tcl list, with a braced word kept whole."""
+    words = []
+    index = 0
+    while index < len(text):
+        if text[index].isspace():
+            index += 1
+        elif text[index] == "{":
+            depth = 0
+            start = index + 1
+            while True:
+                depth += {"{": 1, "}": -1}.get(text[index], 0)
+                if depth == 0:
+                    break
+                index += 1
+            words.append(text[start:index])
+            index += 1
+        else:
+            start = index
+            while index < len(text) and not text[index].isspace():
+                index += 1
+            words.append(text[start:index])
+    return words
+
+
+def read_settings(path):
+    """Plain 'set name value' commands, after those of a sourced file; a
+    braced value becomes a list of words."""
+    text = re.sub(r"#[^\n]*", "", open(path).read())
+    settings = {}
+    for match in re.finditer(r"^source\s+(\S+)", text, re.M):
+        settings.update(read_settings(match.group(1)))
+    for match in re.finditer(r"^set\s+(\w+)\s+", text, re.M):
+        name = match.group(1)
+        value = tcl_words(text[match.end():])[0] if text[match.end()] == "{" else text[match.end():].split()[0]
+        settings[name] = tcl_words(value) if text[match.end()] == "{" else value
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    sites = {}
+    for path in paths:
+        macro = None
+        site = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) == 2:
+                macro = words[1]
+            elif words[0] == "SITE" and len(words) == 2:
+                site = words[1]
+            elif words[0] == "SIZE" and len(words) >= 4:
+                size = (float(words[1]), float(words[3]))
+                if macro:
+                    sizes[macro] = size
+                elif site:
+                    sites[site] = size
+            elif words[0] == "END" and len(words) > 1 and words[1] in (macro, site):
+                macro = None
+                site = None
+    return sizes, sites
+
+
+def read_def(path):
+    text = open(path).read()
+    layout = {"components": {}, "pins": {}, "nets": {}}
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    layout["die"] = die
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+        if not match:
+            continue
+        name, master = match.groups()
+        name = name.replace("\\", "")
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", entry)
+        layout["components"][name] = {
+            "master": master,
+            "status": place.group(1) if place else None,
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+            "halo": [int(v) / units for v in halo.groups()] if halo else None,
+        }
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+\+ NET", entry)
+        if not match:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        use = re.search(r"\+ USE (\S+)", entry)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        layout["pins"][match.group(1)] = {
+            "use": use.group(1) if use else "SIGNAL",
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+        }
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            match = re.search(r"-\s+(\S+)", entry)
+            if match:
+                pins = re.findall(r"\( (\S+) (\S+) \)", entry)
+                layout["nets"][match.group(1).replace("\\", "")] = pins
+    return layout
+
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+class Report:
+    def __init__(self):
+        self.failures = 0
+        self.open_items = 0
+
+    def result(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
+        if not passed:
+            self.failures += 1
+
+    def not_checked(self, name, detail):
+        print(f"NOTE  {name:<22} not checked: {detail}")
+        self.open_items += 1
+
+
+def box_of(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def grow(box, by):
+    return (box[0] - by, box[1] - by, box[2] + by, box[3] + by)
+
+
+def port_base(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--floorplan", required=True, help="DEF of the scan netlist before placement")
+    parser.add_argument("--placed", required=True, help="placed DEF")
+    arguments = parser.parse_args()
+
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
+    lefs += glob.glob(os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_*.lef"))
+    sizes, sites = read_lef_sizes(lefs)
+    site_width, row_height = sites["CoreSite"]
+
+    settings = read_settings(arguments.settings)
+    report = Report()
+
+    for path in (arguments.floorplan, arguments.placed):
+        if not os.path.exists(path):
+            report.result("inputs", False, f"{path} is missing")
+            return 1
+    floorplan = read_def(arguments.floorplan)
+    placed = read_def(arguments.placed)
+
+    # Core outline
+    die = placed["die"]
+    margin_x = int(settings["core_margin_sites"]) * site_width
+    margin_y = int(settings["core_margin_rows"]) * row_height
+    core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+
+    aspect = core_width / core_height
+    target = float(settings["core_aspect"])
+    report.result("aspect", abs(aspect - target) <= ASPECT_TOLERANCE,
+                  f"core {core_width:.2f} x {core_height:.2f} um, {aspect:.3f}:1 against {target}:1")
+
+    # Utilization of the scan netlist and macros before placement
+    area = 0.0
+    unknown = set()
+    for component in floorplan["components"].values():
+        if component["master"] in sizes:
+            width, height = sizes[component["master"]]
+            area += width * height
+        else:
+            unknown.add(component["master"])
+    utilization = area / (core_width * core_height)
+    target = float(settings["core_utilization"])
+    report.result("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE and not unknown,
+                  f"{100 * utilization:.1f}% of the core at floorplan against {100 * target:.0f}%"
+                  + (f", unknown masters {sorted(unknown)}" if unknown else ""))
+
+    # Macros: place, orientation, keep-out
+    halo = float(settings["macro_halo"])
+    plan = settings["macro_plan"]
+    macro_boxes = {}
+    for wrapper, place, orientation in zip(plan[0::3], plan[1::3], plan[2::3]):
+        names = [name for name in placed["components"]
+                 if re.fullmatch(re.escape(wrapper) + r"[./]u_sram", name)]
+        if len(names) != 1:
+            report.result("macro_present", False, f"{wrapper}: {len(names)} SRAM instances")
+            continue
+        name = names[0]
+        component = placed["components"][name]
+        if component["status"] not in ("FIXED", "FIRM"):
+            report.result("macro_fixed", False, f"{name} is {component['status']}")
+        expected = ORIENTATIONS[orientation]
+        report.result("macro_orientation", component["orient"] == expected,
+                      f"{name} {component['orient']} against {expected} ({orientation})")
+        box = box_of(component, sizes)
+        macro_boxes[name] = box
+        inside = box[0] >= core[0] and box[1] >= core[1] and box[2] <= core[2] and box[3] <= core[3]
+        report.result("macro_inside_core", inside, f"{name} at ({box[0]:.2f}, {box[1]:.2f})")
+
+        edges = {"north": abs(core[3] - box[3]) < row_height, "south": abs(box[1] - core[1]) < row_height,
+                 "west": abs(box[0] - core[0]) < site_width, "east": abs(core[2] - box[2]) < row_height}
+        wanted = {"north_west": ("north", "west"), "north_east": ("north", "east"),
+                  "south_west": ("south", "west"), "south_east": ("south", "east"),
+                  "middle_west": ("west",), "middle_second": ()}.get(place)
+        if wanted is None:
+            report.result("macro_place", False, f"{name}: unknown place {place}")
+        else:
+            report.result("macro_place", all(edges[edge] for edge in wanted),
+                          f"{name} {place}, against the {' and '.join(wanted) or 'middle band'} core edge")
+
+        declared = component["halo"]
+        report.result("macro_halo", declared is not None and min(declared) >= halo,
+                      f"{name} halo {declared} against {halo} um")
+
+    names = sorted(macro_boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            if overlaps(grow(macro_boxes[first], halo), grow(macro_boxes[second], halo)):
+                report.result("macro_spacing", False, f"{first} and {second} lie closer than two halos")
+
+    intruders = []
+    for name, component in placed["components"].items():
+        if name in macro_boxes or component["x"] is None or component["master"] not in sizes:
+            continue
+        box = box_of(component, sizes)
+        for macro, macro_box in macro_boxes.items():
+            if overlaps(box, grow(macro_box, halo)):
+                intruders.append(f"{name} in the keep-out of {macro}")
+    report.result("macro_keepout", not intruders,
+                  f"{len(intruders)} cells within {halo} um of a macro" + (f", first {intruders[0]}" if intruders else ""))
+
+    # Pins by edge
+    def edge_of(pin):
+        if pin["x"] is None:
+            return None
+        distances = {"left": pin["x"] - die[0], "right": die[2] - pin["x"],
+                     "bottom": pin["y"] - die[1], "top": die[3] - pin["y"]}
+        return min(distances, key=distances.get)
+
+    signal_pins = {name: pin for name, pin in placed["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    supply_pins = {name: pin for name, pin in placed["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+    pin_plan = settings["pin_plan"]
+    wanted_edge = {}
+    for edge, bases in zip(pin_plan[0::2], pin_plan[1::2]):
+        for base in bases.split():
+            wanted_edge[base] = edge
+    for edge in sorted(set(pin_plan[0::2])):
+        bases = [base for base, wanted in wanted_edge.items() if wanted == edge]
+        pins = {name: pin for name, pin in signal_pins.items() if port_base(name) in bases}
+        missing = [base for base in bases if not any(port_base(name) == base for name in pins)]
+        wrong = [name for name, pin in pins.items() if edge_of(pin) != edge]
+        report.result("pin_side", not missing and not wrong,
+                      f"{len(pins)} pins on the {edge} edge"
+                      + (f", missing {missing}" if missing else "")
+                      + (f", {len(wrong)} elsewhere such as {sorted(wrong)[0]}" if wrong else ""))
+    unplanned = [name for name in signal_pins if port_base(name) not in wanted_edge]
+    report.result("pin_plan", not unplanned, f"{len(unplanned)} signal pins without an edge in the plan"
+                  + (f", such as {unplanned[0]}" if unplanned else ""))
+    bad_layers = sorted({pin["layer"] for pin in signal_pins.values() if pin["layer"] not in SIGNAL_LAYERS})
+    report.result("pin_layers", not bad_layers, f"signal pins on {bad_layers or 'signal layers only'}")
+    supply_layer = settings["supply_pin_layer"]
+    supply_layers = sorted({pin["layer"] for pin in supply_pins.values()})
+    report.result("supply_pins", bool(supply_pins) and supply_layers == [supply_layer],
+                  f"{len(supply_pins)} supply pins on {supply_layers}, against {supply_layer}")
+
+    # Routing layers
+    low = settings["min_routing_layer"]
+    high = settings["max_routing_layer"]
+    report.result("routing_layers", low in SIGNAL_LAYERS and high == TOP_SIGNAL_LAYER
+                  and SIGNAL_LAYERS.index(low) <= SIGNAL_LAYERS.index(high),
+                  f"signals on {low} to {high}, allowed Metal1 to {TOP_SIGNAL_LAYER}")
+
+    # Scan
+    flip_flops = [component for component in placed["components"].values()
+                  if re.match(r"sg13g2_s?df", component["master"])]
+    plain = [component for component in flip_flops if component["master"].startswith("sg13g2_df")]
+    report.result("scan_cells", flip_flops and not plain,
+                  f"{len(flip_flops) - len(plain)} of {len(flip_flops)} flip-flops are scan cells")
+
+    # The enable reaches every scan flip-flop through buffers and pairs of
+    # inverters alone.
+    pin_net = {}
+    for net, pins in placed["nets"].items():
+        for pin in pins:
+            pin_net[pin] = net
+    scan_enable = settings["scan_enable_port"]
+    reached = {(scan_enable, 0)}
+    frontier = [(scan_enable, 0)]
+    while frontier:
+        net, inverted = frontier.pop()
+        for instance, pin in placed["nets"].get(net, []):
+            master = placed["components"].get(instance.replace("\\", ""), {}).get("master", "")
+            if pin != "A" or not re.match(r"sg13g2_(buf|inv)_", master):
+                continue
+            output = pin_net.get((instance, "Y" if "_inv_" in master else "X"))
+            state = (output, inverted ^ ("_inv_" in master))
+            if output and state not in reached:
+                reached.add(state)
+                frontier.append(state)
+    true_nets = {net for net, inverted in reached if not inverted}
+    enabled = sum(1 for component_pin, net in pin_net.items() if component_pin[1] == "SCE" and net in true_nets
+                  and placed["components"].get(component_pin[0].replace("\\", ""), {}).get("master", "").startswith("sg13g2_sdf"))
+    report.result("scan_enable", flip_flops and enabled == len(flip_flops),
+                  f"{scan_enable} reaches {enabled} of {len(flip_flops)} scan flip-flops through buffers")
+
+    chains = int(settings["scan_chain_count"])
+    stitched = 0
+    for index in range(chains):
+        net = placed["nets"].get(f"scan_in[{index}]", [])
+        if any(pin == "SCD" for _, pin in net):
+            stitched += 1
+    if stitched == 0:
+        report.not_checked("scan_chains", f"the {chains} chains are not stitched yet, so their count, "
+                           "length, clock and last stage are open")
+    else:
+        report.result("scan_chains", stitched == chains, f"{stitched} of {chains} scan inputs start a chain")
+
+    print(f"{'FAIL' if report.failures else 'PASS'}: {report.failures} failed, "
+          f"{report.open_items} not checked")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
