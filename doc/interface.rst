@@ -189,7 +189,9 @@ class (``REPORT_TIME``).
 
 The grant is placed by the allocator (section 4) and sent as a REPORT grant
 GATE. The time of the last REPORT (low 16 bits of ``arrival``) and the
-grant's placed start and length are written to ``u_grant_hist``.
+grant's placed start and length are written to ``u_grant_hist``. A placed
+poll writes bits 63:16 of that word. Registration grants, discovery windows
+and refused grants write no grant history.
 
 3.3 Fixed schedule
 ------------------
@@ -227,7 +229,11 @@ The allocator takes one request every two cycles, in two stages. Slot A is
 loaded at the end of phase 0 and belongs to REPORT grants. Slot B is loaded
 at the end of phase 2 and is shared in this fixed priority: registration and
 deregistration messages, discovery windows, software window bookings, polls.
-A lower-priority request waits while a higher one is pending.
+A lower-priority request waits while a higher one is pending, even while that
+one waits for a credit. At most one registration or deregistration
+descriptor is in flight at a time. A poll reserves its slot B and its credit
+one frame ahead, and only when two credits are free, so that one remains for
+a REPORT accepted in the same frame.
 
 4.2 Placement rule
 ------------------
@@ -250,12 +256,14 @@ request of length L whose stage A ends at edge S:
 
 Every burst is therefore at least ``GUARD`` away from every other burst and
 every window. A grant whose end (start + L) would lie more than 2^26 TQ
-(1.07 s) after the current time is refused: nothing is sent, NF is unchanged,
+(1.07 s) after the current time, taken as the time register during stage A,
+is refused: nothing is sent, NF is unchanged,
 ``GRANTS_REFUSED`` counts it and the interrupt bit GRANT_REFUSED is set.
 This holds for every placed request, discovery windows included.
 
 Every slot B, whether or not it holds a request, raises NF to at least the
-current time + ``LEAD`` and removes the windows whose end has passed. A core
+current time + ``LEAD`` and removes the earliest window if its end has
+passed. A core
 reset loads NF from the time register. Together these keep every stored time
 within 2^31 TQ of the current time.
 
@@ -278,7 +286,7 @@ A software booking gives [``BOOK_START``, ``BOOK_END``). It is refused, and
 
 - ``BOOK_END`` is not after ``BOOK_START``, or ``BOOK_END`` lies more than
   2^26 TQ after the current time,
-- ``BOOK_START`` is before NF,
+- ``BOOK_START`` is before NF, taken after the raise of this slot B,
 - the interval widened by ``GUARD`` on each side overlaps a window,
 - it would take the last free entry.
 
@@ -289,13 +297,16 @@ A software booking gives [``BOOK_START``, ``BOOK_END``). It is refused, and
 ------------------
 
 Placed descriptors enter an eight-entry queue in placement order, followed by
-the transmit register that drives ``tx_valid`` and ``tx_data``. Once
+the transmit register that drives ``tx_valid`` and ``tx_data``, so that nine
+descriptors can be held while ``tx_ready`` is low. Deregistration descriptors
+are not placed and do not move NF. Once
 ``tx_valid`` is high, ``tx_data`` holds until the handshake. While ``tx_valid``
 is low, ``tx_data`` is zero. When a GATE or
-Registration descriptor reaches the transmit register and its placed start
-(OLT time) is less than ``ONU_MIN_LEAD`` after the current time, it is
-dropped instead, counted in ``GATES_LATE``, and the interrupt bit GATE_LATE is
-set. Deregistration descriptors are never dropped.
+Registration descriptor is about to be loaded into the transmit register and
+its placed start (OLT time) is less than ``ONU_MIN_LEAD`` after the current
+time, it is dropped instead, counted in ``GATES_LATE``, and the interrupt bit GATE_LATE is
+set. A descriptor already in the transmit register is never dropped, and
+neither is a Deregistration.
 
 5.2 Credits
 -----------
@@ -321,7 +332,10 @@ state word is listed in section 8.3.
 -------------
 
 While ``CTRL.discovery_enable`` is 1, the core requests a discovery window at
-once and then every ``DISC_PERIOD`` TQ, measured on ``mpcp_time``. Discovery
+once and then every ``DISC_PERIOD`` TQ, measured on ``mpcp_time`` from the
+previous request. A request that has not been taken when the next falls due
+is merged into it, and clearing ``discovery_enable`` withdraws a request not
+yet taken. Discovery
 is off after every core reset, so that no ONU registers before software has
 written its SLA.
 
@@ -336,11 +350,17 @@ rotl9(c_k, k), where rotl9 rotates a 9-bit value left by k places.
 A REGISTER_REQ is processed in order from the four-entry registration queue:
 
 1. If M is found in any of its places, the REGISTER is sent again with the
-   LLID that M already holds, and no new LLID is taken. That LLID becomes
-   pending again until its REGISTER_ACK.
+   LLID that M already holds, and no new LLID is taken. That LLID's state
+   word is rewritten as pending, with the rate class and RTT of this
+   REGISTER_REQ and a silent count of 0. Its residuals and grant history are
+   kept.
 2. Otherwise M needs a place. The places are tried in the order (way 0, h0),
    (way 1, h0), (way 0, h1), (way 1, h1). If all are taken, occupants are
-   moved to their other places, at most 16 moves.
+   moved to their other places, at most 16 moves. Each mover takes the
+   first free one of its four places, in the order above. Otherwise it
+   displaces the occupant of the first of its places that is not already on
+   the path. The search fails after 16 moves, or when all four places of a
+   mover are on the path.
 3. If no place is found, the ONU is refused: no LLID is taken, nothing is
    sent, ``REG_REFUSED`` counts it and the interrupt bit REG_REFUSED is set.
    The ONU retries in a later discovery window.
@@ -351,8 +371,10 @@ A REGISTER_REQ is processed in order from the four-entry registration queue:
 
 When no LLID is free the ONU is refused as in step 3.
 
-A REGISTER_ACK that acknowledges a pending LLID makes it registered and is
-counted in ``REG_COMPLETED``. One that refuses frees the LLID and its place.
+A REGISTER_ACK that acknowledges a pending LLID makes it registered, clears
+its silent count, keeps the rate class and RTT of the REGISTER_REQ, and is
+counted in ``REG_COMPLETED``. One that refuses frees the LLID and its place at
+once, since the ONU will not use it, and nothing is sent.
 A REGISTER_ACK for an LLID that is not pending is dropped and counted in
 ``RX_DROPPED``.
 
@@ -360,11 +382,26 @@ A REGISTER_ACK for an LLID that is not pending is dropped and counted in
 -------------------------------
 
 While ``CTRL.sweep_enable`` is 1, the sweep visits one LLID every
-``SWEEP_FRAMES`` frames, in index order. At each visit of a pending or
-registered LLID its silent count rises by one. A REPORT clears it. When the
-count reaches ``SILENT_LIMIT`` the LLID is retired: it becomes free, its
-address table place is released, a Deregistration descriptor is sent,
-``LLIDS_RETIRED`` counts it and the interrupt bit LLID_RETIRED is set.
+``SWEEP_FRAMES`` frames, in index order over all 512 LLIDs. At each visit of
+a pending or registered LLID its silent count rises by one. A REPORT clears
+it. The visit that would raise the count to ``SILENT_LIMIT`` retires the
+LLID: it leaves the registered and pending states, a Deregistration
+descriptor is sent, ``LLIDS_RETIRED`` counts it and the interrupt bit
+LLID_RETIRED is set. A ``SILENT_LIMIT`` of 0 acts as 1, and a
+``SWEEP_FRAMES`` below 2 acts as 2. A visit that is cancelled (section 9)
+waits for the next round.
+
+A retired LLID is not free at once. It stays quarantined, bound to its MAC
+address and address table place, for ``SILENT_LIMIT`` further visits of the
+sweep, and is then freed and its place released. An ONU that missed its
+Deregistration therefore stops using the LLID, by its own grant timeout,
+before the LLID can be given to another ONU. A REGISTER_REQ from the MAC of a
+quarantined LLID re-registers it to the same LLID as in section 6.3, step 1.
+The quarantine is held in the state word as registered 0, pending 0 and a
+non-zero silent count.
+
+A released LLID has its state word zeroed. Its address table place is cleared
+if it still names the LLID. The Deregistration carries the MAC of that place.
 
 6.5 Polling
 -----------
@@ -378,7 +415,12 @@ REPORT between acceptance and its residual write.
 
 A poll is sized from the stored residuals exactly as a REPORT is from its
 queue reports (section 3.2), writes the new residuals back, and is sent as a
-poll grant.
+poll grant. The age is measured against the time at phase 2 of the frame that
+reads the grant history. A poll whose slot B cannot be reserved skips the
+LLID until the next round. A poll is cancelled by a REPORT of its LLID
+accepted before its residual write-back, and by a write of its LLID's state
+word or residuals in that time. Once the residuals are written back the poll
+is committed.
 
 7 Resets
 ========
@@ -411,19 +453,32 @@ finished it and returned to idle, and its result is discarded.
 
 Registers are 32 bits wide at word addresses. Only word transfers
 (``cfg_hsize`` = 2) with ``cfg_haddr[1:0]`` = 0 are supported. Others end with
-ERROR. An unlisted address reads 0 and ignores writes. ``ID`` and ``STATUS``
-are answered by the fabric side at once. Every other register is in the core:
-its access waits for the bridge (several wait states) and ends with ERROR
-while the core is in reset or clearing its tables. ERROR is the usual
-two-cycle AHB response. ``cfg_hrdata`` is zero except in the last cycle of the
-data phase of a read that ends with OKAY.
+the two-cycle ERROR response and no wait state before it. BUSY transfers are
+taken as IDLE and SEQ as NONSEQ.
+
+``ID`` and ``STATUS`` are answered by the fabric side with no wait state, and
+writes to them are ignored. In the first three ``fabric_clk`` cycles after a
+fabric reset the synchronized core status is not yet known, so an access then
+waits up to three cycles.
+
+Every other address, listed or not, is in the core. Its access waits for the
+bridge, about five wait states alone and seven or eight back to back. It ends
+with ERROR when the core is seen in reset or clearing its tables before the
+access is passed to it, or when the core is reset while the access waits. An
+unlisted core address reads 0 and ignores writes.
+
+``cfg_hrdata`` is zero except in the last cycle of the data phase of a read
+that ends with OKAY.
 
 8.2 Register map
 ----------------
 
 The registers are listed below. Counters are 32 bits, stop at all ones, and
-are cleared by a write of any value. Interrupt status bits are cleared by
-writing 1.
+are cleared by a write of any value; a counter written in the cycle of an
+event reads that event. Interrupt status bits are cleared by writing 1; an
+event in the same cycle wins. ``BOOK_START`` and ``BOOK_END`` may be written
+while a booking is busy, and the order is then free. A new booking clears the
+accepted and refused bits of ``BOOK_STATUS``.
 
 =======  ================  ====  ============  =========================================
 Offset   Name              Acc.  Reset         Fields
@@ -480,7 +535,7 @@ cycles after the core cycle of the event.
 of 1 to ``IND_CMD`` reads the word into ``IND_DATA_HI`` and ``IND_DATA_LO``.
 A write of 2 writes them to the word, whole. A 32-bit table uses
 ``IND_DATA_LO`` alone. A write of 3 acts as a read, and a write of 0 does
-nothing. The AHB write to ``IND_CMD``
+nothing. A command with table 6 or 7 ends with ERROR. The AHB write to ``IND_CMD``
 completes only when the access has been made. The address table is read only:
 a write command to it ends with ERROR. Reads of the address table wait while
 the registration controller is using it.
