@@ -398,7 +398,13 @@ Deregistration therefore stops using the LLID, by its own grant timeout,
 before the LLID can be given to another ONU. A REGISTER_REQ from the MAC of a
 quarantined LLID re-registers it to the same LLID as in section 6.3, step 1.
 The quarantine is held in the state word as registered 0, pending 0 and a
-non-zero silent count.
+non-zero silent count, so a word written so by software is quarantined too.
+Retirement leaves a count of 1, and the visit that finds the count at or
+above ``SILENT_LIMIT`` releases the LLID. A REGISTER_ACK for a quarantined
+LLID is dropped and counted in ``RX_DROPPED``. A release sends nothing and
+counts nothing. The quarantine lasts ``SILENT_LIMIT`` x 512 x
+``SWEEP_FRAMES`` frames (about 128 ms with the reset values), and software
+must keep it longer than the ONUs' own grant timeout.
 
 A released LLID has its state word zeroed. Its address table place is cleared
 if it still names the LLID. The Deregistration carries the MAC of that place.

@@ -201,10 +201,10 @@ module reg_ctrl (
     // Lowest free LLID
     // -------------------------------------------------------------------------
     // Every LLID below free_hint is pending, registered or quarantined, and a
-    // group of 32 LLIDs marked full has none free. The search reads u_reg_state from free_hint upward
-    // and skips full groups, so it usually ends at its first read. A software
-    // write of a state word may free an LLID, so it lowers the hint and
-    // clears the group mark as a release does.
+    // group of 32 LLIDs marked full has none free. The search reads
+    // u_reg_state from free_hint upward and skips full groups, so it usually
+    // ends at its first read. A software write of a state word may free an
+    // LLID, so it lowers the hint and clears the group mark as a release does.
 
     logic [9:0]  free_hint;
     logic [15:0] group_full;
