@@ -1,0 +1,81 @@
+# -----------------------------------------------------------------------------
+# bench.mk : testbench build and runs in Verilator and the simulator
+# -----------------------------------------------------------------------------
+# make -f tests/bench.mk bench        Verilator, every run
+# make -f tests/bench.mk bench-sim    the simulator of tools/, every run
+# BENCH_RUNS="latency wrap" narrows either to some runs.
+
+include tools/sim.mk
+
+BENCH_DIR     := build/tb
+BENCH_TOP     := mpcp_dba_tb
+BENCH_PERIOD  := 8.695
+BENCH_JOBS    ?= 3
+BENCH_RUNS    ?= workload latency registration windows sizing wrap backpressure \
+                 reset_core reset_fabric idle races registers
+
+BENCH_SOURCES := tb/mpcp_dba_ref.sv tb/mpcp_dba_sb.sv tb/mpcp_dba_if.sv \
+                 tb/mpcp_dba_bench.sv tb/mpcp_dba_runs.sv tb/mpcp_dba_tb.sv
+BENCH_RTL     := $(sort $(wildcard rtl/*.sv))
+
+# The SRAMs take the kit's functional model; the clock gate cell takes the
+# bench's own, because the kit's cell model needs its timing checks to work.
+SRAM_MODELS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_MODELS  := tb/kit_cells.sv \
+                 $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                 $(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                 $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+
+BENCH_LIST    := $(BENCH_DIR)/files.f
+BENCH_BINARY  := $(BENCH_DIR)/verilator/$(BENCH_TOP)
+
+.PHONY: bench bench-sim
+
+# -----------------------------------------------------------------------------
+# File list, the same for both simulators
+# -----------------------------------------------------------------------------
+$(BENCH_LIST): $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) tests/bench.mk
+	@mkdir -p $(@D)
+	@printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $@
+
+# -----------------------------------------------------------------------------
+# Verilator
+# -----------------------------------------------------------------------------
+$(BENCH_BINARY): $(BENCH_LIST)
+	@mkdir -p $(BENCH_DIR)/logs
+	verilator --binary --timing -Wno-fatal --threads 1 -j $(BENCH_JOBS) \
+	    --top-module $(BENCH_TOP) --Mdir $(@D) -o $(BENCH_TOP) -f $(BENCH_LIST) \
+	    > $(BENCH_DIR)/logs/verilator_build.log 2>&1 \
+	    || { tail -n 30 $(BENCH_DIR)/logs/verilator_build.log; exit 1; }
+
+# A run passes when the last line it prints, Verilator's own closing lines
+# aside, is BENCH PASS.
+bench: $(BENCH_BINARY)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_DIR)/logs/$$run.log; \
+	    start=$$(date +%s.%N); \
+	    $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then verdict=PASS; \
+	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    printf 'bench  %-13s %s  %5.2f s  %s\n' $$run $$verdict $$seconds \
+	        "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "bench: $$failed runs failed, logs in $(BENCH_DIR)/logs"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# The simulator of tools/, in four states
+# -----------------------------------------------------------------------------
+bench-sim: $(BENCH_LIST)
+	@mkdir -p $(BENCH_DIR)/sim_logs
+	@failed=0; for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_DIR)/sim_logs/$$run.log; \
+	    start=$$(date +%s.%N); \
+	    $(call sim_run,$(BENCH_LIST),$(BENCH_TOP),+test=$$run +period_ns=$(BENCH_PERIOD)) > $$log 2>&1; \
+	    status=$$?; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then verdict=PASS; \
+	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    printf 'sim    %-13s %s  %5.2f s\n' $$run $$verdict $$seconds; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "bench-sim: $$failed runs failed, logs in $(BENCH_DIR)/sim_logs"; exit 1; }
