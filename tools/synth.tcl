@@ -80,7 +80,8 @@ set_dont_touch $clock_gate_cells
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -effort high
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort high -stages $out_dir/stages
 
 # -----------------------------------------------------------------------------
 # Results
