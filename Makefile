@@ -1,8 +1,9 @@
 # -----------------------------------------------------------------------------
-# Makefile : mpcp_dba from RTL to placement
+# Makefile : mpcp_dba from RTL to GDS
 # -----------------------------------------------------------------------------
 
 include tools/tools.mk
+include tools/eqcheck.mk
 
 DESIGN      := mpcp_dba
 BUILD       := build/flow
@@ -11,6 +12,7 @@ PYTHON      ?= python3
 
 RTL         := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC    := constraints/$(DESIGN).func.sdc
+SHIFT_SDC   := constraints/$(DESIGN).shift.sdc
 SIGNOFF     := signoff/$(DESIGN).toml
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 
@@ -22,12 +24,20 @@ NETLIST     := $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN   := $(BUILD)/floorplan/$(DESIGN).def
 SCAN        := $(BUILD)/scan/$(DESIGN).def
 PDN         := $(BUILD)/pdn/$(DESIGN).def
+GLOBAL      := $(BUILD)/global/$(DESIGN).def
+STITCH      := $(BUILD)/stitch/$(DESIGN).def
 PLACE       := $(BUILD)/place/$(DESIGN).def
+PLACED_NET  := $(BUILD)/place/$(DESIGN).v
+CTS         := $(BUILD)/cts/$(DESIGN).def
+GROUTE      := $(BUILD)/global_route/$(DESIGN).def
+ROUTE       := $(BUILD)/route/$(DESIGN).def
+GDS         := $(BUILD)/gds/$(DESIGN).gds
+LAYOUT_PNG  := $(BUILD)/gds/layout.png
 
-.PHONY: all synth floorplan scan pdn place check-floorplan check-floorplan-selftest check-constraints-selftest \
-        early ci model clean FORCE
+.PHONY: all synth floorplan scan pdn global stitch place cts global_route route gds equiv equiv-selftest \
+        check-floorplan check-floorplan-selftest check-constraints-selftest early ci model clean FORCE
 
-all: place check-floorplan
+all: gds check-floorplan
 
 # -----------------------------------------------------------------------------
 # Stage stamps
@@ -65,12 +75,14 @@ $(NETLIST): $(BUILD)/stamps/synth.sha
 synth: $(NETLIST)
 
 # -----------------------------------------------------------------------------
-# Floorplan, scan swap, power grid, placement
+# Floorplan, scan swap, power grid, placement, stitching
 # -----------------------------------------------------------------------------
 $(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON),$(LAYOUT)))
 $(eval $(call stamp,scan,$(FLOORPLAN) flow/scan_swap.tcl $(FLOW_COMMON),$(LAYOUT)))
 $(eval $(call stamp,pdn,$(SCAN) flow/pdn.tcl $(FLOW_COMMON),$(LAYOUT)))
-$(eval $(call stamp,place,$(PDN) flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC),$(LAYOUT)))
+$(eval $(call stamp,global,$(PDN) flow/global_place.tcl $(FLOW_COMMON) $(FUNC_SDC),$(LAYOUT)))
+$(eval $(call stamp,stitch,$(GLOBAL) flow/scan_stitch.tcl $(FLOW_COMMON),$(LAYOUT)))
+$(eval $(call stamp,place,$(STITCH) flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC),$(LAYOUT)))
 
 $(FLOORPLAN): $(BUILD)/stamps/floorplan.sha
 	$(call run,floorplan,$(LAYOUT) flow/floorplan.tcl)
@@ -83,6 +95,13 @@ $(SCAN): $(BUILD)/stamps/scan.sha
 $(PDN): $(BUILD)/stamps/pdn.sha
 	$(call run,pdn,$(LAYOUT) flow/pdn.tcl)
 
+$(GLOBAL): $(BUILD)/stamps/global.sha
+	$(call run,global,$(LAYOUT) flow/global_place.tcl)
+
+$(STITCH): $(BUILD)/stamps/stitch.sha
+	$(call run,stitch,$(LAYOUT) flow/scan_stitch.tcl)
+	@grep "^scan_stitch:" $(BUILD)/logs/stitch.log
+
 $(PLACE): $(BUILD)/stamps/place.sha
 	$(call run,place,$(LAYOUT) flow/place.tcl)
 	@cat $(BUILD)/place/timing.rpt
@@ -90,7 +109,46 @@ $(PLACE): $(BUILD)/stamps/place.sha
 floorplan: $(FLOORPLAN)
 scan:      $(SCAN)
 pdn:       $(PDN)
+global:    $(GLOBAL)
+stitch:    $(STITCH)
 place:     $(PLACE)
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing, GDS
+# -----------------------------------------------------------------------------
+CLOCK_COMMON := $(FLOW_COMMON) flow/clock_report.tcl $(FUNC_SDC)
+GDS_COMMAND  := $(PYTHON_EXE) flow/gds.py --def $(ROUTE) --gds $(GDS) --image $(LAYOUT_PNG)
+
+$(eval $(call stamp,cts,$(PLACE) flow/cts.tcl $(CLOCK_COMMON) $(SHIFT_SDC),$(LAYOUT)))
+$(eval $(call stamp,global_route,$(CTS) flow/global_route.tcl $(CLOCK_COMMON),$(LAYOUT)))
+$(eval $(call stamp,route,$(GROUTE) flow/route.tcl $(CLOCK_COMMON),$(LAYOUT)))
+$(eval $(call stamp,gds,$(ROUTE) flow/gds.py,$(GDS_COMMAND)))
+
+$(CTS): $(BUILD)/stamps/cts.sha
+	$(call run,cts,$(LAYOUT) flow/cts.tcl)
+	@cat $(BUILD)/cts/timing.rpt $(BUILD)/cts/clock_groups.rpt
+
+$(GROUTE): $(BUILD)/stamps/global_route.sha
+	$(call run,global_route,$(LAYOUT) flow/global_route.tcl)
+	@cat $(BUILD)/global_route/timing.rpt
+
+$(ROUTE): $(BUILD)/stamps/route.sha
+	$(call run,route,$(LAYOUT) flow/route.tcl)
+	@cat $(BUILD)/route/timing.rpt $(BUILD)/route/clock_groups.rpt
+
+$(GDS): $(BUILD)/stamps/gds.sha
+	@mkdir -p $(BUILD)/gds
+	$(call run,gds,$(GDS_COMMAND))
+	@grep "^gds:" $(BUILD)/logs/gds.log
+
+cts:          $(CTS)
+global_route: $(GROUTE)
+route:        $(ROUTE)
+gds:          $(GDS)
+
+# The picture of the README
+doc/layout.png: $(GDS)
+	cp $(LAYOUT_PNG) $@
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -119,16 +177,19 @@ check-floorplan-selftest: $(PLACE)
 	    macro_orientation macro_halo macro_keepout pin_side pin_layers supply_pins scan_cells)
 	$(call expect_failure,settings_bad_layers,--settings tests/cases/settings_bad_layers.tcl \
 	    --floorplan $(SCAN) --placed $(PLACE),routing_layers)
+	$(call expect_failure,scan_chains_bad,--settings flow/settings.tcl \
+	    --floorplan $(SCAN) --placed tests/cases/scan_chains_bad.def,\
+	    scan_chains scan_clocks scan_membership scan_chain_ends scan_balance)
 
-# The placement stage must stop on a constraint that names nothing and on an
-# output without a delay. It stops before global placement, in a scratch
-# folder that reads the grid stage of the build.
+# The first placement stage must stop on a constraint that names nothing and
+# on an output without a delay. It stops before global placement, in a
+# scratch folder that reads the grid stage of the build.
 # $(call expect_stage_failure,CASE,MESSAGE)
 define expect_stage_failure
 	@rm -rf $(BUILD)/selftest/$(1) && mkdir -p $(BUILD)/selftest/$(1)
 	@ln -s $(abspath $(BUILD)/pdn) $(BUILD)/selftest/$(1)/pdn
 	@if FLOW_RESULTS=$(BUILD)/selftest/$(1) FLOW_SDC=tests/cases/$(1).sdc \
-	        $(LAYOUT) flow/place.tcl > $(BUILD)/selftest/$(1).log 2>&1; then \
+	        $(LAYOUT) flow/global_place.tcl > $(BUILD)/selftest/$(1).log 2>&1; then \
 	    echo "$(1): the placement stage passed"; exit 1; fi
 	@grep -q "$(2)" $(BUILD)/selftest/$(1).log || { tail -n 20 $(BUILD)/selftest/$(1).log; \
 	    echo "$(1): the stage failed for another reason"; exit 1; }
@@ -142,9 +203,22 @@ check-constraints-selftest: $(PDN)
 early: $(PLACE)
 	signoff run $(SIGNOFF) --early $(PLACE)
 
+# The placed netlist against the RTL, in functional mode.
+equiv: $(PLACE)
+	$(call run,equiv,$(EQUIV) --folder $(BUILD)/equiv/place --netlist $(PLACED_NET) --hints $(EQUIV_HINTS) $(RTL))
+	@tail -n 1 $(BUILD)/logs/equiv.log
+
+# The check must find two swapped outputs. It is not part of ci, because
+# the search for a difference takes about two minutes.
+equiv-selftest: $(PLACE)
+	$(call run,equiv_selftest,$(EQUIV) --folder $(BUILD)/equiv/selftest --netlist $(PLACED_NET) \
+	    --hints $(EQUIV_HINTS) --edit tests/cases/equiv_swapped_outputs.sed --expect-difference $(RTL))
+	@tail -n 1 $(BUILD)/logs/equiv_selftest.log
+
 # Flow through placement with its constraint, macro and grid checks, the
-# early sign-off run on the placed layout, and the floorplan check.
-ci: place early check-floorplan check-floorplan-selftest check-constraints-selftest
+# early sign-off run on the placed layout, the floorplan and scan check, and
+# equivalence of the placed netlist.
+ci: place early check-floorplan check-floorplan-selftest check-constraints-selftest equiv
 
 # -----------------------------------------------------------------------------
 # Other

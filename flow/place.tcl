@@ -1,67 +1,27 @@
 # -----------------------------------------------------------------------------
-# place.tcl : timing-driven placement and design repair
+# place.tcl : placement after stitching, design repair, legalization
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/settings.tcl
 
-load_stage pdn
+load_stage stitch
 
-# A constraint that names nothing stops the stage.
-with_output_to_variable sdc_messages { read_sdc $::env(FLOW_SDC) }
-puts $sdc_messages
-if {[regexp {not found|does nothing} $sdc_messages]} {
-    error "place: a constraint of $::env(FLOW_SDC) matches nothing"
-}
-
+read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $dont_use_cells
 
-# The delay cells are left out because the late kit update bans them, and the
-# clock gates because only the RTL's own wrappers may gate a clock.
-set_dont_use {sg13g2_dlygate4sd* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp}
-
+set block   [ord::get_db_block]
 set reports $results/place
 file mkdir $reports
 
 # -----------------------------------------------------------------------------
-# Constraint checks
+# Placement after stitching
 # -----------------------------------------------------------------------------
-# Every endpoint must be timed, and every input and output must have a delay.
-check_setup -verbose > $reports/check_setup.rpt
-set file [open $reports/check_setup.rpt]
-set findings [string trim [read $file]]
-close $file
-if {$findings ne ""} {
-    puts $findings
-    error "place: the constraints leave gaps, see $reports/check_setup.rpt"
-}
-
-# -----------------------------------------------------------------------------
-# Port buffers
-# -----------------------------------------------------------------------------
-# Every switching port gets its own buffer. buffer_ports passes over the
-# inputs under case analysis (scan_en, scan_mode), which switch between modes,
-# so these get theirs one by one.
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
-
-set block [ord::get_db_block]
-set clock_ports [lmap clock [all_clocks] { get_name [get_property $clock sources] }]
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
-    set loads [$net getITerms]
-    if {[llength $loads] == 0} continue
-    set first [[[lindex $loads 0] getInst] getMaster]
-    if {[llength $loads] == 1 && [string match sg13g2_buf_* [$first getName]]} continue
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
-        -buffer_name [$bterm getName]_port_buffer -net_name [$bterm getName]_buffered
-}
-
-# -----------------------------------------------------------------------------
-# Global placement
-# -----------------------------------------------------------------------------
-global_placement -timing_driven -density $place_density
+# The chains and the enable tree are new nets, so the cells are spread once
+# more from where they stand.
+global_placement -incremental -timing_driven -density $place_density
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -104,5 +64,6 @@ report_checks -path_delay max -corner slow -to [get_pins -of_objects $sram_cells
 report_design_area > $reports/area.rpt
 
 save_stage place
+write_verilog $results/place/$design.v
 
 puts [format "place: setup WNS %.3f ns, TNS %.3f ns at the slow corner" [expr {min(0.0, $wns)}] $tns]

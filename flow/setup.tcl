@@ -70,3 +70,42 @@ proc scan_twin {master} {
     }
     return ""
 }
+
+# Setup at the slow corner, hold at both, and the standard-cell area, one
+# figure a line.
+proc report_figures {file} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && ![string match sg13g2_fill* [$master getName]]} {
+            set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+        }
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set report [open $file w]
+    set setup [worst_slack -max -corner slow]
+    puts $report [format "%-24s %10.3f" setup_wns_ns [expr {min(0.0, $setup)}]]
+    puts $report [format "%-24s %10.3f" setup_tns_ns [total_negative_slack -max -corner slow]]
+    puts $report [format "%-24s %10.3f" setup_worst_slack_ns $setup]
+    foreach corner {slow fast} {
+        set hold [worst_slack -min -corner $corner]
+        puts $report [format "%-24s %10.3f" hold_wns_${corner}_ns [expr {min(0.0, $hold)}]]
+        puts $report [format "%-24s %10.3f" hold_tns_${corner}_ns [total_negative_slack -min -corner $corner]]
+        puts $report [format "%-24s %10.3f" hold_worst_${corner}_ns $hold]
+    }
+    puts $report [format "%-24s %10.1f" cell_area_um2 [expr {$area / $dbu / $dbu}]]
+    close $report
+}
+
+# Entries of a congestion or DRC report of the router; a file that is not
+# there holds none.
+proc report_entries {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set stream [open $file]
+    set entries [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    return $entries
+}
+

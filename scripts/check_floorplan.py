@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -130,7 +131,8 @@ def read_def(path):
         for entry in section.group(1).split(";"):
             match = re.search(r"-\s+(\S+)", entry)
             if match:
-                pins = re.findall(r"\( (\S+) (\S+) \)", entry)
+                pins = [(instance.replace("\\", ""), pin)
+                        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", entry)]
                 layout["nets"][match.group(1).replace("\\", "")] = pins
     return layout
 
@@ -141,16 +143,11 @@ def read_def(path):
 class Report:
     def __init__(self):
         self.failures = 0
-        self.open_items = 0
 
     def result(self, name, passed, detail):
         print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
         if not passed:
             self.failures += 1
-
-    def not_checked(self, name, detail):
-        print(f"NOTE  {name:<22} not checked: {detail}")
-        self.open_items += 1
 
 
 def box_of(component, sizes):
@@ -170,6 +167,142 @@ def grow(box, by):
 
 def port_base(name):
     return re.sub(r"\[\d+\]$", "", name)
+
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+REPEATER = re.compile(r"sg13g2_(buf|inv)_")
+CLOCK_CELL_INPUT = {"GCLK": "CLK", "X": "A", "Y": "A"}
+
+
+def check_chains(report, settings, placed, pin_net):
+    """Each chain runs from scan_in[k] to scan_out[k] through the scan data
+    pins, with buffers and pairs of inverters allowed between two stages."""
+    components = placed["components"]
+    nets = placed["nets"]
+    scan_flops = {name for name, component in components.items() if component["master"].startswith("sg13g2_sdf")}
+
+    def following(net, inverted=False, seen=None):
+        """Scan data pins and scan output ports that a net reaches through
+        buffers and inverters, each with its polarity."""
+        seen = seen or set()
+        reached = []
+        for instance, pin in nets.get(net, []):
+            master = components.get(instance, {}).get("master", "")
+            if instance == "PIN":
+                if pin.startswith("scan_out["):
+                    reached.append(("PIN", pin, inverted))
+            elif pin == "SCD" and instance in scan_flops:
+                reached.append((instance, pin, inverted))
+            elif pin == "A" and REPEATER.match(master):
+                stage = REPEATER.match(master).group(1)
+                output = pin_net.get((instance, "X" if stage == "buf" else "Y"))
+                if output and output not in seen:
+                    seen.add(output)
+                    reached += following(output, inverted ^ (stage == "inv"), seen)
+        return reached
+
+    clock_of_net = {}
+
+    def clock_port(net, depth=0):
+        if net in clock_of_net:
+            return clock_of_net[net]
+        port = None
+        for instance, pin in nets.get(net, []):
+            if instance == "PIN":
+                port = pin
+                break
+            if pin in CLOCK_CELL_INPUT and depth < 64:
+                source = pin_net.get((instance, CLOCK_CELL_INPUT[pin]))
+                if source:
+                    port = clock_port(source, depth + 1)
+                    break
+        clock_of_net[net] = port
+        return port
+
+    plan = settings["scan_chain_plan"]
+    planned_clocks = [clock for clock, count in zip(plan[0::2], plan[1::2]) for _ in range(int(count))]
+    first_stage = settings["scan_sync_first_stage"][0]
+    count = int(settings["scan_chain_count"])
+
+    chains = []
+    broken = []
+    for index in range(count):
+        start = None
+        for net, pins in nets.items():
+            if ("PIN", f"scan_in[{index}]") in pins:
+                start = net
+        chain = []
+        reached = following(start) if start else []
+        while True:
+            if len(reached) != 1:
+                broken.append(f"chain {index} splits or stops after {len(chain)} flip-flops ({len(reached)} next stages)")
+                chain = None
+                break
+            instance, pin, inverted = reached[0]
+            if inverted:
+                broken.append(f"chain {index} is inverted ahead of {instance}")
+                chain = None
+                break
+            if instance == "PIN":
+                if pin != f"scan_out[{index}]":
+                    broken.append(f"chain {index} ends at {pin}")
+                    chain = None
+                break
+            if instance in chain or len(chain) > len(scan_flops):
+                broken.append(f"chain {index} runs in a loop at {instance}")
+                chain = None
+                break
+            chain.append(instance)
+            reached = following(pin_net.get((instance, "Q"), ""))
+        chains.append(chain)
+
+    whole = [chain for chain in chains if chain]
+    report.result("scan_chains", len(whole) == count and not broken,
+                  f"{len(whole)} of {count} chains run from scan_in to scan_out"
+                  + (f", {broken[0]}" if broken else ""))
+
+    mixed = []
+    wrong = []
+    for index, chain in enumerate(chains):
+        if not chain:
+            continue
+        clocks = {clock_port(pin_net.get((instance, "CLK"), "")) for instance in chain}
+        if len(clocks) != 1:
+            mixed.append(f"chain {index} on {sorted(str(clock) for clock in clocks)}")
+        elif index < len(planned_clocks) and clocks != {planned_clocks[index]}:
+            wrong.append(f"chain {index} on {clocks.pop()} against {planned_clocks[index]}")
+    report.result("scan_clocks", whole and not mixed and not wrong,
+                  f"each chain on one clock, as planned ({', '.join(plan[0::2])})"
+                  + (f", {mixed[0]}" if mixed else "") + (f", {wrong[0]}" if wrong else ""))
+
+    membership = {}
+    for chain in whole:
+        for instance in chain:
+            membership[instance] = membership.get(instance, 0) + 1
+    missing = sorted(scan_flops - set(membership))
+    twice = sorted(instance for instance, times in membership.items() if times > 1)
+    report.result("scan_membership", whole and not missing and not twice,
+                  f"{len(membership)} of {len(scan_flops)} scan flip-flops on exactly one chain"
+                  + (f", {len(missing)} on none such as {missing[0]}" if missing else "")
+                  + (f", {len(twice)} on two such as {twice[0]}" if twice else ""))
+
+    ends = [f"chain {index} {'starts' if position == 0 else 'ends'} on {chain[position]}"
+            for index, chain in enumerate(chains) if chain
+            for position in (0, -1) if fnmatch.fnmatchcase(chain[position], first_stage)]
+    report.result("scan_chain_ends", whole and not ends,
+                  "no synchronizer first stage at an end of a chain" + (f", {ends[0]}" if ends else ""))
+
+    lengths = {}
+    for index, chain in enumerate(chains):
+        if chain and index < len(planned_clocks):
+            lengths.setdefault(planned_clocks[index], []).append(len(chain))
+    uneven = [f"{clock} {min(values)} to {max(values)}" for clock, values in lengths.items()
+              if max(values) - min(values) > 1]
+    report.result("scan_balance", whole and not uneven,
+                  "chain lengths " + ", ".join(f"{clock} {sorted(set(values))}" for clock, values in lengths.items())
+                  + (f", uneven on {uneven[0]}" if uneven else ""))
 
 
 # -----------------------------------------------------------------------------
@@ -354,20 +487,9 @@ def main():
     report.result("scan_enable", flip_flops and enabled == len(flip_flops),
                   f"{scan_enable} reaches {enabled} of {len(flip_flops)} scan flip-flops through buffers")
 
-    chains = int(settings["scan_chain_count"])
-    stitched = 0
-    for index in range(chains):
-        net = placed["nets"].get(f"scan_in[{index}]", [])
-        if any(pin == "SCD" for _, pin in net):
-            stitched += 1
-    if stitched == 0:
-        report.not_checked("scan_chains", f"the {chains} chains are not stitched yet, so their count, "
-                           "length, clock and last stage are open")
-    else:
-        report.result("scan_chains", stitched == chains, f"{stitched} of {chains} scan inputs start a chain")
+    check_chains(report, settings, placed, pin_net)
 
-    print(f"{'FAIL' if report.failures else 'PASS'}: {report.failures} failed, "
-          f"{report.open_items} not checked")
+    print(f"{'FAIL' if report.failures else 'PASS'}: {report.failures} failed")
     return 1 if report.failures else 0
 
 

@@ -1,0 +1,185 @@
+# -----------------------------------------------------------------------------
+# cts.tcl : clock trees, early SRAM branch, timing and hold repair
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/clock_report.tcl
+
+load_stage place
+
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+
+set db      [ord::get_db]
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $results/cts
+file mkdir $reports
+
+proc microns {value} { expr {double($value) / $::dbu} }
+proc inst_of {cell} { $::block findInst [get_name $cell] }
+
+set site_width [microns [[lindex [$block getRows] 0] getSpacing]]
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set core       [$block getCoreArea]
+set center_x   [expr {round(([microns [$core xMin]] + [microns [$core xMax]]) / 2.0 / $site_width) * $site_width}]
+set center_y   [expr {round(([microns [$core yMin]] + [microns [$core yMax]]) / 2.0 / $row_height) * $row_height}]
+
+# Fixes a cell at a site of the row at y, in the row's orientation.
+proc place_on_row {inst x y} {
+    set x [expr {round($x * $::dbu)}]
+    set y [expr {round($y * $::dbu)}]
+    foreach row [$::block getRows] {
+        if {[lindex [$row getOrigin] 1] == $y} {
+            $inst setOrient [$row getOrient]
+        }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+
+# -----------------------------------------------------------------------------
+# Root buffers at the core center
+# -----------------------------------------------------------------------------
+# core_clk_root drives the register tree. core_clk_sram_root, beside it,
+# drives the SRAM clock gate alone, so that the SRAM branch leaves the trunk
+# ahead of the register tree.
+set root [inst_of [insert_buffer -buffer_cell $clock_root_cell -net core_clk \
+    -buffer_name core_clk_root -net_name core_clk_root -location [list $center_x $center_y]]]
+
+set sram_gate [$block findInst $clock_sram_gate]
+set sram_root [inst_of [insert_buffer -buffer_cell $clock_root_cell -load_pins [get_pins $clock_sram_gate/CLK] \
+    -buffer_name core_clk_sram_root -net_name core_clk_sram_root \
+    -location [list [expr {$center_x + 2 * $clock_gate_pitch}] $center_y]]]
+
+place_on_row $root $center_x $center_y
+place_on_row $sram_root [expr {$center_x + 2 * $clock_gate_pitch}] $center_y
+
+# -----------------------------------------------------------------------------
+# Clock gates around the roots
+# -----------------------------------------------------------------------------
+# The gates stand in pairs in the rows just above and below the roots, from
+# the center outward and the SRAM gate first, so that each unit subtree starts
+# at the center.
+set names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $inst ne $sram_gate} {
+        lappend names [$inst getName]
+    }
+}
+set gates [list $sram_gate]
+foreach name [lsort $names] {
+    lappend gates [$block findInst $name]
+}
+
+set slot 0
+foreach inst $gates {
+    set row    [expr {$slot % 2 ? -1 : 1}]
+    set pair   [expr {$slot / 2}]
+    set column [expr {($pair + 1) / 2 * ($pair % 2 ? 1 : -1)}]
+    place_on_row $inst [expr {$center_x + $column * $clock_gate_pitch}] [expr {$center_y + $row * $row_height}]
+    incr slot
+}
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Register trees
+# -----------------------------------------------------------------------------
+# The SRAM root is off the trunk while the register trees are built, because
+# the tree builder would balance the SRAM pins against the registers.
+[$sram_root findITerm A] disconnect
+
+clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew
+
+# -----------------------------------------------------------------------------
+# SRAM branch
+# -----------------------------------------------------------------------------
+# The SRAM root joins the net that feeds the register root, after the port
+# buffer, and the branch behind the SRAM gate gets a tree of its own.
+[$sram_root findITerm A] connect [[$root findITerm A] getNet]
+set sram_net [[$sram_gate findITerm GCLK] getNet]
+clock_tree_synthesis -clk_nets [list [$sram_net getName]] -sink_clustering_size $clock_fanout
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The SRAM pins must lead the register mean by clock_sram_lead at the slow
+# corner. A buffer ahead of the SRAM gate makes them later, one ahead of the
+# register root makes the registers later.
+for {set round 0} {1} {incr round} {
+    report_clock_groups $reports/clock_groups.rpt
+    set lead $::clock_lead(slow)
+    puts [format "cts: SRAM lead %.3f ns at the slow corner" $lead]
+    if {abs($lead - $clock_sram_lead) <= $clock_lead_tolerance} break
+    if {$round == $clock_lead_rounds} {
+        error "cts: the SRAM lead is still $lead ns after $round buffers"
+    }
+    if {$lead > $clock_sram_lead} {
+        set load [$sram_root findITerm A]
+        set name core_clk_sram_delay
+    } else {
+        set load [$root findITerm A]
+        set name core_clk_register_delay
+    }
+    set box [[$load getInst] getBBox]
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+        -buffer_name $name -net_name $name -location [list [microns [$box xMin]] [expr {[microns [$box yMin]] - 2 * $row_height}]]
+    estimate_parasitics -placement
+}
+
+# -----------------------------------------------------------------------------
+# Fanout of the clock nets
+# -----------------------------------------------------------------------------
+set crowded {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {$loads > $clock_fanout} {
+        lappend crowded "[$net getName] ($loads)"
+    }
+}
+if {[llength $crowded]} {
+    error "cts: [llength $crowded] clock nets drive more than $clock_fanout loads, such as [lindex $crowded 0]"
+}
+
+# -----------------------------------------------------------------------------
+# Timing behind the tree
+# -----------------------------------------------------------------------------
+# The port budgets count from the mean register arrival, so the constraints
+# are read again now that the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# The scan paths are timed in shift mode alone, so their hold is repaired
+# under its constraints, and the functional ones are read back.
+read_sdc $shift_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+detailed_placement
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_clock_groups $reports/clock_groups.rpt
+report_figures $reports/timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 3 > $reports/paths_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -digits 3 > $reports/paths_hold_fast.rpt
+report_checks -path_delay min -corner slow -group_path_count 20 -sort_by_slack -digits 3 > $reports/paths_hold_slow.rpt
+report_clock_skew > $reports/clock_skew.rpt
+
+save_stage cts
