@@ -270,7 +270,7 @@ within 2^31 TQ of the current time.
 4.3 Reserved windows
 --------------------
 
-The table holds ``RESERVED_WINDOWS`` entries (16 in this build). One entry is
+The table holds ``RESERVED_WINDOWS`` entries (12 in this build). One entry is
 kept for discovery: a software booking is refused when it would leave no free
 entry.
 

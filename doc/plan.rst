@@ -80,9 +80,11 @@ wrappers                    ``sram_512x32``, ``sram_512x64`` with capture      3
 
 The units add up to 31,500 to 34,600 cells, with about 5,500 flip-flops.
 The window count ``RESERVED_WINDOWS`` moves the area most and may be set from
-8 to 24. It is fixed after the first synthesis to bring the total nearest
-31,000 cells. At 600 cells a window, for example,
-10 windows save 3,600 cells and give 31,000.
+8 to 24. It was fixed after the first synthesis to bring the total nearest
+31,000 cells. The first synthesis gave 34,099 logic cells at 16 windows, and
+the window table cost about 660 cells a window, more than the planned 400 to
+600. With 12 windows the block has 31,033 logic cells and with 11 it has
+30,139, so ``RESERVED_WINDOWS`` is 12 (runs/rw-choice.rst).
 
 3 Frame and SRAM ownership
 ==========================

@@ -2,7 +2,7 @@
 // mpcp_dba.sv : MPCP discovery and DBA scheduler top level
 // -----------------------------------------------------------------------------
 module mpcp_dba #(
-    parameter int RESERVED_WINDOWS = 16
+    parameter int RESERVED_WINDOWS = 12
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,
