@@ -238,7 +238,9 @@ a REPORT accepted in the same frame.
 4.2 Placement rule
 ------------------
 
-All time compares are modulo 2^32, relative to the current time. NF is the
+All time compares are modulo 2^32, relative to the current time. Software
+must keep ``LEAD`` at or above ``GUARD``: a window is removed once its end has
+passed, so a smaller lead could place a burst inside the guard after it. NF is the
 next-free time, ``GUARD`` the guard time and ``LEAD`` the lead. The reserved
 windows are held sorted by start and disjoint, each as [start, end). For a
 request of length L whose stage A ends at edge S:
@@ -360,7 +362,9 @@ A REGISTER_REQ is processed in order from the four-entry registration queue:
    first free one of its four places, in the order above. Otherwise it
    displaces the occupant of the first of its places that is not already on
    the path. The search fails after 16 moves, or when all four places of a
-   mover are on the path.
+   mover are on the path. The whole path is found before any entry moves,
+   and the moves are then made from its free end, so a refused search leaves
+   the table as it was.
 3. If no place is found, the ONU is refused: no LLID is taken, nothing is
    sent, ``REG_REFUSED`` counts it and the interrupt bit REG_REFUSED is set.
    The ONU retries in a later discovery window.
@@ -373,8 +377,10 @@ When no LLID is free the ONU is refused as in step 3.
 
 A REGISTER_ACK that acknowledges a pending LLID makes it registered, clears
 its silent count, keeps the rate class and RTT of the REGISTER_REQ, and is
-counted in ``REG_COMPLETED``. One that refuses frees the LLID and its place at
-once, since the ONU will not use it, and nothing is sent.
+counted in ``REG_COMPLETED``. One that refuses retires the LLID as the silent sweep does (section 6.4): a
+Deregistration is sent and the LLID is quarantined, because the refusal may
+answer an earlier REGISTER while the ONU has already accepted a later one for
+the same LLID.
 A REGISTER_ACK for an LLID that is not pending is dropped and counted in
 ``RX_DROPPED``.
 
@@ -404,7 +410,9 @@ above ``SILENT_LIMIT`` releases the LLID. A REGISTER_ACK for a quarantined
 LLID is dropped and counted in ``RX_DROPPED``. A release sends nothing and
 counts nothing. The quarantine lasts ``SILENT_LIMIT`` x 512 x
 ``SWEEP_FRAMES`` frames (about 128 ms with the reset values), and software
-must keep it longer than the ONUs' own grant timeout.
+must keep it longer than the ONUs' own grant timeout plus the time by which
+a GATE is placed ahead, so that no ONU still holds a grant for the LLID when
+it is freed.
 
 A released LLID has its state word zeroed. Its address table place is cleared
 if it still names the LLID. The Deregistration carries the MAC of that place.
@@ -426,7 +434,9 @@ reads the grant history. A poll whose slot B cannot be reserved skips the
 LLID until the next round. A poll is cancelled by a REPORT of its LLID
 accepted before its residual write-back, and by a write of its LLID's state
 word or residuals in that time. Once the residuals are written back the poll
-is committed.
+is committed, but it is still dropped, without a grant, when its LLID's
+state word is written before its slot B (a retirement, or a REGISTER_REQ
+from its MAC).
 
 7 Resets
 ========
@@ -520,7 +530,7 @@ Offset   Name              Acc.  Reset         Fields
 0x090    GRANTS_REFUSED    RC    0             grants beyond the horizon
 0x094    REG_REFUSED       RC    0             ONUs refused
 0x098    REG_COMPLETED     RC    0             registrations acknowledged
-0x09C    LLIDS_RETIRED     RC    0             LLIDs retired by the sweep
+0x09C    LLIDS_RETIRED     RC    0             LLIDs retired by sweep or refusal
 0x0A0    DISC_SKIPPED      RC    0             discovery windows skipped
 0x0A4    BOOK_REFUSED      RC    0             software bookings refused
 0x0A8    POLLS_SENT        RC    0             poll grants placed
@@ -603,4 +613,8 @@ Configuration write of a setting          Takes effect for work that starts afte
 in flight                                 flight the order is free.
 Software read of the address table        Waits until the registration controller is
 against registration                      idle.
+REPORT against a REGISTER_REQ from the    A REPORT that read the LLID as registered
+same MAC                                  at E1 is granted, even if the REGISTER_REQ
+                                          makes the LLID pending before the GATE is
+                                          sent.
 ========================================  ===========================================
