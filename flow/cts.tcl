@@ -48,11 +48,11 @@ proc place_on_row {inst x y} {
 # drives the SRAM clock gate alone, so that the SRAM branch leaves the trunk
 # ahead of the register tree.
 set root [inst_of [insert_buffer -buffer_cell $clock_root_cell -net core_clk \
-    -buffer_name core_clk_root -net_name core_clk_root -location [list $center_x $center_y]]]
+    -buffer_name core_clk_root -net_name core_clk_root_net -location [list $center_x $center_y]]]
 
 set sram_gate [$block findInst $clock_sram_gate]
 set sram_root [inst_of [insert_buffer -buffer_cell $clock_root_cell -load_pins [get_pins $clock_sram_gate/CLK] \
-    -buffer_name core_clk_sram_root -net_name core_clk_sram_root \
+    -buffer_name core_clk_sram_root -net_name core_clk_sram_root_net \
     -location [list [expr {$center_x + 2 * $clock_gate_pitch}] $center_y]]]
 
 place_on_row $root $center_x $center_y
@@ -126,7 +126,7 @@ for {set round 0} {1} {incr round} {
     }
     set box [[$load getInst] getBBox]
     insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
-        -buffer_name $name -net_name $name -location [list [microns [$box xMin]] [expr {[microns [$box yMin]] - 2 * $row_height}]]
+        -buffer_name $name -net_name ${name}_net -location [list [microns [$box xMin]] [expr {[microns [$box yMin]] - 2 * $row_height}]]
     estimate_parasitics -placement
 }
 

@@ -297,9 +297,10 @@ while {[llength $points] > $scan_enable_fanout} {
     set next {}
     set number 0
     foreach group [clusters $points] {
-        set name scan_en_tree_${level}_$number
-        set net  [odb::dbNet_create $block $name]
-        set inst [odb::dbInst_create $block $master $name]
+        # A buffer and its output net get different names, because a netlist
+        # reader rejects a cell that has the name of a net.
+        set net  [odb::dbNet_create $block scan_en_net_${level}_$number]
+        set inst [odb::dbInst_create $block $master scan_en_buf_${level}_$number]
         [$inst findITerm X] connect $net
         foreach point $group {
             [lindex $point 0] connect $net

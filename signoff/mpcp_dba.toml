@@ -40,7 +40,8 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # -----------------------------------------------------------------------------
 [files]
 synth = "build/flow/synth/mpcp_dba.v"
-def   = "build/flow/place/mpcp_dba.def"
+def   = "build/flow/route/mpcp_dba.def"
+gds   = "build/flow/gds/mpcp_dba.gds"
 
 # -----------------------------------------------------------------------------
 # Port budgets in shift mode

@@ -1,0 +1,92 @@
+.. -----------------------------------------------------------------------------
+.. runs.rst : table of the implementation runs
+.. -----------------------------------------------------------------------------
+
+============================
+mpcp_dba Implementation Runs
+============================
+
+Each run that reached a stage of the flow is listed below with the figures of
+its last stage. Slacks are at the slow corner (1.08 V, 125 C) with 5% OCV and
+the specification's uncertainty, except hold at fast, which is at the fast
+corner (1.32 V, -40 C). Overflow counts global-route edges above their
+adjusted capacity. The records named in the last column give the cause, the
+fix and the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 9 9 9 9 9 7 11 15
+
+   * - Run
+     - Stage reached
+     - WNS ns
+     - TNS ns
+     - Hold slow ns
+     - Hold fast ns
+     - Overflow
+     - DRC
+     - Cell area um2
+     - Record
+   * - trial-16
+     - placement, ideal clocks
+     - 0.000 (+0.393)
+     - 0.000
+     - --
+     - --
+     - --
+     - --
+     - 522,753 (synthesis)
+     - rw-choice.rst
+   * - windows
+     - synthesis at 16, 12, 11
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 483,281 at 12
+     - rw-choice.rst
+   * - cts-split
+     - clock tree
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - clock-tree.rst
+   * - cts-balanced
+     - clock tree
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - clock-tree.rst
+   * - grt-stock
+     - global route
+     - --
+     - --
+     - --
+     - --
+     - about 680 edges
+     - --
+     - --
+     - global-route.rst
+   * - route-12
+     - detailed route, GDS
+     - 0.000 (+0.875)
+     - 0.000
+     - +0.252
+     - +0.072
+     - 0
+     - 0
+     - 607,715
+     - first-route.rst
+
+WNS is the worst negative slack, 0.000 when every path meets timing. The
+worst slack itself is given in parentheses.
