@@ -435,8 +435,8 @@ LLID until the next round. A poll is cancelled by a REPORT of its LLID
 accepted before its residual write-back, and by a write of its LLID's state
 word or residuals in that time. Once the residuals are written back the poll
 is committed, but it is still dropped, without a grant, when its LLID's
-state word is written before its slot B (a retirement, or a REGISTER_REQ
-from its MAC).
+state word is written before its slot B (a retirement, a REGISTER_REQ from
+its MAC, or a configuration write).
 
 7 Resets
 ========

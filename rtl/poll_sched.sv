@@ -143,15 +143,24 @@ module poll_sched (
     // live is set by the claim and falls when the poll is offered or cancelled.
     // A write to the LLID's state or residuals by another unit, or a REPORT of
     // the LLID, between the claim and the residual write-back cancels it.
+    // After the write-back the residuals stay as written, but a write of the
+    // state word before the slot B load still drops the poll, because the
+    // LLID may have been retired or handed to a renewed registration.
     logic        live;
     logic        write_back;
+    logic        state_written;
     logic        cancel;
+    logic        drop;
     logic [15:0] window;
+
+    assign state_written = rs_wr_seen && rs_wr_seen_addr == poll_llid;
 
     assign cancel = (rpt_busy_a && rpt_llid_a == poll_llid)
                  || (rpt_busy_b && rpt_llid_b == poll_llid)
-                 || (phase == PHASE_1 && rs_wr_seen && rs_wr_seen_addr == poll_llid)
+                 || state_written
                  || (phase == PHASE_3 && qr_wr_seen && qr_wr_seen_addr == poll_llid);
+
+    assign drop = claim_frame ? cancel : state_written;
 
     assign write_back = live && claim_frame && (phase == PHASE_3) && !cancel;
     assign poll_valid = live && !claim_frame && (phase == PHASE_2);
@@ -161,7 +170,7 @@ module poll_sched (
             live <= 1'b0;
         end else if (poll_claim && poll_claim_ok) begin
             live <= 1'b1;
-        end else if (claim_frame && cancel) begin
+        end else if (drop) begin
             live <= 1'b0;
         end else if (poll_valid) begin
             live <= 1'b0;

@@ -735,13 +735,16 @@ module reg_ctrl (
                 if (at_phase2) begin
                     job_way   <= rs_rdata[RS_WAY];
                     job_index <= rs_rdata[RS_INDEX_MSB:0];
+                    job_rate  <= rs_rdata[RS_RATE_10G];
+                    // A refusal can answer an older REGISTER than the one the
+                    // ONU has taken, so it retires the LLID into quarantine
+                    // like the sweep instead of freeing it.
                     if (job_kind == JOB_ACK) begin
-                        job_release <= ~job_ack;
-                        job_retire  <= 1'b0;
+                        job_release <= 1'b0;
+                        job_retire  <= ~job_ack;
                     end else begin
                         job_release <= rs_silent_over & rs_quarantined;
                         job_retire  <= rs_silent_over & rs_live;
-                        job_rate    <= rs_rdata[RS_RATE_10G];
                     end
                 end
             end
@@ -955,7 +958,7 @@ module reg_ctrl (
                             rs_write_kind <= RS_WRITE_STATE;
                         end else if ((job_kind == JOB_SWEEP) && !rs_silent_over) begin
                             rs_write_kind <= RS_WRITE_SILENT;
-                        end else if ((job_kind == JOB_SWEEP) && rs_live) begin
+                        end else if (rs_live) begin
                             rs_write_kind <= RS_WRITE_STATE;
                         end else begin
                             rs_write_kind <= RS_WRITE_FULL;
@@ -993,7 +996,7 @@ module reg_ctrl (
                     rs_wdata_q[RS_REGISTERED] <= 1'b1;
                 end else if ((job_kind == JOB_SWEEP) && !rs_silent_over) begin
                     rs_wdata_q[RS_SILENT_MSB:RS_SILENT_LSB] <= rs_silent_next[2:0];
-                end else if ((job_kind == JOB_SWEEP) && rs_live) begin
+                end else if (rs_live) begin
                     rs_wdata_q[RS_SILENT_LSB] <= 1'b1;
                 end
             end
@@ -1091,7 +1094,7 @@ module reg_ctrl (
             last_from_queue  <= 1'b0;
         end else begin
             ev_reg_refused   <= walk_refuse | search_refuse;
-            ev_reg_completed <= (state == ST_RMW_COMMIT) & ~rs_cancel & (job_kind == JOB_ACK) & ~job_release;
+            ev_reg_completed <= (state == ST_RMW_COMMIT) & ~rs_cancel & (job_kind == JOB_ACK) & ~job_retire;
             ev_llid_retired  <= retire_commit;
             ev_ack_dropped   <= (state == ST_RMW_CHECK) & at_phase2 & (job_kind == JOB_ACK) & ~rs_pending;
             if (sweep_start) begin
