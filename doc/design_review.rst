@@ -192,3 +192,48 @@ top-level testbench (``tb/mpcp_dba_tb.sv``) and the protocol models
        counted, with NF unchanged. No poll is made while NF lies beyond that
        horizon.
      - ``wrap``, ``model/pipeline.m``
+
+The protocol models found four more faults in the plan as first specified.
+They changed the architecture, so they are listed below in the same form. The
+model rules are those of the protocol models document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-4
+     - A retired LLID was freed at once. An ONU that missed its
+       Deregistration keeps sending in grants for an LLID that another ONU
+       then gets.
+     - serious
+     - A retired LLID stays quarantined, bound to its MAC, for
+       ``SILENT_LIMIT`` further sweep visits before it is freed.
+     - ``registration``, ``races``, ``model/registration.m``
+       (``reg-no-quarantine``)
+   * - M-5
+     - A refusing REGISTER_ACK that answers an earlier REGISTER frees an
+       LLID that the ONU has meanwhile accepted in a later REGISTER.
+     - serious
+     - A refusal retires the LLID: a Deregistration is sent and the LLID is
+       quarantined.
+     - ``registration`` (T-6), ``model/registration.m``
+       (``reg-refusal-frees``)
+   * - M-11
+     - With ``LEAD`` below ``GUARD`` a window is removed while a burst can
+       still be placed inside its guard.
+     - minor
+     - Software keeps ``LEAD`` at or above ``GUARD`` (interface
+       specification, section 4.2).
+     - ``windows`` (T-12 at ``LEAD`` = ``GUARD``), ``model/pipeline.m``
+   * - M-15
+     - A poll that has written back its residuals is granted after its LLID
+       was retired or made pending by a new REGISTER_REQ.
+     - serious
+     - Such a poll is dropped without a grant when the LLID's state word is
+       written before its slot B.
+     - ``races``, ``model/pipeline.m`` (``pipe-poll-after-retire``)
