@@ -87,6 +87,26 @@ fix and the figures before and after.
      - 0
      - 607,715
      - first-route.rst
+   * - signoff-1
+     - whole sign-off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - first-signoff.rst (netlist reader failed, then structure, crossings)
+   * - signoff-2
+     - whole sign-off
+     - 0.000 (+0.514)
+     - 0.000
+     - +0.259
+     - +0.063
+     - 0
+     - 0
+     - 604,825
+     - first-signoff.rst
 
 WNS is the worst negative slack, 0.000 when every path meets timing. The
 worst slack itself is given in parentheses.

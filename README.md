@@ -13,21 +13,30 @@ The OLT chip uses four copies, one per PON port.
 
 ## Status
 
-The design is routed to a merged GDS. It is **not signed off**: the items
-still open are listed in `signoff/pending` with their figures, and the table
-below gives each target against its latest result.
+The design is routed to a merged GDS, and the whole sign-off run on it
+(`make signoff`) passes every check of the block. The table gives each target
+against its result and the run that gave it. Figures marked *sign-off* are
+from the whole run on the routed design of commit "List the unused descriptor
+bits and the crossings for sign-off" (runs/first-signoff.rst).
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Cells at the chosen `RESERVED_WINDOWS` = 12 | about 31,000 | 31,033 logic cells | synthesis, runs/rw-choice.rst |
+| Cells at the chosen `RESERVED_WINDOWS` = 12 | about 31,000 | 31,033 logic cells at the choice, 30,505 now | synthesis, runs/rw-choice.rst |
 | REPORT acceptance interval | at most 4 cycles | 4.00 | bench `workload` |
 | GATE interval | at most 4 cycles | 4.00 | bench `workload` |
 | REPORT to GATE latency | at most 10 cycles | 8 | bench `latency` |
-| Setup, slow corner, 115 MHz | slack at least 0 | +0.875 ns | route-12, runs/first-route.rst |
-| Hold, fast corner | slack at least 0 | +0.072 ns | route-12 |
+| Setup, slow corner, 115 MHz, 5% OCV | slack at least 0 | +0.514 ns | sign-off |
+| Hold, fast corner | slack at least 0 | +0.063 ns | sign-off |
+| Scan shift, 25 MHz, setup / hold | slack at least 0 | +7.069 / +0.063 ns | sign-off |
+| Static IR drop per rail | at most 3% | 0.07% | sign-off |
+| DRC, LVS, router violations | none | 0, clean, 0 | sign-off |
+| Line and branch coverage | at least 90% | 99.85%, 99.24% | sign-off |
+| Mutants caught, all and control | 85%, 70% | 93%, 80% | sign-off |
 | Starting utilization | 53% | 53.0% | `make check-floorplan` |
-| Aspect ratio | 1.3:1 | 1.299 | `make check-floorplan` |
-| Router violations | 0 | 0 | route-12 |
+| Aspect ratio | 1.3:1 | 1.301:1 | `make check-floorplan` |
+
+The IR drop is fed at the block's own supply pins on TopMetal2 and is the
+block's share of the chip's drop.
 
 ## Tools
 
