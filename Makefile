@@ -34,7 +34,7 @@ ROUTE       := $(BUILD)/route/$(DESIGN).def
 GDS         := $(BUILD)/gds/$(DESIGN).gds
 LAYOUT_PNG  := $(BUILD)/gds/layout.png
 
-.PHONY: function signoff all synth floorplan scan pdn global stitch place cts global_route route gds equiv equiv-selftest \
+.PHONY: function signoff signoff-block all synth floorplan scan pdn global stitch place cts global_route route gds equiv equiv-selftest \
         check-floorplan check-floorplan-selftest check-constraints-selftest early ci model clean FORCE
 
 all: gds check-floorplan
@@ -218,16 +218,21 @@ equiv-selftest: $(PLACE)
 # Flow through placement with its constraint, macro and grid checks, the
 # early sign-off run on the placed layout, the floorplan and scan check, and
 # equivalence of the placed netlist.
+include scripts/checks.mk
+
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 # The specification's function checks on the sources: locked limits, design
-# description, every testbench run and the mutants.
+# description, every testbench run, coverage and the mutants.
 function:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The whole sign-off of the routed design.
-signoff: gds
+# The whole sign-off of the routed design, then the project's own checks of
+# what the sign-off command does not measure. make -k runs them all.
+signoff: signoff-block check-floorplan scan-sim xsim idle-power
+
+signoff-block: gds
 	signoff run $(SIGNOFF) --out build/signoff/full
 
 ci: function place early check-floorplan check-floorplan-selftest check-constraints-selftest equiv

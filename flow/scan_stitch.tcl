@@ -192,7 +192,10 @@ proc drop_ties {net} {
     }
 }
 
-set port_buffer [$db findMaster sg13g2_buf_2]
+# Each scan output leaves through an AND with scan_mode, so that it is 0 in
+# functional mode. The last flip-flop of a chain may have no reset, and an
+# output would otherwise be unknown after reset.
+set port_buffer [$db findMaster sg13g2_and2_2]
 set core        [$block getCoreArea]
 
 file mkdir $results/stitch
@@ -215,8 +218,9 @@ foreach entry $chains {
 
     set output [port_net scan_out\[$index\]]
     drop_ties $output
-    set buffer [odb::dbInst_create $block $port_buffer scan_out_${index}_port_buffer]
+    set buffer [odb::dbInst_create $block $port_buffer scan_out_${index}_port_gate]
     [$buffer findITerm A] connect $previous
+    [$buffer findITerm B] connect [port_net scan_mode]
     [$buffer findITerm X] connect $output
     set pin [[lindex [[$block findBTerm scan_out\[$index\]] getBPins] 0] getBBox]
     $buffer setLocation [$pin xMin] [$core yMin]
