@@ -34,7 +34,7 @@ ROUTE       := $(BUILD)/route/$(DESIGN).def
 GDS         := $(BUILD)/gds/$(DESIGN).gds
 LAYOUT_PNG  := $(BUILD)/gds/layout.png
 
-.PHONY: function signoff signoff-block all synth floorplan scan pdn global stitch place cts global_route route gds equiv equiv-selftest \
+.PHONY: function signoff signoff-block check-clocks check-clocks-selftest all synth floorplan scan pdn global stitch place cts global_route route gds equiv equiv-selftest \
         check-floorplan check-floorplan-selftest check-constraints-selftest early ci model clean FORCE
 
 all: gds check-floorplan
@@ -181,6 +181,17 @@ check-floorplan-selftest: $(PLACE)
 	    --floorplan $(SCAN) --placed tests/cases/scan_chains_bad.def,\
 	    scan_chains scan_clocks scan_membership scan_chain_ends scan_balance)
 
+# Clock insertion and skew by sink group, from the routed design's report
+check-clocks: $(ROUTE)
+	$(PYTHON) scripts/check_clocks.py $(BUILD)/route/clock_groups.rpt
+
+check-clocks-selftest:
+	@if $(PYTHON) scripts/check_clocks.py tests/cases/clock_groups_bad.rpt > $(BUILD)/logs/clocks_selftest.log; then \
+	    echo "check-clocks-selftest: the bad report passed"; exit 1; fi
+	@grep -q "FAIL  lead slow" $(BUILD)/logs/clocks_selftest.log && grep -q "FAIL  skew slow  registers" $(BUILD)/logs/clocks_selftest.log \
+	    || { echo "check-clocks-selftest: the bad report failed on other items"; exit 1; }
+	@echo "check-clocks-selftest: the bad report failed as it must"
+
 # The first placement stage must stop on a constraint that names nothing and
 # on an output without a delay. It stops before global placement, in a
 # scratch folder that reads the grid stage of the build.
@@ -230,12 +241,12 @@ function:
 
 # The whole sign-off of the routed design, then the project's own checks of
 # what the sign-off command does not measure. make -k runs them all.
-signoff: signoff-block check-floorplan scan-sim xsim idle-power
+signoff: signoff-block check-floorplan check-clocks scan-sim xsim idle-power
 
 signoff-block: gds
 	signoff run $(SIGNOFF) --out build/signoff/full
 
-ci: function place early check-floorplan check-floorplan-selftest check-constraints-selftest equiv
+ci: function place early check-floorplan check-floorplan-selftest check-constraints-selftest check-clocks-selftest equiv
 
 # -----------------------------------------------------------------------------
 # Other
