@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eqcheck.mk : equivalence of the layout netlist with the RTL
+# equiv.mk : equivalence of the layout netlist with the RTL
 # -----------------------------------------------------------------------------
 
 EQUIV_TOOL     := eqcheck
