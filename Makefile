@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 
 DESIGN      := mpcp_dba
 BUILD       := build/flow
