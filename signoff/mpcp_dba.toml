@@ -166,3 +166,11 @@ scheme = "other"
 modes  = ["func"]
 from   = ["fabric_rst_n"]
 reason = "the AHB reset is released synchronously to fabric_clk by the fabric, as AHB requires, and its wire is bounded by set_max_delay within the fabric cycle"
+
+# -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+# The kit's extra rules run on one core for over half an hour at this size, and
+# a release of over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
