@@ -252,8 +252,10 @@ the stored times inside that range:
 
 - Each slot B, with or without a request, raises NF to at least the current
   time plus ``LEAD`` and removes the windows whose end has passed. The NF
-  register and this clamp run on the free-running core clock, and the window
-  table stays clocked while it holds an entry. A core reset loads NF from the
+  register and this clamp run on the free-running core clock. The window
+  table is clocked in the cycles where its registers can change: a request in
+  stage A or B, an insert, and the removal of the earliest window once its end
+  has passed, which is tested at every slot B. A core reset loads NF from the
   time register.
 - A grant that would end more than 2^26 TQ (1.07 s) after the current time is
   refused and counted, and NF keeps its value. ``poll_sched`` makes no poll
@@ -390,15 +392,20 @@ enables it, so that no ONU registers before its SLA word is written.
 
 ``core_clk`` enters at the south edge and feeds a root buffer at the centre
 of the core. The clock gates (``clock_gate`` on ``sg13g2_slgcp_1``) stand
-near the root, one for each unit subtree (``u_cg_<unit>``) and one more
-(``u_cg_sram``) for the SRAM clock pins. A gate is enabled while its unit
+near the root, one for each unit subtree (``u_cg_<unit>``), one for the
+core half of the configuration bridge (``u_cg_cfg_cdc``), one for the SRAM
+capture rows (``u_cg_capture``) and one (``u_cg_sram``) for the SRAM clock
+pins. A gate is enabled while its unit
 holds any valid stage, queued descriptor, transmit valid or outstanding
 credit, and one cycle ahead of new work by the upstream stage's valid, so
 waking adds no latency and no held state is frozen.
 
 With the PON dark and no ONU registered, only the frame counter, the time
-register, the discovery timer, the NF clamp, the gate enables, the
-synchronizers and the root stay clocked. The standard-cell power in that state
+register, the discovery and sweep timers, the poll sweep position, the NF
+clamp, the gate enables, the synchronizers and the root stay clocked. The
+SRAM address, data and mask pins follow a source only while it requests, so
+the wide buses to the macros are still while nothing runs, and the poll sweep
+reads no SRAM while no LLID holds the registered bit. The standard-cell power in that state
 must be at most 15% of full load. The ``idle`` testbench run gives the
 activity of that state, and the ``workload`` run that of full load.
 

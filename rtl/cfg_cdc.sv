@@ -18,7 +18,9 @@ module cfg_cdc (
     output logic        cfg_irq,
 
     input  logic        clk_free,
+    input  logic        clk,
     input  logic        rst_n,
+    output logic        clk_en,
     input  logic        init_done,
     input  logic        irq,
     output logic        cr_req,
@@ -185,7 +187,11 @@ module cfg_cdc (
     // -------------------------------------------------------------------------
     // Payload capture and response
     // -------------------------------------------------------------------------
-    always_ff @(posedge clk_free) begin
+    // These registers load only when an access is taken or answered, so they
+    // run on the gated clock, which is enabled from the take to the answer.
+    assign clk_en = take | busy_q;
+
+    always_ff @(posedge clk) begin
         if (take) begin
             cr_write_q <= req_write_q;
             cr_addr_q  <= req_addr_q;
@@ -193,7 +199,7 @@ module cfg_cdc (
         end
     end
 
-    always_ff @(posedge clk_free) begin
+    always_ff @(posedge clk) begin
         if (busy_q && cr_ack) begin
             resp_rdata_q <= cr_rdata;
             resp_err_q   <= cr_err;

@@ -105,6 +105,7 @@ module mem_sched
     output logic [63:0] aw1_wmask,
 
     // write observations for read-modify-write cancellation
+    output logic        rs_registering,
     output logic        rs_wr_seen,
     output logic [8:0]  rs_wr_seen_addr,
     output logic        qr_wr_seen,
@@ -185,6 +186,9 @@ module mem_sched
     // -------------------------------------------------------------------------
     // u_reg_state: reg_ctrl or cfg, ingest read, poll read, ingest write
     // -------------------------------------------------------------------------
+    // A source drives the address, data and mask pins only with its request.
+    // Otherwise the pins keep one default source, so that the wide buses to
+    // the macros do not toggle with the phase while the core is idle.
     always_comb begin
         rs_en    = 1'b0;
         rs_we    = 1'b0;
@@ -206,8 +210,8 @@ module mem_sched
                         rs_addr  = rc_rs_addr;
                         rs_wdata = rc_rs_wdata;
                         rs_wmask = rc_rs_wmask;
-                    end else begin
-                        rs_en    = cfg_rs;
+                    end else if (cfg_rs) begin
+                        rs_en    = 1'b1;
                         rs_we    = cfg_mem_we;
                         rs_addr  = cfg_mem_addr;
                         rs_wdata = cfg_mem_wdata[31:0];
@@ -215,8 +219,10 @@ module mem_sched
                     end
                 end
                 PHASE_2: begin
-                    rs_en   = poll_rs_req;
-                    rs_addr = poll_rs_addr;
+                    rs_en = poll_rs_req;
+                    if (poll_rs_req) begin
+                        rs_addr = poll_rs_addr;
+                    end
                 end
                 default: begin
                     rs_en = ing_rs_req;
@@ -243,12 +249,16 @@ module mem_sched
         end else begin
             case (phase)
                 PHASE_1: begin
-                    sla_en   = ing_sla_req;
-                    sla_addr = ing_sla_addr;
+                    sla_en = ing_sla_req;
+                    if (ing_sla_req) begin
+                        sla_addr = ing_sla_addr;
+                    end
                 end
                 PHASE_2: begin
-                    sla_en   = poll_sla_req;
-                    sla_addr = poll_sla_addr;
+                    sla_en = poll_sla_req;
+                    if (poll_sla_req) begin
+                        sla_addr = poll_sla_addr;
+                    end
                 end
                 default: begin
                     sla_en = cfg_sla;
@@ -275,10 +285,12 @@ module mem_sched
         end else begin
             case (phase)
                 PHASE_0: begin
-                    qr_en    = sz_qr_req;
-                    qr_we    = 1'b1;
-                    qr_addr  = sz_qr_addr;
-                    qr_wdata = sz_qr_wdata;
+                    if (sz_qr_req) begin
+                        qr_en    = 1'b1;
+                        qr_we    = 1'b1;
+                        qr_addr  = sz_qr_addr;
+                        qr_wdata = sz_qr_wdata;
+                    end
                 end
                 PHASE_2: begin
                     if (rc_qr_clr) begin
@@ -286,8 +298,8 @@ module mem_sched
                         qr_we    = 1'b1;
                         qr_addr  = rc_clr_addr;
                         qr_wdata = '0;
-                    end else begin
-                        qr_en    = cfg_qr;
+                    end else if (cfg_qr) begin
+                        qr_en    = 1'b1;
                         qr_we    = cfg_mem_we;
                         qr_addr  = cfg_mem_addr;
                         qr_wdata = cfg_mem_wdata;
@@ -319,21 +331,24 @@ module mem_sched
         end else begin
             case (phase)
                 PHASE_0: begin
-                    gh_en   = poll_gh_req;
-                    gh_addr = poll_gh_addr;
+                    gh_en = poll_gh_req;
+                    if (poll_gh_req) begin
+                        gh_addr = poll_gh_addr;
+                    end
                 end
                 PHASE_2: begin
-                    gh_wmask = '1;
                     if (rc_gh_clr) begin
                         gh_en    = 1'b1;
                         gh_we    = 1'b1;
                         gh_addr  = rc_clr_addr;
                         gh_wdata = '0;
-                    end else begin
-                        gh_en    = cfg_gh;
+                        gh_wmask = '1;
+                    end else if (cfg_gh) begin
+                        gh_en    = 1'b1;
                         gh_we    = cfg_mem_we;
                         gh_addr  = cfg_mem_addr;
                         gh_wdata = cfg_mem_wdata;
+                        gh_wmask = '1;
                     end
                 end
                 default: begin
@@ -361,8 +376,8 @@ module mem_sched
         end else if (rc_aw0_req) begin
             aw0_en = 1'b1;
             aw0_we = rc_aw0_we;
-        end else begin
-            aw0_en   = cfg_aw0;
+        end else if (cfg_aw0) begin
+            aw0_en   = 1'b1;
             aw0_addr = cfg_mem_addr;
         end
     end
@@ -381,8 +396,8 @@ module mem_sched
         end else if (rc_aw1_req) begin
             aw1_en = 1'b1;
             aw1_we = rc_aw1_we;
-        end else begin
-            aw1_en   = cfg_aw1;
+        end else if (cfg_aw1) begin
+            aw1_en   = 1'b1;
             aw1_addr = cfg_mem_addr;
         end
     end
@@ -414,6 +429,9 @@ module mem_sched
     // -------------------------------------------------------------------------
     // Write observations
     // -------------------------------------------------------------------------
+    // A state word write that sets the registered bit, for the poll sweep
+    assign rs_registering = init_done && rs_en && rs_we && rs_wmask[31] && rs_wdata[31];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rs_wr_seen <= 1'b0;

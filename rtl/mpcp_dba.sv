@@ -83,6 +83,7 @@ module mpcp_dba #(
     logic clk_gate_build;
     logic clk_reg_ctrl;
     logic clk_cfg_regs;
+    logic clk_cfg_cdc;
 
     logic en_mem_sched;
     logic en_sram;
@@ -96,6 +97,7 @@ module mpcp_dba #(
     logic en_gate_build;
     logic en_reg_ctrl;
     logic en_cfg_regs;
+    logic en_cfg_cdc;
     logic in_reset;
 
     assign in_reset = !rst_n;
@@ -112,6 +114,7 @@ module mpcp_dba #(
     clock_gate u_cg_gate_build    (.clk(core_clk), .en(en_gate_build | in_reset),    .test_en(scan_en), .gclk(clk_gate_build));
     clock_gate u_cg_reg_ctrl      (.clk(core_clk), .en(en_reg_ctrl | in_reset),      .test_en(scan_en), .gclk(clk_reg_ctrl));
     clock_gate u_cg_cfg_regs      (.clk(core_clk), .en(en_cfg_regs | in_reset),      .test_en(scan_en), .gclk(clk_cfg_regs));
+    clock_gate u_cg_cfg_cdc       (.clk(core_clk), .en(en_cfg_cdc | in_reset),       .test_en(scan_en), .gclk(clk_cfg_cdc));
 
     // -------------------------------------------------------------------------
     // Nets between units
@@ -223,6 +226,7 @@ module mpcp_dba #(
     logic [8:0]  cfg_mem_addr;
     logic [63:0] cfg_mem_wdata;
     logic        cfg_mem_ack;
+    logic        rs_registering;
     logic        rs_wr_seen;
     logic [8:0]  rs_wr_seen_addr;
     logic        qr_wr_seen;
@@ -503,6 +507,7 @@ module mpcp_dba #(
         .aw1_addr         (aw1_addr),
         .aw1_wdata        (aw1_wdata),
         .aw1_wmask        (aw1_wmask),
+        .rs_registering   (rs_registering),
         .rs_wr_seen       (rs_wr_seen),
         .rs_wr_seen_addr  (rs_wr_seen_addr),
         .qr_wr_seen       (qr_wr_seen),
@@ -578,6 +583,7 @@ module mpcp_dba #(
     );
 
     poll_sched u_poll_sched (
+        .clk_free        (core_clk),
         .clk             (clk_poll_sched),
         .rst_n           (rst_n),
         .phase           (phase),
@@ -601,6 +607,7 @@ module mpcp_dba #(
         .poll_qr_addr    (poll_qr_addr),
         .poll_qr_wdata   (poll_qr_wdata),
         .qr_rdata        (qr_rdata),
+        .rs_registering  (rs_registering),
         .rs_wr_seen      (rs_wr_seen),
         .rs_wr_seen_addr (rs_wr_seen_addr),
         .qr_wr_seen      (qr_wr_seen),
@@ -877,7 +884,9 @@ module mpcp_dba #(
         .fabric_status_valid (fabric_status_valid),
         .cfg_irq             (cfg_irq),
         .clk_free            (core_clk),
+        .clk                 (clk_cfg_cdc),
         .rst_n               (rst_n),
+        .clk_en              (en_cfg_cdc),
         .init_done           (init_done),
         .irq                 (irq),
         .cr_req              (cr_req),

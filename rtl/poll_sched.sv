@@ -2,6 +2,7 @@
 // poll_sched.sv : poll sweep over registered LLIDs
 // -----------------------------------------------------------------------------
 module poll_sched (
+    input  logic        clk_free,
     input  logic        clk,
     input  logic        rst_n,
     input  logic [1:0]  phase,
@@ -34,6 +35,9 @@ module poll_sched (
     output logic [8:0]  poll_qr_addr,
     output logic [63:0] poll_qr_wdata,
     input  logic [63:0] qr_rdata,
+
+    // a state word write that sets the registered bit, in its own cycle
+    input  logic        rs_registering,
 
     // writes by other units, seen one cycle after their edge
     input  logic        rs_wr_seen,
@@ -75,12 +79,13 @@ module poll_sched (
     // A visit takes two frames: the read frame and the claim frame. The claimed
     // poll is offered to slot B at phase 2 of the following read frame. The
     // sweep starts and stops only at frame boundaries, so that every claim
-    // rests on the three reads of its own read frame.
+    // rests on the three reads of its own read frame. The sweep position runs
+    // on the free clock, so that it moves on while the reads are skipped.
     logic       running;
     logic       claim_frame;
     logic [8:0] index;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_free or negedge rst_n) begin
         if (!rst_n) begin
             running     <= 1'b0;
             claim_frame <= 1'b0;
@@ -97,17 +102,61 @@ module poll_sched (
     end
 
     // -------------------------------------------------------------------------
+    // Registered LLIDs
+    // -------------------------------------------------------------------------
+    // A visit can claim only a registered LLID. While no state word holds the
+    // registered bit, the visits skip their reads and the gated clock stays
+    // off. The flag rises with every write that sets the bit, which is made at
+    // phase 0 and so never between a visit's first read and its state read.
+    // It falls at the end of a round in which no such write was made and
+    // every visit that read found the bit clear.
+    logic read_frame;
+    logic visit_start;
+    logic visit_reads;
+    logic registered_any;
+    logic round_clean;
+    logic round_end;
+
+    assign read_frame  = running && !claim_frame;
+    assign visit_start = read_frame && (phase == PHASE_0);
+    assign round_end   = claim_frame && (phase == PHASE_3) && (index == 9'd511);
+
+    always_ff @(posedge clk_free or negedge rst_n) begin
+        if (!rst_n) begin
+            visit_reads    <= 1'b0;
+            registered_any <= 1'b0;
+            round_clean    <= 1'b1;
+        end else begin
+            if (visit_start) begin
+                visit_reads <= registered_any || rs_registering;
+            end
+
+            if (rs_registering) begin
+                registered_any <= 1'b1;
+            end else if (round_end && round_clean) begin
+                registered_any <= 1'b0;
+            end
+
+            if (rs_registering) begin
+                round_clean <= 1'b0;
+            end else if (round_end) begin
+                round_clean <= 1'b1;
+            end else if (claim_frame && phase == PHASE_0 && visit_reads && rs_rdata[RS_REGISTERED]) begin
+                round_clean <= 1'b0;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
     // Read frame
     // -------------------------------------------------------------------------
-    logic        read_frame;
     logic [31:0] elapsed;
 
-    assign read_frame    = running && !claim_frame;
-    assign poll_gh_req   = read_frame && (phase == PHASE_0);
+    assign poll_gh_req   = visit_start && (registered_any || rs_registering);
     assign poll_gh_addr  = index;
-    assign poll_rs_req   = read_frame && (phase == PHASE_2);
+    assign poll_rs_req   = read_frame && (phase == PHASE_2) && visit_reads;
     assign poll_rs_addr  = index;
-    assign poll_sla_req  = read_frame && (phase == PHASE_2);
+    assign poll_sla_req  = read_frame && (phase == PHASE_2) && visit_reads;
     assign poll_sla_addr = index;
 
     always_ff @(posedge clk) begin
@@ -133,7 +182,7 @@ module poll_sched (
 
     assign busy = (rpt_busy_a && rpt_llid_a == index) || (rpt_busy_b && rpt_llid_b == index);
 
-    assign poll_claim = claim_frame && (phase == PHASE_0) && poll_enable && !nf_far
+    assign poll_claim = claim_frame && (phase == PHASE_0) && visit_reads && poll_enable && !nf_far
                      && rs_rdata[RS_REGISTERED] && (interval != 16'd0)
                      && !start_ahead && interval_passed && !busy;
 
@@ -251,6 +300,13 @@ module poll_sched (
         end
     end
 
-    assign clk_en = (poll_enable && init_done) || running || claim_frame || live;
+    assign clk_en = live || (visit_reads && (read_frame || claim_frame));
+
+    // -------------------------------------------------------------------------
+    // Invariants
+    // -------------------------------------------------------------------------
+    // Every registered word that a visit reads was written with the flag set.
+    registered_seen: assert property (@(posedge clk_free)
+        !(claim_frame && phase == PHASE_0 && visit_reads && rs_rdata[RS_REGISTERED] && !registered_any));
 
 endmodule

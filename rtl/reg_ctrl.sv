@@ -277,8 +277,9 @@ module reg_ctrl (
     end
 
     // The period restarts from the time of each request, so a jump of the
-    // time register costs at most one early or late window.
-    always_ff @(posedge clk_free) begin
+    // time register costs at most one early or late window. The base loads
+    // only at a request, so it runs on the gated clock.
+    always_ff @(posedge clk) begin
         if (disc_start || disc_fire) begin
             disc_base <= now;
         end
@@ -1110,6 +1111,8 @@ module reg_ctrl (
     // -------------------------------------------------------------------------
 
     assign clk_en = regq_push
+                  | disc_start
+                  | disc_fire
                   | ~queue_empty
                   | (state != ST_IDLE)
                   | sweep_due

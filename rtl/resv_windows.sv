@@ -248,8 +248,11 @@ module resv_windows #(
         end
     end
 
+    // The table changes only on an insert or an expiry, and the compare
+    // registers load only behind a request, so the clock is enabled for those
+    // cycles alone. An insert is announced by win_active in its stage B.
     assign windows_used = count;
-    assign clk_en       = |valid | win_active;
+    assign clk_en       = win_active | expire;
 
     // ---------------------------------------------------------------------------
     // Invariants

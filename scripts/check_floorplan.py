@@ -178,10 +178,22 @@ CLOCK_CELL_INPUT = {"GCLK": "CLK", "X": "A", "Y": "A"}
 
 def check_chains(report, settings, placed, pin_net):
     """Each chain runs from scan_in[k] to scan_out[k] through the scan data
-    pins, with buffers and pairs of inverters allowed between two stages."""
+    pins, with buffers and pairs of inverters allowed between two stages, and
+    an AND with scan_mode ahead of the output port."""
     components = placed["components"]
     nets = placed["nets"]
     scan_flops = {name for name, component in components.items() if component["master"].startswith("sg13g2_sdf")}
+
+    def from_port(net, depth=0):
+        """Input port that drives a net through buffers, if any."""
+        for instance, pin in nets.get(net, []):
+            if instance == "PIN":
+                return pin
+            master = components.get(instance, {}).get("master", "")
+            stage = REPEATER.match(master)
+            if stage and stage.group(1) == "buf" and pin == "X" and depth < 16:
+                return from_port(pin_net.get((instance, "A"), ""), depth + 1)
+        return None
 
     def following(net, inverted=False, seen=None):
         """Scan data pins and scan output ports that a net reaches through
@@ -195,6 +207,13 @@ def check_chains(report, settings, placed, pin_net):
                     reached.append(("PIN", pin, inverted))
             elif pin == "SCD" and instance in scan_flops:
                 reached.append((instance, pin, inverted))
+            elif pin == "A" and master.startswith("sg13g2_and2") \
+                    and from_port(pin_net.get((instance, "B"), "")) == "scan_mode":
+                # The output gate that passes the chain only in scan mode
+                output = pin_net.get((instance, "X"))
+                if output and output not in seen:
+                    seen.add(output)
+                    reached += following(output, inverted, seen)
             elif pin == "A" and REPEATER.match(master):
                 stage = REPEATER.match(master).group(1)
                 output = pin_net.get((instance, "X" if stage == "buf" else "Y"))
