@@ -192,10 +192,12 @@ proc drop_ties {net} {
     }
 }
 
-# Each scan output leaves through an AND with scan_mode, so that it is 0 in
-# functional mode. The last flip-flop of a chain may have no reset, and an
-# output would otherwise be unknown after reset.
-set port_buffer [$db findMaster sg13g2_and2_2]
+# Each scan output passes an AND with scan_mode, so that it is 0 in
+# functional mode, and then a buffer that drives the port. The last flip-flop
+# of a chain may have no reset, and an output would otherwise be unknown after
+# reset.
+set port_gate   [$db findMaster sg13g2_and2_1]
+set port_buffer [$db findMaster sg13g2_buf_2]
 set core        [$block getCoreArea]
 
 file mkdir $results/stitch
@@ -218,11 +220,17 @@ foreach entry $chains {
 
     set output [port_net scan_out\[$index\]]
     drop_ties $output
-    set buffer [odb::dbInst_create $block $port_buffer scan_out_${index}_port_gate]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm B] connect [port_net scan_mode]
+    set gated  [odb::dbNet_create $block scan_out_${index}_gated]
+    set gate   [odb::dbInst_create $block $port_gate scan_out_${index}_port_gate]
+    set buffer [odb::dbInst_create $block $port_buffer scan_out_${index}_port_buffer]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [port_net scan_mode]
+    [$gate findITerm X] connect $gated
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm X] connect $output
     set pin [[lindex [[$block findBTerm scan_out\[$index\]] getBPins] 0] getBBox]
+    $gate setLocation [$pin xMin] [$core yMin]
+    $gate setPlacementStatus PLACED
     $buffer setLocation [$pin xMin] [$core yMin]
     $buffer setPlacementStatus PLACED
 

@@ -1,0 +1,21 @@
+name,figure,value
+mpcp_dba,bench_gate_interval_cycles,4
+mpcp_dba,bench_idle_end_ns,353132
+mpcp_dba,bench_idle_start_ns,5300
+mpcp_dba,bench_report_interval_cycles,4
+mpcp_dba,bench_report_to_gate_cycles,8
+mpcp_dba,bench_sustained_end_ns,248275
+mpcp_dba,bench_sustained_start_ns,143940
+mpcp_dba,cell_area_um2,609297
+mpcp_dba,core_area_um2,2.47419e+06
+mpcp_dba,die_area_um2,2.54313e+06
+mpcp_dba,excepted_endpoints,2566
+mpcp_dba,exceptions,18
+mpcp_dba,hold_slack_ns,0.046424
+mpcp_dba,max_delays_ns,37.695
+mpcp_dba,period_ns,8.695
+mpcp_dba,power_mw,24.8993
+mpcp_dba,setup_slack_ns,0.698933
+mpcp_dba,synth_cells,32367
+mpcp_dba,timed_endpoints,21741
+mpcp_dba,wire_length_um,2.91363e+06
