@@ -553,8 +553,8 @@ A write of 2 writes them to the word, whole. A 32-bit table uses
 ``IND_DATA_LO`` alone. A write of 3 acts as a read, and a write of 0 does
 nothing. A command with table 6 or 7 ends with ERROR. The AHB write to ``IND_CMD``
 completes only when the access has been made. The address table is read only:
-a write command to it ends with ERROR. Reads of the address table wait while
-the registration controller is using it.
+a write command to it ends with ERROR. Reads of the address table are made
+between two jobs of the registration controller (section 9).
 
 The words of the tables are as follows.
 
@@ -611,8 +611,10 @@ Two slot B requests at once               Fixed priority (section 4.1).
 Configuration write of a setting          Takes effect for work that starts after the
 (GUARD, LEAD, SLA word) against work      write has completed. For work already in
 in flight                                 flight the order is free.
-Software read of the address table        Waits until the registration controller is
-against registration                      idle.
+Software read of the address table        Made between two jobs of the registration
+against registration                      controller: it waits for the end of the job
+                                          in progress, and is made before the next
+                                          queued job starts.
 REPORT against a REGISTER_REQ from the    A REPORT that read the LLID as registered
 same MAC                                  at E1 is granted, even if the REGISTER_REQ
                                           makes the LLID pending before the GATE is

@@ -69,9 +69,9 @@ directed case in one of these runs.
 1.3 Results
 -----------
 
-The results below are from sign-off runs on the RTL of commit "Answer mutant
-survivors, add the model counterexamples, size the window table from the
-model" and the RTL beside it.
+The results below are from sign-off runs on the frozen RTL (commit "Cut idle
+power from 32.75% to about 10% of full load") with the testbench of commit
+"Show a refused relocation walk that delays a software read".
 
 =============================  ==============  ==============
 Figure                         Result          Bar
@@ -83,8 +83,8 @@ gate_interval_cycles           4.00            at most 4
 report_to_gate_cycles          8               at most 10
 Line coverage                  99.85%          90%
 Branch coverage                99.24%          90%
-Mutants caught, all            28 of 30        26 of 30
-Mutants caught, control        16 of 20        14 of 20
+Mutants caught, all            27 of 30        26 of 30
+Mutants caught, control        14 of 20        14 of 20
 =============================  ==============  ==============
 
 2 Weaknesses
@@ -93,25 +93,32 @@ Mutants caught, control        16 of 20        14 of 20
 2.1 Surviving mutants
 ---------------------
 
-Six mutants survive. Each was examined and no test at the ports can show it,
-for the reason given.
+Nine mutants survive the draw of the frozen RTL, three of the 30 over all
+modules and six of the 20 in control logic. Each was examined, and no test at
+the ports can show it, for the reason given.
 
-======================================  ==============================================
-Mutant                                  Reason it cannot be seen at the ports
-======================================  ==============================================
-``in_reset`` stuck at 0 (top)           It keeps the gated clocks running during reset
-                                        only; every register that an output depends
-                                        on has an asynchronous reset.
-reset of ``reg_ctrl.rs_addr_q`` lost    The address is used only while its request
-                                        flag, which is reset, is high.
-``reg_ctrl.path_push`` stuck at 1       On a refused walk it adds one address table
-                                        read whose data nothing uses.
-``reg_ctrl.on_path`` loaded in every    The mover and path do not change between the
-state                                   two states where it differs.
-``reg_ctrl.job_rtt`` loaded while idle  Every job that uses it loads it when popped.
-``cfg_regs.ind_busy`` stuck at 0        The bridge cannot start a new access before
-                                        the indirect command has ended.
-======================================  ==============================================
+=========================================  ==============================================
+Mutant                                     Reason it cannot be seen at the ports
+=========================================  ==============================================
+``in_reset`` stuck at 0 (top)              It keeps the gated clocks running during reset
+                                           only; every register that an output depends
+                                           on has an asynchronous reset.
+reset of ``reg_ctrl.rs_addr_q`` lost       The address is used only while its request
+                                           flag, which is reset, is high.
+``poll_sched`` round flag cleared at the   The flag that stops the poll sweep's SRAM
+wrong phase, or in every frame (two        reads then stays high longer. That costs
+mutants)                                   power only.
+``reg_ctrl.on_path`` loaded in every       The mover and path do not change between the
+state                                      two states where it differs.
+``reg_ctrl.job_rtt`` loaded while idle     Every job that uses it loads it when popped.
+reset of ``reg_ctrl.discovery_enable_q``   The core clock runs through the reset, while
+lost                                       ``CTRL`` holds the enable at 0, so the flop is
+                                           0 at the release.
+``cfg_regs.ind_busy`` stuck at 0           The bridge cannot start a new access before
+                                           the indirect command has ended.
+``reg_ctrl`` move write not marking its    Every path to the move write clears the flag
+request as not cancellable                 before it, so the mutant holds the same value.
+=========================================  ==============================================
 
 2.2 Branches not covered
 ------------------------
