@@ -107,6 +107,36 @@ fix and the figures before and after.
      - 0
      - 604,825
      - first-signoff.rst
+   * - route-power
+     - detailed route, GDS
+     - 0.000 (+0.867)
+     - 0.000
+     - +0.245
+     - +0.063
+     - 0
+     - 0
+     - 609,305
+     - idle-power.rst
+   * - signoff-3
+     - whole sign-off
+     - 0.000 (+0.699)
+     - 0.000
+     - --
+     - +0.046
+     - 0
+     - 0
+     - 609,300
+     - final-signoff.rst (scan output buffers, control mutants)
+   * - freeze
+     - whole sign-off, PASS
+     - 0.000 (+0.355)
+     - 0.000
+     - +0.234
+     - +0.061
+     - 0
+     - 0
+     - 607,731
+     - final-signoff.rst
 
 WNS is the worst negative slack, 0.000 when every path meets timing. The
 worst slack itself is given in parentheses.

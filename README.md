@@ -13,27 +13,32 @@ The OLT chip uses four copies, one per PON port.
 
 ## Status
 
-The design is routed to a merged GDS, and the whole sign-off run on it
-(`make signoff`) passes every check of the block. The table gives each target
-against its result and the run that gave it. Figures marked *sign-off* are
-from the whole run on the routed design of commit "List the unused descriptor
-bits and the crossings for sign-off" (runs/first-signoff.rst).
+The design is routed to a merged GDS, and the whole sign-off run on it gives
+**SIGNOFF PASS** (29 checks passed, 4 not applicable), with the project's own
+checks passing as well. The RTL is frozen (runs/rtl-freeze.rst). The ECO for
+the late kit update and the hand-off views have not been made yet. The table
+gives each target against its result; figures marked *sign-off* are from the
+whole run on the routed design of commit "Drive each scan output from a buffer
+after its scan_mode gate; declare RTL freeze" (runs/final-signoff.rst).
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Cells at the chosen `RESERVED_WINDOWS` = 12 | about 31,000 | 31,033 logic cells at the choice, 30,505 now | synthesis, runs/rw-choice.rst |
+| Cells at the chosen `RESERVED_WINDOWS` = 12 | about 31,000 | 31,033 logic cells at the choice, 31,006 frozen | runs/rw-choice.rst |
 | REPORT acceptance interval | at most 4 cycles | 4.00 | bench `workload` |
 | GATE interval | at most 4 cycles | 4.00 | bench `workload` |
 | REPORT to GATE latency | at most 10 cycles | 8 | bench `latency` |
-| Setup, slow corner, 115 MHz, 5% OCV | slack at least 0 | +0.514 ns | sign-off |
-| Hold, fast corner | slack at least 0 | +0.063 ns | sign-off |
-| Scan shift, 25 MHz, setup / hold | slack at least 0 | +7.069 / +0.063 ns | sign-off |
-| Static IR drop per rail | at most 3% | 0.07% | sign-off |
+| Setup, slow corner, 115 MHz, 5% OCV | slack at least 0 | +0.355 ns | sign-off |
+| Hold, fast and slow corners | slack at least 0 | +0.061 ns, +0.234 ns | sign-off |
+| Scan shift, 25 MHz, setup / hold | slack at least 0 | +7.010 / +0.061 ns | sign-off |
+| Static IR drop per rail | at most 3% | 0.06% | sign-off |
 | DRC, LVS, router violations | none | 0, clean, 0 | sign-off |
-| Line and branch coverage | at least 90% | 99.85%, 99.24% | sign-off |
-| Mutants caught, all and control | 85%, 70% | 93%, 80% | sign-off |
+| Idle standard-cell power | at most 15% of full load | 10.24% (1.99 of 19.39 mW) | `make idle-power`, runs/idle-power.rst |
+| Line and branch coverage | at least 90% | 99.85%, 99.27% | sign-off |
+| Mutants caught, all and control | 85%, 70% | 90%, 70% | sign-off |
 | Starting utilization | 53% | 53.0% | `make check-floorplan` |
-| Aspect ratio | 1.3:1 | 1.301:1 | `make check-floorplan` |
+| Aspect ratio | 1.3:1 | 1.30:1 (core 1,793.28 x 1,379.70 um) | `make check-floorplan` |
+| SRAM clock lead, slow / fast | about 1.0 / 0.45 ns | 1.037 / 0.439 ns | `make check-clocks` |
+| Scan chains | 8, shifted bit for bit | 8 pass | `make scan-sim` |
 
 The IR drop is fed at the block's own supply pins on TopMetal2 and is the
 block's share of the chip's drop.
@@ -46,12 +51,18 @@ configures it. Synthesis, place and route, simulation and equivalence use the
 tools named in `tools/README.rst`, which also gives their versions and which
 tool runs each step. Yosys, OpenROAD, Verilator and KLayout serve the rest.
 
+`make signoff` rebuilds the layout and runs the whole sign-off, then the
+project's own checks of what it does not measure: the floorplan and scan
+plan, clock insertion and skew by group, the scan shift simulation, a
+four-state simulation with no unknown control output after reset, and the
+idle power ratio (`make -k signoff` runs them all).
+
 ## Test command
 
     make ci
 
 This runs the sign-off function checks on the sources (locked limits, design
-description, all testbench runs, mutants), the flow through placement with its
+description, all testbench runs, coverage, mutants), the flow through placement with its
 constraint, macro and supply checks, the early sign-off run on the placed
 design, the floorplan and scan check with its self-test on bad inputs, and the
 equivalence proof of the placed netlist against the RTL.
