@@ -31,6 +31,11 @@ global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design -case_ports
 
+# Setup repair by sizing and buffering. The first placement after stitching
+# left weak gates driving long wires on the poll scheduler's frame decode
+# (0.6 ns short), which design repair alone does not resize.
+repair_timing -setup -setup_margin 0.0
+
 # -----------------------------------------------------------------------------
 # Detailed placement
 # -----------------------------------------------------------------------------
