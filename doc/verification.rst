@@ -82,7 +82,7 @@ report_interval_cycles         4.00            at most 4
 gate_interval_cycles           4.00            at most 4
 report_to_gate_cycles          8               at most 10
 Line coverage                  99.85%          90%
-Branch coverage                99.24%          90%
+Branch coverage                99.27%          90%
 Mutants caught, all            27 of 30        26 of 30
 Mutants caught, control        14 of 20        14 of 20
 =============================  ==============  ==============

@@ -137,6 +137,16 @@ fix and the figures before and after.
      - 0
      - 607,731
      - final-signoff.rst
+   * - place-repair
+     - whole sign-off, PASS
+     - 0.000 (+0.786)
+     - 0.000
+     - +0.190
+     - +0.017
+     - 0
+     - 0
+     - 607,477
+     - place-repair.rst, final-signoff.rst
 
 WNS is the worst negative slack, 0.000 when every path meets timing. The
 worst slack itself is given in parentheses.

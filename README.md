@@ -19,7 +19,8 @@ checks passing as well. The RTL is frozen (runs/rtl-freeze.rst). The ECO for
 the late kit update and the hand-off views have not been made yet. The table
 gives each target against its result; figures marked *sign-off* are from the
 whole run on the routed design of commit "Drive each scan output from a buffer
-after its scan_mode gate; declare RTL freeze" (runs/final-signoff.rst).
+after its scan_mode gate; declare RTL freeze" with setup repair at placement
+(runs/final-signoff.rst, runs/place-repair.rst).
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
@@ -27,17 +28,17 @@ after its scan_mode gate; declare RTL freeze" (runs/final-signoff.rst).
 | REPORT acceptance interval | at most 4 cycles | 4.00 | bench `workload` |
 | GATE interval | at most 4 cycles | 4.00 | bench `workload` |
 | REPORT to GATE latency | at most 10 cycles | 8 | bench `latency` |
-| Setup, slow corner, 115 MHz, 5% OCV | slack at least 0 | +0.355 ns | sign-off |
-| Hold, fast and slow corners | slack at least 0 | +0.061 ns, +0.234 ns | sign-off |
-| Scan shift, 25 MHz, setup / hold | slack at least 0 | +7.010 / +0.061 ns | sign-off |
-| Static IR drop per rail | at most 3% | 0.06% | sign-off |
+| Setup, slow corner, 115 MHz, 5% OCV | slack at least 0 | +0.786 ns | sign-off |
+| Hold, fast and slow corners | slack at least 0 | +0.017 ns, +0.190 ns | sign-off |
+| Scan shift, 25 MHz, setup / hold | slack at least 0 | +6.971 / +0.017 ns | sign-off |
+| Static IR drop per rail | at most 3% | 0.07% | sign-off |
 | DRC, LVS, router violations | none | 0, clean, 0 | sign-off |
-| Idle standard-cell power | at most 15% of full load | 10.24% (1.99 of 19.39 mW) | `make idle-power`, runs/idle-power.rst |
+| Idle standard-cell power | at most 15% of full load | 10.19% (1.99 of 19.49 mW) | `make idle-power`, runs/idle-power.rst |
 | Line and branch coverage | at least 90% | 99.85%, 99.27% | sign-off |
 | Mutants caught, all and control | 85%, 70% | 90%, 70% | sign-off |
 | Starting utilization | 53% | 53.0% | `make check-floorplan` |
 | Aspect ratio | 1.3:1 | 1.30:1 (core 1,793.28 x 1,379.70 um) | `make check-floorplan` |
-| SRAM clock lead, slow / fast | about 1.0 / 0.45 ns | 1.037 / 0.439 ns | `make check-clocks` |
+| SRAM clock lead, slow / fast | about 1.0 / 0.45 ns | 1.126 / 0.476 ns | `make check-clocks` |
 | Scan chains | 8, shifted bit for bit | 8 pass | `make scan-sim` |
 
 The IR drop is fed at the block's own supply pins on TopMetal2 and is the
