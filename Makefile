@@ -10,6 +10,10 @@ BUILD       := build/flow
 THREADS     ?= 8
 PYTHON      ?= python3
 
+# Extraction of the routed stages runs in OpenROAD, with the same engine and
+# rules as the sign-off command's, so that the flow's slack is the sign-off's.
+EXTRACTOR   := openroad -exit -no_splash
+
 RTL         := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC    := constraints/$(DESIGN).func.sdc
 SHIFT_SDC   := constraints/$(DESIGN).shift.sdc
@@ -31,10 +35,13 @@ PLACED_NET  := $(BUILD)/place/$(DESIGN).v
 CTS         := $(BUILD)/cts/$(DESIGN).def
 GROUTE      := $(BUILD)/global_route/$(DESIGN).def
 ROUTE       := $(BUILD)/route/$(DESIGN).def
+ROUTE_RC    := $(BUILD)/route/parasitics/fast.spef
+REPAIR      := $(BUILD)/repair/$(DESIGN).def
+REPAIR_RC   := $(BUILD)/repair/parasitics/fast.spef
 GDS         := $(BUILD)/gds/$(DESIGN).gds
 LAYOUT_PNG  := $(BUILD)/gds/layout.png
 
-.PHONY: function signoff signoff-block check-clocks check-clocks-selftest all synth floorplan scan pdn global stitch place cts global_route route gds equiv equiv-selftest \
+.PHONY: function signoff signoff-block check-clocks check-clocks-selftest all synth floorplan scan pdn global stitch place cts global_route route repair gds equiv equiv-selftest \
         check-floorplan check-floorplan-selftest check-constraints-selftest early ci model clean FORCE
 
 all: gds check-floorplan
@@ -117,12 +124,17 @@ place:     $(PLACE)
 # Clock tree, routing, GDS
 # -----------------------------------------------------------------------------
 CLOCK_COMMON := $(FLOW_COMMON) flow/clock_report.tcl $(FUNC_SDC)
-GDS_COMMAND  := $(PYTHON_EXE) flow/gds.py --def $(ROUTE) --gds $(GDS) --image $(LAYOUT_PNG)
+GDS_COMMAND  := $(PYTHON_EXE) flow/gds.py --def $(REPAIR) --gds $(GDS) --image $(LAYOUT_PNG)
+RC_COMMON    := flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/timing.tcl flow/settings.tcl \
+                flow/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 $(eval $(call stamp,cts,$(PLACE) flow/cts.tcl $(CLOCK_COMMON) $(SHIFT_SDC),$(LAYOUT)))
 $(eval $(call stamp,global_route,$(CTS) flow/global_route.tcl $(CLOCK_COMMON),$(LAYOUT)))
 $(eval $(call stamp,route,$(GROUTE) flow/route.tcl $(CLOCK_COMMON),$(LAYOUT)))
-$(eval $(call stamp,gds,$(ROUTE) flow/gds.py,$(GDS_COMMAND)))
+$(eval $(call stamp,route_rc,$(ROUTE) $(RC_COMMON),$(EXTRACTOR) $(LAYOUT)))
+$(eval $(call stamp,repair,$(ROUTE_RC) flow/repair.tcl flow/incremental.tcl $(CLOCK_COMMON) $(SHIFT_SDC),$(LAYOUT)))
+$(eval $(call stamp,repair_rc,$(REPAIR) $(RC_COMMON),$(EXTRACTOR) $(LAYOUT)))
+$(eval $(call stamp,gds,$(REPAIR) flow/gds.py,$(GDS_COMMAND)))
 
 $(CTS): $(BUILD)/stamps/cts.sha
 	$(call run,cts,$(LAYOUT) flow/cts.tcl)
@@ -134,9 +146,27 @@ $(GROUTE): $(BUILD)/stamps/global_route.sha
 
 $(ROUTE): $(BUILD)/stamps/route.sha
 	$(call run,route,$(LAYOUT) flow/route.tcl)
-	@cat $(BUILD)/route/timing.rpt $(BUILD)/route/clock_groups.rpt
+	@cat $(BUILD)/route/route.rpt
 
-$(GDS): $(BUILD)/stamps/gds.sha
+# Parasitics as the sign-off command extracts them, and timing with them
+# $(call extracted,STAGE)
+define extracted
+	$(call run,$(1)_rc,env FLOW_STAGE=$(1) $(EXTRACTOR) flow/extract.tcl)
+	$(call run,$(1)_timing,env FLOW_STAGE=$(1) $(LAYOUT) flow/timing.tcl)
+	@cat $(BUILD)/$(1)/timing.rpt $(BUILD)/$(1)/clock_groups.rpt
+endef
+
+$(ROUTE_RC): $(BUILD)/stamps/route_rc.sha
+	$(call extracted,route)
+
+$(REPAIR): $(BUILD)/stamps/repair.sha
+	$(call run,repair,$(LAYOUT) flow/repair.tcl)
+	@cat $(BUILD)/repair/route.rpt
+
+$(REPAIR_RC): $(BUILD)/stamps/repair_rc.sha
+	$(call extracted,repair)
+
+$(GDS): $(BUILD)/stamps/gds.sha $(REPAIR_RC)
 	@mkdir -p $(BUILD)/gds
 	$(call run,gds,$(GDS_COMMAND))
 	@grep "^gds:" $(BUILD)/logs/gds.log
@@ -144,6 +174,7 @@ $(GDS): $(BUILD)/stamps/gds.sha
 cts:          $(CTS)
 global_route: $(GROUTE)
 route:        $(ROUTE)
+repair:       $(REPAIR_RC)
 gds:          $(GDS)
 
 # The picture of the README
@@ -182,8 +213,8 @@ check-floorplan-selftest: $(PLACE)
 	    scan_chains scan_clocks scan_membership scan_chain_ends scan_balance)
 
 # Clock insertion and skew by sink group, from the routed design's report
-check-clocks: $(ROUTE)
-	$(PYTHON) scripts/check_clocks.py $(BUILD)/route/clock_groups.rpt
+check-clocks: $(REPAIR_RC)
+	$(PYTHON) scripts/check_clocks.py $(BUILD)/repair/clock_groups.rpt
 
 check-clocks-selftest:
 	@if $(PYTHON) scripts/check_clocks.py tests/cases/clock_groups_bad.rpt > $(BUILD)/logs/clocks_selftest.log; then \

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# route.tcl : fill cells, detailed routing, extracted timing
+# route.tcl : fill cells, detailed routing
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
@@ -37,18 +37,9 @@ set violations [report_entries $reports/drc_check.rpt]
 save_stage route
 write_verilog -remove_cells $fill_cells $results/route/$design.v
 
-# -----------------------------------------------------------------------------
-# Extracted timing
-# -----------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_clock_groups $reports/clock_groups.rpt
-report_figures $reports/timing.rpt
-set report [open $reports/timing.rpt a]
+set report [open $reports/route.rpt w]
 puts $report [format "%-24s %10d" drc_violations $violations]
 puts $report [format "%-24s %10d" antenna_nets [check_antennas -report_file $reports/antenna.rpt]]
 close $report
-report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 3 > $reports/paths_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -digits 3 > $reports/paths_hold_fast.rpt
-report_checks -path_delay min -corner slow -group_path_count 20 -sort_by_slack -digits 3 > $reports/paths_hold_slow.rpt
 
 puts [format "route: %d violations after detailed routing" $violations]

@@ -94,6 +94,12 @@ set clock_lead_rounds     12
 # hold at sign-off.
 set setup_margin          0.0
 set hold_margin           0.1
+
+# Hold repair after routing, timed with the sign-off extraction. The margin
+# covers the faster drive-2 cells that the kit update puts in place of the
+# drive-1 ones, and hold cells of drive 2 stay as they are then.
+set route_hold_margin     0.05
+set route_repair_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 set shift_sdc             constraints/mpcp_dba.shift.sdc
 
 # -----------------------------------------------------------------------------

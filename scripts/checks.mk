@@ -6,17 +6,18 @@ include tools/checks.mk
 
 checks_default_goal := $(.DEFAULT_GOAL)
 
-CHECKS_BUILD         := build/checks
+CHECKS_BUILD         ?= build/checks
 CHECKS_FLOW          ?= build/flow
 CHECKS_PYTHON        ?= python3
 
 # Routed design: make knows the DEF, and the netlist and database are
 # written beside it.
-CHECKS_ROUTED        := $(CHECKS_FLOW)/route/mpcp_dba.def
-CHECKS_NETLIST       := $(CHECKS_FLOW)/route/mpcp_dba.v
-CHECKS_LAYOUT        := $(CHECKS_FLOW)/route/mpcp_dba.odb
-CHECKS_CHAINS        := $(CHECKS_FLOW)/stitch/chains.txt
-CHECKS_SYNTH         := $(CHECKS_FLOW)/synth/mpcp_dba.v
+CHECKS_STAGE         ?= repair
+CHECKS_ROUTED        ?= $(CHECKS_FLOW)/$(CHECKS_STAGE)/mpcp_dba.def
+CHECKS_NETLIST       ?= $(CHECKS_FLOW)/$(CHECKS_STAGE)/mpcp_dba.v
+CHECKS_LAYOUT        ?= $(CHECKS_FLOW)/$(CHECKS_STAGE)/mpcp_dba.odb
+CHECKS_CHAINS        ?= $(CHECKS_FLOW)/stitch/chains.txt
+CHECKS_SYNTH         ?= $(CHECKS_FLOW)/synth/mpcp_dba.v
 
 # Sources and testbench as design.json lists them
 checks_design         = $(shell $(CHECKS_PYTHON) -c "import json; design = json.load(open('design.json')); print($(1))")

@@ -40,7 +40,7 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # -----------------------------------------------------------------------------
 [files]
 synth = "build/flow/synth/mpcp_dba.v"
-def   = "build/flow/route/mpcp_dba.def"
+def   = "build/flow/repair/mpcp_dba.def"
 gds   = "build/flow/gds/mpcp_dba.gds"
 
 # -----------------------------------------------------------------------------
