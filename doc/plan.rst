@@ -657,3 +657,94 @@ inverter or buffer and 3.6 um2 for each NAND or NOR gate, which the 53%
 starting utilization absorbs. A delay cell left in the frozen design is
 replaced by buffers of at least its delay. No delay cell stands on an SRAM
 input, so the ban leaves the macro hold repair in place.
+
+14 Kit update
+=============
+
+14.1 Views
+----------
+
+The update is applied by ``eco/kit_update.py`` (``make kit-update``) to copies
+of the views that the flow and the sign-off command read. These are the
+platform's standard-cell Liberty at the slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V, -40 C) corners, its technology LEF and layer
+RC settings, and the OpenRCX rules of the sign-off extraction. The copies keep
+the kit's file names and are written to ``build/eco/kit``, with the list of
+banned cells and the replacement map that the ECO reads. The SRAM views are
+not changed. The stage is redone when the content of a kit file or of the
+script changes.
+
+14.2 Banned cells
+-----------------
+
+The banned cells are found by query of each Liberty corner, and the corners
+must agree. An inverter, buffer, two-input NAND or two-input NOR is a
+combinational cell with one output whose function of its one or two inputs is
+``!A``, ``A``, ``!(A&B)`` or ``!(A|B)``. Tristate, clock gate, filler, tie,
+antenna and hold cells do not qualify. The cells of each function are ranked
+by output resistance, the slope of the delay table against load at the
+smallest input slew, and the weakest is banned. It must be the cell named
+``_1``, or the update stops. The Liberty has no attribute for a delay cell.
+The ``dlygate`` cells are buffers by function with the drive of
+``sg13g2_buf_1``, and they are recognized by their ``DLY`` footprint, which
+must agree with the name. Each banned cell keeps its timing and is marked
+``dont_use``, so a netlist that holds it still times.
+
+The cells found on the installed kit are listed below with their
+replacements. Resistances and delays are at the slow corner. An inverter,
+buffer or gate is replaced by the same function at the next drive. A delay
+cell is replaced by a chain of ``sg13g2_buf_2`` (0.087 ns intrinsic delay)
+that matches its intrinsic delay, or by an inverter pair where that fits
+better. Hold is repaired with buffers of drive 2 or more.
+
+========================  ===============================  ====================  ========================
+Banned cell               Query                            Slow corner           Replacement
+========================  ===============================  ====================  ========================
+``sg13g2_inv_1``          weakest of 5 inverters           4.01 kohm             ``sg13g2_inv_2``
+``sg13g2_buf_1``          weakest of 5 buffers             4.04 kohm             ``sg13g2_buf_2``
+``sg13g2_nand2_1``        weakest of 2 two-input NANDs     5.55 kohm             ``sg13g2_nand2_2``
+``sg13g2_nor2_1``         weakest of 2 two-input NORs      6.37 kohm             ``sg13g2_nor2_2``
+``sg13g2_dlygate4sd1_1``  delay cell, footprint DLY1       0.196 ns intrinsic    3 x ``sg13g2_buf_2``
+``sg13g2_dlygate4sd2_1``  delay cell, footprint DLY2       0.275 ns intrinsic    4 x ``sg13g2_buf_2``
+``sg13g2_dlygate4sd3_1``  delay cell, footprint DLY4       0.554 ns intrinsic    7 x ``sg13g2_buf_2``
+========================  ===============================  ====================  ========================
+
+``make kit-update-selftest`` runs the update on a cut-down Liberty in which
+the two NAND2 cells swap their delay tables, and the update must stop on the
+disagreement between name and drive.
+
+14.3 Capacitance
+----------------
+
+Every capacitance of a Metal1 to Metal5 wire is multiplied by 1.10.
+Resistances, vias, TopMetal1 and TopMetal2 are unchanged. The values scaled in
+each view are given below.
+
+=======================  ==========================================  =================================
+View                     Values scaled                               Example (Metal2)
+=======================  ==========================================  =================================
+Layer RC of the flow     5 layer capacitances, 2 wire averages       1.69121E-04 to 1.860331E-04 pF/um
+                         (signal and clock, over Metal2 to Metal5)
+Technology LEF           CPERSQDIST and EDGECAPACITANCE,             1.81E-05 to 1.991E-05 pF/um2
+                         10 values
+Extraction rules         838 coupling and fringe entries of the      2.56477e-05 to 2.821247e-05
+                         OVER, UNDER and OVER-UNDER tables
+=======================  ==========================================  =================================
+
+The rules hold four columns in each table row. The spacing and the resistance
+stay, and the coupling and fringe columns are scaled. The resistance tables
+and the diagonal tables, which hold only zeros below TopMetal1, are unchanged.
+The sign-off command forms its maximum and minimum RC corners by scaling the
+one rules file (1.12 and 0.88), so both corners rise by 10%. The kit also
+ships nominal, minimum and maximum rules of another origin in the same
+format. Neither the flow nor the sign-off command reads them, so they are not
+scaled.
+
+Note that ``set_layer_rc`` replaces the LEF capacitance in the database, so
+the flow's wire estimates follow the layer RC copy. The kit's Metal1 value
+there is a placeholder of 1e-10 pF/um and stays negligible after scaling.
+
+The routed frozen design was extracted once, outside the flow, with both rules files.
+The wire capacitance of each of its 39,499 nets rose by a factor of 1.100
+(457.7 pF to 503.5 pF in total), because its signals route only on Metal1 to
+Metal5.
