@@ -261,6 +261,9 @@ equiv-selftest: $(PLACE)
 # early sign-off run on the placed layout, the floorplan and scan check, and
 # equivalence of the placed netlist.
 include scripts/checks.mk
+include eco/kit.mk
+include eco/eco.mk
+include scripts/eco_checks.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off
