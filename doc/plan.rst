@@ -456,6 +456,25 @@ the data and address setup times are below zero, so about 7 ns of the 8.00 ns
 remain for them. On the read path the early branch adds to the margin, as
 section 7.3 shows.
 
+8.4 Hold margin after routing
+-----------------------------
+
+The routed design is timed with the parasitics that sign-off extracts, one
+SPEF for each corner with the capacitance scaled by 1.12 at the slow corner
+and 0.88 at the fast corner. A repair stage on the routed database then
+pads every hold path in both modes to a slack of at least 0.05 ns at the fast
+corner, with buffers of drive 2 or more.
+
+The margin is chosen for the late kit update (section 13). Each banned cell is
+replaced by its drive-2 equivalent, whose delay at the fast corner is 5 to
+15 ps lower on a light load. The shortest hold paths have one to three such
+cells, so the update can take up to about 0.04 ns from them. The extra 10% of
+wire capacitance slows data and clock branches alike and moves hold little.
+A margin of 0.05 ns keeps the frozen design's hold through the update, and
+cost 64 buffers of 9.07 um2 on the frozen layout. The flow's figure agrees
+with sign-off's within 4 ps on the worst 20 endpoints, so the margin is not
+spent on the difference between them.
+
 9 Resets and modes
 ==================
 
@@ -643,20 +662,38 @@ After sign-off the foundry's kit update bans ``sg13g2_inv_1``,
 by 10%. A script applies the update to a run-time copy of the installed kit.
 
 The frozen design keeps its RTL and scripts, so that make rebuilds its
-database. The ECO is a script on that routed database. It swaps each banned
-cell for its drive-2 equivalent, times the design with the raised
-capacitance, recovers setup by sizing and repairs hold with buffers only, and
-then routes incrementally. The outline, pins and macros do not change. Any RTL
-or test change is a patch applied to a copy. The ECO has a separate sign-off
-configuration with the same limits.
+database. The ECO (``make eco``) is a sequence of script stages on the frozen
+routed database, each saved with its DEF, netlist and reports in
+``build/eco/flow``. The outline, pins and macros do not change. Any RTL or
+test change would be a patch applied to a copy, and none is needed. The ECO
+has its own sign-off configuration with the same limits and a frozen table
+against the frozen database.
+
+==============  =========================================================================
+Stage           Steps
+==============  =========================================================================
+resize          load the frozen database with the updated views, swap each banned cell
+                for the cell of the replacement map, legalize the swapped cells with the
+                others locked, route the nets on every changed cell again, fill
+resize (RC)     extract with the updated rules, time at the slow and fast corners
+repair          repair slew and load, setup and hold (both modes, 0.05 ns at the fast
+                corner) with allowed cells only, legalize, route the changed nets, fill
+repair (RC)     extract with the updated rules, time at the slow and fast corners
+GDS             merge the cell and SRAM layouts
+==============  =========================================================================
+
+No logic is rebuilt and no cell is moved for timing, so the post-ECO netlist
+differs from the frozen one in cell sizes and buffers only.
 
 No banned cell may remain, and hold buffers must stay under 8% of the cell
-area. With the estimated 610,000 um2 that is 48,800 um2, or about 5,400
-``sg13g2_buf_2`` cells of 9.07 um2. The swaps themselves add 1.8 um2 for each
+area. Hold buffers are the cells that hold repair inserted, in the frozen
+flow and in the ECO together. Both repairs name them ``hold`` with a number,
+and ``scripts/check_eco.py`` finds them by that name. The share is their
+LEF area over the area of every placed standard cell of the post-ECO design,
+without fill cells and without the six SRAMs. The swaps add 1.8 um2 for each
 inverter or buffer and 3.6 um2 for each NAND or NOR gate, which the 53%
-starting utilization absorbs. A delay cell left in the frozen design is
-replaced by buffers of at least its delay. No delay cell stands on an SRAM
-input, so the ban leaves the macro hold repair in place.
+starting utilization absorbs. No delay cell stands in the frozen design, so
+the ban leaves the macro hold repair in place.
 
 14 Kit update
 =============

@@ -147,6 +147,29 @@ fix and the figures before and after.
      - 0
      - 607,477
      - place-repair.rst, final-signoff.rst
+   * - clean-1
+     - whole sign-off from a clean clone, PASS
+     - 0.000 (+0.786)
+     - 0.000
+     - +0.190
+     - +0.017
+     - 5
+     - 0
+     - 607,477
+     - clean-rebuild.rst
+   * - repair
+     - repair after route, whole sign-off, PASS
+     - 0.000 (+0.786)
+     - 0.000
+     - +0.366
+     - +0.110
+     - 5
+     - 0
+     - 608,058
+     - hold-correlation.rst
 
 WNS is the worst negative slack, 0.000 when every path meets timing. The
-worst slack itself is given in parentheses.
+worst slack itself is given in parentheses. The place-repair row was entered
+with no overflow. The clean rebuild of the same flow (clean-1) counts 5 gcell
+edges above their adjusted capacity at global route, each by one track, under
+the flow's limit of 10 (runs/global-route.rst), and so does every later run.

@@ -6,16 +6,16 @@ mpcp_dba,bench_report_interval_cycles,4
 mpcp_dba,bench_report_to_gate_cycles,8
 mpcp_dba,bench_sustained_end_ns,248275
 mpcp_dba,bench_sustained_start_ns,143940
-mpcp_dba,cell_area_um2,607477
+mpcp_dba,cell_area_um2,608058
 mpcp_dba,core_area_um2,2.47419e+06
 mpcp_dba,die_area_um2,2.54313e+06
 mpcp_dba,excepted_endpoints,2566
 mpcp_dba,exceptions,18
-mpcp_dba,hold_slack_ns,0.017485
+mpcp_dba,hold_slack_ns,0.110226
 mpcp_dba,max_delays_ns,37.695
 mpcp_dba,period_ns,8.695
-mpcp_dba,power_mw,24.776
-mpcp_dba,setup_slack_ns,0.785893
+mpcp_dba,power_mw,24.7794
+mpcp_dba,setup_slack_ns,0.785897
 mpcp_dba,synth_cells,32367
 mpcp_dba,timed_endpoints,21741
-mpcp_dba,wire_length_um,2.91905e+06
+mpcp_dba,wire_length_um,2.9195e+06
