@@ -41,7 +41,7 @@ REPAIR_RC   := $(BUILD)/repair/parasitics/fast.spef
 GDS         := $(BUILD)/gds/$(DESIGN).gds
 LAYOUT_PNG  := $(BUILD)/gds/layout.png
 
-.PHONY: function signoff signoff-block check-clocks check-clocks-selftest all synth floorplan scan pdn global stitch place cts global_route route repair gds equiv equiv-selftest \
+.PHONY: function drc-extra-frozen drc-extra-eco signoff signoff-frozen signoff-eco signoff-eco-block check-eco-floorplan check-eco-clocks signoff-block check-clocks check-clocks-selftest all synth floorplan scan pdn global stitch place cts global_route route repair gds equiv equiv-selftest \
         check-floorplan check-floorplan-selftest check-constraints-selftest early ci model clean FORCE
 
 all: gds check-floorplan
@@ -264,6 +264,8 @@ include scripts/checks.mk
 include eco/kit.mk
 include eco/eco.mk
 include scripts/eco_checks.mk
+include scripts/congestion.mk
+include scripts/views.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -273,12 +275,52 @@ include scripts/eco_checks.mk
 function:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The whole sign-off of the routed design, then the project's own checks of
-# what the sign-off command does not measure. make -k runs them all.
-signoff: signoff-block check-floorplan check-clocks scan-sim xsim idle-power
+# Both designs, each with the whole sign-off of its routed layout and the
+# project's own checks of what the sign-off command does not measure. make -k
+# runs them all.
+signoff: signoff-frozen signoff-eco
+
+signoff-frozen: signoff-block check-floorplan check-clocks scan-sim xsim idle-power
 
 signoff-block: gds
 	signoff run $(SIGNOFF) --out build/signoff/full
+
+# The post-ECO design is checked as the frozen one, with its own folders and
+# the updated extraction rules.
+ECO_CHECKS := CHECKS_FLOW=$(ECO) CHECKS_STAGE=repair CHECKS_CHAINS=$(BUILD)/stitch/chains.txt \
+              CHECKS_SYNTH=$(NETLIST) CHECKS_BUILD=build/checks/eco CHECKS_RULES=$(KIT)/IHP_rcx_patterns.rules
+
+signoff-eco: signoff-eco-block check-eco check-eco-floorplan check-eco-clocks
+	$(MAKE) scan-sim xsim idle-power $(ECO_CHECKS)
+
+signoff-eco-block: eco
+	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/eco
+
+check-eco-floorplan: $(ECO_REPAIR)
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	    --floorplan $(SCAN) --placed $(ECO_REPAIR)
+
+check-eco-clocks: $(ECO_REPAIR_RC)
+	$(PYTHON) scripts/check_clocks.py $(ECO)/repair/clock_groups.rpt
+
+# The kit's extra DRC rules, which the routine runs leave out, once on each
+# design's GDS, from copies of the configurations that turn them on.
+EXTRA_RULES := build/config
+
+# $(call drc_extra,CONFIGURATION,OUT)
+define drc_extra
+	@mkdir -p $(EXTRA_RULES)
+	@sed 's/^extra_rules = false/extra_rules = true/' signoff/$(DESIGN).common.toml > $(EXTRA_RULES)/$(DESIGN).common.toml
+	@grep -q '^extra_rules = true' $(EXTRA_RULES)/$(DESIGN).common.toml
+	@sed 's|signoff/$(DESIGN).common.toml|$(EXTRA_RULES)/$(DESIGN).common.toml|' signoff/$(1).toml > $(EXTRA_RULES)/$(1).toml
+	signoff run $(EXTRA_RULES)/$(1).toml --only drc --out build/signoff/$(2)
+endef
+
+drc-extra-frozen: gds
+	$(call drc_extra,$(DESIGN),drc_extra_frozen)
+
+drc-extra-eco: eco
+	$(call drc_extra,$(DESIGN)_eco,drc_extra_eco)
 
 ci: function place early check-floorplan check-floorplan-selftest check-constraints-selftest check-clocks-selftest equiv
 

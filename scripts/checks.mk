@@ -18,6 +18,7 @@ CHECKS_NETLIST       ?= $(CHECKS_FLOW)/$(CHECKS_STAGE)/mpcp_dba.v
 CHECKS_LAYOUT        ?= $(CHECKS_FLOW)/$(CHECKS_STAGE)/mpcp_dba.odb
 CHECKS_CHAINS        ?= $(CHECKS_FLOW)/stitch/chains.txt
 CHECKS_SYNTH         ?= $(CHECKS_FLOW)/synth/mpcp_dba.v
+CHECKS_RULES         ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Sources and testbench as design.json lists them
 checks_design         = $(shell $(CHECKS_PYTHON) -c "import json; design = json.load(open('design.json')); print($(1))")
@@ -195,10 +196,10 @@ endef
 $(eval $(call power_bench,$(POWER_DIR),$(CHECKS_NETLIST)))
 $(eval $(call power_bench,$(POWER_SELFTEST_DIR),$(POWER_SELFTEST_DIR)/netlist.v))
 
-$(POWER_SPEF): $(CHECKS_ROUTED) scripts/power_extract.tcl
+$(POWER_SPEF): $(CHECKS_ROUTED) $(CHECKS_RULES) scripts/power_extract.tcl
 	$(call flow_file,idle-power,$(CHECKS_LAYOUT))
 	@mkdir -p $(@D)
-	$(call checks_run,power_extract,env CHECKS_LAYOUT=$(CHECKS_LAYOUT) CHECKS_SPEF=$@ \
+	$(call checks_run,power_extract,env CHECKS_LAYOUT=$(CHECKS_LAYOUT) CHECKS_SPEF=$@ CHECKS_RULES=$(CHECKS_RULES) \
 	    CHECKS_THREADS=$(CHECKS_THREADS) $(EXTRACT_TOOL) scripts/power_extract.tcl)
 
 # Prints the powers and the ratio. The check passes on the closing PASS line,

@@ -5,5 +5,5 @@
 set_thread_count $::env(CHECKS_THREADS)
 
 read_db $::env(CHECKS_LAYOUT)
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(CHECKS_RULES)
 write_spef $::env(CHECKS_SPEF)
