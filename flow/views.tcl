@@ -1,0 +1,162 @@
+# -----------------------------------------------------------------------------
+# views.tcl : hand-off views of a routed design
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/settings.tcl
+
+set design  mpcp_dba
+set step    $::env(VIEWS_STEP)
+set out     $::env(VIEWS_OUT)
+set work    $out/work
+file mkdir $work
+
+set_thread_count $::env(VIEWS_THREADS)
+
+# The timing steps load exactly one corner, so that no view mixes corners.
+proc read_libraries {} {
+    foreach library $::env(VIEWS_LIBS) {
+        read_liberty $library
+    }
+}
+
+# The extraction and the constraints are made as the sign-off command makes
+# them, by OpenROAD from the DEF.
+proc read_layout_def {} {
+    foreach lef $::env(VIEWS_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(VIEWS_DEF)
+}
+
+proc corner_spef {corner} {
+    return $::out/${::design}_$corner.spef
+}
+
+if {$step ni {parasitics constraints abstract model}} {
+    error "views: unknown step $step"
+}
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+if {$step eq "parasitics"} {
+    read_layout_def
+
+    # Cut resistances as the technology LEF gives them, set explicitly so that
+    # the extraction does not rest on how the LEF was read in
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} {
+        Cont     22.0
+        Via1     20.0
+        Via2     20.0
+        Via3     20.0
+        Via4     20.0
+        TopVia1   4.0
+        TopVia2   2.2
+    } {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+
+    extract_parasitics -ext_model_file $::env(VIEWS_RULES)
+    set nominal $work/$design.spef
+    write_spef $nominal
+
+    # One copy a corner, with the capacitance unit scaled as the sign-off
+    # command scales it for its slow and fast corners
+    foreach {corner scale} $::env(VIEWS_SPEF_CORNERS) {
+        set source [open $nominal]
+        set target [open [corner_spef $corner] w]
+        set found 0
+        while {[gets $source line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+                puts $target "*C_UNIT $scale PF"
+                set found 1
+                break
+            }
+            puts $target $line
+        }
+        if {!$found} {
+            error "views: no *C_UNIT 1 PF line in $nominal"
+        }
+        fcopy $source $target
+        close $source
+        close $target
+    }
+    file delete $nominal
+}
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+# The mode's SDC is read as sign-off reads it, with the clock trees built, and
+# written back with every port budget as a plain number against its reference
+# register. The model's copy drops the driving cells, because the model
+# generator would count the clock port's driver into every arc.
+if {$step eq "constraints"} {
+    set mode   $::env(VIEWS_MODE)
+    set corner $::env(VIEWS_CORNER)
+
+    read_libraries
+    read_layout_def
+    read_spef [corner_spef $corner]
+
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEWS_SDC)
+    set written $out/$design.$mode.sdc
+    write_sdc -no_timestamp $written
+
+    set source [open $written]
+    set text [read $source]
+    close $source
+    if {[regexp -line {^\s*source\s} $text]} {
+        error "views: $written still sources a file"
+    }
+
+    set target [open $work/$design.$mode.model.sdc w]
+    foreach line [split [string trimright $text \n] \n] {
+        if {[string match set_driving_cell* $line]} {
+            if {[string index $line end] eq "\\"} {
+                error "views: set_driving_cell runs over several lines in $written"
+            }
+            continue
+        }
+        puts $target $line
+    }
+    close $target
+}
+
+# -----------------------------------------------------------------------------
+# Abstract and netlists
+# -----------------------------------------------------------------------------
+if {$step eq "abstract"} {
+    read_db $::env(VIEWS_DB)
+
+    write_abstract_lef $out/$design.lef
+    write_verilog -remove_cells $fill_cells $out/$design.v
+    write_verilog -include_pwr_gnd -remove_cells $fill_cells $out/$design.pg.v
+
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+    set file  [open $work/die.txt w]
+    puts $file [format "die_um %.3f %.3f %.3f %.3f" \
+        [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+        [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+    close $file
+}
+
+# -----------------------------------------------------------------------------
+# Timing model
+# -----------------------------------------------------------------------------
+if {$step eq "model"} {
+    set corner $::env(VIEWS_CORNER)
+
+    read_libraries
+    read_db $::env(VIEWS_DB)
+    read_sdc $work/$design.func.model.sdc
+    read_spef [corner_spef $corner]
+
+    write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+}
+
+puts "views: $step done"

@@ -1,0 +1,303 @@
+# -----------------------------------------------------------------------------
+# views.mk : hand-off views of the frozen and the ECO design
+# -----------------------------------------------------------------------------
+
+views_default_goal := $(.DEFAULT_GOAL)
+
+VIEWS_BUILD      := build/views
+VIEWS_THREADS    ?= 4
+VIEWS_PYTHON     ?= $(PYTHON_EXE)
+VIEWS_OPENROAD   ?= openroad -no_splash -exit
+VIEWS_STA        ?= sta -no_splash -exit
+
+VIEWS_DESIGN     := mpcp_dba
+VIEWS_MODES      := func shift
+VIEWS_MACROS     := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# The corners run from the slowest to the fastest. Each SPEF is the one
+# extraction with its capacitance unit scaled, as the sign-off command does.
+VIEWS_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_SDC_CORNER := slow_1p08V_125C
+VIEWS_ARC_CORNER := slow_1p08V_125C
+
+# corner                          capacitance scale
+views_scale_slow_1p08V_125C       := 1.12
+views_scale_typ_1p20V_25C         := 1
+views_scale_fast_1p32V_m40C       := 0.88
+
+# The SRAMs' fast view is characterized at -55 C.
+views_sram_corner_slow_1p08V_125C := slow_1p08V_125C
+views_sram_corner_typ_1p20V_25C   := typ_1p20V_25C
+views_sram_corner_fast_1p32V_m40C := fast_1p32V_m55C
+
+VIEWS_SPEF_CORNERS = $(foreach corner,$(VIEWS_CORNERS),$(corner) $(views_scale_$(corner)))
+
+# -----------------------------------------------------------------------------
+# Designs
+# -----------------------------------------------------------------------------
+# Each design is read from the folder of its last layout stage, which holds
+# the database and its DEF, and from its merged GDS. The ECO design takes
+# the cell Liberty, technology LEF and extraction rules of the updated kit.
+# An empty cell folder means the kit's own cell views.
+FROZEN_FLOW_STAGE ?= build/flow/repair
+FROZEN_GDS        ?= build/flow/gds/$(VIEWS_DESIGN).gds
+FROZEN_RULES      ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FROZEN_TECH_LEF   ?= $(call views_kit_file,lef,sg13g2_tech.lef)
+FROZEN_CELL_LIBS  ?=
+
+ECO_FLOW_STAGE    ?= build/eco/flow/repair
+ECO_GDS           ?= build/eco/gds/$(VIEWS_DESIGN).gds
+ECO_KIT           ?= build/eco/kit
+ECO_RULES         ?= $(ECO_KIT)/IHP_rcx_patterns.rules
+ECO_TECH_LEF      ?= $(ECO_KIT)/lef/sg13g2_tech.lef
+ECO_CELL_LIBS     ?= $(ECO_KIT)/lib
+
+# The frozen design's DEF and GDS are targets of the flow, so make brings
+# them up to date first. The ECO design's are targets only where the ECO's
+# make include comes first, and are otherwise only checked for.
+FROZEN_TARGETS    ?= $(FROZEN_FLOW_STAGE)/$(VIEWS_DESIGN).def $(FROZEN_GDS)
+ECO_TARGETS       ?= $(if $(ECO_REPAIR),$(ECO_REPAIR) $(ECO_GDS))
+
+# -----------------------------------------------------------------------------
+# Kit views
+# -----------------------------------------------------------------------------
+# Views are taken as the flow takes them: the platform's copy where there is
+# one, else the kit's. A view found in neither keeps a name that the input
+# check reports.
+VIEWS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+VIEWS_KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# $(call views_kit_file,KIND,NAME)
+views_kit_file = $(or $(firstword $(wildcard $(VIEWS_PLATFORM)/$(1)/$(2) $(VIEWS_KIT)/sg13g2_stdcell/$(1)/$(2) \
+    $(VIEWS_KIT)/sg13g2_sram/$(1)/$(2))),missing-kit-view/$(1)/$(2))
+
+# $(call views_libs,CORNER,CELL_FOLDER)
+views_libs = $(if $(strip $(2)),$(strip $(2))/sg13g2_stdcell_$(1).lib,\
+    $(call views_kit_file,lib,sg13g2_stdcell_$(1).lib)) \
+    $(foreach macro,$(VIEWS_MACROS),$(call views_kit_file,lib,$(macro)_$(views_sram_corner_$(1)).lib))
+
+# $(call views_lefs,TECH_LEF)
+views_lefs = $(1) $(call views_kit_file,lef,sg13g2_stdcell.lef) \
+    $(foreach macro,$(VIEWS_MACROS),$(call views_kit_file,lef,$(macro).lef))
+
+# $(call views_all_libs,CELL_FOLDER)
+views_all_libs = $(foreach corner,$(VIEWS_CORNERS),$(call views_libs,$(corner),$(1)))
+
+# Libraries of every corner for the reader, as a Tcl dictionary
+# $(call views_libraries,CELL_FOLDER)
+views_libraries = $(foreach corner,$(VIEWS_CORNERS),$(corner) {$(call views_libs,$(corner),$(1))})
+
+.PHONY: views views-check views-check-selftest FORCE
+
+# Each step runs on VIEWS_THREADS threads, so the steps run one at a time.
+.NOTPARALLEL: views views-check views-frozen views-eco views-check-frozen views-check-eco
+
+views: views-frozen views-eco
+
+views-check: views-check-frozen views-check-eco
+
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+# Runs a step with its log in the design's folder, and shows the end of the
+# log on failure.
+# $(call views_run,DESIGN,STEP,COMMAND)
+define views_run
+	@mkdir -p $(VIEWS_BUILD)/$(1)/logs
+	@echo "views-$(1): $(2)"
+	@$(3) > $(VIEWS_BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(VIEWS_BUILD)/$(1)/logs/$(2).log; \
+	    echo "views-$(1): $(2) failed, see $(VIEWS_BUILD)/$(1)/logs/$(2).log"; exit 1; }
+endef
+
+# Runs a reader and prints its verdicts, as one shell command. A reader
+# fails on its own FAIL lines, on an exit other than 0 and on any warning of
+# the tool, except those that match ALLOWED.
+# $(call views_reader,LOG,COMMAND,ALLOWED)
+views_reader = mkdir -p $(dir $(1)); $(2) > $(1) 2>&1; status=$$?; \
+    grep '^views_read: \(PASS\|FAIL\)' $(1); \
+    warnings=$$(grep -i '^\[\?warning' $(1) | grep -v -e '$(or $(3),^$$)' | head -n 5); \
+    if [ -n "$$warnings" ]; then echo "$$warnings"; echo "FAIL: warnings in $(1)"; exit 1; fi; \
+    if [ $$status -ne 0 ] || ! grep -q '^views_read: .* done$$' $(1); then \
+        tail -n 20 $(1); echo "FAIL: see $(1)"; exit 1; fi
+
+# The netlist with supply pins is read by the timer, which knows no supply
+# pins of the cells.
+VIEWS_SUPPLY_WARNING := port \(VDD\|VSS\|VDD!\|VSS!\|VDDARRAY!\) not found
+
+# -----------------------------------------------------------------------------
+# Views of one design
+# -----------------------------------------------------------------------------
+# The stamp holds the hash of the design's layout, the kit views, the
+# constraints and the scripts, and is rewritten only when that hash changes.
+# A missing input stops the design's views with its name.
+# $(call views_design,DESIGN,STAGE,GDS,RULES,TECH_LEF,CELL_FOLDER,TARGETS)
+define views_design
+views_$(1)_cells  := $(6)
+views_$(1)_out    := $(VIEWS_BUILD)/$(1)
+views_$(1)_view   := $(VIEWS_BUILD)/$(1)/$(VIEWS_DESIGN)
+views_$(1)_odb    := $(2)/$(VIEWS_DESIGN).odb
+views_$(1)_def    := $(2)/$(VIEWS_DESIGN).def
+views_$(1)_lefs    = $$(call views_lefs,$(5))
+views_$(1)_libs    = $$(call views_libraries,$$(views_$(1)_cells))
+views_$(1)_inputs  = $$(views_$(1)_odb) $$(views_$(1)_def) $(3) $(4) $$(views_$(1)_lefs) \
+    $$(call views_all_libs,$$(views_$(1)_cells)) flow/views.tcl flow/settings.tcl \
+    $$(foreach mode,$$(VIEWS_MODES),constraints/$$(VIEWS_DESIGN).$$(mode).sdc)
+views_$(1)_env     = VIEWS_OUT=$$(views_$(1)_out) VIEWS_THREADS=$$(VIEWS_THREADS)
+views_$(1)_stamp  := $(VIEWS_BUILD)/stamps/$(1).sha
+views_$(1)_arcs   := $(VIEWS_BUILD)/$(1)/check/arcs_$(VIEWS_ARC_CORNER).txt
+
+$$(views_$(1)_stamp): $(7) FORCE
+	@for file in $$(views_$(1)_inputs); do \
+	    test -f $$$$file || { echo "views-$(1): FAIL no $$$$file, an input of the $(1) views"; exit 1; }; done
+	@mkdir -p $$(@D)
+	@{ cat $$(views_$(1)_inputs); echo '$$(VIEWS_SPEF_CORNERS) $$(VIEWS_OPENROAD) $$(LAYOUT)'; \
+	    echo '$$(TOOL_VERSIONS)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "views-$(1): inputs changed"; fi
+
+# Parasitics, one SPEF a corner
+views_$(1)_spefs := $$(foreach corner,$$(VIEWS_CORNERS),$$(views_$(1)_out)/$$(VIEWS_DESIGN)_$$(corner).spef)
+
+$$(views_$(1)_spefs) &: $$(views_$(1)_stamp)
+	$$(call views_run,$(1),parasitics,env $$(views_$(1)_env) VIEWS_STEP=parasitics VIEWS_RULES=$(4) \
+	    VIEWS_SPEF_CORNERS="$$(VIEWS_SPEF_CORNERS)" VIEWS_LEFS="$$(views_$(1)_lefs)" VIEWS_DEF=$$(views_$(1)_def) \
+	    $$(VIEWS_OPENROAD) flow/views.tcl)
+
+# Stand-alone constraints of each mode, and the copy that the model reads
+$$(foreach mode,$$(VIEWS_MODES),$$(eval $$(call views_mode,$(1),$$(mode))))
+
+# Abstract and netlists
+views_$(1)_abstract := $$(views_$(1)_out)/$$(VIEWS_DESIGN).lef $$(views_$(1)_out)/$$(VIEWS_DESIGN).v \
+    $$(views_$(1)_out)/$$(VIEWS_DESIGN).pg.v $$(views_$(1)_out)/work/die.txt
+
+$$(views_$(1)_abstract) &: $$(views_$(1)_stamp)
+	$$(call views_run,$(1),abstract,env $$(views_$(1)_env) VIEWS_STEP=abstract VIEWS_DB=$$(views_$(1)_odb) \
+	    $$(LAYOUT) flow/views.tcl)
+
+# Timing models, one session a corner
+$$(foreach corner,$$(VIEWS_CORNERS),$$(eval $$(call views_model,$(1),$$(corner))))
+
+views_$(1)_models := $$(foreach corner,$$(VIEWS_CORNERS),$$(views_$(1)_out)/$$(VIEWS_DESIGN)_$$(corner).lib)
+
+# GDS
+$$(views_$(1)_out)/$$(VIEWS_DESIGN).gds: $$(views_$(1)_stamp)
+	@mkdir -p $$(@D)
+	cp $(3) $$@
+
+views_$(1)_files := $$(views_$(1)_out)/$$(VIEWS_DESIGN).gds $$(views_$(1)_abstract) $$(views_$(1)_models) \
+    $$(views_$(1)_spefs) $$(foreach mode,$$(VIEWS_MODES),$$(views_$(1)_out)/$$(VIEWS_DESIGN).$$(mode).sdc)
+
+.PHONY: views-$(1) views-check-$(1)
+views-$(1): $$(views_$(1)_files)
+	@echo "views-$(1): $$(words $$(views_$(1)_files)) files in $$(views_$(1)_out)"
+
+# Checks: content, one reading by each tool that integration uses, and the
+# model's port timing against the full design's
+views-check-$(1): views-$(1)
+	@mkdir -p $$(views_$(1)_out)/check
+	$$(VIEWS_PYTHON) scripts/views_check.py --design $$(VIEWS_DESIGN) --die $$(views_$(1)_out)/work/die.txt \
+	    --gds $$(views_$(1)_view).gds --lef $$(views_$(1)_view).lef \
+	    --netlist $$(views_$(1)_view).v --supply-netlist $$(views_$(1)_view).pg.v \
+	    --sdc $$(foreach mode,$$(VIEWS_MODES),$$(mode)=$$(views_$(1)_view).$$(mode).sdc) \
+	    --spef $$(foreach corner,$$(VIEWS_CORNERS),$$(corner)=$$(views_$(1)_view)_$$(corner).spef) \
+	    --scale $$(foreach corner,$$(VIEWS_CORNERS),$$(corner)=$$(views_scale_$$(corner))) \
+	    --liberty $$(foreach corner,$$(VIEWS_CORNERS),$$(corner)=$$(views_$(1)_view)_$$(corner).lib)
+	@$$(call views_reader,$$(views_$(1)_out)/check/abstract.log,env VIEWS_READ=abstract \
+	    VIEWS_FOLDER=$$(views_$(1)_out) VIEWS_TECH_LEF=$(5) VIEWS_LEF=$$(views_$(1)_view).lef \
+	    $$(VIEWS_OPENROAD) scripts/views_read.tcl)
+	@$$(call views_reader,$$(views_$(1)_out)/check/supply.log,env VIEWS_READ=supply \
+	    VIEWS_FOLDER=$$(views_$(1)_out) VIEWS_CORNER=$$(VIEWS_SDC_CORNER) VIEWS_LIBRARIES="$$(views_$(1)_libs)" \
+	    $$(VIEWS_STA) scripts/views_read.tcl,$$(VIEWS_SUPPLY_WARNING))
+	@$$(foreach mode,$$(VIEWS_MODES),$$(foreach corner,$$(VIEWS_CORNERS),\
+	    ( $$(call views_timing,$$(views_$(1)_out),$$(mode),$$(corner),$$(views_$(1)_cells)) ) &&)) true
+	@$$(call views_reader,$$(views_$(1)_out)/check/ports.log,env VIEWS_READ=ports \
+	    VIEWS_FOLDER=$$(views_$(1)_out) VIEWS_CORNER=$$(VIEWS_ARC_CORNER) VIEWS_LIBRARIES="$$(views_$(1)_libs)" \
+	    $$(VIEWS_STA) scripts/views_read.tcl)
+	@$$(call views_reader,$$(views_$(1)_out)/check/models.log,env VIEWS_READ=models \
+	    VIEWS_FOLDER=$$(views_$(1)_out) VIEWS_CORNER=$$(VIEWS_ARC_CORNER) VIEWS_LIBRARIES="$$(views_$(1)_libs)" \
+	    $$(VIEWS_STA) scripts/views_read.tcl)
+	@$$(VIEWS_PYTHON) scripts/views_arcs.py --design $$(views_$(1)_out)/check/ports_design.rpt \
+	    --model $$(views_$(1)_out)/check/ports_model.rpt --corner $$(VIEWS_ARC_CORNER) \
+	    > $$(views_$(1)_arcs) || { cat $$(views_$(1)_arcs); exit 1; }
+	@tail -n 1 $$(views_$(1)_arcs)
+	@echo "views-check-$(1): every view read, see $$(views_$(1)_arcs)"
+endef
+
+# $(call views_mode,DESIGN,MODE)
+define views_mode
+$$(views_$(1)_out)/$$(VIEWS_DESIGN).$(2).sdc $$(views_$(1)_out)/work/$$(VIEWS_DESIGN).$(2).model.sdc &: \
+        $$(views_$(1)_out)/$$(VIEWS_DESIGN)_$$(VIEWS_SDC_CORNER).spef
+	$$(call views_run,$(1),constraints_$(2),env $$(views_$(1)_env) VIEWS_STEP=constraints VIEWS_MODE=$(2) \
+	    VIEWS_CORNER=$$(VIEWS_SDC_CORNER) VIEWS_SDC=constraints/$$(VIEWS_DESIGN).$(2).sdc \
+	    VIEWS_LIBS="$$(call views_libs,$$(VIEWS_SDC_CORNER),$$(views_$(1)_cells))" VIEWS_LEFS="$$(views_$(1)_lefs)" \
+	    VIEWS_DEF=$$(views_$(1)_def) $$(VIEWS_OPENROAD) flow/views.tcl)
+endef
+
+# $(call views_model,DESIGN,CORNER)
+define views_model
+$$(views_$(1)_out)/$$(VIEWS_DESIGN)_$(2).lib: $$(views_$(1)_out)/work/$$(VIEWS_DESIGN).func.model.sdc \
+        $$(views_$(1)_out)/$$(VIEWS_DESIGN)_$(2).spef
+	$$(call views_run,$(1),model_$(2),env $$(views_$(1)_env) VIEWS_STEP=model VIEWS_CORNER=$(2) \
+	    VIEWS_LIBS="$$(call views_libs,$(2),$$(views_$(1)_cells))" VIEWS_DB=$$(views_$(1)_odb) $$(LAYOUT) flow/views.tcl)
+endef
+
+# One mode at one corner in the timer
+# $(call views_timing,FOLDER,MODE,CORNER,CELL_FOLDER)
+views_timing = $(call views_reader,$(1)/check/timing_$(2)_$(3).log,env VIEWS_READ=timing VIEWS_FOLDER=$(1) \
+    VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_LIBRARIES="$(call views_libraries,$(4))" \
+    $(VIEWS_STA) scripts/views_read.tcl)
+
+$(eval $(call views_design,frozen,$(FROZEN_FLOW_STAGE),$(FROZEN_GDS),$(FROZEN_RULES),$(FROZEN_TECH_LEF),\
+    $(FROZEN_CELL_LIBS),$(FROZEN_TARGETS)))
+$(eval $(call views_design,eco,$(ECO_FLOW_STAGE),$(ECO_GDS),$(ECO_RULES),$(ECO_TECH_LEF),$(ECO_CELL_LIBS),\
+    $(ECO_TARGETS)))
+
+# -----------------------------------------------------------------------------
+# Self-test
+# -----------------------------------------------------------------------------
+# Each check must fail on a bad input, at each item named for it. The bad
+# inputs stand in a scratch folder beside links to the frozen design's views,
+# and views given in the wrong role stand in for a model or SPEF of the wrong
+# corner.
+VIEWS_SELFTEST := $(VIEWS_BUILD)/selftest
+views_slowest  := $(firstword $(VIEWS_CORNERS))
+views_middle   := $(word 2,$(VIEWS_CORNERS))
+views_fastest  := $(lastword $(VIEWS_CORNERS))
+
+# $(call views_expect_failure,CASE,COMMAND,PATTERNS)
+define views_expect_failure
+	@if ( $(2) ) > $(VIEWS_SELFTEST)/$(1).log 2>&1; then \
+	    cat $(VIEWS_SELFTEST)/$(1).log; echo "$(1): the bad input passed"; exit 1; fi
+	@for pattern in $(3); do \
+	    grep -q -- "$$pattern" $(VIEWS_SELFTEST)/$(1).log || { \
+	        cat $(VIEWS_SELFTEST)/$(1).log; echo "$(1): no failure at $$pattern"; exit 1; }; \
+	done
+	@echo "$(1): failed as it must"
+endef
+
+views-check-selftest: views-frozen
+	@rm -rf $(VIEWS_SELFTEST) && mkdir -p $(VIEWS_SELFTEST)
+	@for file in $(VIEWS_DESIGN).v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DESIGN)_$(corner).spef); do \
+	    ln -s $(abspath $(VIEWS_BUILD)/frozen)/$$file $(VIEWS_SELFTEST)/$$file; done
+	@cp tests/cases/views_sdc_helper.sdc $(VIEWS_SELFTEST)/$(VIEWS_DESIGN).func.sdc
+	$(call views_expect_failure,views_content,$(VIEWS_PYTHON) scripts/views_check.py --design $(VIEWS_DESIGN) \
+	    --die tests/cases/views_die_bad.txt --gds $(views_frozen_view).gds --lef $(views_frozen_view).lef \
+	    --netlist $(views_frozen_view).pg.v --supply-netlist $(views_frozen_view).pg.v \
+	    --sdc func=tests/cases/views_sdc_helper.sdc \
+	    --spef $(views_slowest)=$(views_frozen_view)_$(views_fastest).spef \
+	    --scale $(views_slowest)=$(views_scale_$(views_slowest)) \
+	    --liberty $(views_slowest)=$(views_frozen_view)_$(views_slowest).lib \
+	    $(views_middle)=$(views_frozen_view)_$(views_middle).lib \
+	    $(views_fastest)=$(views_frozen_view)_$(views_slowest).lib,\
+	    "FAIL  gds_bbox" "FAIL  lef_size" "FAIL  sdc_plain" "FAIL  spef_scale" "FAIL  liberty_corner" \
+	    "FAIL  liberty_order" "FAIL  netlist")
+	$(call views_expect_failure,views_abstract,$(call views_reader,$(VIEWS_SELFTEST)/abstract.log,\
+	    env VIEWS_READ=abstract VIEWS_FOLDER=$(VIEWS_SELFTEST) VIEWS_TECH_LEF=$(FROZEN_TECH_LEF) \
+	    VIEWS_LEF=tests/cases/views_abstract_bad.lef $(VIEWS_OPENROAD) scripts/views_read.tcl),\
+	    "FAIL no obstruction on Metal4" "FAIL no obstruction on Metal5" "FAIL supply pin VDD on TopMetal1" \
+	    "FAIL 3 signal pins")
+	$(call views_expect_failure,views_timing,$(call views_timing,$(VIEWS_SELFTEST),func,$(VIEWS_SDC_CORNER),\
+	    $(FROZEN_CELL_LIBS)),"missing_q" "FAIL: warnings")
+
+.DEFAULT_GOAL := $(views_default_goal)
