@@ -30,7 +30,9 @@ top-level testbench (``tb/mpcp_dba_tb.sv``) and the protocol models
      - A clock gate is enabled while its unit holds a valid stage, queued
        descriptor, transmit valid or outstanding credit, and one cycle ahead
        by the upstream valid.
-     - ``latency``, ``backpressure``. Gate-level simulation not run yet.
+     - ``latency``, ``backpressure``, and every testbench run on the
+       synthesized and routed netlists (sign-off ``gatesim``, runs full_r1
+       and eco_r1). Four-state run (``make xsim``).
    * - DR-2
      - A core reset with the time at 0x9000_0000 sets NF to 0, which reads
        as 30 s ahead. Passed windows are not expired without a request.
@@ -87,8 +89,10 @@ top-level testbench (``tb/mpcp_dba_tb.sv``) and the protocol models
      - serious
      - The SRAM branch is built about 1.0 ns early at the slow corner
        (0.45 ns at the fast corner). No delay cells on SRAM inputs.
-     - Routed hold sign-off at slow and fast, not run yet. ECO hold-buffer
-       figure, not run yet.
+     - Whole sign-off of the frozen layout (run full_r1): hold +0.366 ns
+       slow, +0.110 ns fast; SRAM lead 1.128 / 0.473 ns (``make
+       check-clocks``). Post-ECO: run eco_r1, hold buffers 0.18% of the cell
+       area (``make check-eco``).
    * - DR-9
      - A transfer in the first cycle after ``fabric_rst_n`` rises meets a
        slave still held by its synchronizer and is answered OKAY. A reset
@@ -97,8 +101,8 @@ top-level testbench (``tb/mpcp_dba_tb.sv``) and the protocol models
      - ``cfg_ahb`` uses the AHB reset directly, each bridge half resets only
        itself, and the core's state reaches the fabric half as a
        synchronized status bit. Waiting accesses end with ERROR.
-     - ``reset_core``, ``reset_fabric``. Crossing check at sign-off, not run
-       yet.
+     - ``reset_core``, ``reset_fabric``, sign-off ``crossings`` (runs
+       full_r1 and eco_r1).
    * - DR-10
      - Software fills all 16 entries, and the next discovery insert pushes
        out a software window.
@@ -143,7 +147,8 @@ top-level testbench (``tb/mpcp_dba_tb.sv``) and the protocol models
      - minor
      - 400 to 600 cells a window in the budget, and a registered copy of
        the current time plus the lead beside the allocator.
-     - Placed timing at the slow corner
+     - Placed timing at the slow corner, routed setup +0.786 ns (run
+       full_r1)
    * - R2-1
      - Guard 64, window [10000,20000) and C = 20,001. The window does not
        end after C, so the burst starts at 20,001 with no guard after the
@@ -237,3 +242,59 @@ model rules are those of the protocol models document.
      - Such a poll is dropped without a grant when the LLID's state word is
        written before its slot B.
      - ``races``, ``model/pipeline.m`` (``pipe-poll-after-retire``)
+
+The closure of the frozen design and the kit update brought the findings
+below. They changed the flow, not the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - The route stage read hold at the fast corner up to 18 ps better than
+       sign-off (+0.035 against +0.017 ns). It used the layout tool's own
+       extraction at nominal capacitance, with the cut resistances of the
+       wire estimates (2 ohm for 20), and the ECO would have steered by it.
+     - serious
+     - Routed stages are extracted as sign-off extracts (OpenROAD, LEF
+       values, capacitance x1.12 slow and x0.88 fast). A repair stage on the
+       routed database pads hold to 0.05 ns at the fast corner.
+     - runs/hold-correlation.rst: within 3.6 ps of sign-off on the worst 20
+       endpoints. Run full_r1: hold +0.110 ns fast.
+   * - C-2
+     - The kit's extra DRC rules had never been run on the GDS, and the
+       specification allows no DRC waiver.
+     - minor
+     - ``make drc-extra-frozen`` and ``make drc-extra-eco`` run them once on
+       each GDS.
+     - runs/extra-drc.rst
+   * - C-3
+     - Nine mutants survived the bench, which sees only the ports. Eight
+       change a register, an enable or a clock gate.
+     - minor
+     - Bench assertions bound into the RTL units see the eight. The ninth
+       (``rs_cancellable`` at the move write) is equivalent.
+     - ``tests/bench.mk`` with ``tb/mpcp_dba_probes.sv``, ``make
+       probes-selftest``; verification document, section 2.1
+   * - C-4
+     - The frozen design holds 13,823 cells that the kit update bans
+       (5,901 ``inv_1``, 3,397 ``buf_1``, 3,135 ``nand2_1``, 1,390
+       ``nor2_1``), 14.7% of the standard-cell area, in every region of the
+       core. No delay cell is placed.
+     - serious
+     - The ECO resizes each in place to its drive-2 twin and legalizes the
+       swapped cells with the others locked.
+     - ``make census-frozen``; ``make check-eco`` (none left, run eco_r1)
+   * - C-5
+     - The vertical passages beside the middle-band SRAMs carry Metal2 at
+       96 to 98% of their tracks and Metal4 at 88 to 91%. Global route
+       counts 5 edges above their adjusted capacity, under the limit of 10.
+     - minor
+     - None in the frozen floorplan. A wider channel between ``u_reg_state``
+       and ``u_sla`` would remove it.
+     - runs/global-route.rst, ``make congestion-map``

@@ -7,8 +7,8 @@ mpcp_dba Integration Notes
 ========================================
 
 The OLT chip carries one ``mpcp_dba`` block for each PON port, four in all.
-Each instance is a hardened macro of about 1,833 x 1,410 um with six SRAMs
-inside, so the four take about 10.3 mm2. The instances share nothing inside
+Each instance is a hardened macro of 1,813.44 x 1,402.38 um (2.54 mm2) with
+six SRAMs inside, so the four take about 10.2 mm2. The instances share nothing inside
 the block. Each instance has MAC receive and transmit ports, an MPCP time
 input, an AHB-Lite slave with a 4 KB address window and an interrupt.
 
@@ -138,9 +138,11 @@ south  ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``,     264 um gap 
 
 Signals inside the block use Metal1 to Metal5, and TopMetal1 and TopMetal2
 carry its power grid, so chip signals are routed around the block. The LEF
-abstract carries no antenna figures for the block's pins. The chip therefore
-places an antenna diode (``sg13g2_antennanp``) beside each block input and
-beside each gate that a block output drives.
+abstract gives the antenna gate and metal areas of each signal pin (217
+inputs carry a gate area). A chip flow that reads them checks the nets across
+the block's edge. One that does not places an antenna diode
+(``sg13g2_antennanp``) beside each block input and beside each gate that a
+block output drives.
 
 5 Power
 =======
@@ -158,22 +160,119 @@ a total of 5%, for example, the chip may lose 2% up to each instance.
 6 Hand-off views
 ================
 
-The views below are delivered for the frozen design and again for the design
-after the ECO that applies the late kit update. The Makefile of the block
-builds them from the routed database. The views of the ECO design assume the
-updated kit, with the banned cells removed and the raised wire capacitance.
+The block is handed over as the views below, once for the frozen design and
+once for the design after the ECO that applies the late kit update. ``make
+views`` writes them from the last layout stage of each design into
+``build/views/frozen`` and ``build/views/eco``, and ``make views-check`` reads
+each view back with the tool that integration uses: the timer for the
+Liberty, SPEF, netlist and SDC files, OpenROAD for the LEF and KLayout for
+the GDS. The views of the ECO design are made with the updated kit, so their
+parasitics carry the raised Metal1 to Metal5 capacitance and their netlist
+holds no banned cell.
 
-=========  =========================================================================
-View       Content
-=========  =========================================================================
-GDS        the routed block, with the standard cells and SRAMs merged in
-LEF        abstract with pins, obstructions and supply pins
-Liberty    timing model for the slow (1.08 V, 125 C) and fast corners, with the
-           clock insertion delays
-netlist    Verilog netlist of the routed block, with the scan chains
-SPEF       parasitics of the routed block for each extraction corner
-SDC        constraints for the modes ``func`` and ``shift``
-=========  =========================================================================
+6.1 Files
+---------
+
+Each folder contains the files listed below. CORNER stands for one of the
+corners of section 6.2.
+
+=========================  ======================================================
+File                       Content
+=========================  ======================================================
+``mpcp_dba.gds``           routed block with the standard cells and SRAMs merged in
+``mpcp_dba.lef``           abstract with the pins and their antenna figures,
+                           obstructions on Metal1 to TopMetal2, supply pins on
+                           TopMetal2
+``mpcp_dba.v``             Verilog netlist with the scan chains, no fill cells
+``mpcp_dba.pg.v``          the same netlist with its VDD and VSS connections
+``mpcp_dba_CORNER.lib``    timing model of the block as the cell ``mpcp_dba``
+``mpcp_dba_CORNER.spef``   parasitics of the routed block
+``mpcp_dba.func.sdc``      constraints of the functional mode
+``mpcp_dba.shift.sdc``     constraints of the scan shift mode
+=========================  ======================================================
+
+6.2 Corners
+-----------
+
+Models and parasitics are given at the corners below. The parasitics of all
+three come from one extraction with the kit's OpenRCX rules (the updated
+rules for the ECO design), as in sign-off, and the capacitance unit of each
+SPEF file scales it for its corner.
+
+===================  ===============  ===============  ==================
+Corner               Standard cells   SRAMs            SPEF capacitance
+===================  ===============  ===============  ==================
+``slow_1p08V_125C``  1.08 V, 125 C    1.08 V, 125 C    1.12 PF
+``typ_1p20V_25C``    1.20 V, 25 C     1.20 V, 25 C     1 PF
+``fast_1p32V_m40C``  1.32 V, -40 C    1.32 V, -55 C    0.88 PF
+===================  ===============  ===============  ==================
+
+6.3 Constraints
+---------------
+
+The SDC files hold the block's own constraints of each mode with every port
+budget written as a number. Each port delay counts from a reference register
+whose clock arrival is nearest the mean arrival of its clock (section 3),
+chosen on the routed design at the slow corner. The files source no other
+file. Read with the netlist and SPEF, they give the block's sign-off slacks
+at the slow corner, and the same within 4 ps at the typical and fast corners.
+
+6.4 Timing models
+-----------------
+
+Each model is written with only its own corner loaded, from the functional
+constraints without the driving cells of the inputs. It contains the setup
+and hold checks of the inputs, the clock-to-output arcs, the minimum period
+and pulse width of each clock, and the insertion delay of each clock as its
+minimum and maximum clock tree paths. The scan shift mode has no model.
+
+A model gives the block's own timing only where the chip's clocks are
+propagated and the chip applies the 5% derates on cell delays, early and
+late. With ideal clocks the timer takes the model's clock tree delays out of
+its arcs. The checks of the model already contain the block's derates, and
+its clock-to-output arcs do not.
+
+The insertion delays of the models, for a clock edge of zero slew at the pin,
+are listed below as minimum and maximum in ns. The minimum of ``core_clk`` is
+that of the SRAMs, which are clocked early.
+
+======  ==============  ==============  ==============  ==============
+Design  Clock           Slow            Typical         Fast
+======  ==============  ==============  ==============  ==============
+frozen  ``core_clk``    1.051 / 2.279   0.669 / 1.446   0.453 / 0.980
+frozen  ``fabric_clk``  0.354 / 0.361   0.227 / 0.234   0.159 / 0.164
+ECO     ``core_clk``    1.087 / 2.339   0.692 / 1.482   0.467 / 1.008
+ECO     ``fabric_clk``  0.357 / 0.364   0.229 / 0.235   0.160 / 0.165
+======  ==============  ==============  ==============  ==============
+
+6.5 Accuracy of the models
+--------------------------
+
+``make views-check`` times 16 ports of the full design at the slow corner
+with the constraints that the model was written from, times the slow model
+in a wrapper with the same clocks, loads and derates, and compares the setup
+and hold checks of the inputs and the clock-to-output times of the outputs.
+The largest difference was 0.006 ns for both designs, except the setup check
+of ``tx_ready`` in the frozen model, which the model makes 0.101 ns longer than
+the full design. That error is on the safe side. Its cause was not found.
+
+6.6 Frozen and post-ECO views
+-----------------------------
+
+The two sets have the same outline, pins, pin order, macros, scan chains and
+logic, which the sign-off command's frozen check holds. They differ as listed
+below. Either set can be placed in the chip, and the chip's timing must be
+closed with the set that it tapes out.
+
+=========================  =======================  =========================
+Item                       Frozen                   Post-ECO
+=========================  =======================  =========================
+Standard cells (area)      608,058 um2              641,810 um2
+Banned cells               13,823                   none
+Hold buffers               81                       129
+``core_clk`` insertion     1.051 / 2.279 ns slow    1.087 / 2.339 ns slow
+Wire capacitance           kit                      Metal1 to Metal5 +10%
+=========================  =======================  =========================
 
 7 Scan and test mode
 ====================

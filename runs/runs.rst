@@ -167,6 +167,16 @@ fix and the figures before and after.
      - 0
      - 608,058
      - hold-correlation.rst
+   * - eco_r1
+     - post-ECO, whole sign-off, all checks but record
+     - 0.000 (+0.365)
+     - 0.000
+     - +0.365
+     - +0.113
+     - --
+     - 0
+     - 641,810
+     - eco.rst
 
 WNS is the worst negative slack, 0.000 when every path meets timing. The
 worst slack itself is given in parentheses. The place-repair row was entered
