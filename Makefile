@@ -41,7 +41,7 @@ REPAIR_RC   := $(BUILD)/repair/parasitics/fast.spef
 GDS         := $(BUILD)/gds/$(DESIGN).gds
 LAYOUT_PNG  := $(BUILD)/gds/layout.png
 
-.PHONY: function drc-extra-frozen drc-extra-eco signoff signoff-frozen signoff-eco signoff-eco-block check-eco-floorplan check-eco-clocks signoff-block check-clocks check-clocks-selftest all synth floorplan scan pdn global stitch place cts global_route route repair gds equiv equiv-selftest \
+.PHONY: function probes probes-selftest drc-extra-frozen drc-extra-eco signoff signoff-frozen signoff-eco signoff-eco-block check-eco-floorplan check-eco-clocks signoff-block check-clocks check-clocks-selftest all synth floorplan scan pdn global stitch place cts global_route route repair gds equiv equiv-selftest \
         check-floorplan check-floorplan-selftest check-constraints-selftest early ci model clean FORCE
 
 all: gds check-floorplan
@@ -322,7 +322,16 @@ drc-extra-frozen: gds
 drc-extra-eco: eco
 	$(call drc_extra,$(DESIGN)_eco,drc_extra_eco)
 
-ci: function place early check-floorplan check-floorplan-selftest check-constraints-selftest check-clocks-selftest equiv
+# Every testbench run on the RTL with the probes bound into its units, and
+# the mutants that the probes must catch
+probes:
+	$(MAKE) -f tests/bench.mk bench BENCH_DIR=build/tb_probes
+
+probes-selftest:
+	$(MAKE) -f tests/probes.mk probes-selftest
+
+ci: function probes probes-selftest place early check-floorplan check-floorplan-selftest check-constraints-selftest \
+    check-clocks-selftest check-eco-selftest kit-update-selftest equiv
 
 # -----------------------------------------------------------------------------
 # Other

@@ -94,31 +94,84 @@ Mutants caught, control        14 of 20        14 of 20
 ---------------------
 
 Nine mutants survive the draw of the frozen RTL, three of the 30 over all
-modules and six of the 20 in control logic. Each was examined, and no test at
-the ports can show it, for the reason given.
+modules and six of the 20 in control logic. None of them changes what the runs
+see at the ports. Eight of them change a register, an enable or a clock gate,
+and each of these is caught by an assertion bound into the unit concerned
+(``tb/mpcp_dba_probes.sv``). The assertions state the behaviour that the plan
+and the comments of the RTL give, and are listed below.
 
-=========================================  ==============================================
-Mutant                                     Reason it cannot be seen at the ports
-=========================================  ==============================================
-``in_reset`` stuck at 0 (top)              It keeps the gated clocks running during reset
-                                           only; every register that an output depends
-                                           on has an asynchronous reset.
-reset of ``reg_ctrl.rs_addr_q`` lost       The address is used only while its request
-                                           flag, which is reset, is high.
-``poll_sched`` round flag cleared at the   The flag that stops the poll sweep's SRAM
-wrong phase, or in every frame (two        reads then stays high longer. That costs
-mutants)                                   power only.
-``reg_ctrl.on_path`` loaded in every       The mover and path do not change between the
-state                                      two states where it differs.
-``reg_ctrl.job_rtt`` loaded while idle     Every job that uses it loads it when popped.
-reset of ``reg_ctrl.discovery_enable_q``   The core clock runs through the reset, while
-lost                                       ``CTRL`` holds the enable at 0, so the flop is
-                                           0 at the release.
-``cfg_regs.ind_busy`` stuck at 0           The bridge cannot start a new access before
-                                           the indirect command has ended.
-``reg_ctrl`` move write not marking its    Every path to the move write clears the flag
-request as not cancellable                 before it, so the mutant holds the same value.
-=========================================  ==============================================
+===============================  ============  ==================================================
+Assertion                        Unit          Intended behaviour
+===============================  ============  ==================================================
+``unit_clocks_in_reset``         top           Every gated unit clock pulses at each core clock
+                                               edge while the core is in reset.
+``request_reset_values``         reg_ctrl      The state word request, its address included,
+                                               holds its reset values while the core is in reset.
+``discovery_reset_values``       reg_ctrl      The discovery timer's copy of the enable is clear
+                                               from the assertion of the core reset on.
+``round_flag_falls_at_visit``    poll_sched    The round flag falls only at a registering write,
+                                               or at phase 0 of a claim frame whose visit found
+                                               the registered bit.
+``round_flag_follows_visit``     poll_sched    Such a visit always clears the round flag.
+``round_flag_rises_at_end``      poll_sched    The round flag rises only at the end of a round.
+``on_path_held``                 reg_ctrl      The places on the relocation path are taken in the
+                                               first cycle of a walk step and held until the next.
+``job_rtt_held``                 reg_ctrl      The job's round-trip time changes only when the
+                                               registration queue is popped.
+``access_started_once``          cfg_regs      An access starts once for each request, and not
+                                               again while its answer is due, as it is for the
+                                               whole of an indirect command.
+===============================  ============  ==================================================
+
+The assertions are compiled only by the testbench's own make file
+(``make -f tests/bench.mk bench`` in Verilator, ``bench-sim`` in the
+simulator), where all twelve runs pass with them. They are kept out of the
+bench of the design description, which the sign-off command also runs on the
+netlists and which must not reach inside the design. The sign-off mutant check
+simulates a flattened netlist that keeps none of the probed names, so it still
+counts the nine mutants as survivors, and the figures of section 1.3 stand.
+
+Each mutant was first applied by hand to a copy of the RTL, and the twelve runs
+were made on it in Verilator and in the simulator. ``make probes-selftest``
+(in CI) applies each of the eight as a sed script of ``tests/cases`` to a copy
+of the RTL and requires one run to fail on the named assertion. The table gives the number of
+the mutant in the draw, the assertion that fails, and the runs that fail in
+Verilator.
+
+======  ==========================================  =============================  ============================
+Number  Mutant                                      Assertion                      Failing runs
+======  ==========================================  =============================  ============================
+11      ``in_reset`` stuck at 0 (top)               ``unit_clocks_in_reset``       all twelve
+23      reset of ``reg_ctrl.rs_addr_q`` lost        ``request_reset_values``       reset_core
+30      ``poll_sched`` round flag judged at         ``round_flag_follows_visit``,  workload, sizing, wrap,
+        phases 1 to 3 of the claim frame            ``round_flag_falls_at_visit``  reset_fabric, races
+100     ``poll_sched`` round flag judged at         ``round_flag_falls_at_visit``  workload, wrap,
+        phase 0 of every frame                                                     reset_fabric, races
+93      ``reg_ctrl.on_path`` loaded in every        ``on_path_held``               registration
+        state
+94      ``reg_ctrl.job_rtt`` loaded while idle      ``job_rtt_held``               workload, registration,
+                                                                                   reset_core, reset_fabric,
+                                                                                   races
+97      reset of ``reg_ctrl.discovery_enable_q``    ``discovery_reset_values``     reset_core
+        lost
+98      ``cfg_regs.ind_busy`` stuck at 0            ``access_started_once``        all but idle
+======  ==========================================  =============================  ============================
+
+The simulator fails the same runs, except that the two lost resets fail in
+every run, because their flip-flops are unknown in the power-on reset. In
+Verilator, which starts from zeros, they fail only in the reset_core run, whose
+core reset is asserted in mid-traffic with discovery enabled. The discovery
+timer's copy of the enable then holds its old value until the first clock edge
+of the reset, and the request address holds its last value through the whole
+reset.
+
+The ninth mutant (number 106) leaves ``reg_ctrl.rs_cancellable`` unchanged at
+the move write. It stays a survivor, because it is equivalent. The flag is set
+only in the check state of a read-modify-write, and is cleared by the search
+read of a state word when a request looks for a free LLID. Every move write
+follows such a read within the same request, and nothing sets the flag in
+between, so the flag is clear at every move write with or without the
+mutant. All twelve runs pass with the mutant applied, in both simulators.
 
 2.2 Branches not covered
 ------------------------

@@ -16,6 +16,12 @@ BENCH_RUNS    ?= workload latency registration windows sizing wrap backpressure 
 
 BENCH_SOURCES := tb/mpcp_dba_ref.sv tb/mpcp_dba_sb.sv tb/mpcp_dba_if.sv \
                  tb/mpcp_dba_bench.sv tb/mpcp_dba_runs.sv tb/mpcp_dba_tb.sv
+
+# The probes are bound into units of the RTL, so they are built here only and
+# stay out of the bench of the design description, which also runs on the
+# netlists and on the mutants' flattened netlist.
+BENCH_PROBES  := tb/mpcp_dba_probes.sv
+
 BENCH_RTL     := $(sort $(wildcard rtl/*.sv))
 
 # The SRAMs take the kit's functional model; the clock gate cell takes the
@@ -34,9 +40,9 @@ BENCH_BINARY  := $(BENCH_DIR)/verilator/$(BENCH_TOP)
 # -----------------------------------------------------------------------------
 # File list, the same for both simulators
 # -----------------------------------------------------------------------------
-$(BENCH_LIST): $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) tests/bench.mk
+$(BENCH_LIST): $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_PROBES) tests/bench.mk
 	@mkdir -p $(@D)
-	@printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $@
+	@printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_PROBES) > $@
 
 # -----------------------------------------------------------------------------
 # Verilator
