@@ -65,7 +65,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set report [open $reports/route.rpt w]
-puts $report [format "%-24s %10d" cells_added [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $before]}]]
+puts $report [format "%-24s %10d" cells_added [new_cells $before]]
 puts $report [format "%-24s %10d" cells_resized $resized]
 puts $report [format "%-24s %10d" nets_routed_again [llength $nets]]
 puts $report [format "%-24s %10d" drc_violations $violations]

@@ -71,6 +71,7 @@ write_verilog -remove_cells $fill_cells $results/resize/$design.v
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
     if {[dict exists $before $name] && [lrange [dict get $before $name] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
         incr moved
     }

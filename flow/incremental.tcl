@@ -11,6 +11,17 @@ proc cell_snapshot {} {
     return $cells
 }
 
+# Cells that are not in BEFORE, fill cells aside
+proc new_cells {before} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before [$inst getName]] && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # Signal nets on a cell that is new, moved or resized since BEFORE
 proc changed_nets {before} {
     set nets {}

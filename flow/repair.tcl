@@ -57,7 +57,7 @@ save_stage repair
 write_verilog -remove_cells $fill_cells $results/repair/$design.v
 
 set report [open $reports/route.rpt w]
-puts $report [format "%-24s %10d" cells_added [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $before]}]]
+puts $report [format "%-24s %10d" cells_added [new_cells $before]]
 puts $report [format "%-24s %10d" nets_routed_again [llength $nets]]
 puts $report [format "%-24s %10d" drc_violations $violations]
 puts $report [format "%-24s %10d" antenna_nets [check_antennas -report_file $reports/antenna.rpt]]
