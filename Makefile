@@ -41,7 +41,7 @@ REPAIR_RC   := $(BUILD)/repair/parasitics/fast.spef
 GDS         := $(BUILD)/gds/$(DESIGN).gds
 LAYOUT_PNG  := $(BUILD)/gds/layout.png
 
-.PHONY: function probes probes-selftest drc-extra-frozen drc-extra-eco signoff signoff-frozen signoff-eco signoff-eco-block check-eco-floorplan check-eco-clocks signoff-block check-clocks check-clocks-selftest all synth floorplan scan pdn global stitch place cts global_route route repair gds equiv equiv-selftest \
+.PHONY: function release probes probes-selftest drc-extra-frozen drc-extra-eco signoff signoff-frozen signoff-eco signoff-eco-block check-eco-floorplan check-eco-clocks signoff-block check-clocks check-clocks-selftest all synth floorplan scan pdn global stitch place cts global_route route repair gds equiv equiv-selftest \
         check-floorplan check-floorplan-selftest check-constraints-selftest early ci model clean FORCE
 
 all: gds check-floorplan
@@ -302,6 +302,12 @@ check-eco-floorplan: $(ECO_REPAIR)
 
 check-eco-clocks: $(ECO_REPAIR_RC)
 	$(PYTHON) scripts/check_clocks.py $(ECO)/repair/clock_groups.rpt
+
+# The release bars of the sign-off command on both designs: nothing may be
+# open.
+release: gds eco
+	signoff run $(SIGNOFF) --release --out build/signoff/release
+	signoff run signoff/$(DESIGN)_eco.toml --release --out build/signoff/release_eco
 
 # The kit's extra DRC rules, which the routine runs leave out, once on each
 # design's GDS, from copies of the configurations that turn them on.

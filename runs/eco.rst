@@ -74,6 +74,8 @@ gates. The worst path moved from the ``u_reg_state`` read data to a path from
 
 Sign-off of the post-ECO layout (run eco_r1) passed every check but
 ``record``, since runs/signoff.csv had no row for the ECO configuration yet.
+The same run with ``--record`` (eco_r2) gave SIGNOFF PASS with 30 checks
+passed and wrote the ECO's figures.
 The ``frozen`` check passed on logic, ports, pins, pin order and outline, and
 ``make check-eco`` found no banned cell, 129 hold buffers at 0.18% of the
 cell area, and every macro in its frozen place.

@@ -177,6 +177,16 @@ fix and the figures before and after.
      - 0
      - 641,810
      - eco.rst
+   * - eco_r2
+     - post-ECO, whole sign-off, PASS
+     - 0.000 (+0.365)
+     - 0.000
+     - +0.365
+     - +0.113
+     - --
+     - 0
+     - 641,810
+     - eco.rst
 
 WNS is the worst negative slack, 0.000 when every path meets timing. The
 worst slack itself is given in parentheses. The place-repair row was entered

@@ -19,3 +19,23 @@ mpcp_dba,setup_slack_ns,0.785897
 mpcp_dba,synth_cells,32367
 mpcp_dba,timed_endpoints,21741
 mpcp_dba,wire_length_um,2.9195e+06
+mpcp_dba_eco,bench_gate_interval_cycles,4
+mpcp_dba_eco,bench_idle_end_ns,353132
+mpcp_dba_eco,bench_idle_start_ns,5300
+mpcp_dba_eco,bench_report_interval_cycles,4
+mpcp_dba_eco,bench_report_to_gate_cycles,8
+mpcp_dba_eco,bench_sustained_end_ns,248275
+mpcp_dba_eco,bench_sustained_start_ns,143940
+mpcp_dba_eco,cell_area_um2,641810
+mpcp_dba_eco,core_area_um2,2.47419e+06
+mpcp_dba_eco,die_area_um2,2.54313e+06
+mpcp_dba_eco,excepted_endpoints,2566
+mpcp_dba_eco,exceptions,18
+mpcp_dba_eco,hold_slack_ns,0.112589
+mpcp_dba_eco,max_delays_ns,37.695
+mpcp_dba_eco,period_ns,8.695
+mpcp_dba_eco,power_mw,25.2765
+mpcp_dba_eco,setup_slack_ns,0.365129
+mpcp_dba_eco,synth_cells,32367
+mpcp_dba_eco,timed_endpoints,21741
+mpcp_dba_eco,wire_length_um,2.93262e+06
