@@ -87,6 +87,17 @@ Mutants caught, all            27 of 30        26 of 30
 Mutants caught, control        14 of 20        14 of 20
 =============================  ==============  ==============
 
+1.4 Netlists
+------------
+
+The sign-off command runs the twelve runs on the synthesized netlist and on
+the routed netlist of each design (``gatesim``, 24 items), and all passed in
+runs full_r1 (frozen) and eco_r2 (post-ECO). The project's own checks add a
+shift of every scan chain bit for bit (``make scan-sim``) and a four-state
+run of the RTL, the synthesized and the routed netlist in which no control
+output may be unknown after reset (``make xsim``). Both passed on both
+designs. The bench with the probes of section 2.1 runs on the RTL only.
+
 2 Weaknesses
 ============
 
