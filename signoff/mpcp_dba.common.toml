@@ -160,7 +160,8 @@ reason = "the AHB reset is released synchronously to fabric_clk by the fabric, a
 # -----------------------------------------------------------------------------
 # Decks
 # -----------------------------------------------------------------------------
-# The kit's extra rules run on one core for over half an hour at this size, and
-# a release of over 10,000 cells leaves them out too.
+# The kit's extra rules take about an hour at this size, and a release of over
+# 10,000 cells leaves them out too. make drc-extra-frozen and drc-extra-eco ran
+# them once on each GDS with no marker (runs/extra-drc.rst).
 [decks]
 extra_rules = false

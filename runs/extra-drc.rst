@@ -1,0 +1,32 @@
+.. -----------------------------------------------------------------------------
+.. extra-drc.rst : the kit's extra DRC rules on both GDS files
+.. -----------------------------------------------------------------------------
+
+=====================================
+Run record: the kit's extra DRC rules
+=====================================
+
+The routine sign-off runs leave the kit's extra DRC rules out
+(``extra_rules = false`` in ``signoff/mpcp_dba.common.toml``), as a release of
+over 10,000 cells does, and no run had checked them. The specification allows
+no DRC waiver on this kit, so they were run once on each GDS by ``make
+drc-extra-frozen`` and ``make drc-extra-eco``. Each target writes a copy of
+the configuration with the extra rules on and runs the sign-off command's
+``drc`` check alone with it.
+
+==========================  ====================================  ===========  ========  ==========
+Run                         GDS                                   Rules run    Markers   Wall time
+==========================  ====================================  ===========  ========  ==========
+drc_extra_frozen0           frozen layout before hold repair      862          0         56.5 min
+                            (run place-repair)
+drc_extra_frozen            frozen layout (run full_r1)           862          0         58.9 min
+drc_extra_eco               post-ECO layout (run eco_r1)          862          0         60.2 min
+==========================  ====================================  ===========  ========  ==========
+
+The routine runs check 590 rules, so the extra rules add 272. Their six parts
+took 10 to 45 minutes each, in parallel, while other runs shared the machine.
+Density was not checked in any run (the configuration does not ask for it),
+and the two SRAM macros are the kit's black boxes, not checked inside.
+
+No marker was found, so no flow change followed, and the routine setting
+stays off for the time it saves. The setting's comment names this record.
