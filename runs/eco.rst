@@ -79,3 +79,10 @@ passed and wrote the ECO's figures.
 The ``frozen`` check passed on logic, ports, pins, pin order and outline, and
 ``make check-eco`` found no banned cell, 129 hold buffers at 0.18% of the
 cell area, and every macro in its frozen place.
+
+.. figure:: ../doc/layout_eco.png
+   :width: 100%
+
+   The post-ECO layout (``build/eco/gds/layout.png``, written by ``make eco``).
+   The macros, pins and outline stand as in the frozen layout
+   (``doc/layout.png``), and the routing differs only in the rerouted nets.
