@@ -187,6 +187,16 @@ fix and the figures before and after.
      - 0
      - 641,810
      - eco.rst
+   * - release
+     - both designs, release bars and clean-checkout make signoff, PASS
+     - 0.000 (+0.786 / +0.365)
+     - 0.000
+     - +0.366 / +0.365
+     - +0.110 / +0.113
+     - 5 / --
+     - 0
+     - 608,058 / 641,810
+     - release.rst
 
 WNS is the worst negative slack, 0.000 when every path meets timing. The
 worst slack itself is given in parentheses. The place-repair row was entered

@@ -16,11 +16,13 @@ The OLT chip uses four copies, one per PON port.
 Release 1.0 is the commit tagged `v1.0`. Both the frozen design and the
 design after the ECO for the late kit update give **SIGNOFF PASS**, and the
 project's own checks pass on both. The RTL is frozen (runs/rtl-freeze.rst).
-The figures below come from the whole sign-off runs full_r1 (frozen, commit
-"Record the hold correlation and the sign-off of the repaired frozen layout")
-and eco_r2 (post-ECO, commit "Count added and moved cells without fill cells
-in the repair reports"), and were rebuilt unchanged by `make signoff` from a
-clean checkout of the release (runs/release.rst).
+The figures below come from the whole sign-off runs full_r1 (frozen layout of
+commit "Time routed stages with the sign-off extraction and repair hold after
+routing") and eco_r2 (post-ECO layout of commit "Close the kit update by ECO on
+the frozen routed database"). `make signoff` from a clean checkout of commit
+"Record the passing sign-off of the post-ECO design and state release 1.0 in
+the README" rebuilt both designs and gave every figure again, and `make
+release` passed the release bars on both (runs/release.rst).
 
 | Target (specification) | Limit | Frozen | Post-ECO | Run |
 |---|---|---|---|---|
