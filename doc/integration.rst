@@ -155,7 +155,10 @@ The static IR drop of the block is held to 3% of the supply on each rail,
 counted from its TopMetal2 pins to its cells. This is the block's share.
 The drops of the levels add, so the chip's grid and package must hold their
 own drop to the block's pins within what the chip's total budget leaves. With
-a total of 5%, for example, the chip may lose 2% up to each instance.
+a total of 5%, for example, the chip may lose 2% up to each instance. At the
+workload's power the block's own static drop is 0.075% on VDD and 0.055% on
+VSS in the frozen design (run full_r1), and 0.077% and 0.058% after the ECO
+(run eco_r2), with the supply held ideal at its TopMetal2 pins.
 
 6 Hand-off views
 ================
