@@ -11,12 +11,21 @@ set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros   {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 
+# A design on the updated kit names its folder in FLOW_KIT, whose Liberty
+# marks the banned cells dont_use and whose technology LEF has the new
+# capacitances.
+set kit_update [expr {[info exists ::env(FLOW_KIT)] ? $::env(FLOW_KIT) : ""}]
+
 set_thread_count $threads
 
 # The platform's copies of the kit's views are the ones that sign-off reads,
 # so they are taken where the platform has them.
 proc kit_view {kind name} {
-    foreach folder [list $::platform/$kind $::kit/sg13g2_stdcell/$kind $::kit/sg13g2_sram/$kind] {
+    set folders [list $::platform/$kind $::kit/sg13g2_stdcell/$kind $::kit/sg13g2_sram/$kind]
+    if {$::kit_update ne ""} {
+        set folders [linsert $folders 0 $::kit_update/$kind]
+    }
+    foreach folder $folders {
         if {[file exists $folder/$name]} {
             return $folder/$name
         }
