@@ -4,9 +4,17 @@
 
 include tools/tools.mk
 include tools/equiv.mk
+include eco/kit.mk
 
+# The frozen design is the default. The compact derivative runs the same
+# rules with its own build folder, settings, sign-off configuration and the
+# updated kit (flow/compact.mk).
 DESIGN      := mpcp_dba
-BUILD       := build/flow
+BUILD       ?= build/flow
+SETTINGS    ?= flow/settings.tcl
+FLOW_KIT    ?=
+SIGNOFF     ?= signoff/$(DESIGN).toml
+SIGNOFF_OUT ?= build/signoff/full
 THREADS     ?= 8
 PYTHON      ?= python3
 
@@ -17,12 +25,16 @@ EXTRACTOR   := openroad -exit -no_splash
 RTL         := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC    := constraints/$(DESIGN).func.sdc
 SHIFT_SDC   := constraints/$(DESIGN).shift.sdc
-SIGNOFF     := signoff/$(DESIGN).toml
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 
-export FLOW_RESULTS := $(BUILD)
-export FLOW_THREADS := $(THREADS)
-export FLOW_SDC     := $(FUNC_SDC)
+# A design on the updated kit depends on the kit's files through its stamp.
+KIT_INPUTS  := $(if $(FLOW_KIT),$(KIT_STAMP) $(KIT_MAP))
+FLOW_COMMON := flow/setup.tcl $(SETTINGS) $(KIT_INPUTS)
+
+export FLOW_RESULTS  := $(BUILD)
+export FLOW_THREADS  := $(THREADS)
+export FLOW_SDC      := $(FUNC_SDC)
+export FLOW_SETTINGS := $(SETTINGS)
+export FLOW_KIT
 
 NETLIST     := $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN   := $(BUILD)/floorplan/$(DESIGN).def
@@ -72,7 +84,7 @@ endef
 # Synthesis
 # -----------------------------------------------------------------------------
 SYNTH_COMMAND := $(SYNTH) $(BUILD)/synth $(FUNC_SDC) $(RTL)
-$(eval $(call stamp,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_COMMAND)))
+$(eval $(call stamp,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl $(KIT_INPUTS),$(SYNTH_COMMAND) $(FLOW_KIT)))
 
 $(NETLIST): $(BUILD)/stamps/synth.sha
 	@mkdir -p $(BUILD)/synth
@@ -125,8 +137,8 @@ place:     $(PLACE)
 # -----------------------------------------------------------------------------
 CLOCK_COMMON := $(FLOW_COMMON) flow/clock_report.tcl $(FUNC_SDC)
 GDS_COMMAND  := $(PYTHON_EXE) flow/gds.py --def $(REPAIR) --gds $(GDS) --image $(LAYOUT_PNG)
-RC_COMMON    := flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/timing.tcl flow/settings.tcl \
-                flow/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
+RC_COMMON    := flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/timing.tcl $(SETTINGS) \
+                flow/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC) $(KIT_INPUTS)
 
 $(eval $(call stamp,cts,$(PLACE) flow/cts.tcl $(CLOCK_COMMON) $(SHIFT_SDC),$(LAYOUT)))
 $(eval $(call stamp,global_route,$(CTS) flow/global_route.tcl $(CLOCK_COMMON),$(LAYOUT)))
@@ -185,7 +197,7 @@ doc/layout.png: $(GDS)
 # Checks
 # -----------------------------------------------------------------------------
 check-floorplan: $(PLACE)
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS) \
 	    --floorplan $(SCAN) --placed $(PLACE)
 
 # The check must fail on each bad case, at each item named for it.
@@ -211,6 +223,9 @@ check-floorplan-selftest: $(PLACE)
 	$(call expect_failure,scan_chains_bad,--settings flow/settings.tcl \
 	    --floorplan $(SCAN) --placed tests/cases/scan_chains_bad.def,\
 	    scan_chains scan_clocks scan_membership scan_chain_ends scan_balance)
+	$(call expect_failure,floorplan_compact_bad,--settings flow/settings_compact.tcl \
+	    --floorplan tests/cases/floorplan_compact_bad.def --placed tests/cases/floorplan_compact_bad.def,\
+	    die_area macro_spacing pin_gap_blockage gap_keepout rows_strapped)
 
 # Clock insertion and skew by sink group, from the routed design's report
 check-clocks: $(REPAIR_RC)
@@ -261,11 +276,11 @@ equiv-selftest: $(PLACE)
 # early sign-off run on the placed layout, the floorplan and scan check, and
 # equivalence of the placed netlist.
 include scripts/checks.mk
-include eco/kit.mk
 include eco/eco.mk
 include scripts/eco_checks.mk
 include scripts/congestion.mk
 include scripts/views.mk
+include flow/compact.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -275,15 +290,15 @@ include scripts/views.mk
 function:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Both designs, each with the whole sign-off of its routed layout and the
+# The three designs, each with the whole sign-off of its routed layout and the
 # project's own checks of what the sign-off command does not measure. make -k
 # runs them all.
-signoff: signoff-frozen signoff-eco
+signoff: signoff-frozen signoff-eco signoff-compact
 
 signoff-frozen: signoff-block check-floorplan check-clocks scan-sim xsim idle-power
 
 signoff-block: gds
-	signoff run $(SIGNOFF) --out build/signoff/full
+	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT)
 
 # The post-ECO design is checked as the frozen one, with its own folders and
 # the updated extraction rules.
@@ -303,11 +318,12 @@ check-eco-floorplan: $(ECO_REPAIR)
 check-eco-clocks: $(ECO_REPAIR_RC)
 	$(PYTHON) scripts/check_clocks.py $(ECO)/repair/clock_groups.rpt
 
-# The release bars of the sign-off command on both designs: nothing may be
-# open.
-release: gds eco
+# The release bars of the sign-off command on the three designs: nothing may
+# be open.
+release: gds eco compact-gds
 	signoff run $(SIGNOFF) --release --out build/signoff/release
 	signoff run signoff/$(DESIGN)_eco.toml --release --out build/signoff/release_eco
+	signoff run $(COMPACT_SIGNOFF) --release --out build/signoff/release_compact
 
 # The kit's extra DRC rules, which the routine runs leave out, once on each
 # design's GDS, from copies of the configurations that turn them on.
@@ -337,7 +353,8 @@ probes-selftest:
 	$(MAKE) -f tests/probes.mk probes-selftest
 
 ci: function probes probes-selftest place early check-floorplan check-floorplan-selftest check-constraints-selftest \
-    check-clocks-selftest check-eco-selftest kit-update-selftest equiv
+    check-clocks-selftest check-eco-selftest kit-update-selftest equiv \
+    compact-place compact-early compact-check-floorplan compact-equiv
 
 # -----------------------------------------------------------------------------
 # Other

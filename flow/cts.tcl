@@ -3,13 +3,13 @@
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/settings.tcl
+source $settings_file
 source [file dirname [info script]]/clock_report.tcl
 
 load_stage place
 
 read_sdc $::env(FLOW_SDC)
-source $platform/setRC.tcl
+source $layer_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 

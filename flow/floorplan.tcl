@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/settings.tcl
+source $settings_file
 
 read_technology
 read_verilog $results/synth/$design.v
@@ -101,6 +101,12 @@ proc snap {value step origin {direction floor}} {
     expr {$origin + $steps * $step}
 }
 
+# Spacing of the middle pair, two halos unless the settings give one. A
+# spacing under two halos is all keep-out, without rows.
+if {![info exists middle_pair_spacing]} {
+    set middle_pair_spacing [expr {2 * $macro_halo}]
+}
+
 # The middle band stands one receive channel above the tallest south macro.
 set south_band_height 0.0
 foreach {wrapper place orientation} $macro_plan {
@@ -142,7 +148,7 @@ foreach {wrapper place orientation} $macro_plan {
             set middle_west_right [expr {$x + $width}]
         }
         middle_second {
-            set x [expr {$middle_west_right + 2 * $macro_halo}]
+            set x [expr {$middle_west_right + $middle_pair_spacing}]
             set y $middle_y
         }
         default {
@@ -166,7 +172,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each macro must lie inside the core, and no two halos may overlap.
+# Each macro must lie inside the core, and no two macros may stand closer
+# than two halos, or the planned spacing of the middle pair.
+set macro_gap [expr {min(2 * $macro_halo, $middle_pair_spacing)}]
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -176,18 +184,65 @@ foreach inst [$block getInsts] {
             || [$box xMax] > [to_dbu $core_x1] || [$box yMax] > [to_dbu $core_y1]} {
         error "floorplan: $name lies outside the core"
     }
-    set halo [to_dbu $macro_halo]
+    set halo [to_dbu [expr {$macro_gap / 2.0}]]
     foreach {other other_box} $macro_boxes {
         lassign $other_box x0 y0 x1 y1
         if {[$box xMin] - $halo < $x1 + $halo && $x0 - $halo < [$box xMax] + $halo
                 && [$box yMin] - $halo < $y1 + $halo && $y0 - $halo < [$box yMax] + $halo} {
-            error "floorplan: the halos of $name and $other overlap"
+            error "floorplan: $name and $other stand closer than [format %.1f $macro_gap] um"
         }
     }
     lappend macro_boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# -----------------------------------------------------------------------------
+# Pin gap blockages
+# -----------------------------------------------------------------------------
+# A pin gap between two corner macros that leaves only narrow rows between
+# the halos is closed to placement from the core edge to the macros' inner
+# face, and its rows are cut, so that no row there misses the straps.
+if {![info exists pin_gap_blockages]} {
+    set pin_gap_blockages {}
+}
+
+proc corner_box {place} {
+    foreach {wrapper where orientation} $::macro_plan {
+        if {$where eq $place} {
+            set box [[find_macro $wrapper] getBBox]
+            return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    error "floorplan: no macro at $place for a pin gap"
+}
+
+foreach gap $pin_gap_blockages {
+    switch $gap {
+        north {
+            lassign [corner_box north_west] - west_y0 west_x1 -
+            lassign [corner_box north_east] east_x0 east_y0 - -
+            set box [list $west_x1 [expr {min($west_y0, $east_y0)}] $east_x0 [to_dbu $core_y1]]
+        }
+        south {
+            lassign [corner_box south_west] - - west_x1 west_y1
+            lassign [corner_box south_east] east_x0 - - east_y1
+            set box [list $west_x1 [to_dbu $core_y0] $east_x0 [expr {max($west_y1, $east_y1)}]]
+        }
+        default {
+            error "floorplan: unknown pin gap $gap"
+        }
+    }
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    puts [format "floorplan: %s pin gap closed to placement, %.2f x %.2f um" $gap \
+        [microns [expr {[lindex $box 2] - [lindex $box 0]}]] [microns [expr {[lindex $box 3] - [lindex $box 1]}]]]
+}
+
+# The row cut does not see the blockages, so rows narrower than the
+# settings' minimum, which are those of the pin gaps, are removed by width.
+if {[info exists row_min_width]} {
+    cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+} else {
+    cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+}
 
 # -----------------------------------------------------------------------------
 # Pins
@@ -235,10 +290,20 @@ proc port_names {bases} {
     return $names
 }
 
+# A group keeps its order on one layer, so an edge whose pins need two
+# layers is not grouped.
+if {![info exists pin_ungrouped_edges]} {
+    set pin_ungrouped_edges {}
+}
+
 set placed_ports {}
 foreach {edge bases} $pin_plan {
     set names [port_names $bases]
-    set_io_pin_constraint -region $edge:$edge_range($edge) -pin_names $names -group -order
+    if {$edge in $pin_ungrouped_edges} {
+        set_io_pin_constraint -region $edge:$edge_range($edge) -pin_names $names
+    } else {
+        set_io_pin_constraint -region $edge:$edge_range($edge) -pin_names $names -group -order
+    }
     lappend placed_ports {*}$names
 }
 
@@ -248,7 +313,11 @@ foreach port [get_ports *] {
     }
 }
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 3 -min_distance_in_tracks
+if {![info exists pin_min_distance_tracks]} {
+    set pin_min_distance_tracks 3
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -min_distance $pin_min_distance_tracks -min_distance_in_tracks
 
 # -----------------------------------------------------------------------------
 # Report and checkpoint

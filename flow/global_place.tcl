@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/settings.tcl
+source $settings_file
 
 load_stage pdn
 
@@ -14,7 +14,7 @@ if {[regexp {not found|does nothing} $sdc_messages]} {
     error "global_place: a constraint of $::env(FLOW_SDC) matches nothing"
 }
 
-source $platform/setRC.tcl
+source $layer_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 set_dont_use $dont_use_cells

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/settings.tcl
+source $settings_file
 source [file dirname [info script]]/clock_report.tcl
 
 load_stage cts
@@ -11,7 +11,7 @@ load_stage cts
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $layer_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/settings.tcl
+source $settings_file
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/parasitics.tcl
 source [file dirname [info script]]/incremental.tcl
@@ -13,7 +13,7 @@ load_stage route
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $layer_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use [concat $dont_use_cells $route_repair_dont_use]
 read_corner_parasitics $results/route/parasitics
@@ -21,14 +21,24 @@ read_corner_parasitics $results/route/parasitics
 set reports $results/repair
 file mkdir $reports
 
+set before [cell_snapshot]
+remove_fillers
+global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# Setup repair
+# -----------------------------------------------------------------------------
+# Where the settings give a setup margin, the last setup misses of the routed
+# design are repaired first, by sizing and buffering alone.
+if {[info exists route_setup_margin]} {
+    repair_timing -setup -setup_margin $route_setup_margin -skip_cell_moves -skip_remap -skip_pin_swap
+}
+
 # -----------------------------------------------------------------------------
 # Hold repair
 # -----------------------------------------------------------------------------
 # Each mode is repaired under its own constraints, with cells neither moved
 # nor rebuilt, so that only the new buffers and their nets change.
-set before [cell_snapshot]
-remove_fillers
-global_route -start_incremental
 
 repair_timing -hold -hold_margin $route_hold_margin -skip_cell_moves -skip_placing_again -skip_remap -skip_pin_swap
 

@@ -13,13 +13,39 @@ set macros    {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 set_thread_count $::env(FLOW_THREADS)
 
 # -----------------------------------------------------------------------------
+# Design variant
+# -----------------------------------------------------------------------------
+# Each design has its own settings file. A design on the updated kit names
+# the kit's folder (cell Liberty, technology LEF, layer RC and extraction
+# rules) in FLOW_KIT.
+set settings_file [file dirname [info script]]/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    set settings_file $::env(FLOW_SETTINGS)
+}
+set kit_update ""
+if {[info exists ::env(FLOW_KIT)] && $::env(FLOW_KIT) ne ""} {
+    set kit_update $::env(FLOW_KIT)
+}
+if {$kit_update eq ""} {
+    set layer_rc         $platform/setRC.tcl
+    set extraction_rules $platform/rcx_patterns.rules
+} else {
+    set layer_rc         $kit_update/setRC.tcl
+    set extraction_rules $kit_update/IHP_rcx_patterns.rules
+}
+
+# -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
 # The sign-off command reads the platform's copies of the kit's views (its
 # technology LEF differs in the top metal pitch and via rules), so each view
 # is taken from there where the platform has one, else from the kit.
 proc kit_view {kind name} {
-    foreach folder [list $::platform/$kind $::stdcell/$kind $::sram/$kind] {
+    set folders [list $::platform/$kind $::stdcell/$kind $::sram/$kind]
+    if {$::kit_update ne ""} {
+        set folders [linsert $folders 0 $::kit_update/$kind]
+    }
+    foreach folder $folders {
         if {[file exists $folder/$name]} {
             return $folder/$name
         }

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/../flow/setup.tcl
-source [file dirname [info script]]/../flow/settings.tcl
+source $settings_file
 
 set output $::env(CONGESTION_OUT)
 file mkdir $output
@@ -12,7 +12,7 @@ read_technology
 read_def $::env(CONGESTION_DEF)
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $layer_rc
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

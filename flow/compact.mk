@@ -1,0 +1,92 @@
+# -----------------------------------------------------------------------------
+# compact.mk : the compact derivative on the updated kit
+# -----------------------------------------------------------------------------
+
+compact_default_goal := $(.DEFAULT_GOAL)
+
+COMPACT          := build/compact
+COMPACT_SETTINGS := flow/settings_compact.tcl
+COMPACT_SIGNOFF  := signoff/$(DESIGN)_compact.toml
+
+# The flow's own rules, with the derivative's folder, settings, kit and
+# sign-off configuration. The kit is brought up to date here first, so that
+# a parallel make never writes it from two processes.
+COMPACT_MAKE     := $(MAKE) BUILD=$(COMPACT) SETTINGS=$(COMPACT_SETTINGS) FLOW_KIT=$(KIT) \
+                    SIGNOFF=$(COMPACT_SIGNOFF) SIGNOFF_OUT=build/signoff/compact
+
+# Own checks on the routed derivative, as for the post-ECO design
+COMPACT_CHECKS   := CHECKS_FLOW=$(COMPACT) CHECKS_STAGE=repair CHECKS_CHAINS=$(COMPACT)/stitch/chains.txt \
+                    CHECKS_SYNTH=$(COMPACT)/synth/$(DESIGN).v CHECKS_BUILD=build/checks/compact \
+                    CHECKS_RULES=$(KIT)/IHP_rcx_patterns.rules
+
+.PHONY: compact-synth compact-floorplan compact-global compact-place compact-cts compact-global-route \
+        compact-gds compact-early compact-equiv compact-check-floorplan compact-check-clocks \
+        compact-check-cells signoff-compact signoff-compact-block drc-extra-compact
+
+compact-synth: $(KIT_MAP)
+	$(COMPACT_MAKE) synth
+
+compact-floorplan: $(KIT_MAP)
+	$(COMPACT_MAKE) floorplan
+
+compact-global: $(KIT_MAP)
+	$(COMPACT_MAKE) global
+
+compact-place: $(KIT_MAP)
+	$(COMPACT_MAKE) place
+
+compact-cts: $(KIT_MAP)
+	$(COMPACT_MAKE) cts
+
+compact-global-route: $(KIT_MAP)
+	$(COMPACT_MAKE) global_route
+
+compact-gds: $(KIT_MAP)
+	$(COMPACT_MAKE) gds
+
+compact-early: $(KIT_MAP)
+	$(COMPACT_MAKE) early
+
+compact-equiv: $(KIT_MAP)
+	$(COMPACT_MAKE) equiv
+
+compact-check-floorplan: $(KIT_MAP)
+	$(COMPACT_MAKE) check-floorplan
+
+compact-check-clocks: $(KIT_MAP)
+	$(COMPACT_MAKE) check-clocks
+
+# No banned cell anywhere in the netlist, and hold buffers under 8% of the
+# standard-cell area
+compact-check-cells: compact-gds
+	$(PYTHON) scripts/check_eco.py --items banned_cells hold_buffers \
+	    --def $(COMPACT)/repair/$(DESIGN).def --banned $(KIT)/banned_cells.txt
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+# The layout, and the placed registers coloured by unit over the SRAMs
+COMPACT_SRAM_LEFS := $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
+                     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+doc/layout_compact.png: compact-gds
+	cp $(COMPACT)/gds/layout.png $@
+
+doc/units_compact.png: compact-gds scripts/unit_map.py
+	$(PYTHON) scripts/unit_map.py --def $(COMPACT)/repair/$(DESIGN).def --macro-lef $(COMPACT_SRAM_LEFS) \
+	    --title "compact derivative, routed" --output $(COMPACT)/units.svg
+	magick $(COMPACT)/units.svg +dither -colors 64 PNG8:$@
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+drc-extra-compact: compact-gds
+	$(call drc_extra,$(DESIGN)_compact,drc_extra_compact)
+
+signoff-compact-block: $(KIT_MAP)
+	$(COMPACT_MAKE) signoff-block
+
+signoff-compact: signoff-compact-block compact-check-floorplan compact-check-clocks compact-check-cells
+	$(MAKE) scan-sim xsim idle-power $(COMPACT_CHECKS)
+
+.DEFAULT_GOAL := $(compact_default_goal)
