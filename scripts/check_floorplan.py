@@ -15,6 +15,8 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 TOP_SIGNAL_LAYER = "Metal5"
 UTILIZATION_TOLERANCE = 0.01
 ASPECT_TOLERANCE = 0.01
+LENGTH_TOLERANCE = 0.001
+STRAP_LAYER = "TopMetal1"
 
 
 # -----------------------------------------------------------------------------
@@ -134,6 +136,84 @@ def read_def(path):
                 pins = [(instance.replace("\\", ""), pin)
                         for instance, pin in re.findall(r"\( (\S+) (\S+) \)", entry)]
                 layout["nets"][match.group(1).replace("\\", "")] = pins
+
+    layout["rows"] = []
+    layout["unread_rows"] = []
+    for line in re.findall(r"^ROW\s[^;]*;", text, re.M):
+        match = re.fullmatch(r"ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+"
+                             r"(?:\s+DO\s+(\d+)\s+BY\s+(\d+)(?:\s+STEP\s+(\d+)\s+(\d+))?)?\s*;", line)
+        if not match:
+            layout["unread_rows"].append(line)
+            continue
+        name, site, x, y, columns, lines, step_x, step_y = match.groups()
+        layout["rows"].append({
+            "name": name, "site": site, "x": int(x) / units, "y": int(y) / units,
+            "columns": int(columns or 1), "lines": int(lines or 1),
+            "step_x": int(step_x or 0) / units, "step_y": int(step_y or 0) / units,
+        })
+
+    # Placement blockages. A soft or partial one is left unread, so that the
+    # items on blockages fail rather than count it as a keep-out.
+    layout["blockages"] = []
+    layout["unread_blockages"] = []
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            entry = " ".join(entry.split())
+            if not entry or entry.startswith("- LAYER "):
+                continue
+            match = re.fullmatch(r"- PLACEMENT((?: RECT \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \))+)", entry)
+            if not match:
+                layout["unread_blockages"].append(entry)
+                continue
+            for corners in re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", match.group(1)):
+                x0, y0, x1, y1 = [int(v) / units for v in corners]
+                layout["blockages"].append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+
+    # Supply stripes on the strap layer
+    layout["straps"] = []
+    layout["unread_straps"] = []
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    layout["special_nets"] = bool(section)
+    if section:
+        for entry in section.group(1).split(";"):
+            match = re.match(r"\s*-\s+(\S+)", entry)
+            if not match:
+                continue
+            net = match.group(1)
+            use = re.search(r"\+ USE (\w+)", entry)
+            use = use.group(1) if use else layout["pins"].get(net, {}).get("use")
+            segments = re.split(r"\s(?:\+ (?:ROUTED|FIXED|COVER)|NEW)\s", entry)
+            read = 0
+            for segment in segments[1:]:
+                words = segment.split(None, 2)
+                if len(words) < 2 or words[0] != STRAP_LAYER or not words[1].isdigit():
+                    continue
+                width = int(words[1]) / units
+                points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", words[2] if len(words) > 2 else "")
+                if width == 0 and len(points) == 1:
+                    read += 1
+                    continue
+                if width == 0 or len(points) < 2:
+                    continue
+                path = []
+                for x, y in points:
+                    x = path[-1][0] if x == "*" else int(x) / units
+                    y = path[-1][1] if y == "*" else int(y) / units
+                    path.append((x, y))
+                for (x0, y0), (x1, y1) in zip(path, path[1:]):
+                    if x0 == x1:
+                        box = (x0 - width / 2, min(y0, y1), x0 + width / 2, max(y0, y1))
+                    elif y0 == y1:
+                        box = (min(x0, x1), y0 - width / 2, max(x0, x1), y0 + width / 2)
+                    else:
+                        break
+                    layout["straps"].append({"net": net, "use": use, "box": box})
+                else:
+                    read += 1
+            # Every mention of the strap layer must be a stripe or a via
+            if entry.count(STRAP_LAYER) != read:
+                layout["unread_straps"].append(f"{entry.count(STRAP_LAYER) - read} {STRAP_LAYER} shapes of {net}")
     return layout
 
 
@@ -335,9 +415,9 @@ def main():
     arguments = parser.parse_args()
 
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-    lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
-    lefs += glob.glob(os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_*.lef"))
-    sizes, sites = read_lef_sizes(lefs)
+    cell_sizes, sites = read_lef_sizes([os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")])
+    macro_sizes, _ = read_lef_sizes(glob.glob(os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_*.lef")))
+    sizes = {**cell_sizes, **macro_sizes}
     site_width, row_height = sites["CoreSite"]
 
     settings = read_settings(arguments.settings)
@@ -363,6 +443,19 @@ def main():
     report.result("aspect", abs(aspect - target) <= ASPECT_TOLERANCE,
                   f"core {core_width:.2f} x {core_height:.2f} um, {aspect:.3f}:1 against {target}:1")
 
+    # Die area, held to a limit only where the settings give one
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    if "die_area_limit_um2" in settings:
+        try:
+            limit = float(settings["die_area_limit_um2"])
+        except ValueError:
+            limit = None
+        report.result("die_area", limit is not None and die_area <= limit,
+                      f"die {die_area:,.0f} um2 against at most "
+                      + (f"{limit:,.0f} um2" if limit is not None else f"'{settings['die_area_limit_um2']}'"))
+    else:
+        report.result("die_area", True, f"die {die_area:,.0f} um2, no limit in the settings")
+
     # Utilization of the scan netlist and macros before placement
     area = 0.0
     unknown = set()
@@ -375,13 +468,14 @@ def main():
     utilization = area / (core_width * core_height)
     target = float(settings["core_utilization"])
     report.result("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE and not unknown,
-                  f"{100 * utilization:.1f}% of the core at floorplan against {100 * target:.0f}%"
+                  f"{100 * utilization:.1f}% of the core at floorplan against {100 * target:g}%"
                   + (f", unknown masters {sorted(unknown)}" if unknown else ""))
 
     # Macros: place, orientation, keep-out
     halo = float(settings["macro_halo"])
     plan = settings["macro_plan"]
     macro_boxes = {}
+    macro_places = {}
     for wrapper, place, orientation in zip(plan[0::3], plan[1::3], plan[2::3]):
         names = [name for name in placed["components"]
                  if re.fullmatch(re.escape(wrapper) + r"[./]u_sram", name)]
@@ -397,6 +491,7 @@ def main():
                       f"{name} {component['orient']} against {expected} ({orientation})")
         box = box_of(component, sizes)
         macro_boxes[name] = box
+        macro_places[name] = place
         inside = box[0] >= core[0] and box[1] >= core[1] and box[2] <= core[2] and box[3] <= core[3]
         report.result("macro_inside_core", inside, f"{name} at ({box[0]:.2f}, {box[1]:.2f})")
 
@@ -415,11 +510,29 @@ def main():
         report.result("macro_halo", declared is not None and min(declared) >= halo,
                       f"{name} halo {declared} against {halo} um")
 
+    # Two halos between macros, or the planned spacing of the middle pair,
+    # which is all keep-out when it is under two halos
+    pair_spacing = min(2 * halo, float(settings.get("middle_pair_spacing", 2 * halo)))
+    close = []
+    pair_gaps = []
     names = sorted(macro_boxes)
     for index, first in enumerate(names):
         for second in names[index + 1:]:
-            if overlaps(grow(macro_boxes[first], halo), grow(macro_boxes[second], halo)):
-                report.result("macro_spacing", False, f"{first} and {second} lie closer than two halos")
+            near, far = macro_boxes[first], macro_boxes[second]
+            gap = max(far[0] - near[2], near[0] - far[2], far[1] - near[3], near[1] - far[3])
+            middle_pair = {macro_places[first], macro_places[second]} == {"middle_west", "middle_second"}
+            least = pair_spacing if middle_pair else 2 * halo
+            if middle_pair:
+                pair_gaps.append(gap)
+            if gap < 0:
+                close.append(f"{first} and {second} overlap")
+            elif gap < least - LENGTH_TOLERANCE:
+                close.append(f"{first} and {second} {gap:.2f} um apart against {least:.2f} um")
+    report.result("macro_spacing", len(names) > 1 and not close,
+                  f"{len(close)} of {len(names) * (len(names) - 1) // 2} macro pairs closer than "
+                  f"{2 * halo:.2f} um, or {pair_spacing:.2f} um for the middle pair"
+                  + (f" (at {pair_gaps[0]:.2f} um)" if pair_gaps else "")
+                  + (f", first {close[0]}" if close else ""))
 
     intruders = []
     for name, component in placed["components"].items():
@@ -431,6 +544,73 @@ def main():
                 intruders.append(f"{name} in the keep-out of {macro}")
     report.result("macro_keepout", not intruders,
                   f"{len(intruders)} cells within {halo} um of a macro" + (f", first {intruders[0]}" if intruders else ""))
+
+    # Pin gap blockages
+    unread = placed["unread_blockages"]
+    blockages = placed["blockages"]
+    gaps = settings.get("pin_gap_blockages", [])
+    gaps = gaps.split() if isinstance(gaps, str) else gaps
+    corners = {place: macro_boxes[name] for name, place in macro_places.items()}
+    if not gaps:
+        report.result("pin_gap_blockage", not unread, "no pin gap blockage in the settings"
+                      + (f", {len(unread)} DEF statements not read, first '{unread[0]}'" if unread else ""))
+    for gap in gaps:
+        west = corners.get(f"{gap}_west")
+        east = corners.get(f"{gap}_east")
+        if gap not in ("north", "south") or not west or not east:
+            report.result("pin_gap_blockage", False, f"{gap} pin gap has no pair of corner macros")
+            continue
+        if gap == "north":
+            wanted = (west[2], min(west[1], east[1]), east[0], core[3])
+        else:
+            wanted = (west[2], core[1], east[0], max(west[3], east[3]))
+        covered = any(box[0] <= wanted[0] + LENGTH_TOLERANCE and box[1] <= wanted[1] + LENGTH_TOLERANCE
+                      and box[2] >= wanted[2] - LENGTH_TOLERANCE and box[3] >= wanted[3] - LENGTH_TOLERANCE
+                      for box in blockages)
+        report.result("pin_gap_blockage", covered and not unread,
+                      f"{gap} pin gap ({wanted[0]:.2f}, {wanted[1]:.2f}) to ({wanted[2]:.2f}, {wanted[3]:.2f}) "
+                      + ("covered by a placement blockage" if covered else "without a placement blockage")
+                      + (f", {len(unread)} DEF statements not read, first '{unread[0]}'" if unread else ""))
+
+    # No standard cell over a placement blockage
+    blocked = []
+    for name, component in placed["components"].items():
+        if component["x"] is None or component["master"] not in cell_sizes:
+            continue
+        box = box_of(component, sizes)
+        for blockage in blockages:
+            if overlaps(box, blockage):
+                blocked.append(f"{name} at ({box[0]:.2f}, {box[1]:.2f})")
+    report.result("gap_keepout", not blocked and not unread,
+                  f"{len(blocked)} cells over {len(blockages)} placement blockages"
+                  + (f", first {blocked[0]}" if blocked else "")
+                  + (f", {len(unread)} DEF statements not read" if unread else ""))
+
+    # Rows and straps
+    straps = {"POWER": [], "GROUND": []}
+    for strap in placed["straps"]:
+        if strap["use"] in straps:
+            straps[strap["use"]].append(strap)
+    supply_nets = {use: sorted({strap["net"] for strap in shapes}) or [use.lower()] for use, shapes in straps.items()}
+    unread = placed["unread_rows"] + placed["unread_straps"]
+    bare = []
+    for row in placed["rows"]:
+        if row["site"] not in sites:
+            bare.append(f"{row['name']} on unknown site {row['site']}")
+            continue
+        width, height = sites[row["site"]]
+        box = (row["x"], row["y"], row["x"] + (row["columns"] - 1) * row["step_x"] + width,
+               row["y"] + (row["lines"] - 1) * row["step_y"] + height)
+        missing = [use for use, shapes in straps.items() if not any(overlaps(strap["box"], box) for strap in shapes)]
+        if missing:
+            bare.append(f"{row['name']} at ({box[0]:.2f}, {box[1]:.2f}), {box[2] - box[0]:.2f} um wide, "
+                        f"without {' or '.join('/'.join(supply_nets[use]) for use in missing)}")
+    report.result("rows_strapped", placed["rows"] and placed["special_nets"] and not bare and not unread,
+                  f"{len(placed['rows']) - len(bare)} of {len(placed['rows'])} rows crossed by {STRAP_LAYER} "
+                  f"straps of {' and '.join('/'.join(nets) for nets in supply_nets.values())}"
+                  + (", no SPECIALNETS" if not placed["special_nets"] else "")
+                  + (f", first {bare[0]}" if bare else "")
+                  + (f", {len(unread)} DEF statements not read, first '{unread[0]}'" if unread else ""))
 
     # Pins by edge
     def edge_of(pin):
