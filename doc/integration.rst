@@ -188,7 +188,10 @@ File                       Content
                            TopMetal2
 ``mpcp_dba.v``             Verilog netlist with the scan chains, no fill cells
 ``mpcp_dba.pg.v``          the same netlist with its VDD and VSS connections
-``mpcp_dba_CORNER.lib``    timing model of the block as the cell ``mpcp_dba``
+``mpcp_dba_CORNER.lib``    timing model of the block as the cell ``mpcp_dba``,
+                           functional mode
+``mpcp_dba_shift_CORNER``  timing model of the scan shift mode, slow and fast
+``.lib``                   corners only
 ``mpcp_dba_CORNER.spef``   parasitics of the routed block
 ``mpcp_dba.func.sdc``      constraints of the functional mode
 ``mpcp_dba.shift.sdc``     constraints of the scan shift mode
@@ -197,7 +200,8 @@ File                       Content
 6.2 Corners
 -----------
 
-Models and parasitics are given at the corners below. The parasitics of all
+Functional models and parasitics are given at the corners below, and scan
+shift models at the slow and fast corners. The parasitics of all
 three come from one extraction with the kit's OpenRCX rules (the updated
 rules for the ECO design), as in sign-off, and the capacitance unit of each
 SPEF file scales it for its corner.
@@ -223,21 +227,23 @@ at the slow corner, and the same within 4 ps at the typical and fast corners.
 6.4 Timing models
 -----------------
 
-Each model is written with only its own corner loaded, from the functional
-constraints without the driving cells of the inputs. It contains the setup
+Each model is written with only its own corner loaded, from the constraints
+of its mode without the driving cells of the inputs. It contains the setup
 and hold checks of the inputs, the clock-to-output arcs, the minimum period
 and pulse width of each clock, and the insertion delay of each clock as its
-minimum and maximum clock tree paths. The scan shift mode has no model.
+minimum and maximum clock tree paths. The functional models are written from
+``mpcp_dba.func.sdc`` and the scan shift models from ``mpcp_dba.shift.sdc``,
+in which the scan inputs and outputs carry the chain timing.
 
-A model gives the block's own timing only where the chip's clocks are
-propagated and the chip applies the 5% derates on cell delays, early and
-late. With ideal clocks the timer takes the model's clock tree delays out of
-its arcs. The checks of the model already contain the block's derates, and
-its clock-to-output arcs do not.
+The models contain no derates. The chip applies its own OCV derates on the
+arcs of the model as on its own cells, early and late, and its clocks must be
+propagated. With ideal clocks the timer takes the model's clock tree delays
+out of its arcs.
 
 The insertion delays of the models, for a clock edge of zero slew at the pin,
 are listed below as minimum and maximum in ns. The minimum of ``core_clk`` is
-that of the SRAMs, which are clocked early.
+that of the SRAMs, which are clocked early. The scan shift models give the
+same delays as the functional ones.
 
 ======  ==============  ==============  ==============  ==============
 Design  Clock           Slow            Typical         Fast
@@ -251,13 +257,54 @@ ECO     ``fabric_clk``  0.357 / 0.364   0.229 / 0.235   0.160 / 0.165
 6.5 Accuracy of the models
 --------------------------
 
-``make views-check`` times 16 ports of the full design at the slow corner
-with the constraints that the model was written from, times the slow model
-in a wrapper with the same clocks, loads and derates, and compares the setup
-and hold checks of the inputs and the clock-to-output times of the outputs.
-The largest difference was 0.006 ns for both designs, except the setup check
-of ``tx_ready`` in the frozen model, which the model makes 0.101 ns longer than
-the full design. That error is on the safe side. Its cause was not found.
+``make views-check`` times 16 ports of the full design in functional mode at
+each corner, and 10 ports in scan shift mode at the slow and fast corners,
+with the constraints that the models were written from. It times each model
+in a wrapper with the same clocks and loads, and compares the setup and hold
+checks of the inputs and the clock-to-output times of the outputs. Each
+comparison is made twice: without derates in either, and with the block's 5%
+OCV in the full design and the same derates on the model's arcs.
+
+Without derates the model and the full design must agree within 0.010 ns.
+The largest differences are listed below, in ns.
+
+======  =====  ===================  ===================  ===================
+Design  Mode   Slow                 Typical              Fast
+======  =====  ===================  ===================  ===================
+frozen  func   0.006 (0.096)        0.003 (0.061)        0.002 (0.039)
+frozen  shift  0.007                none                 0.002
+ECO     func   0.005                0.003                0.003
+ECO     shift  0.007                none                 0.002
+======  =====  ===================  ===================  ===================
+
+The figure in parentheses is the setup check of ``tx_ready`` in the frozen
+model, which the model makes longer than the full design. The model writer
+of the layout tool times the data path from ``tx_ready`` into the registers
+``u_gate_build.used[2]`` and ``u_gate_build.used[3]`` 0.096 ns longer than
+the timer does at the slow corner. The timer's own model writer gives the
+full design's figure. The error is on the safe side, and ``make
+views-check`` allows it up to 0.110 ns in that direction only.
+
+With derates the clock-to-output times of the model agree with the full
+design as closely as without them, because the chip's derates act on the
+model's arcs as the block's act on its paths. The setup and hold checks of
+the model do not carry the derates on the data path and clock tree inside
+the block, so the chip sees each check shorter than the full design does.
+The difference is bounded by 5/95 of the delay inside the block (data path
+plus capture clock insertion) and was at most as listed below, in ns.
+
+======  =====  ===================  ===================  ===================
+Design  Mode   Slow                 Typical              Fast
+======  =====  ===================  ===================  ===================
+frozen  func   0.224 / 0.167        0.135 / 0.103        0.085 / 0.067
+frozen  shift  0.139 / 0.136        none                 0.058 / 0.057
+ECO     func   0.231 / 0.155        0.144 / 0.096        0.095 / 0.064
+ECO     shift  0.143 / 0.140        none                 0.060 / 0.059
+======  =====  ===================  ===================  ===================
+
+Each entry gives setup, then hold. The chip must keep that much margin on
+the paths into the block's inputs, or time them with the full netlist and
+SPEF, which carry the block's own OCV.
 
 6.6 Frozen and post-ECO views
 -----------------------------

@@ -2,7 +2,12 @@
 # views.tcl : hand-off views of a routed design
 # -----------------------------------------------------------------------------
 
-source [file dirname [info script]]/settings.tcl
+# A derived design names its own settings file.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source [file dirname [info script]]/settings.tcl
+}
 
 set design  mpcp_dba
 set step    $::env(VIEWS_STEP)
@@ -91,7 +96,9 @@ if {$step eq "parasitics"} {
 # The mode's SDC is read as sign-off reads it, with the clock trees built, and
 # written back with every port budget as a plain number against its reference
 # register. The model's copy drops the driving cells, because the model
-# generator would count the clock port's driver into every arc.
+# generator would count the clock port's driver into every arc. It drops the
+# block's OCV derates as well, which the chip applies on the model's arcs, and
+# these are kept apart for the comparison with the full design.
 if {$step eq "constraints"} {
     set mode   $::env(VIEWS_MODE)
     set corner $::env(VIEWS_CORNER)
@@ -112,17 +119,28 @@ if {$step eq "constraints"} {
         error "views: $written still sources a file"
     }
 
-    set target [open $work/$design.$mode.model.sdc w]
+    set target  [open $work/$design.$mode.model.sdc w]
+    set derates [open $work/$design.$mode.derates.sdc w]
+    set found 0
     foreach line [split [string trimright $text \n] \n] {
-        if {[string match set_driving_cell* $line]} {
-            if {[string index $line end] eq "\\"} {
-                error "views: set_driving_cell runs over several lines in $written"
-            }
+        set kind [lindex [split [string trim $line]] 0]
+        if {$kind ni {set_driving_cell set_timing_derate}} {
+            puts $target $line
             continue
         }
-        puts $target $line
+        if {[string index $line end] eq "\\"} {
+            error "views: $kind runs over several lines in $written"
+        }
+        if {$kind eq "set_timing_derate"} {
+            puts $derates $line
+            incr found
+        }
     }
     close $target
+    close $derates
+    if {!$found} {
+        error "views: no set_timing_derate in $written"
+    }
 }
 
 # -----------------------------------------------------------------------------
@@ -148,15 +166,19 @@ if {$step eq "abstract"} {
 # -----------------------------------------------------------------------------
 # Timing model
 # -----------------------------------------------------------------------------
+# The functional models keep the names of the first release. The models of
+# other modes carry the mode in their file and library names.
 if {$step eq "model"} {
     set corner $::env(VIEWS_CORNER)
+    set mode   $::env(VIEWS_MODE)
+    set name   [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
 
     read_libraries
     read_db $::env(VIEWS_DB)
-    read_sdc $work/$design.func.model.sdc
+    read_sdc $work/$design.$mode.model.sdc
     read_spef [corner_spef $corner]
 
-    write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+    write_timing_model -library_name $name $out/$name.lib
 }
 
 puts "views: $step done"

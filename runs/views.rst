@@ -88,3 +88,150 @@ not.
 
 Not done: no model was written for the scan shift mode, and the typical and
 fast models were read but not compared with the full design.
+
+Second run: model convention, corners and scan shift
+====================================================
+
+The views of both designs were written again with ``make views-frozen
+views-check-frozen`` and then ``make views-eco views-check-eco``, from the same
+layouts (repair stage of run full_r1, run eco_r1). The layout stages were
+given as built (``FROZEN_TARGETS=`` and ``ECO_TARGETS=`` on the command line),
+so that make checked the views alone. Four faults of the first models were
+mended.
+
+Derates
+-------
+
+The first models carried the block's 5% derates in their setup and hold
+checks but not in their clock-to-output arcs, and the chip was told to apply
+the derates on top. The checks thus kept the block's 5% whatever OCV the chip
+used, and a chip that derates timing checks as well would derate them a
+second time. The
+model copy of each mode's SDC now leaves out ``set_timing_derate`` as it
+leaves out the driving cells, and the derates are kept in a file of their own
+for the comparison. Every model now contains no derates, and the chip applies
+its own OCV on the model's arcs.
+
+The setup check of ``rx_valid`` at the slow corner shows the change.
+
+=====================================  ==========  ===========  ===========
+Reading                                Design, ns  First model  New model
+=====================================  ==========  ===========  ===========
+no derates in design or model          1.430       1.610        1.430
+5% OCV in design, derates on arcs      1.610       1.610        1.430
+=====================================  ==========  ===========  ===========
+
+The comparison now runs twice at every corner. Without derates the model and
+the full design must agree within 0.010 ns (``scripts/views_arcs.py
+--limit``). With derates the clock-to-output times still agree within
+0.006 ns, and each check may differ by the limit plus 5/95 of the delay inside
+the block that it spans. The checks came out shorter in the model by up to
+0.224 ns for setup and 0.167 ns for hold (``rx_data[159]``, frozen, slow), all
+within that bound. The integration notes, section 6.5, give the figures of
+every corner and the margin that the chip keeps for them.
+
+Setup check of tx_ready
+-----------------------
+
+The two paths were read point by point at the slow corner, without derates,
+in the layout tool (scratch scripts, not part of the make targets). The worst
+path from ``tx_ready`` ends at ``u_gate_build.used[3]`` in both.
+
+- Reference register. The port delay counts from
+  ``u_resv_windows.window_end[286]``. Setting the delay without the reference
+  pin, or against the capture register, left the model's figure at 0.719 ns.
+- Clock gate and clock tree branch. Both the reference and the capture clock
+  pass the same root, then ``u_cg_resv_windows`` and ``u_cg_gate_build`` in
+  different branches. The capture clock arrives at 2.198 ns in the design.
+  The model's error stays at 0.096 ns for every clock slew of its table
+  (0 to 2.5 ns), and for every input slew, so it is no clock or slew effect.
+- Common path pessimism removal. It is 0.000 ns on this path with and
+  without derates, since the input path has no launch clock inside the
+  block. Turning it off did not change the model.
+
+The error scales with the late derate (0.096 ns without, 0.101 ns with), so it
+lies on the data path. Cutting the paths into ``used[3]``, ``queue_rtt[111]``
+and ``used[2]`` one after the other moved the model's worst path to
+``u_gate_build.queue_start[219]``, where it agrees with the design within
+1 ps. Only ``used[2]`` and ``used[3]`` carry the error. Their paths share the
+two-input NOR ``_48579_`` (7 loads, 0.64 ns slew), whose output reaches
+``_51447_`` both directly and through the XNOR ``_51445_``. Cutting the direct
+branch reduced the error to 0.062 ns, and cutting any arc of the path removed
+it, so it comes with this reconvergent fanout. The timer's
+own model writer (``write_timing_model`` in sta), run once at the slow
+corner, gave 0.623 ns for this check, equal to the full design. Of the 848
+other check arcs that the two writers share, none differs by more than
+0.013 ns.
+
+The cause is thus the layout tool's model writer on this data path, and it
+can't be mended in the project's scripts. The timer's writer is not used
+instead, because it writes scalar checks without the slew tables that the
+chip needs. The error is pessimistic, 0.096 ns at slow, 0.061 ns at typical
+and 0.039 ns at fast, and ``FROZEN_ARC_ALLOW`` lets it stand up to 0.110 ns in
+the safe direction only. The post-ECO model does not show it.
+
+Corners and scan shift
+----------------------
+
+The typical and fast models are now compared as the slow ones. Every reading
+runs with one corner loaded. The models of one mode are read together once,
+because the timer takes models of one cell as corners of each other and
+warned about the differing arcs of the two modes. Scan shift models are
+written at the slow and fast corners from ``mpcp_dba.shift.sdc``, as
+``mpcp_dba_shift_CORNER.lib``, and compared on 10 ports: ``scan_in[0]``,
+``scan_in[6]``, ``scan_in[7]``, their outputs and four functional outputs.
+The functional inputs are left out in this mode, because they reach only
+clock gate enables and SRAM pins.
+
+Figures
+-------
+
+The largest difference between model and full design is listed below for
+each design, mode and corner, in ns. Before is the first run, whose models
+carried the derates in their checks and were compared at the slow corner only,
+with the derates in both. After gives the comparison without derates, then
+setup and hold with the 5% OCV in the design and on the model's arcs.
+
+======  =====  =======  ======================  =================  ================
+Design  Mode   Corner   Before                  After, no OCV      After, OCV
+======  =====  =======  ======================  =================  ================
+frozen  func   slow     0.101 (tx_ready setup)  0.096 (tx_ready)   0.224 / 0.167
+frozen  func   typical  not compared            0.061 (tx_ready)   0.135 / 0.103
+frozen  func   fast     not compared            0.039 (tx_ready)   0.085 / 0.067
+frozen  shift  slow     no model                0.007              0.139 / 0.136
+frozen  shift  fast     no model                0.002              0.058 / 0.057
+ECO     func   slow     0.006                   0.005              0.231 / 0.155
+ECO     func   typical  not compared            0.003              0.144 / 0.096
+ECO     func   fast     not compared            0.003              0.095 / 0.064
+ECO     shift  slow     no model                0.007              0.143 / 0.140
+ECO     shift  fast     no model                0.002              0.060 / 0.059
+======  =====  =======  ======================  =================  ================
+
+Without ``tx_ready`` the frozen design agrees within 0.006 ns at slow,
+0.003 ns at typical and 0.002 ns at fast. The clock-to-output times agree
+within 0.007 ns in every reading, with OCV too. Lines of the frozen report at
+the slow corner without derates read as follows.
+
+::
+
+   tx_ready        setup                         0.623    0.720           0.096    0.110
+   tx_ready        hold                          1.390    1.390           0.000    0.010
+   rx_ready        clock to output, late         5.275    5.280           0.006    0.010
+   views_arcs: func mode at slow_1p08V_125C: 32 figures compared, largest difference 0.096 ns
+
+The insertion delays of the models did not change, because the clock tree
+paths of the first models already carried no derates.
+
+The first ``make views-check-frozen`` of this run failed on the warnings of
+the timer when the functional and scan shift models were read in one session.
+The models of each mode are now read in a session of their own. ``make
+views-check-selftest`` then failed as it must on each case, the two new ones
+included: a model with derated checks against the design without derates,
+and the fast model against the slow design with OCV
+(``tests/cases/views_ports_*.rpt``).
+
+Not done: the compact derivative's views (``views-compact``) are defined but
+were not run. The chip's timing of a model with derates on its checks
+(``-cell_check``) was not tried, and the timer's own model writer was run
+once, at the slow corner of the frozen design. The sign-off command was not
+run.

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# views.mk : hand-off views of the frozen and the ECO design
+# views.mk : hand-off views of each design
 # -----------------------------------------------------------------------------
 
 views_default_goal := $(.DEFAULT_GOAL)
@@ -18,7 +18,20 @@ VIEWS_MACROS     := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_b
 # extraction with its capacitance unit scaled, as the sign-off command does.
 VIEWS_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_SDC_CORNER := slow_1p08V_125C
-VIEWS_ARC_CORNER := slow_1p08V_125C
+
+# Models of each mode. Scan shift is closed at the slow and fast corners.
+VIEWS_MODEL_CORNERS_func  := $(VIEWS_CORNERS)
+VIEWS_MODEL_CORNERS_shift := slow_1p08V_125C fast_1p32V_m40C
+
+# The functional models keep the file names of the first release.
+# $(call views_model_name,MODE,CORNER)
+views_model_name = $(VIEWS_DESIGN)$(if $(filter-out func,$(1)),_$(1))_$(2)
+
+# Comparison of the models with the full design: the largest difference
+# without derates, and the block's OCV in constraints/*.sdc, which the models
+# leave to the chip
+VIEWS_ARC_LIMIT  := 0.010
+VIEWS_OCV        := 0.05
 
 # corner                          capacitance scale
 views_scale_slow_1p08V_125C       := 1.12
@@ -38,12 +51,16 @@ VIEWS_SPEF_CORNERS = $(foreach corner,$(VIEWS_CORNERS),$(corner) $(views_scale_$
 # Each design is read from the folder of its last layout stage, which holds
 # the database and its DEF, and from its merged GDS. The ECO design takes
 # the cell Liberty, technology LEF and extraction rules of the updated kit.
-# An empty cell folder means the kit's own cell views.
+# An empty cell folder means the kit's own cell views, and an empty settings
+# file the flow's own. The allowances name known pessimistic differences of a
+# model as MODE/PORT:FIGURE:NS (runs/views.rst).
 FROZEN_FLOW_STAGE ?= build/flow/repair
 FROZEN_GDS        ?= build/flow/gds/$(VIEWS_DESIGN).gds
 FROZEN_RULES      ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 FROZEN_TECH_LEF   ?= $(call views_kit_file,lef,sg13g2_tech.lef)
 FROZEN_CELL_LIBS  ?=
+FROZEN_SETTINGS   ?=
+FROZEN_ARC_ALLOW  ?= func/tx_ready:setup:0.100
 
 ECO_FLOW_STAGE    ?= build/eco/flow/repair
 ECO_GDS           ?= build/eco/gds/$(VIEWS_DESIGN).gds
@@ -51,12 +68,25 @@ ECO_KIT           ?= build/eco/kit
 ECO_RULES         ?= $(ECO_KIT)/IHP_rcx_patterns.rules
 ECO_TECH_LEF      ?= $(ECO_KIT)/lef/sg13g2_tech.lef
 ECO_CELL_LIBS     ?= $(ECO_KIT)/lib
+ECO_SETTINGS      ?=
+ECO_ARC_ALLOW     ?=
+
+# The compact derivative is laid out with its own settings on the updated kit.
+COMPACT_FLOW_STAGE ?= build/compact/repair
+COMPACT_GDS        ?= build/compact/gds/$(VIEWS_DESIGN).gds
+COMPACT_KIT        ?= $(ECO_KIT)
+COMPACT_RULES      ?= $(COMPACT_KIT)/IHP_rcx_patterns.rules
+COMPACT_TECH_LEF   ?= $(COMPACT_KIT)/lef/sg13g2_tech.lef
+COMPACT_CELL_LIBS  ?= $(COMPACT_KIT)/lib
+COMPACT_SETTINGS   ?= flow/settings_compact.tcl
+COMPACT_ARC_ALLOW  ?=
 
 # The frozen design's DEF and GDS are targets of the flow, so make brings
 # them up to date first. The ECO design's are targets only where the ECO's
 # make include comes first, and are otherwise only checked for.
 FROZEN_TARGETS    ?= $(FROZEN_FLOW_STAGE)/$(VIEWS_DESIGN).def $(FROZEN_GDS)
 ECO_TARGETS       ?= $(if $(ECO_REPAIR),$(ECO_REPAIR) $(ECO_GDS))
+COMPACT_TARGETS   ?=
 
 # -----------------------------------------------------------------------------
 # Kit views
@@ -90,7 +120,8 @@ views_libraries = $(foreach corner,$(VIEWS_CORNERS),$(corner) {$(call views_libs
 .PHONY: views views-check views-check-selftest FORCE
 
 # Each step runs on VIEWS_THREADS threads, so the steps run one at a time.
-.NOTPARALLEL: views views-check views-frozen views-eco views-check-frozen views-check-eco
+.NOTPARALLEL: views views-check views-frozen views-eco views-check-frozen views-check-eco \
+    views-compact views-check-compact
 
 views: views-frozen views-eco
 
@@ -132,9 +163,10 @@ VIEWS_SUPPLY_WARNING := port \(VDD\|VSS\|VDD!\|VSS!\|VDDARRAY!\) not found
 # The stamp holds the hash of the design's layout, the kit views, the
 # constraints and the scripts, and is rewritten only when that hash changes.
 # A missing input stops the design's views with its name.
-# $(call views_design,DESIGN,STAGE,GDS,RULES,TECH_LEF,CELL_FOLDER,TARGETS)
+# $(call views_design,DESIGN,STAGE,GDS,RULES,TECH_LEF,CELL_FOLDER,TARGETS,SETTINGS,ALLOW)
 define views_design
 views_$(1)_cells  := $(6)
+views_$(1)_allow  := $(9)
 views_$(1)_out    := $(VIEWS_BUILD)/$(1)
 views_$(1)_view   := $(VIEWS_BUILD)/$(1)/$(VIEWS_DESIGN)
 views_$(1)_odb    := $(2)/$(VIEWS_DESIGN).odb
@@ -142,11 +174,11 @@ views_$(1)_def    := $(2)/$(VIEWS_DESIGN).def
 views_$(1)_lefs    = $$(call views_lefs,$(5))
 views_$(1)_libs    = $$(call views_libraries,$$(views_$(1)_cells))
 views_$(1)_inputs  = $$(views_$(1)_odb) $$(views_$(1)_def) $(3) $(4) $$(views_$(1)_lefs) \
-    $$(call views_all_libs,$$(views_$(1)_cells)) flow/views.tcl flow/settings.tcl \
+    $$(call views_all_libs,$$(views_$(1)_cells)) flow/views.tcl $(or $(8),flow/settings.tcl) \
     $$(foreach mode,$$(VIEWS_MODES),constraints/$$(VIEWS_DESIGN).$$(mode).sdc)
-views_$(1)_env     = VIEWS_OUT=$$(views_$(1)_out) VIEWS_THREADS=$$(VIEWS_THREADS)
+views_$(1)_env     = $(if $(8),FLOW_SETTINGS=$(8),-u FLOW_SETTINGS) VIEWS_OUT=$$(views_$(1)_out) \
+    VIEWS_THREADS=$$(VIEWS_THREADS)
 views_$(1)_stamp  := $(VIEWS_BUILD)/stamps/$(1).sha
-views_$(1)_arcs   := $(VIEWS_BUILD)/$(1)/check/arcs_$(VIEWS_ARC_CORNER).txt
 
 $$(views_$(1)_stamp): $(7) FORCE
 	@for file in $$(views_$(1)_inputs); do \
@@ -175,10 +207,12 @@ $$(views_$(1)_abstract) &: $$(views_$(1)_stamp)
 	$$(call views_run,$(1),abstract,env $$(views_$(1)_env) VIEWS_STEP=abstract VIEWS_DB=$$(views_$(1)_odb) \
 	    $$(LAYOUT) flow/views.tcl)
 
-# Timing models, one session a corner
-$$(foreach corner,$$(VIEWS_CORNERS),$$(eval $$(call views_model,$(1),$$(corner))))
+# Timing models, one session a mode and corner
+views_$(1)_models := $$(foreach mode,$$(VIEWS_MODES),$$(foreach corner,$$(VIEWS_MODEL_CORNERS_$$(mode)),\
+    $$(views_$(1)_out)/$$(call views_model_name,$$(mode),$$(corner)).lib))
 
-views_$(1)_models := $$(foreach corner,$$(VIEWS_CORNERS),$$(views_$(1)_out)/$$(VIEWS_DESIGN)_$$(corner).lib)
+$$(foreach mode,$$(VIEWS_MODES),$$(foreach corner,$$(VIEWS_MODEL_CORNERS_$$(mode)),\
+    $$(eval $$(call views_model,$(1),$$(mode),$$(corner)))))
 
 # GDS
 $$(views_$(1)_out)/$$(VIEWS_DESIGN).gds: $$(views_$(1)_stamp)
@@ -193,7 +227,7 @@ views-$(1): $$(views_$(1)_files)
 	@echo "views-$(1): $$(words $$(views_$(1)_files)) files in $$(views_$(1)_out)"
 
 # Checks: content, one reading by each tool that integration uses, and the
-# model's port timing against the full design's
+# port timing of each model against the full design's
 views-check-$(1): views-$(1)
 	@mkdir -p $$(views_$(1)_out)/check
 	$$(VIEWS_PYTHON) scripts/views_check.py --design $$(VIEWS_DESIGN) --die $$(views_$(1)_out)/work/die.txt \
@@ -202,7 +236,8 @@ views-check-$(1): views-$(1)
 	    --sdc $$(foreach mode,$$(VIEWS_MODES),$$(mode)=$$(views_$(1)_view).$$(mode).sdc) \
 	    --spef $$(foreach corner,$$(VIEWS_CORNERS),$$(corner)=$$(views_$(1)_view)_$$(corner).spef) \
 	    --scale $$(foreach corner,$$(VIEWS_CORNERS),$$(corner)=$$(views_scale_$$(corner))) \
-	    --liberty $$(foreach corner,$$(VIEWS_CORNERS),$$(corner)=$$(views_$(1)_view)_$$(corner).lib)
+	    --liberty $$(foreach mode,$$(VIEWS_MODES),$$(foreach corner,$$(VIEWS_MODEL_CORNERS_$$(mode)),\
+	        $$(if $$(filter-out func,$$(mode)),$$(mode):)$$(corner)=$$(views_$(1)_out)/$$(call views_model_name,$$(mode),$$(corner)).lib))
 	@$$(call views_reader,$$(views_$(1)_out)/check/abstract.log,env VIEWS_READ=abstract \
 	    VIEWS_FOLDER=$$(views_$(1)_out) VIEWS_TECH_LEF=$(5) VIEWS_LEF=$$(views_$(1)_view).lef \
 	    $$(VIEWS_OPENROAD) scripts/views_read.tcl)
@@ -211,22 +246,19 @@ views-check-$(1): views-$(1)
 	    $$(VIEWS_STA) scripts/views_read.tcl,$$(VIEWS_SUPPLY_WARNING))
 	@$$(foreach mode,$$(VIEWS_MODES),$$(foreach corner,$$(VIEWS_CORNERS),\
 	    ( $$(call views_timing,$$(views_$(1)_out),$$(mode),$$(corner),$$(views_$(1)_cells)) ) &&)) true
-	@$$(call views_reader,$$(views_$(1)_out)/check/ports.log,env VIEWS_READ=ports \
-	    VIEWS_FOLDER=$$(views_$(1)_out) VIEWS_CORNER=$$(VIEWS_ARC_CORNER) VIEWS_LIBRARIES="$$(views_$(1)_libs)" \
-	    $$(VIEWS_STA) scripts/views_read.tcl)
-	@$$(call views_reader,$$(views_$(1)_out)/check/models.log,env VIEWS_READ=models \
-	    VIEWS_FOLDER=$$(views_$(1)_out) VIEWS_CORNER=$$(VIEWS_ARC_CORNER) VIEWS_LIBRARIES="$$(views_$(1)_libs)" \
-	    $$(VIEWS_STA) scripts/views_read.tcl)
-	@$$(VIEWS_PYTHON) scripts/views_arcs.py --design $$(views_$(1)_out)/check/ports_design.rpt \
-	    --model $$(views_$(1)_out)/check/ports_model.rpt --corner $$(VIEWS_ARC_CORNER) \
-	    > $$(views_$(1)_arcs) || { cat $$(views_$(1)_arcs); exit 1; }
-	@tail -n 1 $$(views_$(1)_arcs)
-	@echo "views-check-$(1): every view read, see $$(views_$(1)_arcs)"
+	@$$(foreach mode,$$(VIEWS_MODES),( $$(call views_reader,$$(views_$(1)_out)/check/models_$$(mode).log,\
+	    env VIEWS_READ=models VIEWS_FOLDER=$$(views_$(1)_out) VIEWS_MODELS="$$(foreach corner,\
+	    $$(VIEWS_MODEL_CORNERS_$$(mode)),$$(call views_model_name,$$(mode),$$(corner)))" \
+	    $$(VIEWS_STA) scripts/views_read.tcl) ) &&) true
+	@$$(foreach mode,$$(VIEWS_MODES),$$(foreach corner,$$(VIEWS_MODEL_CORNERS_$$(mode)),\
+	    ( $$(call views_compare,$(1),$$(mode),$$(corner)) ) &&)) true
+	@echo "views-check-$(1): every view read, see $$(views_$(1)_out)/check/arcs_*.txt"
 endef
 
 # $(call views_mode,DESIGN,MODE)
 define views_mode
-$$(views_$(1)_out)/$$(VIEWS_DESIGN).$(2).sdc $$(views_$(1)_out)/work/$$(VIEWS_DESIGN).$(2).model.sdc &: \
+$$(views_$(1)_out)/$$(VIEWS_DESIGN).$(2).sdc $$(views_$(1)_out)/work/$$(VIEWS_DESIGN).$(2).model.sdc \
+        $$(views_$(1)_out)/work/$$(VIEWS_DESIGN).$(2).derates.sdc &: \
         $$(views_$(1)_out)/$$(VIEWS_DESIGN)_$$(VIEWS_SDC_CORNER).spef
 	$$(call views_run,$(1),constraints_$(2),env $$(views_$(1)_env) VIEWS_STEP=constraints VIEWS_MODE=$(2) \
 	    VIEWS_CORNER=$$(VIEWS_SDC_CORNER) VIEWS_SDC=constraints/$$(VIEWS_DESIGN).$(2).sdc \
@@ -234,12 +266,12 @@ $$(views_$(1)_out)/$$(VIEWS_DESIGN).$(2).sdc $$(views_$(1)_out)/work/$$(VIEWS_DE
 	    VIEWS_DEF=$$(views_$(1)_def) $$(VIEWS_OPENROAD) flow/views.tcl)
 endef
 
-# $(call views_model,DESIGN,CORNER)
+# $(call views_model,DESIGN,MODE,CORNER)
 define views_model
-$$(views_$(1)_out)/$$(VIEWS_DESIGN)_$(2).lib: $$(views_$(1)_out)/work/$$(VIEWS_DESIGN).func.model.sdc \
-        $$(views_$(1)_out)/$$(VIEWS_DESIGN)_$(2).spef
-	$$(call views_run,$(1),model_$(2),env $$(views_$(1)_env) VIEWS_STEP=model VIEWS_CORNER=$(2) \
-	    VIEWS_LIBS="$$(call views_libs,$(2),$$(views_$(1)_cells))" VIEWS_DB=$$(views_$(1)_odb) $$(LAYOUT) flow/views.tcl)
+$$(views_$(1)_out)/$$(call views_model_name,$(2),$(3)).lib: $$(views_$(1)_out)/work/$$(VIEWS_DESIGN).$(2).model.sdc \
+        $$(views_$(1)_out)/$$(VIEWS_DESIGN)_$(3).spef
+	$$(call views_run,$(1),model_$(2)_$(3),env $$(views_$(1)_env) VIEWS_STEP=model VIEWS_MODE=$(2) VIEWS_CORNER=$(3) \
+	    VIEWS_LIBS="$$(call views_libs,$(3),$$(views_$(1)_cells))" VIEWS_DB=$$(views_$(1)_odb) $$(LAYOUT) flow/views.tcl)
 endef
 
 # One mode at one corner in the timer
@@ -248,10 +280,31 @@ views_timing = $(call views_reader,$(1)/check/timing_$(2)_$(3).log,env VIEWS_REA
     VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_LIBRARIES="$(call views_libraries,$(4))" \
     $(VIEWS_STA) scripts/views_read.tcl)
 
+# The full design's ports, then the model's in its wrapper, each in a session
+# of its own, compared without derates and with the block's OCV
+# $(call views_compare,DESIGN,MODE,CORNER)
+views_compare = $(call views_reader,$(views_$(1)_out)/check/ports_$(2)_$(3).log,env VIEWS_READ=ports \
+    VIEWS_FOLDER=$(views_$(1)_out) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_LIBRARIES="$(views_$(1)_libs)" \
+    $(VIEWS_STA) scripts/views_read.tcl); \
+    $(call views_reader,$(views_$(1)_out)/check/model_$(2)_$(3).log,env VIEWS_READ=model \
+    VIEWS_FOLDER=$(views_$(1)_out) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) $(VIEWS_STA) scripts/views_read.tcl); \
+    $(call views_arcs,$(views_$(1)_out)/check,$(2),$(3),,$(views_$(1)_allow)); \
+    $(call views_arcs,$(views_$(1)_out)/check,$(2),$(3),_ocv,$(views_$(1)_allow))
+
+# $(call views_arcs,FOLDER,MODE,CORNER,SUFFIX,ALLOW)
+views_arcs = $(VIEWS_PYTHON) scripts/views_arcs.py --design $(1)/ports_design_$(2)_$(3)$(4).rpt \
+    --model $(1)/ports_model_$(2)_$(3)$(4).rpt --title "$(2) mode at $(3)$(if $(4), with OCV)" \
+    --limit $(VIEWS_ARC_LIMIT) $(if $(4),--derate $(VIEWS_OCV)) \
+    $(if $(filter $(2)/%,$(5)),--allow $(patsubst $(2)/%,%,$(filter $(2)/%,$(5)))) \
+    > $(1)/arcs_$(2)_$(3)$(4).txt || { cat $(1)/arcs_$(2)_$(3)$(4).txt; exit 1; }; \
+    tail -n 1 $(1)/arcs_$(2)_$(3)$(4).txt
+
 $(eval $(call views_design,frozen,$(FROZEN_FLOW_STAGE),$(FROZEN_GDS),$(FROZEN_RULES),$(FROZEN_TECH_LEF),\
-    $(FROZEN_CELL_LIBS),$(FROZEN_TARGETS)))
+    $(FROZEN_CELL_LIBS),$(FROZEN_TARGETS),$(FROZEN_SETTINGS),$(FROZEN_ARC_ALLOW)))
 $(eval $(call views_design,eco,$(ECO_FLOW_STAGE),$(ECO_GDS),$(ECO_RULES),$(ECO_TECH_LEF),$(ECO_CELL_LIBS),\
-    $(ECO_TARGETS)))
+    $(ECO_TARGETS),$(ECO_SETTINGS),$(ECO_ARC_ALLOW)))
+$(eval $(call views_design,compact,$(COMPACT_FLOW_STAGE),$(COMPACT_GDS),$(COMPACT_RULES),$(COMPACT_TECH_LEF),\
+    $(COMPACT_CELL_LIBS),$(COMPACT_TARGETS),$(COMPACT_SETTINGS),$(COMPACT_ARC_ALLOW)))
 
 # -----------------------------------------------------------------------------
 # Self-test
@@ -259,7 +312,9 @@ $(eval $(call views_design,eco,$(ECO_FLOW_STAGE),$(ECO_GDS),$(ECO_RULES),$(ECO_T
 # Each check must fail on a bad input, at each item named for it. The bad
 # inputs stand in a scratch folder beside links to the frozen design's views,
 # and views given in the wrong role stand in for a model or SPEF of the wrong
-# corner.
+# corner or mode. The port reports of tests/cases hold two ports of the
+# frozen design, of its first model with derated checks, and of its fast
+# model.
 VIEWS_SELFTEST := $(VIEWS_BUILD)/selftest
 views_slowest  := $(firstword $(VIEWS_CORNERS))
 views_middle   := $(word 2,$(VIEWS_CORNERS))
@@ -289,9 +344,10 @@ views-check-selftest: views-frozen
 	    --scale $(views_slowest)=$(views_scale_$(views_slowest)) \
 	    --liberty $(views_slowest)=$(views_frozen_view)_$(views_slowest).lib \
 	    $(views_middle)=$(views_frozen_view)_$(views_middle).lib \
-	    $(views_fastest)=$(views_frozen_view)_$(views_slowest).lib,\
+	    $(views_fastest)=$(views_frozen_view)_$(views_slowest).lib \
+	    shift:$(views_slowest)=$(views_frozen_view)_$(views_slowest).lib,\
 	    "FAIL  gds_bbox" "FAIL  lef_size" "FAIL  sdc_plain" "FAIL  spef_scale" "FAIL  liberty_corner" \
-	    "FAIL  liberty_order" "FAIL  netlist")
+	    "FAIL  liberty_order" "FAIL  liberty_corner   shift" "FAIL  netlist")
 	$(call views_expect_failure,views_abstract,$(call views_reader,$(VIEWS_SELFTEST)/abstract.log,\
 	    env VIEWS_READ=abstract VIEWS_FOLDER=$(VIEWS_SELFTEST) VIEWS_TECH_LEF=$(FROZEN_TECH_LEF) \
 	    VIEWS_LEF=tests/cases/views_abstract_bad.lef $(VIEWS_OPENROAD) scripts/views_read.tcl),\
@@ -299,5 +355,13 @@ views-check-selftest: views-frozen
 	    "FAIL 3 signal pins")
 	$(call views_expect_failure,views_timing,$(call views_timing,$(VIEWS_SELFTEST),func,$(VIEWS_SDC_CORNER),\
 	    $(FROZEN_CELL_LIBS)),"missing_q" "FAIL: warnings")
+	$(call views_expect_failure,views_arcs_derated,$(VIEWS_PYTHON) scripts/views_arcs.py \
+	    --design tests/cases/views_ports_design.rpt --model tests/cases/views_ports_model_derated.rpt \
+	    --title "model with derated checks" --limit $(VIEWS_ARC_LIMIT) --allow tx_ready:setup:0.100,\
+	    "FAIL rx_valid setup" "FAIL rx_valid hold" "FAIL tx_ready setup" "FAIL tx_ready hold")
+	$(call views_expect_failure,views_arcs_corner,$(VIEWS_PYTHON) scripts/views_arcs.py \
+	    --design tests/cases/views_ports_design_ocv.rpt --model tests/cases/views_ports_model_fast.rpt \
+	    --title "model of the fast corner" --limit $(VIEWS_ARC_LIMIT) --derate $(VIEWS_OCV),\
+	    "FAIL rx_valid setup" "FAIL rx_valid hold" "FAIL tx_ready setup" "FAIL tx_ready hold")
 
 .DEFAULT_GOAL := $(views_default_goal)

@@ -136,7 +136,10 @@ def clock_tree_delay(text, clock):
     return float(match.group(1)) if match else None
 
 
-def check_liberty(models, design, clock):
+def check_liberty(models, design, clock, mode):
+    """Models of one mode, from the slowest corner to the fastest. The
+    functional models carry no mode in their library name."""
+    prefix = design if mode == "func" else f"{design}_{mode}"
     delays = []
     for corner, path in models.items():
         with open(path) as stream:
@@ -146,11 +149,11 @@ def check_liberty(models, design, clock):
         voltage = re.search(r"nom_voltage\s*:\s*([-0-9.]+)", text)
         temperature = re.search(r"nom_temperature\s*:\s*([-0-9.]+)", text)
         expected = corner_conditions(corner)
-        passed = bool(library and library.group(1) == f"{design}_{corner}" and cell and voltage
+        passed = bool(library and library.group(1) == f"{prefix}_{corner}" and cell and voltage
                       and temperature and abs(float(voltage.group(1)) - expected[0]) < 1e-6
                       and abs(float(temperature.group(1)) - expected[1]) < 1e-6)
         report("liberty_corner", passed,
-               f"{corner}: library {library.group(1) if library else None}, "
+               f"{mode} {corner}: library {library.group(1) if library else None}, "
                f"{voltage.group(1) if voltage else None} V, {temperature.group(1) if temperature else None} C")
         delays.append((corner, clock_tree_delay(text, clock)))
 
@@ -159,7 +162,7 @@ def check_liberty(models, design, clock):
     values = [delay for _, delay in delays]
     ordered = None not in values and all(a > b for a, b in zip(values, values[1:]))
     report("liberty_order", ordered,
-           f"{clock} clock tree delay " + ", ".join(f"{corner} {delay}" for corner, delay in delays))
+           f"{mode}: {clock} clock tree delay " + ", ".join(f"{corner} {delay}" for corner, delay in delays))
 
 
 def check_netlist(path, design, supplies, fill):
@@ -184,8 +187,8 @@ def main():
     parser.add_argument("--sdc", nargs="+", required=True, metavar="MODE=FILE")
     parser.add_argument("--spef", nargs="+", required=True, metavar="CORNER=FILE")
     parser.add_argument("--scale", nargs="+", required=True, metavar="CORNER=SCALE")
-    parser.add_argument("--liberty", nargs="+", required=True, metavar="CORNER=FILE",
-                        help="models from the slowest corner to the fastest")
+    parser.add_argument("--liberty", nargs="+", required=True, metavar="[MODE:]CORNER=FILE",
+                        help="models from the slowest corner to the fastest, functional where no mode is named")
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--fill", default="sg13g2_fill_")
     arguments = parser.parse_args()
@@ -200,7 +203,12 @@ def main():
         if corner not in scales:
             sys.exit(f"views_check: no scale for corner {corner}")
         check_spef(corner, path, scales[corner])
-    check_liberty(pairs(arguments.liberty, "--liberty"), arguments.design, arguments.clock)
+    modes = {}
+    for name, path in pairs(arguments.liberty, "--liberty").items():
+        mode, _, corner = name.rpartition(":")
+        modes.setdefault(mode or "func", {})[corner] = path
+    for mode, models in modes.items():
+        check_liberty(models, arguments.design, arguments.clock, mode)
     check_netlist(arguments.netlist, arguments.design, False, arguments.fill)
     check_netlist(arguments.supply_netlist, arguments.design, True, arguments.fill)
 

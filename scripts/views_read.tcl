@@ -64,12 +64,11 @@ proc check_annotation {corner} {
     pass "$corner: parasitics on every loaded net, $idle unread inputs without"
 }
 
-set corner_names {}
-if {[info exists ::env(VIEWS_LIBRARIES)]} {
-    set corner_names [dict keys $::env(VIEWS_LIBRARIES)]
-}
 if {[info exists ::env(VIEWS_CORNER)]} {
     set corner $::env(VIEWS_CORNER)
+}
+if {[info exists ::env(VIEWS_MODE)]} {
+    set mode $::env(VIEWS_MODE)
 }
 
 # -----------------------------------------------------------------------------
@@ -77,8 +76,6 @@ if {[info exists ::env(VIEWS_CORNER)]} {
 # -----------------------------------------------------------------------------
 # One mode at one corner, as the sign-off command times them
 if {$step eq "timing"} {
-    set mode $::env(VIEWS_MODE)
-
     read_corner_libraries $corner
     read_verilog $folder/$design.v
     link_design $design
@@ -114,11 +111,20 @@ if {$step eq "supply"} {
 # Ports of the full design, for the comparison with the models
 # -----------------------------------------------------------------------------
 # The design is timed at one corner with the constraints that the models were
-# written from. A wrapper netlist and its clocks are written for the model.
+# written from, once without the block's derates and once with them. A wrapper
+# netlist and its clocks are written for the model. In shift mode the
+# functional inputs reach only clock gate enables and SRAM pins, so the
+# compared ports are the scan ports and the outputs.
 set compared_ports {
-    rx_valid  rx_data[0]  rx_data[159]  tx_ready  mpcp_time[0]  mpcp_time[31]
-    cfg_hsel  cfg_haddr[2]  cfg_hwdata[31]
-    rx_ready  tx_valid  tx_data[0]  tx_data[100]  cfg_hreadyout  cfg_hrdata[0]  cfg_irq
+    func {
+        rx_valid  rx_data[0]  rx_data[159]  tx_ready  mpcp_time[0]  mpcp_time[31]
+        cfg_hsel  cfg_haddr[2]  cfg_hwdata[31]
+        rx_ready  tx_valid  tx_data[0]  tx_data[100]  cfg_hreadyout  cfg_hrdata[0]  cfg_irq
+    }
+    shift {
+        scan_in[0]  scan_in[6]  scan_in[7]  scan_out[0]  scan_out[6]  scan_out[7]
+        rx_ready  tx_valid  tx_data[0]  cfg_hrdata[0]
+    }
 }
 
 proc report_port {name direction} {
@@ -132,26 +138,38 @@ proc report_port {name direction} {
     return $text
 }
 
+# Every compared port, to REPORT and then to the same file with _ocv after
+# the block's derates are read
+proc report_ports {ports report} {
+    foreach suffix {"" _ocv} {
+        if {$suffix ne ""} {
+            read_sdc $::folder/work/$::design.$::mode.derates.sdc
+        }
+        set stream [open [file rootname $report]$suffix.rpt w]
+        foreach name $ports {
+            puts $stream [report_port $name [get_property [get_ports $name] direction]]
+        }
+        close $stream
+    }
+}
+
 if {$step eq "ports"} {
     read_corner_libraries $corner
     read_verilog $folder/$design.v
     link_design $design
-    read_sdc $folder/work/$design.func.model.sdc
+    read_sdc $folder/work/$design.$mode.model.sdc
     read_spef $folder/${design}_$corner.spef
 
-    set report [open $check/ports_design.rpt w]
     set clocks {}
-    foreach name $compared_ports {
-        set direction [get_property [get_ports $name] direction]
-        set text [report_port $name $direction]
-        puts $report $text
+    foreach name [dict get $compared_ports $mode] {
+        set text [report_port $name [get_property [get_ports $name] direction]]
         if {![regexp {(?:input|output) port clocked by (\S+)\)} $text -> clock]} {
-            fail "$name: no clocked path"
+            fail "$mode $name: no clocked path"
             continue
         }
         dict set clocks $name $clock
     }
-    close $report
+    report_ports [dict keys $clocks] $check/ports_design_${mode}_$corner.rpt
 
     # Wrapper around the model, with the design's own port names
     set buses {}
@@ -180,19 +198,19 @@ if {$step eq "ports"} {
     puts $wrapper "endmodule"
     close $wrapper
 
-    # The wrapper takes the block's clocks, loads and derates, and every
-    # compared port is timed from the clock edge at the pin. The clocks must
-    # be propagated, because with ideal clocks the timer takes the model's
-    # clock tree delays out of its arcs.
-    set constraints [open $check/wrapper.sdc w]
+    # The wrapper takes the block's clocks and loads, and every compared port
+    # is timed from the clock edge at the pin. The clocks must be propagated,
+    # because with ideal clocks the timer takes the model's clock tree delays
+    # out of its arcs.
+    set constraints [open $check/wrapper_$mode.sdc w]
     foreach clock [get_clocks *] {
         set name [get_name $clock]
         puts $constraints "create_clock -name $name -period [get_property $clock period] \[get_ports $name\]"
     }
     puts $constraints "set_propagated_clock \[all_clocks\]"
-    set source [open $folder/work/$design.func.model.sdc]
+    set source [open $folder/work/$design.$mode.model.sdc]
     foreach line [split [read $source] \n] {
-        if {[regexp {^(set_clock_uncertainty|set_load|set_timing_derate) } $line]} {
+        if {[regexp {^(set_clock_uncertainty|set_load) } $line]} {
             puts $constraints $line
         }
     }
@@ -203,36 +221,46 @@ if {$step eq "ports"} {
         puts $constraints "$command 0 -clock $clock \[get_ports {$name}\]"
     }
     close $constraints
-    pass "ports: [dict size $clocks] ports reported at $corner"
+    pass "ports: [dict size $clocks] $mode ports reported at $corner"
 }
 
 # -----------------------------------------------------------------------------
 # Timing models
 # -----------------------------------------------------------------------------
-# Every corner's model is read, and the compared corner's model is timed in
-# the wrapper.
+# The models of one mode are read together, since the timer takes models of
+# one cell as corners of each other. Each model is then timed in the wrapper
+# in a session of its own, with the ports of the full design's reports.
 if {$step eq "models"} {
-    set others [lsearch -all -inline -exact -not $corner_names $corner]
-    foreach name [list $corner {*}$others] {
-        read_liberty $folder/${design}_$name.lib
-        if {[get_lib_cells -quiet ${design}_$name/$design] eq ""} {
-            fail "$name: the model has no cell $design in library ${design}_$name"
+    foreach name $::env(VIEWS_MODELS) {
+        read_liberty $folder/$name.lib
+        if {[get_lib_cells -quiet $name/$design] eq ""} {
+            fail "the model has no cell $design in library $name"
         } else {
-            pass "$name: model ${design}_$name read"
+            pass "model $name read"
         }
-        if {$name ne $corner} continue
+    }
+}
 
-        # The model of the compared corner is read first, so the wrapper
-        # links to it.
-        read_verilog $check/wrapper.v
-        link_design ${design}_wrapper
-        read_sdc $check/wrapper.sdc
-        set report [open $check/ports_model.rpt w]
-        foreach port $compared_ports {
-            puts $report [report_port $port [get_property [get_ports $port] direction]]
+if {$step eq "model"} {
+    set name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+    read_liberty $folder/$name.lib
+    read_verilog $check/wrapper.v
+    link_design ${design}_wrapper
+    read_sdc $check/wrapper_$mode.sdc
+
+    set ports {}
+    set stream [open $check/ports_design_${mode}_$corner.rpt]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^views_port (\S+) \S+ max$} $line -> port]} {
+            lappend ports $port
         }
-        close $report
-        pass "models: ports reported at $corner"
+    }
+    close $stream
+    if {![llength $ports]} {
+        fail "$mode $corner: no port in ports_design_${mode}_$corner.rpt"
+    } else {
+        report_ports $ports $check/ports_model_${mode}_$corner.rpt
+        pass "model $name: [llength $ports] ports reported"
     }
 }
 
