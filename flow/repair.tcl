@@ -28,9 +28,11 @@ global_route -start_incremental
 # -----------------------------------------------------------------------------
 # Setup repair
 # -----------------------------------------------------------------------------
-# Where the settings give a setup margin, the last setup misses of the routed
-# design are repaired first, by sizing and buffering alone.
+# Where the settings give a setup margin, the load and slew misses and then
+# the last setup misses of the routed design are repaired first, by sizing
+# and buffering alone.
 if {[info exists route_setup_margin]} {
+    repair_design
     repair_timing -setup -setup_margin $route_setup_margin -skip_cell_moves -skip_remap -skip_pin_swap
 }
 

@@ -83,10 +83,11 @@ COMPACT_ARC_ALLOW  ?=
 
 # The frozen design's DEF and GDS are targets of the flow, so make brings
 # them up to date first. The ECO design's are targets only where the ECO's
-# make include comes first, and are otherwise only checked for.
+# make include comes first, and are otherwise only checked for. The compact
+# derivative's are brought up to date by its own make run.
 FROZEN_TARGETS    ?= $(FROZEN_FLOW_STAGE)/$(VIEWS_DESIGN).def $(FROZEN_GDS)
 ECO_TARGETS       ?= $(if $(ECO_REPAIR),$(ECO_REPAIR) $(ECO_GDS))
-COMPACT_TARGETS   ?=
+COMPACT_TARGETS   ?= compact-gds
 
 # -----------------------------------------------------------------------------
 # Kit views
@@ -123,9 +124,9 @@ views_libraries = $(foreach corner,$(VIEWS_CORNERS),$(corner) {$(call views_libs
 .NOTPARALLEL: views views-check views-frozen views-eco views-check-frozen views-check-eco \
     views-compact views-check-compact
 
-views: views-frozen views-eco
+views: views-frozen views-eco views-compact
 
-views-check: views-check-frozen views-check-eco
+views-check: views-check-frozen views-check-eco views-check-compact
 
 FORCE:
 
