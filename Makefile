@@ -15,6 +15,7 @@ SETTINGS    ?= flow/settings.tcl
 FLOW_KIT    ?=
 SIGNOFF     ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_FLAGS ?=
 THREADS     ?= 8
 PYTHON      ?= python3
 
@@ -298,7 +299,7 @@ signoff: signoff-frozen signoff-eco signoff-compact
 signoff-frozen: signoff-block check-floorplan check-clocks scan-sim xsim idle-power
 
 signoff-block: gds
-	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 # The post-ECO design is checked as the frozen one, with its own folders and
 # the updated extraction rules.
@@ -309,7 +310,7 @@ signoff-eco: signoff-eco-block check-eco check-eco-floorplan check-eco-clocks
 	$(MAKE) scan-sim xsim idle-power $(ECO_CHECKS)
 
 signoff-eco-block: eco
-	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/eco
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/eco
 
 check-eco-floorplan: $(ECO_REPAIR)
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
@@ -318,12 +319,10 @@ check-eco-floorplan: $(ECO_REPAIR)
 check-eco-clocks: $(ECO_REPAIR_RC)
 	$(PYTHON) scripts/check_clocks.py $(ECO)/repair/clock_groups.rpt
 
-# The release bars of the sign-off command on the three designs: nothing may
-# be open.
-release: gds eco compact-gds
-	signoff run $(SIGNOFF) --release --out build/signoff/release
-	signoff run signoff/$(DESIGN)_eco.toml --release --out build/signoff/release_eco
-	signoff run $(COMPACT_SIGNOFF) --release --out build/signoff/release_compact
+# The whole sign-off with the release bars of the sign-off command on the
+# three designs, where nothing may be open, and every own check.
+release:
+	$(MAKE) -k signoff SIGNOFF_FLAGS=--release
 
 # The kit's extra DRC rules, which the routine runs leave out, once on each
 # design's GDS, from copies of the configurations that turn them on.

@@ -33,8 +33,8 @@ kit_update    = $(PYTHON) eco/kit_update.py --liberty $(1) --tech-lef $(KIT_TECH
 # but never empties.
 $(KIT_STAMP): $(KIT_SOURCES) FORCE
 	@mkdir -p $(@D)
-	@{ cat $(KIT_SOURCES); echo '$(call kit_update,$(KIT_LIBERTY),$(KIT))'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "kit-update: inputs changed"; fi
+	@new=$@.$$$$.new; { cat $(KIT_SOURCES); echo '$(call kit_update,$(KIT_LIBERTY),$(KIT))'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "kit-update: inputs changed"; fi
 
 # The replacement map is written last, so it is removed when the update fails.
 $(KIT_MAP): $(KIT_STAMP)

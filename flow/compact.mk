@@ -86,7 +86,13 @@ drc-extra-compact: compact-gds
 signoff-compact-block: $(KIT_MAP)
 	$(COMPACT_MAKE) signoff-block
 
-signoff-compact: signoff-compact-block compact-check-floorplan compact-check-clocks compact-check-cells
-	$(MAKE) scan-sim xsim idle-power $(COMPACT_CHECKS)
+# One make at a time works on the derivative's folder, so its sign-off and
+# checks run in sequence, each whether or not the one before it passed.
+signoff-compact: $(KIT_MAP)
+	@status=0; \
+	$(COMPACT_MAKE) -k signoff-block check-floorplan check-clocks || status=1; \
+	$(MAKE) compact-check-cells || status=1; \
+	$(MAKE) -k scan-sim xsim idle-power $(COMPACT_CHECKS) || status=1; \
+	exit $$status
 
 .DEFAULT_GOAL := $(compact_default_goal)

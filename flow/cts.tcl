@@ -28,6 +28,14 @@ set core       [$block getCoreArea]
 set center_x   [expr {round(([microns [$core xMin]] + [microns [$core xMax]]) / 2.0 / $site_width) * $site_width}]
 set center_y   [expr {round(([microns [$core yMin]] + [microns [$core yMax]]) / 2.0 / $row_height) * $row_height}]
 
+# A floorplan whose macros stand between the core center and some SRAM clock
+# pins gives the roots their own place in the settings (um of the die).
+if {[info exists clock_root_location]} {
+    lassign $clock_root_location root_x root_y
+    set center_x [expr {round($root_x / $site_width) * $site_width}]
+    set center_y [expr {round($root_y / $row_height) * $row_height}]
+}
+
 # Fixes a cell at a site of the row at y, in the row's orientation.
 proc place_on_row {inst x y} {
     set x [expr {round($x * $::dbu)}]

@@ -16,7 +16,7 @@ set core_margin_rows    3
 set die_area_limit_um2  2120000
 set macro_halo          20.0
 set receive_channel     200.0
-set middle_pair_spacing 10.0
+set middle_pair_spacing 40.0
 set pin_gap_blockages   {north south}
 set row_min_width       40.0
 
@@ -93,6 +93,12 @@ set place_density       0.62
 # The SRAM pins lead the register leaves by about 1.0 ns at the slow corner,
 # which covers their hold time on A_DIN, A_BM and A_ADDR.
 set clock_root_cell       sg13g2_buf_16
+
+# The core center lies just above the north-east corner of the middle pair,
+# and the clock routes from there to the SRAM pins in the channel ran round
+# that corner, 0.3 ns later than the tree had planned. The roots stand in the
+# corridor east of the pair, level with the middle band.
+set clock_root_location   {960.0 495.0}
 set clock_delay_cell      sg13g2_buf_2
 set clock_sram_gate       u_cg_sram.u_cell
 set clock_gate_pitch      9.6
