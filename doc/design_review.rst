@@ -298,3 +298,59 @@ below. They changed the flow, not the architecture.
      - None in the frozen floorplan. A wider channel between ``u_reg_state``
        and ``u_sla`` would remove it.
      - runs/global-route.rst, ``make congestion-map``
+
+The compact derivative (specification, section 15) was reviewed in the same
+way before its layout. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - Cells and macros take 64.9% of the planned core. At 53% the core
+       would be 2,518,600 um2, larger than release 1.0, so a floorplan check
+       at 53% fails every smaller outline.
+     - major
+     - The outline (at most 2,120,000 um2) and a starting utilization of
+       about 65% are the derivative's own targets, and the floorplan check
+       holds each design to its own settings file.
+     - ``make compact-check-floorplan`` (65.4%, die 2,112,092 um2), in CI;
+       sign-off goal ``die_area_um2`` of ``mpcp_dba_compact``
+   * - DR-18
+     - ``poll_sched`` in the logic band would route its residual
+       read-modify-write on ``u_queue_rpt`` around the middle pair. The plan
+       also named a worst path through the sizer that the sign-off report
+       gives as ``u_queue_rpt.rdata[49]`` to ``u_queue_rpt.u_sram/A_DIN[15]``.
+     - major
+     - Units stand by the SRAMs they read. The worst paths are taken from
+       the derivative's own reports, and the write-back loop gets a budget
+       from the SRAM lead (specification, section 15.6). The ECO record
+       names the path as the report gives it.
+     - Routed timing at the slow corner with the loop read out
+       (``sram_loops.rpt``, +0.409 ns, run compact_r4)
+   * - DR-19
+     - The middle band east of the pair (150,500 um2) cannot hold the
+       11,200 to 13,500 cells of the allocator and its neighbours.
+     - medium
+     - No unit is held to a band. The allocator spreads from the channel
+       to the north band east of the pair. The corridor east of the pair
+       is 739 um wide (about 1,540 tracks on each of Metal2 and Metal4), and
+       the pair's spacing of 40 um adds 84 tracks on each.
+     - Trial placement and ``make congestion-map-compact``
+       (``doc/congestion_compact.png``), runs compact_t1 and compact_r4
+   * - DR-20
+     - With 20 um halos the rows in each pin gap are about 24 um wide with
+       their rails cut on both sides, and a 100.8 um strap pitch can miss
+       them, while the placer pulls pin registers into them.
+     - medium
+     - A placement blockage over each pin gap, and rows under 40 um
+       removed. Every remaining row is crossed by a strap of each net.
+     - ``make compact-check-floorplan`` (``pin_gap_blockage``,
+       ``gap_keepout``, ``rows_strapped``, 219 of 219 rows), its self-test
+       case ``floorplan_compact_bad``, and the sign-off grid checks of
+       ``mpcp_dba_compact``

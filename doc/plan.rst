@@ -785,3 +785,217 @@ The routed frozen design was extracted once, outside the flow, with both rules f
 The wire capacitance of each of its 39,499 nets rose by a factor of 1.100
 (457.7 pF to 503.5 pF in total), because its signals route only on Metal1 to
 Metal5.
+
+15 Compact derivative
+=====================
+
+15.1 Outline
+------------
+
+The compact derivative is the same block in a smaller outline, for a chip
+that places four copies. It is laid out anew on the updated kit of sections
+13 and 14, with the RTL, parameters (``RESERVED_WINDOWS`` = 12) and testbench
+of release 1.0. The clocks, modes, port budgets, pin edges, IR-drop limit,
+routing layers, latency, throughput and idle power ratio are those of the
+block. Its own targets are a 1.3:1 die of at most 2,120,000 um2 and a
+starting utilization of about 65%, counting the SRAMs, in place of the 53%
+of the frozen design. No banned cell may appear, and hold buffers must stay
+under 8% of the cell area. The frozen and post-ECO designs keep their
+outline and targets.
+
+The outline is derived from the first netlist on the updated kit, whose
+Liberty marks the banned cells ``dont_use`` from synthesis on. Its figures
+and the resulting core are listed below.
+
+=============================================================  ==============
+Item                                                           Value
+=============================================================  ==============
+cells of the netlist (logic cells without buffers and ties)    32,702 (31,185)
+flip-flops                                                     4,608
+standard-cell area as synthesized                              512,886 um2
+standard-cell area with scan flip-flops                        579,911 um2
+SRAM area                                                      759,849 um2
+cells and macros                                               1,339,760 um2
+utilization target                                             65.3%
+core, 3,402 sites by 332 rows                                  1,632.96 x 1,254.96 um
+utilization at the floorplan                                   65.4%
+die, with the margins of release 1.0                           1,653.12 x 1,277.64 um
+die area                                                       2,112,092 um2
+=============================================================  ==============
+
+The netlist is 6.0% larger in area than that of release 1.0 (483,959 um2),
+because the drive-1 inverter, buffer, NAND2 and NOR2 are out of use. A
+target of 65.2% gave a die of 2,120,189 um2, just over the goal, so 65.3%
+is used. The die is 17.0% smaller than that of release 1.0.
+
+15.2 Bands and unit regions
+---------------------------
+
+The bands of release 1.0 are kept and shrunk. From the south edge of the core
+they lie as listed below (core coordinates, the core starting at 11.34 um).
+
+===========  ========================================================  ==================
+Band         Macros                                                    Height, um
+===========  ========================================================  ==================
+south        ``u_queue_rpt`` (south-west), ``u_grant_hist``            191.34
+             (south-east), MX, pins facing north
+channel      none                                                      198.00
+middle       ``u_reg_state`` and ``u_sla`` at the west edge, R0,       191.34
+             pins facing south, 40.32 um apart
+logic        none                                                      481.50
+north        ``u_addr_way0`` (north-west), ``u_addr_way1``             191.34
+             (north-east), R0, pins facing south
+===========  ========================================================  ==================
+
+No fence is used, and the units are placed by connectivity. In the routed
+derivative (run compact_r1) the placed registers stand as follows.
+``rx_ingest`` and ``report_sizer`` take the west part of the channel, between
+the pins of ``u_queue_rpt`` and those of the middle pair, with a few
+registers above the pair. ``poll_sched`` is split: some of its registers
+stand in the channel, the others beside ``mem_sched`` in the logic band above
+``u_reg_state`` and at the east end of the pair. The read data registers of
+the SRAM wrappers stand at their macros' pin edges. ``grant_merge`` and ``grant_alloc`` take the
+corridor east of the pair, ``resv_windows`` the east part of the logic band,
+and ``gate_build`` the east part of the channel and middle band above the
+pins of ``u_grant_hist``. ``reg_ctrl`` and the configuration units take the
+logic band under the address table ways.
+
+The middle pair stands 40.32 um apart, which is two halos and holds no
+rows. Vertical routes between the channel and the logic band pass through
+that spacing (84 tracks on each of Metal2 and Metal4) or east of the pair,
+in a corridor from 903.7 um (the pair's east halo) to the east edge of the
+core, 739 um or about 1,540 tracks on each of those layers. A first spacing
+of 10 um left the north-east corner of the pair as the one crowded place of
+the die (runs/compact-signoff.rst).
+
+15.3 Pin gaps
+-------------
+
+The corner macros leave a gap of 1,632.96 - 2 x 784.48 = 64.0 um in the
+north and south bands (63.68 um between the macros on the site grid). The
+pins are placed as listed below.
+
+======  =====================================  =====  ====================  ==================  ===========
+Edge    Ports                                  Pins   Span                  Layers              Spacing
+======  =====================================  =====  ====================  ==================  ===========
+west    ``rx_*``                               162    198 um channel        Metal3              2 tracks
+east    ``tx_*``                               130    834.6 um              Metal3              2 tracks
+north   ``mpcp_time``, ``cfg_*``,              121    63.68 um gap          Metal2 and Metal4   2 tracks
+        ``fabric_clk``, ``fabric_rst_n``
+south   ``core_clk``, ``core_rst_n``,          20     63.68 um gap          Metal2 and Metal4   2 tracks
+        ``scan_*``
+======  =====================================  =====  ====================  ==================  ===========
+
+The north gap offers 132 tracks on each vertical layer, and 121 pins at two
+tracks take 61 on each layer. A placement keeps the pins of a group in bus
+order only on one layer, so the north pins are not grouped. The 162
+receive pins take 136 um of the 198 um channel.
+
+15.4 Halo and blockages
+-----------------------
+
+Every macro keeps a 20 um halo, in place of 40 um. The rows between the halos
+in a pin gap would be 23.7 um wide, with their Metal1 rails cut at both
+ends, and a TopMetal1 strap could miss them. Each pin gap therefore gets a
+placement blockage from the core edge to the inner face of the corner
+macros (63.68 x 192.78 um north and 63.68 x 191.34 um south), and rows
+narrower than 40 um are removed, which takes exactly the rows of the gaps.
+The floorplan check holds every remaining row to a TopMetal1 strap of each
+supply net, and no cell to a blockage.
+
+15.5 Power grid
+---------------
+
+The grid keeps its layers: Metal1 rails, Metal5 straps over the SRAMs, and
+TopMetal1 and TopMetal2 straps of 2.2 um. The core strap pitch is widened
+from 50.4 um to 100.8 um (offset 25.2 um), which halves the via stacks from
+TopMetal1 down to the rails and returns their Metal2 to Metal5 tracks. With
+the gap rows removed, every row is at least 40 um long and is crossed by a
+strap of each net. The static drop of release 1.0 was 0.075%, and that of
+the derivative is given in section 15.8.
+
+15.6 Clocks and the read-modify-write loop
+------------------------------------------
+
+The clock structure is that of release 1.0: root buffers with the clock
+gates around them, and the SRAM clock pins ahead of the registers that
+capture their read data by about 1.0 ns at the slow corner and 0.45 ns at the
+fast corner. The roots do not stand at the core centre (826.5, 638.8 um),
+which lies 47 um above the north-east corner of the middle pair. From there
+the clock routes to the SRAM pins in the channel (``u_queue_rpt``,
+``u_reg_state`` and ``u_sla``) run round that corner, and in run compact_r2
+they arrived 0.3 ns later than those of the other three SRAMs, against a
+skew of 0.015 ns planned by the tree. The roots stand instead in the
+corridor east of the pair, level with the middle band, at (960.0, 495.0 um),
+from where every SRAM clock pin is reached without a detour round a macro.
+
+The worst loop through an SRAM is the poll's write-back of the residual, from
+the read data register of ``u_queue_rpt`` back to its ``A_DIN`` pins in one
+cycle. Its budget at the slow corner is derived below from the routed
+derivative (run compact_r4). The capture is the SRAM clock pin, which leads
+the launching register by the SRAM lead.
+
+=============================================  ==========
+Item                                           ns
+=============================================  ==========
+period                                         8.695
+setup uncertainty                              -0.260
+common path pessimism removed                  +0.027
+SRAM lead of this register and macro           -1.218
+SRAM setup time (negative)                     +0.802
+time for clock-to-output, logic and wires      8.046
+clock-to-output of the read data register      0.912
+subtraction, saturation and write data         6.724
+slack                                          0.409
+=============================================  ==========
+
+The loop has no spare stage, so its wires are budgeted at the slack. The read
+data register and the subtraction stand in the channel within 200 um of the
+``u_queue_rpt`` pin edge. Its longest wire is the output of the read data
+register (0.26 pF, fanout 6), which costs 0.91 ns with the register's
+clock-to-output. A placement that moved ``poll_sched`` above the
+middle pair would add at least 2 x 191 um of detour around it.
+
+15.7 Trial
+----------
+
+The trial ran synthesis, the floorplan above, placement, the clock tree and
+global routing (run compact_t1). The placed registers and the congestion map
+of the routed design are shown in ``doc/units_compact.png`` and
+``doc/congestion_compact.png``. Routing demand is highest east of the middle
+pair's north-east corner, where the vertical routes between the channel and
+the logic band turn, and in the logic band above ``u_sla``. Global routing
+left 9 gcell edges above their adjusted capacity (the flow's limit is 10), all
+at the pair's north face and north-east corner. Timing at global routing was
+-1.111 ns at the slow corner, on an input path of ``rx_valid`` through a
+rebuilt cone, and after routing and extraction the worst path was the enable
+of the SRAM clock gate (-0.209 ns), whose launching register drove 0.37 pF.
+The post-route repair stage therefore repairs setup by sizing and buffering
+to a margin of 0.1 ns before the hold repair.
+
+15.8 Settings and figures
+-------------------------
+
+The derivative has its own settings file, ``flow/settings_compact.tcl``, and
+build folder, ``build/compact``, and shares the flow scripts. Its settings
+differ from those of the frozen design as listed below.
+
+==========================  ==============  ==============
+Setting                     Frozen          Derivative
+==========================  ==============  ==============
+core utilization            0.53            0.653
+die area limit              none            2,120,000 um2
+macro halo                  40 um           20 um
+receive channel             230 um          200 um
+middle pair spacing         80 um           40 um
+clock root place            core centre     960.0, 495.0 um
+pin gap blockages           none            north, south
+row minimum width           none            40 um
+vertical pin layers         Metal2          Metal2, Metal4
+pin spacing                 3 tracks        2 tracks
+north pins grouped          yes             no
+strap pitch and offset      50.4, 12.6 um   100.8, 25.2 um
+cells out of use            delay cells     banned cells
+route setup repair margin   none            0.1 ns
+kit                         installed       updated
+==========================  ==============  ==============

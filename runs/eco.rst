@@ -69,8 +69,11 @@ Workload power              24.78 mW            --                  25.28 mW
 
 The setup loss of 0.42 ns comes from the raised wire capacitance and the
 doubled input capacitance of the drive-2 cells on the loads of the swapped
-gates. The worst path moved from the ``u_reg_state`` read data to a path from
-``u_queue_rpt`` read data through the sizer.
+gates. The worst path moved from the ``u_reg_state`` read data to the path
+that the sign-off report of run eco_r2 gives as ``u_queue_rpt.rdata[49]`` to
+``u_queue_rpt.u_sram/A_DIN[15]`` (+0.365 ns). It is the loop from the read
+data of ``u_queue_rpt`` back to its write data, the poll's write-back of the
+residual, which reads the word in phase 1 and writes it in phase 3.
 
 Sign-off of the post-ECO layout (run eco_r1) passed every check but
 ``record``, since runs/signoff.csv had no row for the ECO configuration yet.

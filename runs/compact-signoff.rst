@@ -1,0 +1,71 @@
+.. -----------------------------------------------------------------------------
+.. compact-signoff.rst : full passes and closure of the compact derivative
+.. -----------------------------------------------------------------------------
+
+==============================================
+Run record: compact derivative, sign-off passes
+==============================================
+
+Each run below took the compact derivative from synthesis to the GDS with
+``make compact-gds`` (8 threads), and runs compact_r1 and compact_r4 through
+the whole sign-off of ``signoff/mpcp_dba_compact.toml`` and the project's own
+checks (``make -k signoff-compact``). Run compact_r1 follows the trial of
+runs/compact-trial.rst.
+
+Run compact_r1: first sign-off
+==============================
+
+The sign-off command failed two classes in ``electrical`` and the
+``record`` check, which had no row for the configuration yet. Every other
+check passed: setup +0.313 ns and hold +0.087 ns in both modes, DRC with no
+marker, LVS clean, static drop 0.92% of VDD, 26.5 mW at the workload.
+
+::
+
+   FAIL  electrical   16 of 19 items passed
+     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_grant_merge.sb_rtt[4]$_DFF_P_/Q 320.3 fF (at most 300)
+     fail port_buffers: 1 ports meet logic with no buffer or pad between: tx_ready
+
+The buffer of ``tx_ready`` was inserted with every other port buffer and
+taken out again during timing-driven global placement, which sizes the design
+as it goes; the frozen design keeps all of its buffers there. The placement
+stage now checks every switching input after global placement and inserts a
+lost buffer again. The load of ``sb_rtt[4]`` is a routed wire that no stage
+after the clock tree repairs, so the post-route setup repair of the
+derivative starts with a design repair of load and slew.
+
+Run compact_r2: clock skew at the SRAMs
+=======================================
+
+With both fixes the sign-off's electrical items passed and setup was
++0.109 ns after the repair stage, with hold +0.099 ns at the fast corner.
+The project's clock check failed on the spread of the six SRAM clock pins at
+the slow corner:
+
+::
+
+   FAIL  skew slow  sram_clock_pins   0.310 ns against 0.30 (insertion 1.302 to 1.612 ns)
+
+The tree had planned a spread of 0.015 ns. The late pins were those of
+``u_queue_rpt``, ``u_reg_state`` and ``u_sla``, all in the channel, at about
+1.53 ns against 1.24 ns for the address table ways. The roots stood at the
+core centre, 47 um above the north-east corner of the middle pair, and the
+clock routes to the channel ran round that corner, which the tree's
+estimates do not see. The roots were moved into the corridor east of the
+pair, level with the middle band (run compact_r3).
+
+Run compact_r3: congestion at the pair
+======================================
+
+With the roots moved the tree planned a spread of 0.028 ns, but global
+routing ended with 12 gcell edges above their adjusted capacity, over the
+flow's limit of 10, and the flow stopped. The edges lay where they lay in
+every earlier run: in the column just above the north-east corner of the
+middle pair (x 835 to 857 um, y 590 to 720 um) and at the north mouths of the
+10 um passages beside and between the pair. Vertical routes between the
+channel and the logic band west of the corridor all turn there.
+
+The spacing of the pair was widened from 10 um to 40 um (two halos, still
+without rows), which opens a passage of about 83 tracks on each vertical
+layer between ``u_reg_state`` and ``u_sla`` for the routes of ``reg_ctrl``
+and the configuration units to the channel (run compact_r4).
