@@ -63,7 +63,8 @@ global_placement -timing_driven -density $place_density
 
 # Timing-driven placement sizes the design as it goes, and on the compact
 # derivative it took out the buffer of tx_ready. A switching input that no
-# longer feeds one buffer alone gets its buffer again.
+# longer feeds one buffer alone gets its buffer again, kept from later
+# repairs, which took the new one out too.
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
@@ -72,8 +73,9 @@ foreach bterm [$block getBTerms] {
     set first [[[lindex $loads 0] getInst] getMaster]
     if {[llength $loads] == 1 && [string match sg13g2_buf_* [$first getName]]} continue
     puts "global_place: [$bterm getName] has lost its port buffer"
-    insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] \
-        -buffer_name [$bterm getName]_input_buffer -net_name [$bterm getName]_input
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] \
+        -buffer_name [$bterm getName]_input_buffer -net_name [$bterm getName]_input]
+    set_dont_touch $buffer
 }
 
 save_stage global

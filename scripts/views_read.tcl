@@ -39,7 +39,21 @@ proc text_of {command} {
     return $text
 }
 
-# Drivers without parasitics must be inputs that drive nothing.
+# A cell output whose net has no other pin and no port carries no timing.
+proc unloaded_output {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return 1
+    }
+    return [expr {[llength [get_pins -quiet -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0}]
+}
+
+# Drivers without parasitics must be inputs or cell outputs that drive
+# nothing. The cell outputs are named in the verdict.
 proc check_annotation {corner} {
     set text [text_of [list report_parasitic_annotation -report_unannotated]]
     if {![regexp {Found \d+ unannotated drivers} $text]} {
@@ -47,11 +61,14 @@ proc check_annotation {corner} {
         return
     }
     set idle 0
+    set unloaded {}
     foreach line [lrange [split $text \n] 1 end] {
         set name [string trim $line]
         if {$name eq "" || [string match Found* $name]} continue
         set port [get_ports -quiet $name]
-        if {$port eq "" || [get_property $port direction] ne "input" \
+        if {[unloaded_output $name]} {
+            lappend unloaded $name
+        } elseif {$port eq "" || [get_property $port direction] ne "input" \
                 || [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] > 0} {
             fail "$corner: $name has no parasitics"
         } else {
@@ -61,7 +78,8 @@ proc check_annotation {corner} {
     if {![regexp {Found 0 partially unannotated drivers} $text]} {
         fail "$corner: nets with part of their parasitics"
     }
-    pass "$corner: parasitics on every loaded net, $idle unread inputs without"
+    pass "$corner: parasitics on every loaded net, $idle unread inputs without,\
+        [llength $unloaded] cell outputs without a load[expr {[llength $unloaded] ? " ([join $unloaded {, }])" : ""}]"
 }
 
 if {[info exists ::env(VIEWS_CORNER)]} {
