@@ -69,3 +69,62 @@ The spacing of the pair was widened from 10 um to 40 um (two halos, still
 without rows), which opens a passage of about 83 tracks on each vertical
 layer between ``u_reg_state`` and ``u_sla`` for the routes of ``reg_ctrl``
 and the configuration units to the channel (run compact_r4).
+
+Run compact_r4: port buffer
+===========================
+
+Global routing left 8 gcell edges above their adjusted capacity and met
+setup (+0.142 ns), and the routed design met setup by +0.361 ns and hold by
++0.114 ns at the fast corner. The SRAM clock pins spread by 0.011 ns at the
+slow corner, with a lead of 1.019 ns, and every own check passed. The
+sign-off failed one item:
+
+::
+
+   FAIL  electrical   18 of 19 items passed
+     fail port_buffers: 1 ports meet logic with no buffer or pad between: tx_ready
+
+The buffer that the placement stage had inserted again was taken out by the
+repair of the clock tree stage. It is now kept from later repairs
+(``dont_touch``). The stage stamps hash the DEF of each stage, and
+``dont_touch`` is held only in the database, so the later stages of the
+working build were started again by hand; a clean build runs them all.
+
+Run compact_r5: sign-off
+========================
+
+Run compact_r5 gave SIGNOFF PASS (29 checks passed) and its figures were
+written to runs/signoff.csv with ``--record``. Its figures are listed below
+beside those of run compact_r1.
+
+=============================  ==================  ==================
+Figure                         compact_r1          compact_r5
+=============================  ==================  ==================
+Global route, edges over       9                   5
+Setup, slow                    +0.313 ns           +0.161 ns
+Hold, fast / slow              +0.087 / +0.354 ns  +0.113 / +0.348 ns
+Scan shift setup / hold        +6.849 / +0.087 ns  +6.862 / +0.113 ns
+SRAM pin spread, slow          0.099 ns            0.010 ns
+SRAM lead, slow / fast         1.011 / 0.435 ns    1.024 / 0.438 ns
+Residual write-back loop       +0.470 ns           +0.483 ns
+Static drop, VDD / VSS         0.92% / --          1.00% / 0.18%
+Cell area                      644,012 um2         642,633 um2
+Hold buffers                   --                  205, 0.30% of area
+Workload power                 26.5 mW             26.4 mW
+Idle power ratio               --                  10.84%
+Sign-off                       FAIL (electrical)   PASS
+=============================  ==================  ==================
+
+The worst setup path of run compact_r5 is the enable of the SRAM clock gate,
+as in run compact_r1. The static drop of VDD peaks at the west edge of the
+core just above ``u_reg_state`` (12 mV at (49.6, 612.6) um), the point
+farthest from the supply pins along the widened straps. It is a third of the
+limit of 3%, and the chip has that much less for its own share than with the
+release 1.0 grid (0.075%).
+
+Every own check passed on run compact_r5: the floorplan check (65.4%, die
+2,112,092 um2, 219 rows strapped), the clock check, no banned cell, the scan
+shift of all 8 chains, the four-state run and the idle power ratio.
+
+Not run on the compact derivative: the kit's extra DRC rules (see
+runs/extra-drc.rst for the other two designs).
