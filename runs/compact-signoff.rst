@@ -115,8 +115,11 @@ Idle power ratio               --                  10.84%
 Sign-off                       FAIL (electrical)   PASS
 =============================  ==================  ==================
 
-The worst setup path of run compact_r5 is the enable of the SRAM clock gate,
-as in run compact_r1. The static drop of VDD peaks at the west edge of the
+The sign-off report gives the worst setup path of run compact_r5 as
+``u_sla.rdata[6]`` to ``u_poll_sched.window[12]`` (+0.161 ns), the poll's
+window decode from the SLA word, which the post-route repair took to its
+0.1 ns margin and not further. In run compact_r1 it was ``u_sla.rdata[18]``
+to ``u_report_sizer.s1_grant_sum[9]`` (+0.313 ns), the sizer's sum. The static drop of VDD peaks at the west edge of the
 core just above ``u_reg_state`` (12 mV at (49.6, 612.6) um), the point
 farthest from the supply pins along the widened straps. It is a third of the
 limit of 3%, and the chip has that much less for its own share than with the
