@@ -911,8 +911,10 @@ TopMetal1 and TopMetal2 straps of 2.2 um. The core strap pitch is widened
 from 50.4 um to 100.8 um (offset 25.2 um), which halves the via stacks from
 TopMetal1 down to the rails and returns their Metal2 to Metal5 tracks. With
 the gap rows removed, every row is at least 40 um long and is crossed by a
-strap of each net. The static drop of release 1.0 was 0.075%, and that of
-the derivative is given in section 15.8.
+strap of each net. The static drop of release 1.0 was 0.075%. That of the
+derivative is 1.00% on VDD and 0.18% on VSS (run compact_r5), a third of the
+3% limit. It peaks at the west edge of the core just above ``u_reg_state``,
+the point farthest from the supply pins along the wider straps.
 
 15.6 Clocks and the read-modify-write loop
 ------------------------------------------
@@ -970,8 +972,11 @@ at the pair's north face and north-east corner. Timing at global routing was
 -1.111 ns at the slow corner, on an input path of ``rx_valid`` through a
 rebuilt cone, and after routing and extraction the worst path was the enable
 of the SRAM clock gate (-0.209 ns), whose launching register drove 0.37 pF.
-The post-route repair stage therefore repairs setup by sizing and buffering
-to a margin of 0.1 ns before the hold repair.
+The post-route repair stage therefore repairs load, slew and setup by sizing
+and buffering, to a setup margin of 0.1 ns, before the hold repair. Runs
+compact_r2 to compact_r5 then moved the clock roots and widened the pair's
+spacing, as described above, and gave back a port buffer that placement had
+taken out (runs/compact-signoff.rst).
 
 15.8 Settings and figures
 -------------------------
@@ -999,3 +1004,28 @@ cells out of use            delay cells     banned cells
 route setup repair margin   none            0.1 ns
 kit                         installed       updated
 ==========================  ==============  ==============
+
+15.9 Figures
+------------
+
+The derivative's sign-off (run compact_r5) and own checks gave the figures
+below, at the specification's corners, modes, OCV and uncertainty.
+
+=========================================  ==========================
+Figure                                     Compact derivative
+=========================================  ==========================
+die                                        2,112,092 um2
+utilization at the floorplan               65.4%
+setup, slow corner                         +0.161 ns
+hold, fast / slow corner                   +0.113 / +0.348 ns
+scan shift setup / hold                    +6.862 / +0.113 ns
+gcell edges above capacity, global route   5
+router violations, DRC, LVS                0, 0, clean
+static drop, VDD / VSS                     1.00% / 0.18%
+standard-cell area                         642,633 um2
+hold buffers                               205, 0.30% of the area
+banned cells                               none
+SRAM lead, slow / fast                     1.024 / 0.438 ns
+idle power ratio                           10.84%
+workload power                             26.4 mW
+=========================================  ==========================

@@ -197,9 +197,74 @@ fix and the figures before and after.
      - 0
      - 608,058 / 641,810
      - release.rst
+   * - compact_t1
+     - compact, global route
+     - -1.111
+     - -5.596
+     - +0.094
+     - -0.110
+     - 9
+     - --
+     - 643,348
+     - compact-trial.rst
+   * - compact_r1
+     - compact, whole sign-off, FAIL electrical
+     - 0.000 (+0.313)
+     - 0.000
+     - +0.354
+     - +0.087
+     - 9
+     - 0
+     - 644,012
+     - compact-signoff.rst
+   * - compact_r2
+     - compact, repair and own checks, FAIL clock skew
+     - 0.000 (+0.109)
+     - 0.000
+     - +0.333
+     - +0.099
+     - 6
+     - 0
+     - 642,000
+     - compact-signoff.rst
+   * - compact_r3
+     - compact, global route stopped
+     - --
+     - --
+     - --
+     - --
+     - 12
+     - --
+     - --
+     - compact-signoff.rst
+   * - compact_r4
+     - compact, whole sign-off, FAIL port buffer
+     - 0.000 (+0.361)
+     - 0.000
+     - +0.348
+     - +0.114
+     - 8
+     - 0
+     - 645,055
+     - compact-signoff.rst
+   * - compact_r5
+     - compact, whole sign-off, PASS
+     - 0.000 (+0.161)
+     - 0.000
+     - +0.348
+     - +0.113
+     - 5
+     - 0
+     - 642,633
+     - compact-signoff.rst
 
 WNS is the worst negative slack, 0.000 when every path meets timing. The
 worst slack itself is given in parentheses. The place-repair row was entered
 with no overflow. The clean rebuild of the same flow (clean-1) counts 5 gcell
 edges above their adjusted capacity at global route, each by one track, under
 the flow's limit of 10 (runs/global-route.rst), and so does every later run.
+
+The compact rows give the figures of the derivative's own runs. The run
+compact_t1 stopped at global route, where the slacks are the layout tool's
+estimates, and the hold at fast was repaired after routing. The run
+compact_r3 stopped on 12 gcell edges above their adjusted capacity.
