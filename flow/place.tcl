@@ -37,6 +37,53 @@ repair_design -case_ports
 repair_timing -setup -setup_margin 0.0
 
 # -----------------------------------------------------------------------------
+# Cells without a load
+# -----------------------------------------------------------------------------
+# A flip-flop's scan input had a net of its own until stitching, and the first
+# placement may have buffered it. Such a buffer drives nothing once the chain
+# is stitched, and goes here, with any gate that then drives nothing.
+proc unloaded_cells {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [string match sg13g2_tie* [$master getName]]} continue
+        set outputs [lsearch -all -inline -exact [lmap iterm [$inst getITerms] { $iterm isOutputSignal }] 1]
+        if {[llength $outputs] != 1} continue
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                set used 1
+            }
+        }
+        if {!$used} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+set removed 0
+while {[llength [set unloaded [unloaded_cells]]]} {
+    foreach inst $unloaded {
+        puts "place: [$inst getName] ([[$inst getMaster] getName]) drives nothing and is removed"
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+    }
+}
+puts "place: $removed cells without a load removed"
+
+# -----------------------------------------------------------------------------
 # Detailed placement
 # -----------------------------------------------------------------------------
 detailed_placement
