@@ -332,7 +332,7 @@ way before its layout. Its findings are listed below.
        from the SRAM lead (specification, section 15.6). The ECO record
        names the path as the report gives it.
      - Routed timing at the slow corner with the loop read out
-       (``sram_loops.rpt``, +0.409 ns, run compact_r4)
+       (``sram_loops.rpt``, +0.176 ns, run compact_r6)
    * - DR-19
      - The middle band east of the pair (150,500 um2) cannot hold the
        11,200 to 13,500 cells of the allocator and its neighbours.
@@ -342,7 +342,7 @@ way before its layout. Its findings are listed below.
        is 739 um wide (about 1,540 tracks on each of Metal2 and Metal4), and
        the pair's spacing of 40 um adds 84 tracks on each.
      - Trial placement and ``make congestion-map-compact``
-       (``doc/congestion_compact.png``), runs compact_t1 and compact_r4
+       (``doc/congestion_compact.png``), runs compact_t1 and compact_r6
    * - DR-20
      - With 20 um halos the rows in each pin gap are about 24 um wide with
        their rails cut on both sides, and a 100.8 um strap pitch can miss

@@ -12,6 +12,11 @@ six SRAMs inside, so the four take about 10.2 mm2. The instances share nothing i
 the block. Each instance has MAC receive and transmit ports, an MPCP time
 input, an AHB-Lite slave with a 4 KB address window and an interrupt.
 
+The compact derivative is the same block in a smaller outline,
+1,653.12 x 1,277.64 um (2.11 mm2), laid out on the updated kit, so the four
+instances take about 8.4 mm2. Its ports, function and timing budgets are
+those of the block. Where it differs, this document says so.
+
 The ports, registers and ordering rules are given in the mpcp_dba Interface
 Specification, and the internal design in the mpcp_dba Design
 Specification.
@@ -136,6 +141,11 @@ south  ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``,     264 um gap 
        ``scan_in[7:0]``, ``scan_out[7:0]``
 =====  ============================================================  =========================================
 
+In the compact derivative the receive pins take the 198 um channel from
+202.68 to 400.68 um, and the north and south pins the 63.68 um gaps between
+the corner SRAMs, the north ones on Metal2 and Metal4 alternately and not in
+bus order. The LEF gives every place.
+
 Signals inside the block use Metal1 to Metal5, and TopMetal1 and TopMetal2
 carry its power grid, so chip signals are routed around the block. The LEF
 abstract gives the antenna gate and metal areas of each signal pin (217
@@ -158,7 +168,10 @@ own drop to the block's pins within what the chip's total budget leaves. With
 a total of 5%, for example, the chip may lose 2% up to each instance. At the
 workload's power the block's own static drop is 0.075% on VDD and 0.055% on
 VSS in the frozen design (run full_r1), and 0.077% and 0.058% after the ECO
-(run eco_r2), with the supply held ideal at its TopMetal2 pins.
+(run eco_r2), with the supply held ideal at its TopMetal2 pins. The compact
+derivative's grid has half as many straps, and its drop is 1.15% on VDD and
+0.20% on VSS (run compact_r6). A chip total of 3% then leaves the chip 1.85%
+on VDD up to each instance.
 
 6 Hand-off views
 ================

@@ -912,8 +912,8 @@ from 50.4 um to 100.8 um (offset 25.2 um), which halves the via stacks from
 TopMetal1 down to the rails and returns their Metal2 to Metal5 tracks. With
 the gap rows removed, every row is at least 40 um long and is crossed by a
 strap of each net. The static drop of release 1.0 was 0.075%. That of the
-derivative is 1.00% on VDD and 0.18% on VSS (run compact_r5), a third of the
-3% limit. It peaks at the west edge of the core just above ``u_reg_state``,
+derivative is 1.15% on VDD and 0.20% on VSS (run compact_r6), under half of
+the 3% limit. It peaks at the west edge of the core just above ``u_reg_state``,
 the point farthest from the supply pins along the wider straps.
 
 15.6 Clocks and the read-modify-write loop
@@ -934,27 +934,28 @@ from where every SRAM clock pin is reached without a detour round a macro.
 The worst loop through an SRAM is the poll's write-back of the residual, from
 the read data register of ``u_queue_rpt`` back to its ``A_DIN`` pins in one
 cycle. Its budget at the slow corner is derived below from the routed
-derivative (run compact_r4). The capture is the SRAM clock pin, which leads
-the launching register by the SRAM lead.
+derivative (run compact_r6), where it is the worst setup path of the
+block. The capture is the SRAM clock pin, which leads the launching register
+by the SRAM lead.
 
 =============================================  ==========
 Item                                           ns
 =============================================  ==========
 period                                         8.695
 setup uncertainty                              -0.260
-common path pessimism removed                  +0.027
-SRAM lead of this register and macro           -1.218
-SRAM setup time (negative)                     +0.802
-time for clock-to-output, logic and wires      8.046
-clock-to-output of the read data register      0.912
-subtraction, saturation and write data         6.724
-slack                                          0.409
+common path pessimism removed                  +0.028
+SRAM lead of this register and macro           -1.128
+SRAM setup time (negative)                     +0.774
+time for clock-to-output, logic and wires      8.109
+clock-to-output of the read data register      0.890
+subtraction, saturation and write data         7.044
+slack                                          0.176
 =============================================  ==========
 
 The loop has no spare stage, so its wires are budgeted at the slack. The read
 data register and the subtraction stand in the channel within 200 um of the
 ``u_queue_rpt`` pin edge. Its longest wire is the output of the read data
-register (0.26 pF, fanout 6), which costs 0.91 ns with the register's
+register (0.24 pF, fanout 6), which costs 0.89 ns with the register's
 clock-to-output. A placement that moved ``poll_sched`` above the
 middle pair would add at least 2 x 191 um of detour around it.
 
@@ -974,9 +975,9 @@ rebuilt cone, and after routing and extraction the worst path was the enable
 of the SRAM clock gate (-0.209 ns), whose launching register drove 0.37 pF.
 The post-route repair stage therefore repairs load, slew and setup by sizing
 and buffering, to a setup margin of 0.1 ns, before the hold repair. Runs
-compact_r2 to compact_r5 then moved the clock roots and widened the pair's
-spacing, as described above, and gave back a port buffer that placement had
-taken out (runs/compact-signoff.rst).
+compact_r2 to compact_r6 then moved the clock roots and widened the pair's
+spacing, as described above, gave back a port buffer that placement had taken
+out, and removed two cells that drove nothing (runs/compact-signoff.rst).
 
 15.8 Settings and figures
 -------------------------
@@ -1008,7 +1009,7 @@ kit                         installed       updated
 15.9 Figures
 ------------
 
-The derivative's sign-off (run compact_r5) and own checks gave the figures
+The derivative's sign-off (run compact_r6) and own checks gave the figures
 below, at the specification's corners, modes, OCV and uncertainty.
 
 =========================================  ==========================
@@ -1016,16 +1017,16 @@ Figure                                     Compact derivative
 =========================================  ==========================
 die                                        2,112,092 um2
 utilization at the floorplan               65.4%
-setup, slow corner                         +0.161 ns
-hold, fast / slow corner                   +0.113 / +0.348 ns
-scan shift setup / hold                    +6.862 / +0.113 ns
-gcell edges above capacity, global route   5
+setup, slow corner                         +0.177 ns
+hold, fast / slow corner                   +0.112 / +0.355 ns
+scan shift setup / hold                    +6.809 / +0.112 ns
+gcell edges above capacity, global route   6
 router violations, DRC, LVS                0, 0, clean
-static drop, VDD / VSS                     1.00% / 0.18%
-standard-cell area                         642,633 um2
-hold buffers                               205, 0.30% of the area
+static drop, VDD / VSS                     1.15% / 0.20%
+standard-cell area                         643,609 um2
+hold buffers                               302, 0.43% of the area
 banned cells                               none
-SRAM lead, slow / fast                     1.024 / 0.438 ns
+SRAM lead, slow / fast                     0.950 / 0.392 ns
 idle power ratio                           10.84%
 workload power                             26.4 mW
 =========================================  ==========================
