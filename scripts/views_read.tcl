@@ -178,6 +178,19 @@ if {$step eq "ports"} {
     read_sdc $folder/work/$design.$mode.model.sdc
     read_spef $folder/${design}_$corner.spef
 
+    # Cell arcs that the mode's constants disable are disabled outright. The
+    # timer still takes their slews into the gate's output slew, which moves
+    # the early time of a path through another input of the gate (the scan
+    # output gates, whose scan_mode input is held). The model writer leaves
+    # those arcs out.
+    set held 0
+    foreach edge [sta::disabled_edges_sorted] {
+        if {[$edge role] ne "wire" && [sta::edge_disable_reason $edge] eq "constant"} {
+            set_disable_timing $edge
+            incr held
+        }
+    }
+
     set clocks {}
     foreach name [dict get $compared_ports $mode] {
         set text [report_port $name [get_property [get_ports $name] direction]]
@@ -239,7 +252,7 @@ if {$step eq "ports"} {
         puts $constraints "$command 0 -clock $clock \[get_ports {$name}\]"
     }
     close $constraints
-    pass "ports: [dict size $clocks] $mode ports reported at $corner"
+    pass "ports: [dict size $clocks] $mode ports reported at $corner, $held arcs held by constants"
 }
 
 # -----------------------------------------------------------------------------
