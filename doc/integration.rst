@@ -176,15 +176,17 @@ on VDD up to each instance.
 6 Hand-off views
 ================
 
-The block is handed over as the views below, once for the frozen design and
-once for the design after the ECO that applies the late kit update. ``make
-views`` writes them from the last layout stage of each design into
-``build/views/frozen`` and ``build/views/eco``, and ``make views-check`` reads
+The block is handed over as the views below, once for the frozen design,
+once for the design after the ECO that applies the late kit update, and once
+for the compact derivative. ``make views`` writes them from the last layout
+stage of each design into ``build/views/frozen``, ``build/views/eco`` and
+``build/views/compact``, and ``make views-check`` reads
 each view back with the tool that integration uses: the timer for the
 Liberty, SPEF, netlist and SDC files, OpenROAD for the LEF and KLayout for
 the GDS. The views of the ECO design are made with the updated kit, so their
 parasitics carry the raised Metal1 to Metal5 capacitance and their netlist
-holds no banned cell.
+holds no banned cell. The views of the compact derivative are made with the
+updated kit too.
 
 6.1 Files
 ---------
@@ -288,6 +290,8 @@ frozen  func   0.006 (0.096)        0.003 (0.061)        0.002 (0.039)
 frozen  shift  0.007                none                 0.002
 ECO     func   0.005                0.003                0.003
 ECO     shift  0.007                none                 0.002
+compact func   0.010                0.002                0.001
+compact shift  0.010                none                 0.002
 ======  =====  ===================  ===================  ===================
 
 The figure in parentheses is the setup check of ``tx_ready`` in the frozen
@@ -313,7 +317,19 @@ frozen  func   0.224 / 0.167        0.135 / 0.103        0.085 / 0.067
 frozen  shift  0.139 / 0.136        none                 0.058 / 0.057
 ECO     func   0.231 / 0.155        0.144 / 0.096        0.095 / 0.064
 ECO     shift  0.143 / 0.140        none                 0.060 / 0.059
+compact func   0.263 / 0.144        0.167 / 0.090        0.113 / 0.060
+compact shift  0.134 / 0.130        none                 0.056 / 0.054
 ======  =====  ===================  ===================  ===================
+
+The compact derivative's largest difference without derates, 0.010 ns, is
+the late clock-to-output of ``rx_ready`` at the slow corner, which the model
+gives later than the full design, on the safe side for setup. For the
+comparison the full design is timed with the arcs that a constant disables
+(such as the ``scan_mode`` input of each scan output gate in shift mode) taken
+out. The timer otherwise keeps the transition of such an input, and a chip's
+flat timing of the netlist gives the early clock-to-output of ``scan_out[6]``
+of the compact derivative 0.013 ns earlier than the model does, which is on
+the safe side for hold.
 
 Each entry gives setup, then hold. The chip must keep that much margin on
 the paths into the block's inputs, or time them with the full netlist and

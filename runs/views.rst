@@ -230,8 +230,49 @@ included: a model with derated checks against the design without derates,
 and the fast model against the slow design with OCV
 (``tests/cases/views_ports_*.rpt``).
 
-Not done: the compact derivative's views (``views-compact``) are defined but
-were not run. The chip's timing of a model with derates on its checks
+Compact derivative
+==================
+
+``make views-compact views-check-compact`` wrote and read the views of the
+compact derivative of run compact_r6, with the updated kit, in about 10
+minutes on 4 threads. Its first reading, on the layout of run compact_r5,
+failed on two items. The annotation check stopped on ``rebuffer7757/Y``, an
+inverter output without a load and so without parasitics; such outputs are
+now named and passed, and the placement stage no longer leaves one (run
+compact_r6). The shift-mode comparison at slow failed on one figure:
+
+::
+
+   views_arcs: FAIL scan_out[6] early: model - design 0.013 ns, outside -0.010 to 0.010
+
+The chain's last flip-flop, its clock tree, the port gate and buffer and the
+load were the same in both. The difference lay in the port gate's second
+input, ``scan_mode``, which shift mode holds at 1. The timer drops that arc
+for delay but kept its faster transition (0.038 ns against 0.062 ns through
+the input that switches) at the gate output, and so gave the design's early
+clock-to-output 0.013 ns too early. With the arc disabled the timer gave
+3.452 ns, the layout tool on the same layout 3.452 ns and the model 3.452 ns.
+The reader now disables every arc that a constant disables before it times
+the design's ports, and the tolerance stays at 0.010 ns. The frozen and
+post-ECO figures did not change with it, except that their shift-mode
+differences at slow became 0.006 and 0.005 ns.
+
+The largest differences of the compact derivative are listed below, in ns.
+Without derates the largest, 0.010 ns, is the late clock-to-output of
+``rx_ready`` at slow, later in the model.
+
+=====  ======  ==================  ==================  ==================
+Mode   OCV     Slow                Typical             Fast
+=====  ======  ==================  ==================  ==================
+func   no      0.010               0.002               0.001
+func   yes     0.263 / 0.144       0.167 / 0.090       0.113 / 0.060
+shift  no      0.010               none                0.002
+shift  yes     0.134 / 0.130       none                0.056 / 0.054
+=====  ======  ==================  ==================  ==================
+
+With OCV the entries give setup, then hold.
+
+Not done: the chip's timing of a model with derates on its checks
 (``-cell_check``) was not tried, and the timer's own model writer was run
 once, at the slow corner of the frozen design. The sign-off command was not
 run.
