@@ -287,9 +287,9 @@ The largest differences are listed below, in ns.
 Design  Mode   Slow                 Typical              Fast
 ======  =====  ===================  ===================  ===================
 frozen  func   0.006 (0.096)        0.003 (0.061)        0.002 (0.039)
-frozen  shift  0.007                none                 0.002
+frozen  shift  0.006                none                 0.001
 ECO     func   0.005                0.003                0.003
-ECO     shift  0.007                none                 0.002
+ECO     shift  0.005                none                 0.001
 compact func   0.010                0.002                0.001
 compact shift  0.010                none                 0.002
 ======  =====  ===================  ===================  ===================
