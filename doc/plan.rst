@@ -879,7 +879,7 @@ pins are placed as listed below.
 Edge    Ports                                  Pins   Span                  Layers              Spacing
 ======  =====================================  =====  ====================  ==================  ===========
 west    ``rx_*``                               162    198 um channel        Metal3              2 tracks
-east    ``tx_*``                               130    834.6 um              Metal3              2 tracks
+east    ``tx_*``                               130    830.8 um              Metal3              2 tracks
 north   ``mpcp_time``, ``cfg_*``,              121    63.68 um gap          Metal2 and Metal4   2 tracks
         ``fabric_clk``, ``fabric_rst_n``
 south   ``core_clk``, ``core_rst_n``,          20     63.68 um gap          Metal2 and Metal4   2 tracks

@@ -72,24 +72,28 @@ the north face of the middle pair and east of its north-east corner.
 Congestion
 ==========
 
-The congestion map of the routed design (``make congestion-map-compact``)
-is shown below. Routing demand is highest where the vertical routes between
+The congestion map of the routed trial layout (``make
+congestion-map-compact``) had its heat where the picture below, made from
+the released layout (run compact_r6, the pair 40 um apart), has it. Routing
+demand is highest where the vertical routes between
 the channel and the logic band turn round the north-east corner of the
 middle pair, in the logic band above ``u_sla`` and in the east part of the
-channel. The clock root and its gates stand at the core centre, 35 um above
-that corner. Routed again globally, the design has no edge above its
-adjusted capacity. The 10 um spacing of the pair and the 10 um between the
-pair and the die edge are used as routing passages (Metal4 at 97% and Metal2
-at 99% of their tracks there).
+channel. In the trial the clock root and its gates stood at the core
+centre, 47 um above that corner. Routed again globally, the design has no edge above its
+adjusted capacity. The trial's 10 um spacing of the pair and the 10 um
+between the pair and the die edge were used as routing passages (Metal4 at
+97% and Metal2 at 99% of their tracks there).
 
 .. figure:: ../doc/congestion_compact.png
    :width: 100%
 
-The placed registers by unit are shown below. ``poll_sched`` is split
+The placed registers by unit of the released layout (run compact_r6) are
+shown below; those of the trial stood in the same bands. ``poll_sched`` is split
 between the channel, the east end of the pair and the logic band above
 ``u_reg_state``, beside ``mem_sched``. The residual write-back loop of
 ``u_queue_rpt`` keeps its read data register in the channel and meets its
-budget (+0.470 ns after routing), so no fence was added.
+budget (+0.470 ns after routing in run compact_r1, +0.177 ns in run
+compact_r6), so no fence was added.
 
 .. figure:: ../doc/units_compact.png
    :width: 100%

@@ -10,9 +10,9 @@ The routine sign-off runs leave the kit's extra DRC rules out
 (``extra_rules = false`` in ``signoff/mpcp_dba.common.toml``), as a release of
 over 10,000 cells does, and no run had checked them. The specification allows
 no DRC waiver on this kit, so they were run once on each GDS by ``make
-drc-extra-frozen`` and ``make drc-extra-eco``. Each target writes a copy of
-the configuration with the extra rules on and runs the sign-off command's
-``drc`` check alone with it.
+drc-extra-frozen``, ``make drc-extra-eco`` and ``make drc-extra-compact``.
+Each target writes a copy of the configuration with the extra rules on and
+runs the sign-off command's ``drc`` check alone with it.
 
 ==========================  ====================================  ===========  ========  ==========
 Run                         GDS                                   Rules run    Markers   Wall time
@@ -21,6 +21,7 @@ drc_extra_frozen0           frozen layout before hold repair      862          0
                             (run place-repair)
 drc_extra_frozen            frozen layout (run full_r1)           862          0         58.9 min
 drc_extra_eco               post-ECO layout (run eco_r1)          862          0         60.2 min
+drc_extra_compact           compact derivative (run compact_r6)   862          0         24.7 min
 ==========================  ====================================  ===========  ========  ==========
 
 The routine runs check 590 rules, so the extra rules add 272. Their six parts

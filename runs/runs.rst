@@ -257,6 +257,26 @@ fix and the figures before and after.
      - 0
      - 642,633
      - compact-signoff.rst
+   * - compact_r6
+     - compact, whole sign-off, PASS
+     - 0.000 (+0.177)
+     - 0.000
+     - +0.355
+     - +0.112
+     - 6
+     - 0
+     - 643,609
+     - compact-signoff.rst
+   * - release-1.1
+     - three designs, release bars from a clean checkout, PASS
+     - 0.000 (+0.786 / +0.365 / +0.177)
+     - 0.000
+     - +0.366 / +0.365 / +0.355
+     - +0.110 / +0.113 / +0.112
+     - 5 / -- / 6
+     - 0
+     - 608,058 / 641,810 / 643,609
+     - release-1.1.rst
 
 WNS is the worst negative slack, 0.000 when every path meets timing. The
 worst slack itself is given in parentheses. The place-repair row was entered

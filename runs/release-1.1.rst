@@ -1,0 +1,78 @@
+.. -----------------------------------------------------------------------------
+.. release-1.1.rst : release 1.1 sign-off runs
+.. -----------------------------------------------------------------------------
+
+=========================
+Run record: release 1.1
+=========================
+
+Release 1.1 holds the frozen design and the post-ECO design of release 1.0
+and the compact derivative. One run from a clean checkout gave the release
+verdicts and the figures of all three.
+
+Clean checkout
+==============
+
+A fresh clone of commit "Remove the cells that drive nothing before
+legalizing the placement" was made beside the project, with its build folder
+a link to an empty folder. After ``make kit-update``, ``make release`` ran as
+its two halves side by side, each one make on its own build folders:
+``make -k signoff-frozen signoff-eco SIGNOFF_FLAGS=--release`` and ``make -k
+signoff-compact SIGNOFF_FLAGS=--release`` (8 threads each). The first rebuilt
+the frozen design from synthesis and the ECO from it; the second rebuilt the
+compact derivative from synthesis. Before the second reached its sign-off,
+the clone was brought to commit "Record the passing sign-off of the compact
+derivative after the removal of unloaded cells (run compact_r6)", which
+changes only runs/signoff.csv and documents, so that the ``record`` check had
+the derivative's rows. The frozen and post-ECO half took 47 min 38 s and the
+compact half about 24 min, while other runs shared the machine.
+
+Every sign-off ran with ``--release``, so nothing could be open, and the
+``lock`` check compared the locked limits. The verdict lines:
+
+::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS mpcp_dba: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS mpcp_dba_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS mpcp_dba_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed on the three designs:
+
+::
+
+   frozen:   floorplan PASS: 0 failed, clock groups: PASS, SCAN PASS 8 chains,
+             routed: XSIM PASS, idle_power: PASS ratio 10.19%
+   ECO:      banned_cells PASS (none of 7), hold_buffers PASS 0.18% against 8%,
+             macros_unchanged PASS, floorplan PASS: 0 failed, clock groups: PASS,
+             SCAN PASS 8 chains, routed: XSIM PASS, idle_power: PASS ratio 10.29%
+   compact:  floorplan PASS: 0 failed (die 2,112,092 um2, 65.4%), clock groups: PASS,
+             banned_cells PASS (none of 7), hold_buffers PASS 0.43% against 8%,
+             SCAN PASS 8 chains, routed: XSIM PASS, idle_power: PASS ratio 10.84%
+
+The figures came back as recorded, to the last digit printed.
+
+=============================  ==============  ==============  ==============
+Figure (clean checkout)        Frozen          Post-ECO        Compact
+=============================  ==============  ==============  ==============
+Setup, slow, functional        +0.7859 ns      +0.36513 ns     +0.17673 ns
+Hold, fast, functional         +0.11023 ns     +0.11259 ns     +0.11205 ns
+Hold, slow, functional         +0.36624 ns     +0.36478 ns     +0.35457 ns
+Setup, slow, shift             +6.9712 ns      +6.9568 ns      +6.8085 ns
+Hold, fast, shift              +0.11023 ns     +0.1126 ns      +0.11206 ns
+Static drop, VDD               0.0745%         0.07675%        1.1501%
+Workload power                 24.779 mW       25.277 mW       26.379 mW
+Standard-cell area             608,058 um2     641,810 um2     643,609 um2
+Die area                       2,543,132 um2   2,543,132 um2   2,112,092 um2
+=============================  ==============  ==============  ==============
+
+Other runs of the release
+=========================
+
+The kit's extra DRC rules ran once on each GDS with no marker
+(runs/extra-drc.rst). ``make views`` and ``make views-check`` wrote and read
+the views of the three designs in the working build folder
+(runs/views.rst). The CI entry point ran from a clean clone of the release
+commit (README).

@@ -18,11 +18,11 @@ updated kit (specification, section 15):
 
 ## Status: Release 1.1
 
-Release 1.1 is the commit "@@RELEASE_TITLE@@", tagged `v1.1`. It holds
-three designs, and each gives **SIGNOFF PASS** with the release bars of the
-sign-off command, with the `record` check and every own check passing, in
-one `make release` from a clean checkout with an empty build folder
-(runs/release-1.1.rst):
+Release 1.1 is the commit "State release 1.1 in the README", tagged `v1.1`.
+It holds three designs, and each gives **SIGNOFF PASS** with the release bars
+of the sign-off command, with the `record` check and every own check
+passing, in one `make release` from a clean checkout with an empty build
+folder, run as its two halves side by side (runs/release-1.1.rst):
 
 - the frozen design of release 1.0 (`signoff/mpcp_dba.toml`),
 - the same design after the ECO for the late kit update
@@ -33,8 +33,12 @@ one `make release` from a clean checkout with an empty build folder
 The frozen and post-ECO designs build and sign off exactly as released in
 1.0: the sign-off's `record` check holds their figures to runs/signoff.csv.
 The RTL and testbench are those of release 1.0. The figures of the first two
-columns come from the runs full_r1 and eco_r2 of release 1.0, and those of
-the compact derivative from its run compact_r6 (commit "Remove the cells that drive nothing before legalizing the placement").
+columns come from the runs full_r1 (commit "Time routed stages with the
+sign-off extraction and repair hold after routing") and eco_r2 (commit
+"Close the kit update by ECO on the frozen routed database") of release 1.0,
+and those of the compact derivative from its run compact_r6 (commit "Remove
+the cells that drive nothing before legalizing the placement"). The clean
+checkout of release 1.1 gave every one of them again.
 
 | Target (specification) | Limit | Frozen | Post-ECO | Compact | Run |
 |---|---|---|---|---|---|
@@ -46,7 +50,7 @@ the compact derivative from its run compact_r6 (commit "Remove the cells that dr
 | Hold, fast / slow corner | slack at least 0 | +0.110 / +0.366 ns | +0.113 / +0.365 ns | +0.112 / +0.355 ns | sign-off |
 | Scan shift, 25 MHz, setup / hold | slack at least 0 | +6.971 / +0.110 ns | +6.957 / +0.113 ns | +6.809 / +0.112 ns | sign-off |
 | Static IR drop, VDD / VSS | at most 3% | 0.075% / 0.055% | 0.077% / 0.058% | 1.15% / 0.20% | sign-off |
-| DRC, LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off, runs/extra-drc.rst |
+| DRC (with the kit's extra rules once), LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off, runs/extra-drc.rst |
 | Die area | at most 2,543,200 um2 (compact: 2,120,000) | 2,543,132 um2 | 2,543,132 um2 | 2,112,092 um2 | sign-off |
 | Starting utilization, aspect ratio | 53% (compact: about 65%), 1.3:1 | 53.0%, 1.30:1 | unchanged outline | 65.4%, 1.30:1 | `make check-floorplan`, `make compact-check-floorplan` |
 | Idle standard-cell power | at most 15% of full load | 10.19% | 10.29% | 10.84% | `make idle-power` |
@@ -64,12 +68,12 @@ block's share of the chip's drop. Workload power is 24.8 mW frozen, 25.3 mW
 post-ECO and 26.4 mW for the compact derivative. Nothing is open:
 signoff/pending is not needed.
 
-The kit's extra DRC rules were run once on the frozen and post-ECO GDS
-(runs/extra-drc.rst) and @@EXTRA_DRC@@ on the compact GDS.
+The kit's extra DRC rules (862 rules) were run once on each GDS with no
+marker (runs/extra-drc.rst).
 
 Weaknesses found and kept: the north-east corner of the compact derivative's
-middle pair is its most crowded place, with 6 gcell edges above
-their adjusted capacity at global routing against the flow's limit of 10
+middle pair is its most crowded place, with 6 gcell edges above their
+adjusted capacity at global routing against the flow's limit of 10
 (runs/compact-signoff.rst); the vertical passages beside the frozen design's
 middle-band SRAMs carry Metal2 at 96 to 98% of their tracks
 (runs/global-route.rst); the window table costs about 660 cells a window;
@@ -115,7 +119,10 @@ design and the compact derivative the flow through placement with its
 constraint, macro and supply checks, the early sign-off run on the placed
 design, the floorplan and scan check, and the equivalence proof of the placed
 netlist against the RTL. The self-tests of the floorplan, constraint, clock,
-ECO and kit update checks run on bad inputs. A clean clone took @@CI_TIME@@.
+ECO and kit update checks run on bad inputs. A clean clone of commit "Give
+the frozen and post-ECO models' shift-mode agreement after the reader's fix"
+ran the CI entry point (`.ci/run`, which calls it) in 10 min 59 s, under the
+20 minutes that CI aims at, so the frozen design's placement stays in it.
 
 ## Layout of the repository
 
