@@ -13,19 +13,18 @@ verdicts and the figures of all three.
 Clean checkout
 ==============
 
-A fresh clone of commit "Remove the cells that drive nothing before
-legalizing the placement" was made beside the project, with its build folder
-a link to an empty folder. After ``make kit-update``, ``make release`` ran as
-its two halves side by side, each one make on its own build folders:
-``make -k signoff-frozen signoff-eco SIGNOFF_FLAGS=--release`` and ``make -k
-signoff-compact SIGNOFF_FLAGS=--release`` (8 threads each). The first rebuilt
-the frozen design from synthesis and the ECO from it; the second rebuilt the
-compact derivative from synthesis. Before the second reached its sign-off,
-the clone was brought to commit "Record the passing sign-off of the compact
-derivative after the removal of unloaded cells (run compact_r6)", which
-changes only runs/signoff.csv and documents, so that the ``record`` check had
-the derivative's rows. The frozen and post-ECO half took 47 min 38 s and the
-compact half about 24 min, while other runs shared the machine.
+A fresh clone of commit "State release 1.1 in the README" was made beside the
+project, with its build folder a link to an empty folder, and ran ``make
+release`` (``make -k signoff`` with ``--release``, 8 threads). It rebuilt the
+frozen design from synthesis, the kit update and the ECO, and the compact
+derivative from synthesis, ran the three sign-off configurations and every
+own check, and ended with exit 0 in 80 min 52 s of wall time.
+
+An earlier clean clone ran the same targets as two makes side by side, the
+frozen and post-ECO half at commit "Remove the cells that drive nothing
+before legalizing the placement" and the compact half after the record of
+the derivative's figures, and gave the same verdicts and figures in
+47 min 38 s.
 
 Every sign-off ran with ``--release``, so nothing could be open, and the
 ``lock`` check compared the locked limits. The verdict lines:

@@ -18,11 +18,13 @@ updated kit (specification, section 15):
 
 ## Status: Release 1.1
 
-Release 1.1 is the commit "State release 1.1 in the README", tagged `v1.1`.
-It holds three designs, and each gives **SIGNOFF PASS** with the release bars
-of the sign-off command, with the `record` check and every own check
-passing, in one `make release` from a clean checkout with an empty build
-folder, run as its two halves side by side (runs/release-1.1.rst):
+Release 1.1 is the commit "Record release 1.1 from one clean-checkout make
+release", tagged `v1.1`. Each of its three designs gives **SIGNOFF PASS**
+with the release bars of the sign-off command, with the `record` check and
+every own check passing, in one `make release` (`make -k signoff` with the
+release bars) from a clean checkout of commit "State release 1.1 in the
+README" with an empty build folder, in 81 minutes (runs/release-1.1.rst).
+Only documents changed between that commit and the release. The designs are:
 
 - the frozen design of release 1.0 (`signoff/mpcp_dba.toml`),
 - the same design after the ECO for the late kit update
