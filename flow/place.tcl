@@ -3,12 +3,12 @@
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/settings.tcl
+source $settings_file
 
 load_stage stitch
 
 read_sdc $::env(FLOW_SDC)
-source $platform/setRC.tcl
+source $layer_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 
@@ -47,6 +47,7 @@ proc unloaded_cells {} {
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master isSequential] || [string match sg13g2_tie* [$master getName]]} continue
+        if {[$inst isDoNotTouch]} continue
         set outputs [lsearch -all -inline -exact [lmap iterm [$inst getITerms] { $iterm isOutputSignal }] 1]
         if {[llength $outputs] != 1} continue
         set used 0

@@ -80,6 +80,36 @@ proc read_technology {} {
 
 proc load_stage {stage} {
     read_db $::results/$stage/$::design.odb
+    hold_listed
+}
+
+# Cells and nets that no repair or removal may touch, set again by every
+# stage from the settings' lists. A change of the lists then redoes every
+# later stage through the settings' hash, which a property kept only in the
+# database would not. Flip-flops stay free, since the tree builder stops at
+# a held clock pin.
+proc hold_listed {} {
+    if {![info exists ::dont_touch_instances]} {
+        return
+    }
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isSequential]} continue
+        foreach pattern $::dont_touch_instances {
+            if {[string match $pattern [$inst getName]]} {
+                $inst setDoNotTouch 1
+                break
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        foreach pattern $::dont_touch_nets {
+            if {[string match $pattern [$net getName]]} {
+                $net setDoNotTouch 1
+                break
+            }
+        }
+    }
 }
 
 # The DEF is for openroad and the sign-off command, which cannot read this odb.
