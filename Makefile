@@ -55,7 +55,7 @@ GDS         := $(BUILD)/gds/$(DESIGN).gds
 LAYOUT_PNG  := $(BUILD)/gds/layout.png
 
 .PHONY: function release probes probes-selftest drc-extra-frozen drc-extra-eco signoff signoff-frozen signoff-eco signoff-eco-block check-eco-floorplan check-eco-clocks signoff-block check-clocks check-clocks-selftest all synth floorplan scan pdn global stitch place cts global_route route repair gds equiv equiv-selftest \
-        check-floorplan check-floorplan-selftest check-constraints-selftest early ci model clean FORCE
+        check-floorplan check-floorplan-selftest check-spares-selftest check-constraints-selftest early ci model clean FORCE
 
 all: gds check-floorplan
 
@@ -100,7 +100,7 @@ synth: $(NETLIST)
 $(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON),$(LAYOUT)))
 $(eval $(call stamp,scan,$(FLOORPLAN) flow/scan_swap.tcl $(FLOW_COMMON),$(LAYOUT)))
 $(eval $(call stamp,pdn,$(SCAN) flow/pdn.tcl $(FLOW_COMMON),$(LAYOUT)))
-$(eval $(call stamp,global,$(PDN) flow/global_place.tcl $(FLOW_COMMON) $(FUNC_SDC),$(LAYOUT)))
+$(eval $(call stamp,global,$(PDN) flow/global_place.tcl flow/spares.tcl $(FLOW_COMMON) $(FUNC_SDC),$(LAYOUT)))
 $(eval $(call stamp,stitch,$(GLOBAL) flow/scan_stitch.tcl $(FLOW_COMMON),$(LAYOUT)))
 $(eval $(call stamp,place,$(STITCH) flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC),$(LAYOUT)))
 
@@ -228,6 +228,17 @@ check-floorplan-selftest: $(PLACE)
 	    --floorplan tests/cases/floorplan_compact_bad.def --placed tests/cases/floorplan_compact_bad.def,\
 	    die_area macro_spacing pin_gap_blockage gap_keepout rows_strapped)
 
+# The spare-cell items must fail on the placed layout with one cluster
+# removed, one moved off its grid point and two miswired. Only the compact
+# derivative has spare cells, so this runs with its settings and folder
+# (flow/compact.mk).
+check-spares-selftest: $(PLACE)
+	@mkdir -p $(BUILD)/selftest
+	$(PYTHON) tests/cases/spares_bad.py $(PLACE) $(BUILD)/selftest/spares_bad.def
+	$(call expect_failure,spares_bad,--settings $(SETTINGS) \
+	    --floorplan $(SCAN) --placed $(BUILD)/selftest/spares_bad.def,\
+	    spare_clusters spare_grid spare_clocks spare_ties)
+
 # Clock insertion and skew by sink group, from the routed design's report
 check-clocks: $(REPAIR_RC)
 	$(PYTHON) scripts/check_clocks.py $(BUILD)/repair/clock_groups.rpt
@@ -353,7 +364,7 @@ probes-selftest:
 
 ci: function probes probes-selftest place early check-floorplan check-floorplan-selftest check-constraints-selftest \
     check-clocks-selftest check-eco-selftest kit-update-selftest equiv \
-    compact-place compact-early compact-check-floorplan compact-equiv
+    compact-place compact-early compact-check-floorplan compact-check-floorplan-selftest compact-equiv
 
 # -----------------------------------------------------------------------------
 # Other

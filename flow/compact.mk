@@ -20,8 +20,8 @@ COMPACT_CHECKS   := CHECKS_FLOW=$(COMPACT) CHECKS_STAGE=repair CHECKS_CHAINS=$(C
                     CHECKS_RULES=$(KIT)/IHP_rcx_patterns.rules
 
 .PHONY: compact-synth compact-floorplan compact-global compact-place compact-cts compact-global-route \
-        compact-gds compact-early compact-equiv compact-check-floorplan compact-check-clocks \
-        compact-check-cells signoff-compact signoff-compact-block drc-extra-compact
+        compact-gds compact-early compact-equiv compact-check-floorplan compact-check-floorplan-selftest \
+        compact-check-clocks compact-check-cells signoff-compact signoff-compact-block drc-extra-compact
 
 compact-synth: $(KIT_MAP)
 	$(COMPACT_MAKE) synth
@@ -52,6 +52,9 @@ compact-equiv: $(KIT_MAP)
 
 compact-check-floorplan: $(KIT_MAP)
 	$(COMPACT_MAKE) check-floorplan
+
+compact-check-floorplan-selftest: $(KIT_MAP)
+	$(COMPACT_MAKE) check-spares-selftest
 
 compact-check-clocks: $(KIT_MAP)
 	$(COMPACT_MAKE) check-clocks

@@ -78,4 +78,9 @@ foreach bterm [$block getBTerms] {
     set_dont_touch $buffer
 }
 
+# Spare cells, where the settings plan them
+if {[info exists spare_cluster_rows]} {
+    source [file dirname [info script]]/spares.tcl
+}
+
 save_stage global

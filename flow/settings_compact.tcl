@@ -64,6 +64,44 @@ set scan_enable_fanout    8
 set scan_enable_buffers   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Clusters of 352 um2 on a grid of eight columns across the core and rows
+# in the receive channel, the middle band and the two halves of the logic
+# band. The middle row stands above the clock gates at the roots. Grid points
+# on a macro or its halo get no cluster, which leaves 28, and no placed cell
+# is more than about 160 um from one.
+set spare_grid_origin   {112.14 72.0}
+set spare_grid_pitch    {204.12 222.0}
+set spare_max_distance  180.0
+
+# The clock roots and the unit clock gates stand within this half width and
+# half height of the clock root location (clock tree settings).
+set spare_root_clearance {40.0 12.0}
+
+# Cells of a cluster, row by row from the bottom, as the cell statistics of
+# the control logic give them
+set spare_cluster_rows {
+    {sg13g2_sdfrbp_1 sg13g2_mux2_2 sg13g2_mux2_2 sg13g2_tiehi}
+    {sg13g2_sdfrbp_1 sg13g2_a21oi_2 sg13g2_a21oi_2 sg13g2_xor2_1 sg13g2_tielo}
+    {sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nand2_2
+     sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_nor2_2
+     sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_2}
+}
+
+# Clocks of the two flip-flops of a cluster, and of a cluster among the
+# configuration units, where most registers within the radius are theirs
+set spare_clock          core_clk
+set spare_config_clocks  {core_clk fabric_clk}
+set spare_config_units   {u_cfg_*}
+set spare_config_radius  120.0
+
+# Held by every stage: the spare gates and ties with their tie nets, and the
+# port buffers that placement gave back. Flip-flops are never held.
+set dont_touch_instances {spare_* *_input_buffer}
+set dont_touch_nets      {spare_*_lo spare_*_hi}
+
+# -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------
 set supply_pin_layer    TopMetal2

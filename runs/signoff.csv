@@ -26,19 +26,19 @@ mpcp_dba_compact,bench_report_interval_cycles,4
 mpcp_dba_compact,bench_report_to_gate_cycles,8
 mpcp_dba_compact,bench_sustained_end_ns,248275
 mpcp_dba_compact,bench_sustained_start_ns,143940
-mpcp_dba_compact,cell_area_um2,643609
+mpcp_dba_compact,cell_area_um2,654490
 mpcp_dba_compact,core_area_um2,1.3518e+06
 mpcp_dba_compact,die_area_um2,2.11209e+06
 mpcp_dba_compact,excepted_endpoints,2566
 mpcp_dba_compact,exceptions,18
-mpcp_dba_compact,hold_slack_ns,0.112047
+mpcp_dba_compact,hold_slack_ns,0.095811
 mpcp_dba_compact,max_delays_ns,37.695
 mpcp_dba_compact,period_ns,8.695
-mpcp_dba_compact,power_mw,26.3789
-mpcp_dba_compact,setup_slack_ns,0.17673
+mpcp_dba_compact,power_mw,26.9441
+mpcp_dba_compact,setup_slack_ns,0.372869
 mpcp_dba_compact,synth_cells,32696
-mpcp_dba_compact,timed_endpoints,21741
-mpcp_dba_compact,wire_length_um,2.96889e+06
+mpcp_dba_compact,timed_endpoints,21853
+mpcp_dba_compact,wire_length_um,2.89024e+06
 mpcp_dba_eco,bench_gate_interval_cycles,4
 mpcp_dba_eco,bench_idle_end_ns,353132
 mpcp_dba_eco,bench_idle_start_ns,5300

@@ -4,11 +4,15 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import collections
 import fnmatch
 import glob
+import math
 import os
 import re
 import sys
+
+import numpy
 
 ORIENTATIONS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -85,6 +89,34 @@ def read_lef_sizes(paths):
                 macro = None
                 site = None
     return sizes, sites
+
+
+def read_lef_pins(path):
+    """Direction of each signal pin of each cell."""
+    pins = {}
+    supplies = set()
+    macro = None
+    pin = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO" and len(words) == 2:
+            macro = words[1]
+            pins[macro] = {}
+        elif words[0] == "PIN" and len(words) == 2 and macro:
+            pin = words[1]
+        elif words[0] == "DIRECTION" and pin:
+            pins[macro][pin] = words[1]
+        elif words[0] == "USE" and pin and words[1] in ("POWER", "GROUND"):
+            supplies.add((macro, pin))
+        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+            pin = None
+        elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+            macro = None
+    for macro, pin in supplies:
+        pins[macro].pop(pin, None)
+    return pins
 
 
 def read_def(path):
@@ -405,6 +437,262 @@ def check_chains(report, settings, placed, pin_net):
 
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+SPARE = re.compile(r"(spare_\d+)_")
+PHYSICAL = re.compile(r"sg13g2_(fill|decap)_")
+REGISTER = re.compile(r"sg13g2_(s?df|dl[hl]|s?lgcp)")
+SPARE_SETTINGS = ["spare_grid_origin", "spare_grid_pitch", "spare_max_distance", "spare_clock",
+                  "spare_config_clocks", "spare_config_units", "spare_config_radius"]
+
+
+def words_of(value):
+    return value.split() if isinstance(value, str) else value
+
+
+def check_spares(report, settings, placed, sizes, cell_sizes, macro_sizes, pins, core, sites, row_height, pin_net):
+    components = placed["components"]
+    nets = placed["nets"]
+    missing = [name for name in SPARE_SETTINGS if name not in settings]
+    if missing:
+        report.result("spare_settings", False, f"no {', '.join(missing)} in the settings")
+        return
+
+    # Planned cluster
+    rows = settings["spare_cluster_rows"]
+    rows = [row.split() for row in ([rows] if isinstance(rows, str) else rows)]
+    planned = collections.Counter(master for row in rows for master in row)
+    dont_use = words_of(settings.get("dont_use_cells", []))
+    banned = sorted(master for master in planned if any(fnmatch.fnmatchcase(master, cell) for cell in dont_use))
+    unknown = sorted(master for master in planned if master not in cell_sizes)
+    width = max(sum(cell_sizes.get(master, (0, 0))[0] for master in row) for row in rows)
+    height = len(rows) * row_height
+    planned_flops = sum(count for master, count in planned.items() if REGISTER.match(master))
+
+    # Clusters by name, each with its cells and its centre
+    members = {}
+    for name in components:
+        match = SPARE.match(name)
+        if match:
+            members.setdefault(match.group(1), []).append(name)
+    faults = []
+    centres = {}
+    for cluster, names in sorted(members.items()):
+        masters = collections.Counter(components[name]["master"] for name in names)
+        if masters != planned:
+            extra = sorted((masters - planned).elements())
+            lacking = sorted((planned - masters).elements())
+            faults.append(f"{cluster} has {len(names)} cells" + (f", extra {extra}" if extra else "")
+                          + (f", lacking {lacking}" if lacking else ""))
+        for tie in ("sg13g2_tiehi", "sg13g2_tielo"):
+            if masters[tie] != 1:
+                faults.append(f"{cluster} has {masters[tie]} {tie}")
+        bad = sorted(master for master in masters if any(fnmatch.fnmatchcase(master, cell) for cell in dont_use))
+        if bad:
+            faults.append(f"{cluster} uses banned {bad}")
+        boxes = [box_of(components[name], sizes) for name in names
+                 if components[name]["x"] is not None and components[name]["master"] in sizes]
+        if len(boxes) != len(names):
+            faults.append(f"{cluster} has {len(names) - len(boxes)} unplaced or unknown cells")
+        if boxes:
+            centres[cluster] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                                (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+
+    # Grid points inside the core, and those whose rows have room for a
+    # cluster centred on them clear of every macro halo, blockage and the
+    # clearance around the clock roots
+    origin_x, origin_y = [float(value) for value in words_of(settings["spare_grid_origin"])]
+    pitch_x, pitch_y = [float(value) for value in words_of(settings["spare_grid_pitch"])]
+    columns = [origin_x + index * pitch_x for index in range(math.ceil((core[0] - origin_x) / pitch_x),
+                                                              math.floor((core[2] - origin_x) / pitch_x) + 1)]
+    levels = [origin_y + index * pitch_y for index in range(math.ceil((core[1] - origin_y) / pitch_y),
+                                                             math.floor((core[3] - origin_y) / pitch_y) + 1)]
+    points = [(x, y) for y in levels for x in columns]
+
+    halo = float(settings["macro_halo"])
+    keepouts = [grow(box_of(component, sizes), halo) for component in components.values()
+                if component["master"] in macro_sizes and component["x"] is not None] + placed["blockages"]
+    if "spare_root_clearance" in settings and "clock_root_location" in settings:
+        root_x, root_y = [float(value) for value in words_of(settings["clock_root_location"])]
+        clear_x, clear_y = [float(value) for value in words_of(settings["spare_root_clearance"])]
+        keepouts.append((root_x - clear_x, root_y - clear_y, root_x + clear_x, root_y + clear_y))
+    row_boxes = []
+    for row in placed["rows"]:
+        if row["site"] in sites:
+            site_width, site_height = sites[row["site"]]
+            row_boxes.append((row["x"], row["y"], row["x"] + (row["columns"] - 1) * row["step_x"] + site_width,
+                              row["y"] + (row["lines"] - 1) * row["step_y"] + site_height))
+
+    def free(x, y):
+        box = (x - width / 2, y - height / 2, x + width / 2, y + height / 2)
+        if any(overlaps(box, keepout) for keepout in keepouts):
+            return False
+        reach = box[1]
+        for low, high in sorted((row[1], row[3]) for row in row_boxes if row[0] <= box[0] + LENGTH_TOLERANCE
+                                and row[2] >= box[2] - LENGTH_TOLERANCE and row[1] < box[3] and row[3] > box[1]):
+            if low > reach + LENGTH_TOLERANCE:
+                break
+            reach = max(reach, high)
+        return reach >= box[3] - LENGTH_TOLERANCE
+
+    free_points = [point for point in points if free(*point)]
+    at_point = {}
+    for cluster, centre in centres.items():
+        if points:
+            at_point.setdefault(min(points, key=lambda point: math.dist(point, centre)), []).append(cluster)
+    empty = [point for point in free_points if point not in at_point]
+    crowded = [clusters for clusters in at_point.values() if len(clusters) > 1]
+    elsewhere = [clusters[0] for point, clusters in at_point.items() if point not in free_points]
+    unread = placed["unread_blockages"] + placed["unread_rows"]
+    report.result("spare_clusters", members and points and not faults and not banned and not unknown
+                  and not empty and not crowded and not unread,
+                  f"{len(members)} clusters of {sum(planned.values())} cells on {len(free_points) - len(empty)} "
+                  f"of {len(free_points)} free grid points, of {len(points)} in the core"
+                  + (f", {len(empty)} empty, first at ({empty[0][0]:.2f}, {empty[0][1]:.2f})" if empty else "")
+                  + (f", {len(crowded)} shared, first by {' and '.join(crowded[0])}" if crowded else "")
+                  + (f", {len(elsewhere)} by grid points without room, first {elsewhere[0]}" if elsewhere else "")
+                  + (f", {len(faults)} faults, first {faults[0]}" if faults else "")
+                  + (f", planned cells banned {banned}" if banned else "")
+                  + (f", planned cells not in the kit {unknown}" if unknown else "")
+                  + (f", {len(unread)} DEF statements not read" if unread else ""))
+
+    # A cluster stands on the row stack nearest its grid point, so its centre
+    # is at most half a row above or below the point. Across, the point must
+    # stay inside the cluster, within half its width.
+    tolerance_x = width / 2
+    tolerance_y = row_height / 2
+    moved = []
+    loose = []
+    for point, clusters in at_point.items():
+        for cluster in clusters:
+            x, y = centres[cluster]
+            if abs(x - point[0]) > tolerance_x + LENGTH_TOLERANCE or abs(y - point[1]) > tolerance_y + LENGTH_TOLERANCE:
+                moved.append((math.dist((x, y), point), f"{cluster} at ({x:.2f}, {y:.2f}), "
+                              f"{math.dist((x, y), point):.2f} um off ({point[0]:.2f}, {point[1]:.2f})"))
+            loose += [name for name in members[cluster] if components[name]["status"] != "FIXED"]
+    moved.sort(reverse=True)
+    report.result("spare_grid", centres and points and not moved and not loose,
+                  f"{len(centres) - len(moved)} of {len(centres)} clusters within {tolerance_x:.2f} um across "
+                  f"and {tolerance_y:.2f} um up or down of their grid points"
+                  + (f", {len(moved)} farther, the worst {moved[0][1]}" if moved else "")
+                  + (f", {len(loose)} cells not FIXED such as {loose[0]}" if loose else
+                     ", every cell FIXED" if centres else ", no cluster"))
+
+    # Area, against the standard cells without fill
+    spare_area = sum(cell_sizes[component["master"]][0] * cell_sizes[component["master"]][1]
+                     for name, component in components.items()
+                     if SPARE.match(name) and component["master"] in cell_sizes)
+    cell_area = sum(cell_sizes[component["master"]][0] * cell_sizes[component["master"]][1]
+                    for component in components.values()
+                    if component["master"] in cell_sizes and not PHYSICAL.match(component["master"]))
+    share = spare_area / cell_area if cell_area else 0.0
+    report.result("spare_area", spare_area > 0,
+                  f"{spare_area:,.1f} um2 in {sum(len(names) for names in members.values())} spare cells, "
+                  f"{100 * share:.2f}% of {cell_area:,.0f} um2 of standard cells")
+
+    # Distance from every placed cell to the nearest cluster
+    limit = float(settings["spare_max_distance"])
+    names = [name for name, component in components.items()
+             if component["x"] is not None and component["master"] in cell_sizes
+             and not PHYSICAL.match(component["master"]) and not SPARE.match(name)]
+    if names and centres:
+        boxes = numpy.array([box_of(components[name], sizes) for name in names])
+        cells = (boxes[:, :2] + boxes[:, 2:]) / 2
+        clusters = sorted(centres)
+        targets = numpy.array([centres[cluster] for cluster in clusters])
+        distances = numpy.hypot(cells[:, None, 0] - targets[None, :, 0], cells[:, None, 1] - targets[None, :, 1])
+        nearest = distances.argmin(axis=1)
+        reach = distances[numpy.arange(len(names)), nearest]
+        worst = int(reach.argmax())
+        report.result("spare_distance", reach[worst] <= limit,
+                      f"largest distance {reach[worst]:.1f} um, from {names[worst]} to {clusters[nearest[worst]]}, "
+                      f"over {len(names):,} placed cells, against at most {limit:g} um")
+    else:
+        report.result("spare_distance", False, f"{len(names)} placed cells and {len(centres)} clusters")
+
+    # Clocks, resets and data of the spare flip-flops
+    spare_clock = settings["spare_clock"]
+    config_clocks = sorted(words_of(settings["spare_config_clocks"]))
+    config_units = words_of(settings["spare_config_units"])
+    radius = float(settings["spare_config_radius"])
+    registers = [(name, component) for name, component in components.items()
+                 if REGISTER.match(component["master"]) and component["x"] is not None and not SPARE.match(name)]
+    if registers:
+        boxes = numpy.array([box_of(component, sizes) for _, component in registers])
+        register_centres = (boxes[:, :2] + boxes[:, 2:]) / 2
+        in_config = numpy.array([any(fnmatch.fnmatchcase(name, unit) for unit in config_units)
+                                 for name, _ in registers])
+    else:
+        register_centres = numpy.zeros((0, 2))
+        in_config = numpy.zeros(0, dtype=bool)
+
+    def tie_net(cluster, master, pin):
+        ties = [name for name in members[cluster] if components[name]["master"] == master]
+        return pin_net.get((ties[0], pin)) if len(ties) == 1 else None
+
+    flops = 0
+    config = []
+    wrong = []
+    for cluster, names in sorted(members.items()):
+        high = tie_net(cluster, "sg13g2_tiehi", "L_HI")
+        low = tie_net(cluster, "sg13g2_tielo", "L_LO")
+        clocks = []
+        for name in sorted(names):
+            if not REGISTER.match(components[name]["master"]):
+                continue
+            flops += 1
+            ports = [pin for instance, pin in nets.get(pin_net.get((name, "CLK")), []) if instance == "PIN"]
+            clocks.append(ports[0] if len(ports) == 1 else f"{pin_net.get((name, 'CLK')) or 'no net'} (no clock port)")
+            if high is None or pin_net.get((name, "RESET_B")) != high:
+                wrong.append(f"{name} RESET_B on {pin_net.get((name, 'RESET_B')) or 'no net'}, "
+                             f"not the tie-high net {high}")
+            if low is None or pin_net.get((name, "D")) != low:
+                wrong.append(f"{name} D on {pin_net.get((name, 'D')) or 'no net'}, not the tie-low net {low}")
+        among = False
+        if cluster in centres:
+            near = numpy.hypot(*(register_centres - numpy.array(centres[cluster])).T) <= radius
+            among = bool(near.any() and 2 * in_config[near].sum() > near.sum())
+        wanted = config_clocks if among else [spare_clock] * planned_flops
+        if among:
+            config.append(cluster)
+        if sorted(clocks) != wanted:
+            wrong.append(f"{cluster} on {sorted(clocks)} against {wanted}"
+                         + (" among the configuration units" if among else ""))
+    report.result("spare_clocks", members and not wrong,
+                  f"{flops} spare flip-flops"
+                  + (f", {len(wrong)} faults, first {wrong[0]}" if wrong else
+                     " on their clock ports with reset tied high and data tied low" if members else ", no cluster")
+                  + f", {len(config)} of {len(members)} clusters among the configuration units with "
+                  + " and ".join(config_clocks) + (f" ({', '.join(config)})" if config else ""))
+
+    # Gate inputs on the tie nets, outputs open but the flip-flops' Q
+    inputs = 0
+    wrong = []
+    for cluster, names in sorted(members.items()):
+        ties = {tie_net(cluster, "sg13g2_tiehi", "L_HI"), tie_net(cluster, "sg13g2_tielo", "L_LO")} - {None}
+        for name in sorted(names):
+            master = components[name]["master"]
+            if master not in pins:
+                wrong.append(f"{name} of unknown cell {master}")
+                continue
+            flop = REGISTER.match(master)
+            for pin, direction in sorted(pins[master].items()):
+                net = pin_net.get((name, pin))
+                if direction == "INPUT" and not flop:
+                    inputs += 1
+                    if net not in ties:
+                        wrong.append(f"{name} {pin} on {net or 'no net'}, not a tie net of {cluster}")
+                elif direction == "OUTPUT" and not master.startswith("sg13g2_tie") and not (flop and pin == "Q"):
+                    if net is not None and len(nets.get(net, [])) > 1:
+                        wrong.append(f"{name} {pin} drives {net}")
+    report.result("spare_ties", members and not wrong,
+                  f"{inputs} spare gate inputs"
+                  + (f", {len(wrong)} faults, first {wrong[0]}" if wrong else
+                     " on their cluster's tie nets, no output connected but the flip-flops' Q" if members
+                     else ", no cluster"))
+
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 def main():
@@ -687,6 +975,10 @@ def main():
                   f"{scan_enable} reaches {enabled} of {len(flip_flops)} scan flip-flops through buffers")
 
     check_chains(report, settings, placed, pin_net)
+
+    if "spare_cluster_rows" in settings:
+        pins = read_lef_pins(os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"))
+        check_spares(report, settings, placed, sizes, cell_sizes, macro_sizes, pins, core, sites, row_height, pin_net)
 
     print(f"{'FAIL' if report.failures else 'PASS'}: {report.failures} failed")
     return 1 if report.failures else 0
