@@ -293,6 +293,7 @@ include scripts/eco_checks.mk
 include scripts/congestion.mk
 include scripts/views.mk
 include flow/compact.mk
+include eco/revb/revb.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -364,7 +365,8 @@ probes-selftest:
 
 ci: function probes probes-selftest place early check-floorplan check-floorplan-selftest check-constraints-selftest \
     check-clocks-selftest check-eco-selftest kit-update-selftest equiv \
-    compact-place compact-early compact-check-floorplan compact-check-floorplan-selftest compact-equiv
+    compact-place compact-early compact-check-floorplan compact-check-floorplan-selftest compact-equiv \
+    compact-b-ci
 
 # -----------------------------------------------------------------------------
 # Other

@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
-# mpcp_dba.common.toml : sign-off settings of the frozen and post-ECO design
+# mpcp_dba.common.toml : sign-off settings shared by every mpcp_dba design
 # -----------------------------------------------------------------------------
-
-design = "design.json"
+# The design description is named by each configuration, since revision B of
+# the compact derivative has its own.
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -4,6 +4,7 @@
 
 include = ["signoff/mpcp_dba.limits.toml", "signoff/mpcp_dba.common.toml"]
 name    = "mpcp_dba_compact"
+design  = "design.json"
 
 # -----------------------------------------------------------------------------
 # Updated kit
