@@ -294,6 +294,7 @@ include scripts/congestion.mk
 include scripts/views.mk
 include flow/compact.mk
 include eco/revb/revb.mk
+include eco/revb/layout.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -306,7 +307,7 @@ function:
 # The three designs, each with the whole sign-off of its routed layout and the
 # project's own checks of what the sign-off command does not measure. make -k
 # runs them all.
-signoff: signoff-frozen signoff-eco signoff-compact
+signoff: signoff-frozen signoff-eco signoff-compact signoff-compact-b
 
 signoff-frozen: signoff-block check-floorplan check-clocks scan-sim xsim idle-power
 

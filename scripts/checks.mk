@@ -20,8 +20,9 @@ CHECKS_CHAINS        ?= $(CHECKS_FLOW)/stitch/chains.txt
 CHECKS_SYNTH         ?= $(CHECKS_FLOW)/synth/mpcp_dba.v
 CHECKS_RULES         ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-# Sources and testbench as design.json lists them
-checks_design         = $(shell $(CHECKS_PYTHON) -c "import json; design = json.load(open('design.json')); print($(1))")
+# Sources and testbench as the design description lists them
+CHECKS_DESIGN        ?= design.json
+checks_design         = $(shell $(CHECKS_PYTHON) -c "import json; design = json.load(open('$(CHECKS_DESIGN)')); print($(1))")
 CHECKS_RTL           := $(call checks_design,' '.join(design['files']))
 CHECKS_BENCH         := $(call checks_design,' '.join(design['bench']['files']))
 CHECKS_PERIOD        := $(call checks_design,design['clocks'][0]['period_ns'])

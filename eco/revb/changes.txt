@@ -1,0 +1,106 @@
+# -----------------------------------------------------------------------------
+# changes.txt : revision B connections on revision A's spare cells
+# -----------------------------------------------------------------------------
+# One edit a line: "disconnect INSTANCE PIN" or "connect INSTANCE PIN NET".
+# Names as in revision A's routed DEF. Nets named revb_* are new. The logic
+# follows the synthesized fan-in cones of revision B's changed registers, on
+# the gates that revision A already has for bits 0 to 5. A flip-flop taken
+# keeps its output net (spare_NN_qM), which carries the scan chain on.
+
+# irq_status[6] on spare_15's core_clk flip-flop
+#   next = (irq_status[6] & ~(status write & cr_wdata[6])) | ev_reg_completed
+#   _08580_ is the inverted status write of bits 0 to 5.
+disconnect spare_15_inv0 A
+connect    spare_15_inv0 A _08580_
+connect    spare_15_inv0 Y revb_status_write
+disconnect spare_15_nand20 A
+disconnect spare_15_nand20 B
+connect    spare_15_nand20 A revb_status_write
+connect    spare_15_nand20 B u_cfg_cdc.cr_wdata_q\[6\]
+connect    spare_15_nand20 Y revb_status_keep
+disconnect spare_15_a21oi0 A1
+disconnect spare_15_a21oi0 A2
+disconnect spare_15_a21oi0 B1
+connect    spare_15_a21oi0 A1 spare_15_q0
+connect    spare_15_a21oi0 A2 revb_status_keep
+connect    spare_15_a21oi0 B1 u_reg_ctrl.ev_reg_completed
+connect    spare_15_a21oi0 Y revb_status_next_n
+disconnect spare_15_inv1 A
+connect    spare_15_inv1 A revb_status_next_n
+connect    spare_15_inv1 Y revb_status_next
+disconnect spare_15_sdfrbp0 D
+disconnect spare_15_sdfrbp0 RESET_B
+connect    spare_15_sdfrbp0 D revb_status_next
+connect    spare_15_sdfrbp0 RESET_B net6439
+
+# irq_enable[6] on spare_23's core_clk flip-flop
+#   next = enable write ? cr_wdata[6] : irq_enable[6], _11531_ the enable write
+disconnect spare_23_mux20 A0
+disconnect spare_23_mux20 A1
+disconnect spare_23_mux20 S
+connect    spare_23_mux20 A0 spare_23_q0
+connect    spare_23_mux20 A1 u_cfg_cdc.cr_wdata_q\[6\]
+connect    spare_23_mux20 S _11531_
+connect    spare_23_mux20 X revb_enable_next
+disconnect spare_23_sdfrbp0 D
+disconnect spare_23_sdfrbp0 RESET_B
+connect    spare_23_sdfrbp0 D revb_enable_next
+connect    spare_23_sdfrbp0 RESET_B net6439
+
+# irq and the clock gate's enable: _07766_ is the OR of bits 0 to 5, which
+# feeds the irq flip-flop and the comparison with irq in the enable
+disconnect spare_23_a21oi0 A1
+disconnect spare_23_a21oi0 A2
+disconnect spare_23_a21oi0 B1
+connect    spare_23_a21oi0 A1 spare_15_q0
+connect    spare_23_a21oi0 A2 spare_23_q0
+connect    spare_23_a21oi0 B1 _07766_
+connect    spare_23_a21oi0 Y revb_irq_next_n
+disconnect spare_23_inv0 A
+connect    spare_23_inv0 A revb_irq_next_n
+connect    spare_23_inv0 Y revb_irq_next
+disconnect u_cfg_regs.irq$_DFF_PP0_ D
+connect    u_cfg_regs.irq$_DFF_PP0_ D revb_irq_next
+disconnect _35821_ B
+connect    _35821_ B revb_irq_next
+
+# Bit 6 of the read data: the status and enable read selects of bits 0 to 5
+# (net4182, net6638) with the new bits, ORed into the first input of the
+# read multiplexer's last stage
+disconnect spare_24_nand20 A
+disconnect spare_24_nand20 B
+connect    spare_24_nand20 A net4182
+connect    spare_24_nand20 B spare_15_q0
+connect    spare_24_nand20 Y revb_read_status_n
+disconnect spare_24_nand21 A
+disconnect spare_24_nand21 B
+connect    spare_24_nand21 A net6638
+connect    spare_24_nand21 B spare_23_q0
+connect    spare_24_nand21 Y revb_read_enable_n
+disconnect spare_24_nand22 A
+disconnect spare_24_nand22 B
+connect    spare_24_nand22 A revb_read_status_n
+connect    spare_24_nand22 B revb_read_enable_n
+connect    spare_24_nand22 Y revb_read_bit
+disconnect spare_24_nor20 A
+disconnect spare_24_nor20 B
+connect    spare_24_nor20 A _08966_
+connect    spare_24_nor20 B revb_read_bit
+connect    spare_24_nor20 Y revb_read_n
+disconnect spare_24_inv0 A
+connect    spare_24_inv0 A revb_read_n
+connect    spare_24_inv0 Y revb_read
+disconnect _37037_ A1
+connect    _37037_ A1 revb_read
+
+# ID bit 0 in the fabric half: _08464_ selects the ID word, as for bit 8
+disconnect spare_23_nor20 A
+disconnect spare_23_nor20 B
+connect    spare_23_nor20 A _28005_
+connect    spare_23_nor20 B _08464_
+connect    spare_23_nor20 Y revb_id_bit_n
+disconnect spare_23_inv1 A
+connect    spare_23_inv1 A revb_id_bit_n
+connect    spare_23_inv1 Y revb_id_bit
+disconnect u_cfg_ahb.hrdata_q\[0\]$_DFF_PN0_ D
+connect    u_cfg_ahb.hrdata_q\[0\]$_DFF_PN0_ D revb_id_bit
