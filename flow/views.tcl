@@ -146,10 +146,20 @@ if {$step eq "constraints"} {
 # -----------------------------------------------------------------------------
 # Abstract and netlists
 # -----------------------------------------------------------------------------
+# A design whose revisions must share one abstract is read from its DEF,
+# the layout of record, with every layer in use blocked over the die, so
+# that its internal wiring and the order in which a database holds its
+# ports leave no mark on the abstract.
 if {$step eq "abstract"} {
-    read_db $::env(VIEWS_DB)
+    set abstract_args {}
+    if {[info exists ::env(VIEWS_ABSTRACT)] && $::env(VIEWS_ABSTRACT) eq "blocked"} {
+        read_layout_def
+        set abstract_args -bloat_occupied_layers
+    } else {
+        read_db $::env(VIEWS_DB)
+    }
 
-    write_abstract_lef $out/$design.lef
+    write_abstract_lef {*}$abstract_args $out/$design.lef
     write_verilog -remove_cells $fill_cells $out/$design.v
     write_verilog -include_pwr_gnd -remove_cells $fill_cells $out/$design.pg.v
 

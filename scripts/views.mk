@@ -81,6 +81,12 @@ COMPACT_CELL_LIBS  ?= $(COMPACT_KIT)/lib
 COMPACT_SETTINGS   ?= flow/settings_compact.tcl
 COMPACT_ARC_ALLOW  ?=
 
+# Revision B of the derivative: revision A's layout with the metal-only
+# change, read from its final stage (eco/revb/layout.mk).
+COMPACT_B_FLOW_STAGE ?= build/compact_b/final
+COMPACT_B_GDS        ?= build/compact_b/final/$(VIEWS_DESIGN).gds
+COMPACT_B_ARC_ALLOW  ?=
+
 # The frozen design's DEF and GDS are targets of the flow, so make brings
 # them up to date first. The ECO design's are targets only where the ECO's
 # make include comes first, and are otherwise only checked for. The compact
@@ -88,6 +94,7 @@ COMPACT_ARC_ALLOW  ?=
 FROZEN_TARGETS    ?= $(FROZEN_FLOW_STAGE)/$(VIEWS_DESIGN).def $(FROZEN_GDS)
 ECO_TARGETS       ?= $(if $(ECO_REPAIR),$(ECO_REPAIR) $(ECO_GDS))
 COMPACT_TARGETS   ?= compact-gds
+COMPACT_B_TARGETS ?= compact-b-layout
 
 # -----------------------------------------------------------------------------
 # Kit views
@@ -122,11 +129,19 @@ views_libraries = $(foreach corner,$(VIEWS_CORNERS),$(corner) {$(call views_libs
 
 # Each step runs on VIEWS_THREADS threads, so the steps run one at a time.
 .NOTPARALLEL: views views-check views-frozen views-eco views-check-frozen views-check-eco \
-    views-compact views-check-compact
+    views-compact views-check-compact views-compact_b views-check-compact_b views-check-revisions
 
-views: views-frozen views-eco views-compact
+views: views-frozen views-eco views-compact views-compact_b
 
-views-check: views-check-frozen views-check-eco views-check-compact
+views-check: views-check-frozen views-check-eco views-check-compact views-check-compact_b views-check-revisions
+
+# A metal-only change leaves the block's outline, pins and blockages as
+# they were: revision B's abstract must be revision A's, byte for byte.
+views-check-revisions: views-compact views-compact_b
+	@cmp $(VIEWS_BUILD)/compact/$(VIEWS_DESIGN).lef $(VIEWS_BUILD)/compact_b/$(VIEWS_DESIGN).lef || { \
+	    diff $(VIEWS_BUILD)/compact/$(VIEWS_DESIGN).lef $(VIEWS_BUILD)/compact_b/$(VIEWS_DESIGN).lef | head -n 20; \
+	    echo "views-check-revisions: FAIL revision B's LEF differs from revision A's"; exit 1; }
+	@echo "views-check-revisions: revision B's LEF equals revision A's"
 
 FORCE:
 
@@ -164,7 +179,9 @@ VIEWS_SUPPLY_WARNING := port \(VDD\|VSS\|VDD!\|VSS!\|VDDARRAY!\) not found
 # The stamp holds the hash of the design's layout, the kit views, the
 # constraints and the scripts, and is rewritten only when that hash changes.
 # A missing input stops the design's views with its name.
-# $(call views_design,DESIGN,STAGE,GDS,RULES,TECH_LEF,CELL_FOLDER,TARGETS,SETTINGS,ALLOW)
+# ABSTRACT is "blocked" for a design whose revisions share one abstract
+# (flow/views.tcl), else empty.
+# $(call views_design,DESIGN,STAGE,GDS,RULES,TECH_LEF,CELL_FOLDER,TARGETS,SETTINGS,ALLOW,ABSTRACT)
 define views_design
 views_$(1)_cells  := $(6)
 views_$(1)_allow  := $(9)
@@ -206,6 +223,7 @@ views_$(1)_abstract := $$(views_$(1)_out)/$$(VIEWS_DESIGN).lef $$(views_$(1)_out
 
 $$(views_$(1)_abstract) &: $$(views_$(1)_stamp)
 	$$(call views_run,$(1),abstract,env $$(views_$(1)_env) VIEWS_STEP=abstract VIEWS_DB=$$(views_$(1)_odb) \
+	    VIEWS_ABSTRACT=$(or $(10),plain) VIEWS_LEFS="$$(views_$(1)_lefs)" VIEWS_DEF=$$(views_$(1)_def) \
 	    $$(LAYOUT) flow/views.tcl)
 
 # Timing models, one session a mode and corner
@@ -305,7 +323,9 @@ $(eval $(call views_design,frozen,$(FROZEN_FLOW_STAGE),$(FROZEN_GDS),$(FROZEN_RU
 $(eval $(call views_design,eco,$(ECO_FLOW_STAGE),$(ECO_GDS),$(ECO_RULES),$(ECO_TECH_LEF),$(ECO_CELL_LIBS),\
     $(ECO_TARGETS),$(ECO_SETTINGS),$(ECO_ARC_ALLOW)))
 $(eval $(call views_design,compact,$(COMPACT_FLOW_STAGE),$(COMPACT_GDS),$(COMPACT_RULES),$(COMPACT_TECH_LEF),\
-    $(COMPACT_CELL_LIBS),$(COMPACT_TARGETS),$(COMPACT_SETTINGS),$(COMPACT_ARC_ALLOW)))
+    $(COMPACT_CELL_LIBS),$(COMPACT_TARGETS),$(COMPACT_SETTINGS),$(COMPACT_ARC_ALLOW),blocked))
+$(eval $(call views_design,compact_b,$(COMPACT_B_FLOW_STAGE),$(COMPACT_B_GDS),$(COMPACT_RULES),$(COMPACT_TECH_LEF),\
+    $(COMPACT_CELL_LIBS),$(COMPACT_B_TARGETS),$(COMPACT_SETTINGS),$(COMPACT_B_ARC_ALLOW),blocked))
 
 # -----------------------------------------------------------------------------
 # Self-test

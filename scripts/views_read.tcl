@@ -45,8 +45,10 @@ proc unloaded_output {name} {
     if {$pin eq "" || [get_property $pin direction] ne "output"} {
         return 0
     }
+    # An output left open in the netlist, as a spare gate's is, has no net;
+    # the timer then gives the name NULL.
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
+    if {$net eq "" || $net eq "NULL"} {
         return 1
     }
     return [expr {[llength [get_pins -quiet -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0}]
@@ -78,8 +80,12 @@ proc check_annotation {corner} {
     if {![regexp {Found 0 partially unannotated drivers} $text]} {
         fail "$corner: nets with part of their parasitics"
     }
+    set named [lrange $unloaded 0 9]
+    if {[llength $unloaded] > 10} {
+        lappend named "and [expr {[llength $unloaded] - 10}] more"
+    }
     pass "$corner: parasitics on every loaded net, $idle unread inputs without,\
-        [llength $unloaded] cell outputs without a load[expr {[llength $unloaded] ? " ([join $unloaded {, }])" : ""}]"
+        [llength $unloaded] cell outputs without a load[expr {[llength $unloaded] ? " ([join $named {, }])" : ""}]"
 }
 
 if {[info exists ::env(VIEWS_CORNER)]} {
