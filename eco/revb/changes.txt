@@ -7,6 +7,11 @@
 # the gates that revision A already has for bits 0 to 5. A flip-flop taken
 # keeps its output net (spare_NN_qM), which carries the scan chain on.
 
+# Both flip-flops take the core reset of cfg_regs from a leaf net of its
+# buffer tree that has room under the fanout limit of 8: net6366 (6 loads,
+# 11 um from spare_15) and net6331 (4 loads, 86 um from spare_23). The leaf
+# nearest to both, net6439, already drives 8.
+
 # irq_status[6] on spare_15's core_clk flip-flop
 #   next = (irq_status[6] & ~(status write & cr_wdata[6])) | ev_reg_completed
 #   _08580_ is the inverted status write of bits 0 to 5.
@@ -31,7 +36,7 @@ connect    spare_15_inv1 Y revb_status_next
 disconnect spare_15_sdfrbp0 D
 disconnect spare_15_sdfrbp0 RESET_B
 connect    spare_15_sdfrbp0 D revb_status_next
-connect    spare_15_sdfrbp0 RESET_B net6439
+connect    spare_15_sdfrbp0 RESET_B net6366
 
 # irq_enable[6] on spare_23's core_clk flip-flop
 #   next = enable write ? cr_wdata[6] : irq_enable[6], _11531_ the enable write
@@ -45,7 +50,7 @@ connect    spare_23_mux20 X revb_enable_next
 disconnect spare_23_sdfrbp0 D
 disconnect spare_23_sdfrbp0 RESET_B
 connect    spare_23_sdfrbp0 D revb_enable_next
-connect    spare_23_sdfrbp0 RESET_B net6439
+connect    spare_23_sdfrbp0 RESET_B net6331
 
 # irq and the clock gate's enable: _07766_ is the OR of bits 0 to 5, which
 # feeds the irq flip-flop and the comparison with irq in the enable

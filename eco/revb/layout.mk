@@ -32,7 +32,7 @@ COMPACT_B_CHECKS := CHECKS_FLOW=$(COMPACT_B) CHECKS_STAGE=final CHECKS_CHAINS=$(
                     CHECKS_SYNTH=$(COMPACT_B)/synth/$(DESIGN).v CHECKS_BUILD=build/checks/compact_b \
                     CHECKS_RULES=$(KIT)/IHP_rcx_patterns.rules CHECKS_DESIGN=eco/revb/design.json
 
-.PHONY: compact-b-layout compact-b-equiv compact-b-check-cells compact-b-check-clocks signoff-compact-b \
+.PHONY: drc-extra-compact-b compact-b-layout compact-b-equiv compact-b-check-cells compact-b-check-clocks signoff-compact-b \
         signoff-compact-b-block compact-b-selftest compact-b-equiv-selftest revb-layout revb-equiv revb-equiv-selftest revb-apply-selftest revb-splice-selftest
 
 # Revision A is brought up to date by its own make first.
@@ -186,6 +186,14 @@ compact-b-check-cells: compact-b-layout
 
 compact-b-check-clocks: compact-b-layout
 	$(PYTHON) scripts/check_clocks.py $(COMPACT_B)/final/clock_groups.rpt
+
+# The picture of the README and the run record
+doc/revb_changes.png: compact-b-layout
+	cp $(REVB_PICTURE) $@
+
+# The kit's extra DRC rules, once on revision B's GDS (Makefile, drc_extra)
+drc-extra-compact-b: compact-b-layout
+	$(call drc_extra,$(DESIGN)_compact_b,drc_extra_compact_b)
 
 signoff-compact-b-block: compact-b-layout compact-b-synth
 	signoff run $(COMPACT_B_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/compact_b
