@@ -39,6 +39,26 @@ mpcp_dba_compact,setup_slack_ns,0.372869
 mpcp_dba_compact,synth_cells,32696
 mpcp_dba_compact,timed_endpoints,21853
 mpcp_dba_compact,wire_length_um,2.89024e+06
+mpcp_dba_compact_b,bench_gate_interval_cycles,4
+mpcp_dba_compact_b,bench_idle_end_ns,353132
+mpcp_dba_compact_b,bench_idle_start_ns,5300
+mpcp_dba_compact_b,bench_report_interval_cycles,4
+mpcp_dba_compact_b,bench_report_to_gate_cycles,8
+mpcp_dba_compact_b,bench_sustained_end_ns,248275
+mpcp_dba_compact_b,bench_sustained_start_ns,143940
+mpcp_dba_compact_b,cell_area_um2,654490
+mpcp_dba_compact_b,core_area_um2,1.3518e+06
+mpcp_dba_compact_b,die_area_um2,2.11209e+06
+mpcp_dba_compact_b,excepted_endpoints,2570
+mpcp_dba_compact_b,exceptions,18
+mpcp_dba_compact_b,hold_slack_ns,0.095828
+mpcp_dba_compact_b,max_delays_ns,37.695
+mpcp_dba_compact_b,period_ns,8.695
+mpcp_dba_compact_b,power_mw,26.9451
+mpcp_dba_compact_b,setup_slack_ns,0.372864
+mpcp_dba_compact_b,synth_cells,32392
+mpcp_dba_compact_b,timed_endpoints,21861
+mpcp_dba_compact_b,wire_length_um,2.89334e+06
 mpcp_dba_eco,bench_gate_interval_cycles,4
 mpcp_dba_eco,bench_idle_end_ns,353132
 mpcp_dba_eco,bench_idle_start_ns,5300
