@@ -354,3 +354,79 @@ way before its layout. Its findings are listed below.
        ``gap_keepout``, ``rows_strapped``, 219 of 219 rows), its self-test
        case ``floorplan_compact_bad``, and the sign-off grid checks of
        ``mpcp_dba_compact``
+
+Revision B of the compact derivative, a change of the metal masks alone on a
+base with spare cells (specification, section 16), was reviewed in the same
+way before its layout. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - A revision field of revision A held at 0x00 would stand on
+       ``sg13g2_tielo`` outputs, and no Metal1 edit at a tielo gives a 1, so
+       revision B could not read 0x01. The field would also have needed a
+       wrapper in the RTL of release 1.0.
+     - serious
+     - No tie-cell field in the base. Revision B sets bit 0 of ``ID`` with
+       spare gates and a cluster's tie cells, in the same change as interrupt
+       bit 6, and every cluster holds one ``sg13g2_tiehi`` and one
+       ``sg13g2_tielo``.
+     - ``ID`` read as 0x4D50_0101 by revision B's testbench on its RTL and
+       netlists, and as 0x4D50_0100 by revision A's locked testbench.
+       Equivalence of revision B's netlist (runs/revision-b.rst)
+   * - DR-22
+     - The change adds branches to long nets (``cr_wdata[6]``, the event,
+       the address decode, the ``irq`` input and the clock enable cone). The
+       router's incremental mode destroys and reroutes each touched net on
+       Metal2 to Metal5, moves neighbours and clock trunks whatever their
+       wire type, and stops when the top layer is lowered on a routed
+       database.
+     - serious
+     - The touched nets keep their wiring. Only the new branches are routed,
+       in a separate session on revision A's DEF with every other net and
+       the kept wiring held as special wiring and routing limited to Metal2
+       and Metal3, and are merged into the patched DEF.
+     - Sign-off frozen check of revision B, which holds the base layers
+       and Via3 and every layer above it (runs/revision-b.rst)
+   * - DR-23
+     - Bit 6 and its enable are ``core_clk`` registers in ``cfg_regs``, but
+       the clusters by the configuration units had only ``fabric_clk``
+       flip-flops. On a 330 um grid the nearest ``core_clk`` pair could be
+       233 um away in a straight line, and 330 um as routed on Metal2 and
+       Metal3.
+     - minor
+     - A cluster among the configuration units carries one flip-flop on each
+       clock. The grid pitch is 204.12 by 222.0 um, which puts every placed
+       cell within about 151 um of a cluster (limit 180 um).
+     - ``make compact-check-floorplan`` (``spare_clusters``,
+       ``spare_area``, ``spare_distance``, ``spare_clocks``) and its
+       self-test case ``spares_bad``. Revision B's sign-off timing
+   * - DR-24
+     - By the kit's LEF sizes the planned cluster is 344.6 um2, and 22
+       clusters take 7,581 um2, 1.18% of 643,609 um2 of standard cells,
+       against the 6,400 um2 and 1% that the plan stated.
+     - minor
+     - 28 clusters of 351.99 um2 with a tiehi and a tielo each, 9,855.8 um2
+       or 1.5%, inside the unchanged outline.
+     - ``make compact-check-floorplan`` (``spare_clusters``,
+       ``spare_area``), and the sign-off goal ``die_area_um2`` of
+       ``mpcp_dba_compact``
+   * - DR-25
+     - The plan chose the revision by a define in ``rtl/`` and edited the
+       testbench in place, while an ECO's RTL or test change must be a patch
+       applied to a copy, so that the frozen design's RTL stays as released.
+     - serious
+     - ``rtl/`` and ``tb/`` stay as in release 1.0, with the testbench
+       locked. Revision B's changes are a patch in ``eco/revb``, which make
+       applies to a copy, and revision B's sign-off configuration names the
+       copy.
+     - The lock check of every design, and the record check of the frozen
+       and post-ECO designs, in one clean-checkout ``make signoff``
+       (runs/release-1.2.rst)

@@ -499,7 +499,8 @@ accepted and refused bits of ``BOOK_STATUS``.
 =======  ================  ====  ============  =========================================
 Offset   Name              Acc.  Reset         Fields
 =======  ================  ====  ============  =========================================
-0x000    ID                RO    0x4D50_0100   block and version
+0x000    ID                RO    0x4D50_0100   31:8 block and version, 7:0 revision
+                                               (0x4D50_0101 on revision B, section 8.4)
 0x004    STATUS            RO    --            0: core_ready
 0x010    CTRL              RW    0x0000_0000   0: discovery_enable, 1: poll_enable,
                                                2: sweep_enable
@@ -534,14 +535,30 @@ Offset   Name              Acc.  Reset         Fields
 0x0A0    DISC_SKIPPED      RC    0             discovery windows skipped
 0x0A4    BOOK_REFUSED      RC    0             software bookings refused
 0x0A8    POLLS_SENT        RC    0             poll grants placed
-0x0C0    IRQ_STATUS        W1C   0             see below
-0x0C4    IRQ_ENABLE        RW    0             same bits as IRQ_STATUS
+0x0C0    IRQ_STATUS        W1C   0             6:0 interrupt status, table below
+                                               (bit 6 on revision B, section 8.4)
+0x0C4    IRQ_ENABLE        RW    0             6:0 enables, same bits as IRQ_STATUS
+                                               (bit 6 on revision B, section 8.4)
 =======  ================  ====  ============  =========================================
 
-The interrupt bits are 0 REG_REFUSED, 1 BOOK_REFUSED, 2 GRANT_REFUSED,
-3 GATE_LATE, 4 LLID_RETIRED and 5 DISC_SKIPPED. ``cfg_irq`` is high while any
-enabled status bit is set. It rises no later than five ``fabric_clk``
-cycles after the core cycle of the event.
+The interrupt bits are listed below. Each is set by the same event as the
+counter named beside it. Bit 6 exists only on revision B of the compact
+derivative (section 8.4).
+
+=====  ===============  =============================
+Bit    Name             Set by the event counted in
+=====  ===============  =============================
+0      REG_REFUSED      ``REG_REFUSED``
+1      BOOK_REFUSED     ``BOOK_REFUSED``
+2      GRANT_REFUSED    ``GRANTS_REFUSED``
+3      GATE_LATE        ``GATES_LATE``
+4      LLID_RETIRED     ``LLIDS_RETIRED``
+5      DISC_SKIPPED     ``DISC_SKIPPED``
+6      REG_COMPLETED    ``REG_COMPLETED``, revision B
+=====  ===============  =============================
+
+``cfg_irq`` is high while any enabled status bit is set. It rises no later
+than five ``fabric_clk`` cycles after the core cycle of the event.
 
 8.3 Indirect table access
 -------------------------
@@ -578,6 +595,32 @@ u_addr_way0/1    63         valid
                  56:48      LLID
                  47:0       MAC address
 ===============  =========  ==========================================
+
+8.4 Revisions of the compact derivative
+---------------------------------------
+
+The compact derivative, the same block in a smaller outline, exists in two
+revisions. Revision A, like the frozen and post-ECO designs, has the register
+map of release 1.0. Revision B is made from revision A by a change of the
+metal masks alone. The revisions differ only as listed below.
+
+======================  ===============================  ===================================
+Item                    Revision A, frozen, post-ECO     Revision B
+======================  ===============================  ===================================
+``ID``                  0x4D50_0100                      0x4D50_0101
+``IRQ_STATUS`` bit 6    reads 0, writes ignored          REG_COMPLETED, cleared by writing 1
+``IRQ_ENABLE`` bit 6    reads 0, writes ignored          enable of REG_COMPLETED
+``cfg_irq``             any enabled bit of 0 to 5        any enabled bit of 0 to 6
+======================  ===============================  ===================================
+
+On revision B, bit 6 of ``IRQ_STATUS`` is set in the core cycle in which a
+REGISTER_ACK makes a pending LLID registered (section 6.3), which is the event
+that ``REG_COMPLETED`` counts. It is cleared by a write of 1 like bits 0 to 5,
+and an event in the cycle of the clearing write leaves it set. ``cfg_irq``
+follows bit 6 with the same delay as the other bits, no later than five
+``fabric_clk`` cycles after the event. Software therefore learns of a new
+registration without polling the counter. The ports, their timing and every
+other register are the same in both revisions.
 
 9 Ordering rules
 ================

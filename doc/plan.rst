@@ -1030,3 +1030,193 @@ SRAM lead, slow / fast                     0.950 / 0.392 ns
 idle power ratio                           10.84%
 workload power                             26.4 mW
 =========================================  ==========================
+
+16 Spare cells and revision B
+=============================
+
+16.1 Revisions
+--------------
+
+The compact derivative carries spare cells in its base, so that a late logic
+fix can be made on the metal masks alone. The base with its spare cells is
+revision A, whose RTL and testbench are those of release 1.0. Revision B adds
+interrupt bit 6 REG_COMPLETED and raises the revision in ``ID`` (interface
+specification, section 8.4) by a change of five metal masks on the routed
+database of revision A. Its RTL and test changes are a patch in ``eco/revb``,
+which make applies to a copy. The frozen and post-ECO designs have no spare
+cells and stay as released.
+
+16.2 Cluster mix
+----------------
+
+The mix of a cluster follows the cell statistics of the control units
+(``cfg_regs``, ``cfg_ahb``, ``cfg_cdc``, ``reg_ctrl`` and ``poll_sched``) in
+the synthesized netlist of the derivative, where late fixes are expected.
+Synthesis keeps the unit prefix on register names (``u_cfg_regs.*``) but
+numbers most gates, so each gate is counted with the unit that owns most of
+the registers its output reaches through other gates. Of the 11,092 gates so
+counted with the control units, 89% reach registers of their own unit alone.
+The classes are compared below with the 19 cells of a cluster besides its two
+tie cells. The four clock gates of these units are left out.
+
+===================================================  ======  ======  ===========  ======
+Class of the control logic                           Cells   Share   Cluster      Share
+===================================================  ======  ======  ===========  ======
+flip-flop                                            1,987   15.2%   2 sdfrbp_1   10.5%
+AND-OR-invert (a21oi, a21o, a22oi, a221oi, o21ai)    4,317   33.0%   2 a21oi_2    10.5%
+multiplexer                                          7       0.1%    2 mux2_2     10.5%
+NAND, AND                                            2,424   18.5%   4 nand2_2    21.1%
+NOR, OR                                              1,404   10.7%   4 nor2_2     21.1%
+inverter                                             983     7.5%    4 inv_2      21.1%
+buffer                                               885     6.8%    none         0
+XOR, XNOR                                            1,072   8.2%    1 xor2_1     5.3%
+total                                                13,079  100%    19           100%
+===================================================  ======  ======  ===========  ======
+
+The two-input NAND, the two-input NOR and the inverter take 12 of the 19
+cells, more than their classes' shares, because a change rebuilds the wider
+gates, the AND and OR gates and the gates with an inverted input from them.
+The AND-OR-invert gates, a third of the control logic, mostly form the load
+and clear selects of registers and counters and the read multiplexer of
+``cfg_regs``. The class is served by two ``sg13g2_mux2_2``, each a two-way
+select in one cell, and two ``sg13g2_a21oi_2``, the smallest AND-OR-invert
+gate. Buffers carry no function and are left out. Two flip-flops a cluster, 56 in all, leave room
+for changes that add register bits, as revision B adds two. The inverter,
+NAND2 and NOR2 are of drive 2, because the kit update bans those of drive 1
+(section 14.2).
+
+16.3 Cluster and area
+---------------------
+
+A cluster is three rows of about 31 um, listed below from the bottom, and
+takes 31.68 x 11.34 um.
+
+=====  ======================================================  ==========
+Row    Cells                                                   Width, um
+=====  ======================================================  ==========
+1      ``sg13g2_sdfrbp_1``, two ``sg13g2_mux2_2``,              30.72
+       ``sg13g2_tiehi``
+2      ``sg13g2_sdfrbp_1``, two ``sg13g2_a21oi_2``,             31.68
+       ``sg13g2_xor2_1``, ``sg13g2_tielo``
+3      four each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2`` and   30.72
+       ``sg13g2_inv_2``
+=====  ======================================================  ==========
+
+By the kit's LEF sizes a cluster is 351.99 um2, and the 28 clusters take
+9,855.8 um2. That is 1.5% of the standard-cell area of the derivative without
+spare cells (643,609 um2, run compact_r6) and of revision A's routed
+standard-cell area (654,490 um2, run compact_a1), and it fits in the
+unchanged outline.
+
+16.4 Grid
+---------
+
+The clusters stand on a grid with its origin at (112.14, 72.0) um in die
+coordinates and a pitch of 204.12 um across and 222.0 um up. The columns are
+the centres of eight equal strips of the 1,632.96 um core, and the rows fall
+in the receive channel, in the middle band just above the clock gates at the
+roots, and in the two halves of the logic band. A grid point gets a cluster
+where three consecutive rows hold the footprint, centred on the point and on
+the site grid, clear of every macro halo and blockage and of the area of the
+clock roots and unit clock gates (40 um either side of the root location and
+12 um above and below it). The grid rows and their clusters are listed below.
+
+==========  ===============================  ==============================
+y, um       Band                             Clusters
+==========  ===============================  ==============================
+72          south SRAMs                      none
+294         receive channel                  8
+516         middle band                      4, on the points east of the pair
+738         logic band, south half           8
+960         logic band, north half           8
+1,182       north SRAMs                      none
+==========  ===============================  ==============================
+
+Half the pitches are 102.06 um across and 111.0 um up, so a cell between two
+rows of clusters lies about 151 um from the nearest one. The south edge of
+the logic band lies 125 um below the row at 738 um, and there the distance
+reaches about 161 um. The floorplan check measures the distance from the
+centre of every placed standard cell to the centre of the nearest cluster,
+and the largest is 160.5 um (run compact_a1) against the limit of 180 um.
+
+Five clusters lie among the configuration units, where most registers within
+120 um belong to ``u_cfg_*``. Each of them carries one flip-flop on
+``core_clk`` and one on ``fabric_clk``, because a fix there may fall in
+either half of the bridge. Every other cluster carries two on ``core_clk``.
+This gives 51 spare flip-flops on ``core_clk`` and 5 on ``fabric_clk``.
+
+16.5 Connections and scan
+-------------------------
+
+The clusters are created, placed and fixed by a script after the first
+global placement, before the scan stitch and legalization. The connections
+of their cells are listed below.
+
+==============================  ======================================================
+Pin                             Net
+==============================  ======================================================
+flip-flop ``CLK``               the clock port's net, so the tree builder puts the
+                                flip-flop on the ungated tree of its clock
+flip-flop ``RESET_B``           the cluster's tie-high net, reset inactive
+flip-flop ``D``                 the cluster's tie-low net
+flip-flop ``SCE``               the scan enable tree
+flip-flop ``SCD``, ``Q``        the scan chain of its clock
+gate inputs                     the cluster's tie-low net
+gate outputs                    open
+==============================  ======================================================
+
+The spare gates, the tie cells and the tie nets are held (dont_touch) by
+every stage from a list in the settings, so that the removal of unloaded
+cells and every repair leave them alone. The flip-flops are not held, because
+the tree builder stops at a held clock pin. The tie-low net of a cluster has
+36 loads, but the fanout limit does not apply to the tie cells' constant
+outputs.
+
+The spare flip-flops are stitched by location into the chains of their clock
+like every other scan flip-flop, 51 into the seven core chains and 5 into the
+fabric chain. A change moves the ``D`` and ``RESET_B`` of a flip-flop that
+it takes, but not its scan connections, so the flip-flop stays testable.
+
+16.6 Masks
+----------
+
+Revision B may change five masks and holds every other layer, as listed
+below. No cell is added, removed, moved or resized, fill cells included, so
+the base layers stay as in revision A.
+
+=========================================================  ==============
+Layers                                                     Revision B
+=========================================================  ==============
+base layers, from the wells to ``Cont``                    held
+``Metal1``, ``Via1``, ``Metal2``, ``Via2``, ``Metal3``     may change
+``Via3``, ``Metal4``, ``Via4``, ``Metal5``, ``TopVia1``,   held
+``TopMetal1``, ``TopVia2``, ``TopMetal2``
+=========================================================  ==============
+
+16.7 Change of revision B
+-------------------------
+
+The change is mapped from the synthesized fan-in cones of the changed
+registers of revision B's RTL onto spare cells and the clusters' tie cells,
+and written as a list of connections. The cones are those of
+``irq_status[6]``, ``irq_enable[6]``, ``irq``, the enable of the ``cfg_regs``
+clock gate and bit 6 of the read data in the core, and bit 0 of ``ID`` in the
+fabric half. The registers of ``cfg_regs`` run on that gated clock, so an
+enabled bit 6 set alone would never raise ``irq`` if the enable did not take
+it.
+
+The router's incremental mode reroutes whole nets and moves neighbours and
+clock trunks, so it cannot hold the upper masks. The touched nets therefore
+keep their wiring, and wiring that joins a pin which leaves a net is cut back
+on Metal1 to Metal3 only. The new branches alone are routed, in a separate
+router session on revision A's DEF, with every other net and the kept wiring
+held as special wiring and routing limited to Metal2 and Metal3, with
+Metal1 only where a pin is reached. A branch that joins kept wiring ends on
+the kept wire's centre line. The branches are then merged into the patched
+DEF, and the router's own check of the merged layout must find no fault. Setup and hold are closed with spare cells and wiring alone, since no
+cell can be added for hold.
+
+Revision B is judged by the sign-off frozen check against the routed DEF of
+revision A, with the base layers, ports, pins, pin order and outline kept and
+Via3 and every layer above it held. Its netlist is proved equal to the RTL
+of revision B, and it is held to every target of the compact derivative.

@@ -98,6 +98,44 @@ run of the RTL, the synthesized and the routed netlist in which no control
 output may be unknown after reset (``make xsim``). Both passed on both
 designs. The bench with the probes of section 2.1 runs on the RTL only.
 
+1.5 Revision B of the compact derivative
+----------------------------------------
+
+Revision B's RTL and bench are the copies that ``eco/revb/rtl.patch`` and
+``eco/revb/tb.patch`` make of ``rtl/`` and ``tb/`` (specification, section
+16). The patched bench keeps every run and check of the locked bench and
+adds, within the existing runs, the checks of interrupt bit 6 and of the
+revision in ``ID``: bit 6 set by a REGISTER_ACK that registers a pending
+LLID, and not by one that is dropped or refused; write-1 clear, and an event
+in the cycle of the clearing write leaving it set; ``cfg_irq`` within five
+``fabric_clk`` cycles with only bit 6 enabled and set; each reset alone in
+mid-traffic with bit 6 set, and an access in the first cycle after the
+reset ends; and ``ID`` reading 0x4D50_0101. The checks of bit 6 lie in the
+runs ``registration``, ``reset_core``, ``reset_fabric`` and ``registers``,
+and those of ``ID`` in ``registers`` and ``reset_fabric``.
+
+``make revb-bench-selftest`` runs the patched bench on revision A's RTL,
+which must fail at ``ID`` in the ``registers`` and ``reset_fabric`` runs,
+and on revision A's ``cfg_regs`` with only ``ID`` raised, which must fail at
+REG_COMPLETED in the runs that check it. Both fail as they must.
+
+The sign-off of revision B (run compact_b1, runs/revision-b.rst) ran the
+patched bench on its RTL, its synthesized netlist and its final routed
+netlist:
+
+=============================  ==============  ==============
+Figure                         Result          Bar
+=============================  ==============  ==============
+Runs passing                   12 of 12        all
+Line coverage                  99.85%          90%
+Branch coverage                99.27%          90%
+Mutants caught, all            27 of 30        26 of 30
+Mutants caught, control        14 of 20        14 of 20
+=============================  ==============  ==============
+
+The surviving mutants are the nine of section 2.1, in the same units and
+lines; no mutant of the new logic survived.
+
 2 Weaknesses
 ============
 
