@@ -277,6 +277,26 @@ fix and the figures before and after.
      - 0
      - 608,058 / 641,810 / 643,609
      - release-1.1.rst
+   * - compact_a1
+     - revision A with spare cells, whole sign-off, PASS
+     - 0.000 (+0.371)
+     - 0.000
+     - +0.309
+     - +0.112
+     - 5
+     - 0
+     - 654,490
+     - revision-a.rst
+   * - compact_b1
+     - revision B, metal-only change, whole sign-off, PASS
+     - 0.000 (+0.371)
+     - 0.000
+     - +0.309
+     - +0.112
+     - --
+     - 0
+     - 654,490
+     - revision-b.rst
 
 WNS is the worst negative slack, 0.000 when every path meets timing. The
 worst slack itself is given in parentheses. The place-repair row was entered
@@ -288,3 +308,6 @@ The compact rows give the figures of the derivative's own runs. The run
 compact_t1 stopped at global route, where the slacks are the layout tool's
 estimates, and the hold at fast was repaired after routing. The run
 compact_r3 stopped on 12 gcell edges above their adjusted capacity.
+
+Run compact_b1 has no global route of its own: its branches were routed in
+a scratch session on revision A's layout (runs/revision-b.rst).
