@@ -276,3 +276,48 @@ Not done: the chip's timing of a model with derates on its checks
 (``-cell_check``) was not tried, and the timer's own model writer was run
 once, at the slow corner of the frozen design. The sign-off command was not
 run.
+
+Revisions A and B of the compact derivative
+===========================================
+
+``make views-check-compact views-check-compact_b views-check-revisions``
+wrote and read the views of revision A (run compact_a1) and revision B (run
+compact_b1). Revision B's views are taken from its final stage
+(``build/compact_b/final``).
+
+The abstracts of both revisions are now read from the DEF with every layer
+in use blocked over the die (``-bloat_occupied_layers``). Written as before,
+from the database with the shapes grown to merge, revision B's LEF differed
+from revision A's in two ways: the obstruction shapes near the changed
+Metal1 to Metal3 wiring (three rectangles at y 955 to 962 um), and the place
+of the supply pins in the list, which follows the order in which the
+database holds the ports and differs between a database read from a DEF and
+one built by the flow. Blocked layers carry nothing of the internal wiring,
+and a DEF read gives the same order for both. The blocked abstract offers the
+chip no routing over the block on the layers that the block uses, Metal1 to
+TopMetal2, where the grown shapes left gaps between wires. ``views-check-revisions`` then
+found the two LEFs equal byte for byte. The frozen and post-ECO abstracts
+are written as before.
+
+The parasitic check of the timing reader failed at first on revision A: the
+open outputs of the 532 spare gates and flip-flops' ``Q_N`` have no net in
+the netlist, which the timer names NULL, and the check took them for loaded
+drivers without parasitics. It now counts them with the outputs that drive
+nothing, and names the first ten.
+
+Every reader check passed on both revisions, and the largest differences of
+the models from the full design, in ns, were:
+
+=====  ======  ==================  ==================  ==================
+Mode   OCV     Slow                Typical             Fast
+=====  ======  ==================  ==================  ==================
+func   no      0.007 / 0.007       0.006 / 0.007       0.004 / 0.005
+func   yes     0.222 / 0.222       0.141 / 0.141       0.091 / 0.091
+shift  no      0.006 / 0.006       none                0.002 / 0.002
+shift  yes     0.127 / 0.127       none                0.054 / 0.054
+=====  ======  ==================  ==================  ==================
+
+Each entry gives revision A, then revision B; with OCV the entry is the
+largest of setup and hold. The views of the frozen and post-ECO designs were
+written and read again after the change of the abstract step
+(VIEWS_FE_NOTE).
