@@ -22,9 +22,16 @@ drc_extra_frozen0           frozen layout before hold repair      862          0
 drc_extra_frozen            frozen layout (run full_r1)           862          0         58.9 min
 drc_extra_eco               post-ECO layout (run eco_r1)          862          0         60.2 min
 drc_extra_compact           compact derivative (run compact_r6)   862          0         24.7 min
+drc_extra_compact           revision A of the derivative          862          0         42.6 min
+                            (run compact_a1)
+drc_extra_compact_b         revision B of the derivative          862          0         35.9 min
+                            (run compact_b1)
 ==========================  ====================================  ===========  ========  ==========
 
-The routine runs check 590 rules, so the extra rules add 272. Their six parts
+The rows of revisions A and B come from ``make drc-extra-compact`` and ``make
+drc-extra-compact-b`` of release 1.2, each run while a sign-off or the
+release run shared the machine. The routine runs check 590 rules, so the
+extra rules add 272. Their six parts
 took 10 to 45 minutes each, in parallel, while other runs shared the machine.
 Density was not checked in any run (the configuration does not ask for it),
 and the two SRAM macros are the kit's black boxes, not checked inside.

@@ -319,5 +319,8 @@ shift  yes     0.127 / 0.127       none                0.054 / 0.054
 
 Each entry gives revision A, then revision B; with OCV the entry is the
 largest of setup and hold. The views of the frozen and post-ECO designs were
-written and read again after the change of the abstract step
-(VIEWS_FE_NOTE).
+written and read again after the change of the abstract step, with ``make
+views-check-frozen views-check-eco``: every view was read and every
+comparison stayed within its limit, the largest without derates 0.096 ns at
+slow for the frozen design (the allowed ``tx_ready`` setup check) and
+0.005 ns for the post-ECO design.
