@@ -33,7 +33,7 @@ Changes to the flow
   whose Metal1 to Metal5 capacitance is 10% below the updated kit's. The
   stage now reads the settings file and layer RC of the design that it
   builds, which revision A needs for its spare-cell settings. The frozen
-  design reads the same files as before, and its sign-off in this session
+  design reads the same files as before, and its sign-off with this change
   gave SIGNOFF PASS with ``record`` 22 of 22 against its released figures.
 
 Spare cells
@@ -60,15 +60,16 @@ Figures
 =======
 
 Run compact_a1 is compared below with run compact_r6 of release 1.1
-(runs/compact-signoff.rst).
+(runs/compact-signoff.rst). Slacks are the sign-off's, the SRAM figures the
+project's clock check on the routed stage.
 
 =============================  ==================  ==================
 Figure                         compact_r6          compact_a1
 =============================  ==================  ==================
 Global route, edges over       6                   5
-Setup, slow                    +0.177 ns           +0.371 ns
-Hold, fast / slow              +0.112 / +0.355 ns  +0.112 / +0.309 ns
-Scan shift setup / hold        +6.809 / +0.112 ns  +6.875 / +0.095 ns
+Setup, slow                    +0.177 ns           +0.373 ns
+Hold, fast / slow              +0.112 / +0.355 ns  +0.096 / +0.309 ns
+Scan shift setup / hold        +6.809 / +0.112 ns  +6.875 / +0.096 ns
 SRAM pin spread, slow / fast   0.085 / --          0.018 / 0.016 ns
 SRAM lead, slow / fast         0.950 / 0.392 ns    1.033 / 0.444 ns
 Cell area                      643,609 um2         654,490 um2

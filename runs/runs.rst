@@ -279,24 +279,34 @@ fix and the figures before and after.
      - release-1.1.rst
    * - compact_a1
      - revision A with spare cells, whole sign-off, PASS
-     - 0.000 (+0.371)
+     - 0.000 (+0.373)
      - 0.000
      - +0.309
-     - +0.112
+     - +0.096
      - 5
      - 0
      - 654,490
      - revision-a.rst
    * - compact_b1
      - revision B, metal-only change, whole sign-off, PASS
-     - 0.000 (+0.371)
+     - 0.000 (+0.373)
      - 0.000
      - +0.309
-     - +0.112
+     - +0.096
      - --
      - 0
      - 654,490
      - revision-b.rst
+   * - release-1.2
+     - four designs, release bars from a clean checkout, PASS
+     - 0.000 (+0.786 / +0.365 / +0.373 / +0.373)
+     - 0.000
+     - +0.366 / +0.365 / +0.309 / +0.309
+     - +0.110 / +0.113 / +0.096 / +0.096
+     - 5 / -- / 5 / --
+     - 0
+     - 608,058 / 641,809 / 654,490 / 654,490
+     - release-1.2.rst
 
 WNS is the worst negative slack, 0.000 when every path meets timing. The
 worst slack itself is given in parentheses. The place-repair row was entered

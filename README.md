@@ -12,103 +12,142 @@ The OLT chip uses four copies, one per PON port.
 ![Routed layout](doc/layout.png)
 
 The compact derivative, the same block in a 17% smaller outline on the
-updated kit (specification, section 15):
+updated kit, with 28 spare-cell clusters in its base (revision A,
+specification, sections 15 and 16):
 
-![Routed layout of the compact derivative](doc/layout_compact.png)
+![Routed layout of the compact derivative, revision A](doc/layout_compact.png)
 
-## Status: Release 1.1
+Revision B of the derivative adds interrupt bit 6 REG_COMPLETED and raises
+the revision in `ID` by a change of Metal1, Via1, Metal2, Via2 and Metal3
+alone on revision A's routed layout. Its changed nets, with the spare cells
+that it uses:
 
-Release 1.1 is the commit "Record release 1.1 from one clean-checkout make
-release", tagged `v1.1`. Each of its three designs gives **SIGNOFF PASS**
+![Changed nets of revision B](doc/revb_changes.png)
+
+## Status: Release 1.2
+
+Release 1.2 is the commit "Record release 1.2 from one clean-checkout make
+release", tagged `v1.2`. Each of its four designs gives **SIGNOFF PASS**
 with the release bars of the sign-off command, with the `record` check and
 every own check passing, in one `make release` (`make -k signoff` with the
-release bars) from a clean checkout of commit "State release 1.1 in the
-README" with an empty build folder, in 81 minutes (runs/release-1.1.rst).
-Only documents changed between that commit and the release. The designs are:
+release bars) from a clean checkout of commit "Record the views of both
+revisions of the derivative and the one abstract that they share" with an
+empty build folder, in 112 min 42 s (runs/release-1.2.rst). Only documents
+changed between that commit and the release. The designs are:
 
 - the frozen design of release 1.0 (`signoff/mpcp_dba.toml`),
 - the same design after the ECO for the late kit update
   (`signoff/mpcp_dba_eco.toml`),
-- the compact derivative, laid out anew on the updated kit at a die of at
-  most 2,120,000 um2 (`signoff/mpcp_dba_compact.toml`).
+- revision A of the compact derivative, laid out anew on the updated kit at
+  a die of at most 2,120,000 um2 with 28 spare-cell clusters
+  (`signoff/mpcp_dba_compact.toml`); it replaces the derivative of release
+  1.1, which stays buildable from the tag `v1.1`,
+- revision B of the compact derivative, revision A changed on five metal
+  masks (`signoff/mpcp_dba_compact_b.toml`), whose RTL and testbench are
+  patches in `eco/revb` applied to copies.
 
 The frozen and post-ECO designs build and sign off exactly as released in
 1.0: the sign-off's `record` check holds their figures to runs/signoff.csv.
-The RTL and testbench are those of release 1.0. The figures of the first two
+`rtl/` and `tb/` are those of release 1.0. The figures of the first two
 columns come from the runs full_r1 (commit "Time routed stages with the
 sign-off extraction and repair hold after routing") and eco_r2 (commit
 "Close the kit update by ECO on the frozen routed database") of release 1.0,
-and those of the compact derivative from its run compact_r6 (commit "Remove
-the cells that drive nothing before legalizing the placement"). The clean
-checkout of release 1.1 gave every one of them again.
+those of revision A from run compact_a1 (commit "Give the compact derivative
+28 spare-cell clusters (revision A)") and those of revision B from run
+compact_b1 (commit "Take the spare flip-flops' reset from leaf nets of the
+reset tree with room under the fanout limit"). The clean checkout of release 1.2 gave
+every one of them again.
 
-| Target (specification) | Limit | Frozen | Post-ECO | Compact | Run |
-|---|---|---|---|---|---|
-| Cells at `RESERVED_WINDOWS` = 12 | about 31,000 | 31,006 logic cells (32,367 in all) | same netlist | 31,185 logic cells (32,702 in all) | runs/rtl-freeze.rst, runs/compact-trial.rst |
-| REPORT acceptance interval | at most 4 cycles | 4.00 | 4.00 | 4.00 | bench `workload` |
-| GATE interval | at most 4 cycles | 4.00 | 4.00 | 4.00 | bench `workload` |
-| REPORT to GATE latency | at most 10 cycles | 8 | 8 | 8 | bench `latency` |
-| Setup, slow corner, 115 MHz, 5% OCV | slack at least 0 | +0.786 ns | +0.365 ns | +0.177 ns | sign-off |
-| Hold, fast / slow corner | slack at least 0 | +0.110 / +0.366 ns | +0.113 / +0.365 ns | +0.112 / +0.355 ns | sign-off |
-| Scan shift, 25 MHz, setup / hold | slack at least 0 | +6.971 / +0.110 ns | +6.957 / +0.113 ns | +6.809 / +0.112 ns | sign-off |
-| Static IR drop, VDD / VSS | at most 3% | 0.075% / 0.055% | 0.077% / 0.058% | 1.15% / 0.20% | sign-off |
-| DRC (with the kit's extra rules once), LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off, runs/extra-drc.rst |
-| Die area | at most 2,543,200 um2 (compact: 2,120,000) | 2,543,132 um2 | 2,543,132 um2 | 2,112,092 um2 | sign-off |
-| Starting utilization, aspect ratio | 53% (compact: about 65%), 1.3:1 | 53.0%, 1.30:1 | unchanged outline | 65.4%, 1.30:1 | `make check-floorplan`, `make compact-check-floorplan` |
-| Idle standard-cell power | at most 15% of full load | 10.19% | 10.29% | 10.84% | `make idle-power` |
-| Line and branch coverage | at least 90% | 99.85%, 99.27% | 99.85%, 99.27% | 99.85%, 99.27% | sign-off |
-| Mutants caught, all and control | 85%, 70% | 90%, 70% | 90%, 70% | 90%, 70% | sign-off |
-| SRAM clock lead, slow / fast | about 1.0 / 0.45 ns | 1.128 / 0.473 ns | 1.144 / 0.478 ns | 0.950 / 0.392 ns | `make check-clocks` |
-| Scan chains | 8, shifted bit for bit | 8 pass | 8 pass | 8 pass | `make scan-sim` |
-| No control output unknown after reset | none | pass | pass | pass | `make xsim` |
-| Banned cells | none after the ECO, none in the compact netlist | 13,823 (before the ECO) | 0 | 0 | `make check-eco`, `make compact-check-cells` |
-| Hold buffers | under 8% of cell area | 0.12% (81 cells) | 0.18% (129 cells) | 0.43% (302 cells) | `make check-eco`, `make compact-check-cells` |
-| Outline, pins and macros through the ECO | unchanged | -- | unchanged | -- | sign-off `frozen`, `make check-eco` |
+| Target (specification) | Limit | Frozen | Post-ECO | Compact, revision A | Compact, revision B | Run |
+|---|---|---|---|---|---|---|
+| Cells at `RESERVED_WINDOWS` = 12 | about 31,000 | 31,006 logic cells (32,367 in all) | same netlist | 31,185 logic cells (32,702 in all), 588 spare cells | revision A's cells | runs/rtl-freeze.rst, runs/compact-trial.rst, runs/revision-a.rst |
+| REPORT acceptance interval | at most 4 cycles | 4.00 | 4.00 | 4.00 | 4.00 | bench `workload` |
+| GATE interval | at most 4 cycles | 4.00 | 4.00 | 4.00 | 4.00 | bench `workload` |
+| REPORT to GATE latency | at most 10 cycles | 8 | 8 | 8 | 8 | bench `latency` |
+| Setup, slow corner, 115 MHz, 5% OCV | slack at least 0 | +0.786 ns | +0.365 ns | +0.373 ns | +0.373 ns | sign-off |
+| Hold, fast / slow corner | slack at least 0 | +0.110 / +0.366 ns | +0.113 / +0.365 ns | +0.096 / +0.309 ns | +0.096 / +0.309 ns | sign-off |
+| Scan shift, 25 MHz, setup / hold | slack at least 0 | +6.971 / +0.110 ns | +6.957 / +0.113 ns | +6.875 / +0.096 ns | +6.853 / +0.096 ns | sign-off |
+| Static IR drop, VDD / VSS | at most 3% | 0.075% / 0.055% | 0.077% / 0.058% | 1.00% / 0.18% | 1.00% / 0.18% | sign-off |
+| DRC (with the kit's extra rules once), LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off, runs/extra-drc.rst |
+| Die area | at most 2,543,200 um2 (compact: 2,120,000) | 2,543,132 um2 | 2,543,132 um2 | 2,112,092 um2 | 2,112,092 um2 | sign-off |
+| Starting utilization, aspect ratio | 53% (compact: about 65%), 1.3:1 | 53.0%, 1.30:1 | unchanged outline | 65.4%, 1.30:1 | unchanged outline | `make check-floorplan`, `make compact-check-floorplan` |
+| Spare cells | about 1.5% of cell area, every cell within about 180 um | -- | -- | 28 clusters, 9,855.8 um2 (1.5%), 160.5 um | 16 of 588 used | `make compact-check-floorplan`, runs/revision-b.rst |
+| Masks changed from revision A | Metal1 to Metal3, Via1, Via2 | -- | -- | -- | 33 nets on Metal1 to Metal3; base layers and Via3 to TopMetal2 unchanged | sign-off `frozen` |
+| Idle standard-cell power | at most 15% of full load | 10.19% | 10.29% | 13.91% | 13.91% | `make idle-power` |
+| Line and branch coverage | at least 90% | 99.85%, 99.27% | 99.85%, 99.27% | 99.85%, 99.27% | 99.85%, 99.27% | sign-off |
+| Mutants caught, all and control | 85%, 70% | 90%, 70% | 90%, 70% | 90%, 70% | 90%, 70% | sign-off |
+| SRAM clock lead, slow / fast | about 1.0 / 0.45 ns | 1.128 / 0.473 ns | 1.144 / 0.478 ns | 1.033 / 0.444 ns | 1.033 / 0.444 ns | `make check-clocks` |
+| Scan chains | 8, shifted bit for bit | 8 pass | 8 pass | 8 pass | 8 pass, with the two used spare flip-flops | `make scan-sim` |
+| No control output unknown after reset | none | pass | pass | pass | pass | `make xsim` |
+| Banned cells | none after the ECO, none in the compact netlist | 13,823 (before the ECO) | 0 | 0 | 0 | `make check-eco`, `make compact-check-cells`, `make compact-b-check-cells` |
+| Hold buffers | under 8% of cell area | 0.12% (81 cells) | 0.18% (129 cells) | 0.38% (271 cells) | 0.38% (271 cells) | `make check-eco`, `make compact-check-cells`, `make compact-b-check-cells` |
+| Equivalence of the layout netlist with the RTL | proved | placed netlist | -- | placed netlist | final netlist against revision B's RTL | `make equiv`, `make compact-equiv`, `make compact-b-equiv` |
+| Outline, pins and macros through the ECO | unchanged | -- | unchanged | -- | unchanged | sign-off `frozen`, `make check-eco` |
 
 The IR drop is fed at the block's own supply pins on TopMetal2 and is the
 block's share of the chip's drop. Workload power is 24.8 mW frozen, 25.3 mW
-post-ECO and 26.4 mW for the compact derivative. Nothing is open:
-signoff/pending is not needed.
+post-ECO, 26.9 mW for revision A and 26.9 mW for revision B. Nothing is
+open: signoff/pending is not needed.
 
 The kit's extra DRC rules (862 rules) were run once on each GDS with no
 marker (runs/extra-drc.rst).
 
+What differs between the revisions, for the chip: `ID` reads 0x4D50_0100 on
+revision A and 0x4D50_0101 on revision B, and only revision B has bit 6
+REG_COMPLETED in `IRQ_STATUS` and `IRQ_ENABLE` (interface specification,
+section 8.4). Both have the same outline, pins and abstract view (`make
+views-check-revisions` finds the LEFs equal).
+
 Weaknesses found and kept: the north-east corner of the compact derivative's
-middle pair is its most crowded place, with 6 gcell edges above their
-adjusted capacity at global routing against the flow's limit of 10
-(runs/compact-signoff.rst); the vertical passages beside the frozen design's
+middle pair is its most crowded place, with 5 gcell edges above their
+adjusted capacity at global routing of revision A against the flow's limit
+of 10 (runs/revision-a.rst); the vertical passages beside the frozen design's
 middle-band SRAMs carry Metal2 at 96 to 98% of their tracks
 (runs/global-route.rst); the window table costs about 660 cells a window;
 the idle run uses a discovery period of 0x1000 TQ, so its power ratio is an
 upper bound; the frozen slow model makes the setup check of `tx_ready`
 0.096 ns longer than the full design, an error of the layout tool's model
 writer that is on the safe side (doc/integration.rst, section 6.5); the
-compact derivative's static drop (1.15% of VDD) leaves the chip less of a
-shared 3% budget than the frozen design's (0.075%).
+compact derivative's static drop leaves the chip less of a shared 3% budget
+than the frozen design's (0.075%); revision A's 56 spare flip-flops on the
+ungated clock trees raise its idle power ratio by about 3 points over release
+1.1's derivative (runs/revision-a.rst); a detour of one clock net after the
+tree stage can move the SRAM clock spread by 0.1 ns, which only the routed
+report shows (runs/revision-a.rst); revision B's new flip-flops run on the
+ungated clock, which the equivalence proof covers but which costs their clock
+power in idle.
 
 ## Tools
 
 The sign-off command `signoff` of this machine is a required tool: only its
 verdict SIGNOFF PASS signs the block off. `signoff/mpcp_dba.toml` configures
-it for the frozen design, `signoff/mpcp_dba_eco.toml` for the post-ECO design
-and `signoff/mpcp_dba_compact.toml` for the compact derivative, all on the
-locked limits. Synthesis, place and route, simulation and equivalence use the
+it for the frozen design, `signoff/mpcp_dba_eco.toml` for the post-ECO
+design, `signoff/mpcp_dba_compact.toml` for revision A of the compact
+derivative and `signoff/mpcp_dba_compact_b.toml` for its revision B, all on
+the locked limits. Synthesis, place and route, simulation and equivalence use the
 tools named in `tools/README.rst`, which also gives their versions and which
 tool runs each step. Yosys, OpenROAD (extraction of the routed stages, views,
 congestion maps), OpenSTA, Verilator and KLayout serve the rest, and
 ImageMagick writes the congestion and unit pictures.
 
-`make signoff` rebuilds the three designs from synthesis and runs their
+`make signoff` rebuilds the four designs from synthesis and runs their
 sign-off configurations, then the project's own checks of what the command
 does not measure: the floorplan and scan plan, clock insertion and skew by
 group, the scan shift simulation, a four-state simulation with no unknown
 control output after reset, the idle power ratio and, for the ECO and the
 compact derivative, the banned cells and the hold-buffer share, and for the
-ECO the macros' places. `make -k signoff` runs them all, and `make release`
-runs it with the release bars. `make views` writes the hand-off views of the
-three designs (GDS, LEF, Liberty of both modes, netlists, SPEF, SDC) and
-`make views-check` reads them back and compares the models with the full
-designs.
+ECO and revision B the macros' places. For revision B it also proves the
+final netlist equal to revision B's RTL and runs the self-tests of the
+change stages. `make -k signoff` runs them all, and `make release` runs it
+with the release bars. `make views` writes the hand-off views of the four
+designs (GDS, LEF, Liberty of both modes, netlists, SPEF, SDC) and `make
+views-check` reads them back, compares the models with the full designs and
+compares revision B's LEF with revision A's.
+
+The compact derivative of release 1.1, without spare cells, is built from
+the tag `v1.1` (`git checkout v1.1`, then `make compact-gds` and `make
+signoff-compact`); a clone of the tag rebuilt its layout with the figures of
+its run compact_r6 (runs/release-1.2.rst).
 
 ## Test command
 
@@ -117,14 +156,19 @@ designs.
 This runs the sign-off function checks on the sources (locked limits, design
 description, all testbench runs, coverage, mutants), the testbench with the
 probes bound into the RTL and their mutant self-test, and for the frozen
-design and the compact derivative the flow through placement with its
-constraint, macro and supply checks, the early sign-off run on the placed
-design, the floorplan and scan check, and the equivalence proof of the placed
-netlist against the RTL. The self-tests of the floorplan, constraint, clock,
-ECO and kit update checks run on bad inputs. A clean clone of commit "Give
-the frozen and post-ECO models' shift-mode agreement after the reader's fix"
-ran the CI entry point (`.ci/run`, which calls it) in 10 min 59 s, under the
-20 minutes that CI aims at, so the frozen design's placement stays in it.
+design and revision A of the compact derivative the flow through placement
+with its constraint, macro and supply checks (revision A's with its spare
+cells), the early sign-off run on the placed design, the floorplan and scan
+check with the spare-cell items and their self-test, and the equivalence
+proof of the placed netlist against the RTL. For revision B it applies the
+patches and runs the sign-off's `design` and `bench` checks on its
+configuration. The self-tests of the floorplan, constraint, clock, ECO and
+kit update checks run on bad inputs. A clean clone of commit "Write the
+views of revision B, and one abstract for both revisions of the derivative"
+ran the CI entry point (`.ci/run`, which calls it) in 17 min 2 s while two
+sign-off runs shared the machine, under the 20 minutes that CI aims at, so
+nothing moved out of it. Revision B's layout, which needs revision A's
+routed layout, runs in `make signoff`.
 
 ## Layout of the repository
 
@@ -135,7 +179,7 @@ ran the CI entry point (`.ci/run`, which calls it) in 10 min 59 s, under the
 | `model/` | Murphi models of registration and of the frame pipeline (`make model`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl flow, one script per stage, and the settings of each design |
-| `eco/` | kit update script and ECO stages (`make kit-update`, `make eco`) |
+| `eco/` | kit update script and ECO stages (`make kit-update`, `make eco`); `eco/revb/` revision B's patches, change list and stages (`make compact-b-layout`) |
 | `tools/` | tool commands, synthesis script and versions |
 | `scripts/` | the project's own checks, views and pictures |
 | `signoff/` | sign-off configurations and locked limits |
@@ -144,6 +188,7 @@ ran the CI entry point (`.ci/run`, which calls it) in 10 min 59 s, under the
 | `tests/cases/` | bad inputs that the project's checks must reject |
 
 `make` rebuilds the frozen design from synthesis to the GDS in `build/`,
-`make eco` the post-ECO design from it, and `make compact-gds` the compact
-derivative in `build/compact`; each stage is redone when the content of its
+`make eco` the post-ECO design from it, `make compact-gds` revision A of the
+compact derivative in `build/compact`, and `make compact-b-layout` revision B
+from revision A's routed layout in `build/compact_b`; each stage is redone when the content of its
 inputs changes. Run one make at a time on a build folder.
