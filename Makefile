@@ -51,11 +51,19 @@ ROUTE       := $(BUILD)/route/$(DESIGN).def
 ROUTE_RC    := $(BUILD)/route/parasitics/fast.spef
 REPAIR      := $(BUILD)/repair/$(DESIGN).def
 REPAIR_RC   := $(BUILD)/repair/parasitics/fast.spef
+SIZE        := $(BUILD)/size/$(DESIGN).def
+SIZE_RC     := $(BUILD)/size/parasitics/fast.spef
 GDS         := $(BUILD)/gds/$(DESIGN).gds
 LAYOUT_PNG  := $(BUILD)/gds/layout.png
 
+# The last stage before the GDS: the repair, or the sizing after it where the
+# settings of a design plan one (flow/compact.mk).
+FINAL_STAGE ?= repair
+FINAL       := $(BUILD)/$(FINAL_STAGE)/$(DESIGN).def
+FINAL_RC    := $(BUILD)/$(FINAL_STAGE)/parasitics/fast.spef
+
 .PHONY: function release probes probes-selftest drc-extra-frozen drc-extra-eco signoff signoff-frozen signoff-eco signoff-eco-block check-eco-floorplan check-eco-clocks signoff-block check-clocks check-clocks-selftest all synth floorplan scan pdn global stitch place cts global_route route repair gds equiv equiv-selftest \
-        check-floorplan check-floorplan-selftest check-spares-selftest check-constraints-selftest early ci model clean FORCE
+        size equiv-final check-floorplan check-floorplan-selftest check-spares-selftest check-constraints-selftest early ci model clean FORCE
 
 all: gds check-floorplan
 
@@ -137,7 +145,7 @@ place:     $(PLACE)
 # Clock tree, routing, GDS
 # -----------------------------------------------------------------------------
 CLOCK_COMMON := $(FLOW_COMMON) flow/clock_report.tcl $(FUNC_SDC)
-GDS_COMMAND  := $(PYTHON_EXE) flow/gds.py --def $(REPAIR) --gds $(GDS) --image $(LAYOUT_PNG)
+GDS_COMMAND  := $(PYTHON_EXE) flow/gds.py --def $(FINAL) --gds $(GDS) --image $(LAYOUT_PNG)
 RC_COMMON    := flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/timing.tcl $(SETTINGS) \
                 flow/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC) $(KIT_INPUTS)
 
@@ -147,7 +155,9 @@ $(eval $(call stamp,route,$(GROUTE) flow/route.tcl $(CLOCK_COMMON),$(LAYOUT)))
 $(eval $(call stamp,route_rc,$(ROUTE) $(RC_COMMON),$(EXTRACTOR) $(LAYOUT)))
 $(eval $(call stamp,repair,$(ROUTE_RC) flow/repair.tcl flow/incremental.tcl $(CLOCK_COMMON) $(SHIFT_SDC),$(LAYOUT)))
 $(eval $(call stamp,repair_rc,$(REPAIR) $(RC_COMMON),$(EXTRACTOR) $(LAYOUT)))
-$(eval $(call stamp,gds,$(REPAIR) flow/gds.py,$(GDS_COMMAND)))
+$(eval $(call stamp,size,$(REPAIR_RC) flow/size.tcl flow/incremental.tcl $(CLOCK_COMMON) $(SHIFT_SDC),$(LAYOUT)))
+$(eval $(call stamp,size_rc,$(SIZE) $(RC_COMMON),$(EXTRACTOR) $(LAYOUT)))
+$(eval $(call stamp,gds,$(FINAL) flow/gds.py,$(GDS_COMMAND)))
 
 $(CTS): $(BUILD)/stamps/cts.sha
 	$(call run,cts,$(LAYOUT) flow/cts.tcl)
@@ -179,7 +189,14 @@ $(REPAIR): $(BUILD)/stamps/repair.sha
 $(REPAIR_RC): $(BUILD)/stamps/repair_rc.sha
 	$(call extracted,repair)
 
-$(GDS): $(BUILD)/stamps/gds.sha $(REPAIR_RC)
+$(SIZE): $(BUILD)/stamps/size.sha
+	$(call run,size,$(LAYOUT) flow/size.tcl)
+	@cat $(BUILD)/size/route.rpt
+
+$(SIZE_RC): $(BUILD)/stamps/size_rc.sha
+	$(call extracted,size)
+
+$(GDS): $(BUILD)/stamps/gds.sha $(FINAL_RC)
 	@mkdir -p $(BUILD)/gds
 	$(call run,gds,$(GDS_COMMAND))
 	@grep "^gds:" $(BUILD)/logs/gds.log
@@ -188,6 +205,7 @@ cts:          $(CTS)
 global_route: $(GROUTE)
 route:        $(ROUTE)
 repair:       $(REPAIR_RC)
+size:         $(SIZE_RC)
 gds:          $(GDS)
 
 # The picture of the README
@@ -229,7 +247,9 @@ check-floorplan-selftest: $(PLACE)
 	    die_area macro_spacing pin_gap_blockage gap_keepout rows_strapped)
 
 # The spare-cell items must fail on the placed layout with one cluster
-# removed, one moved off its grid point and two miswired. Only the compact
+# removed, one moved off its grid point, two miswired, one spare flip-flop
+# back on the ungated tree and one spare clock gate's enable off its tie-low
+# net. Only the compact
 # derivative has spare cells, so this runs with its settings and folder
 # (flow/compact.mk).
 check-spares-selftest: $(PLACE)
@@ -237,11 +257,11 @@ check-spares-selftest: $(PLACE)
 	$(PYTHON) tests/cases/spares_bad.py $(PLACE) $(BUILD)/selftest/spares_bad.def
 	$(call expect_failure,spares_bad,--settings $(SETTINGS) \
 	    --floorplan $(SCAN) --placed $(BUILD)/selftest/spares_bad.def,\
-	    spare_clusters spare_grid spare_clocks spare_ties)
+	    spare_clusters spare_grid spare_clocks spare_flop_ties spare_ties spare_gate_enables)
 
 # Clock insertion and skew by sink group, from the routed design's report
-check-clocks: $(REPAIR_RC)
-	$(PYTHON) scripts/check_clocks.py $(BUILD)/repair/clock_groups.rpt
+check-clocks: $(FINAL_RC)
+	$(PYTHON) scripts/check_clocks.py $(BUILD)/$(FINAL_STAGE)/clock_groups.rpt
 
 check-clocks-selftest:
 	@if $(PYTHON) scripts/check_clocks.py tests/cases/clock_groups_bad.rpt > $(BUILD)/logs/clocks_selftest.log; then \
@@ -276,6 +296,13 @@ early: $(PLACE)
 equiv: $(PLACE)
 	$(call run,equiv,$(EQUIV) --folder $(BUILD)/equiv/place --netlist $(PLACED_NET) --hints $(EQUIV_HINTS) $(RTL))
 	@tail -n 1 $(BUILD)/logs/equiv.log
+
+# The netlist of the last stage against the RTL, for a design whose last
+# stage changes cells after the placed netlist was proved.
+equiv-final: $(FINAL_RC)
+	$(call run,equiv_final,$(EQUIV) --folder $(BUILD)/equiv/$(FINAL_STAGE) --netlist $(BUILD)/$(FINAL_STAGE)/$(DESIGN).v \
+	    --hints $(EQUIV_HINTS) $(RTL))
+	@tail -n 1 $(BUILD)/logs/equiv_final.log
 
 # The check must find two swapped outputs. It is not part of ci, because
 # the search for a difference takes about two minutes.

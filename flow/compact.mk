@@ -11,16 +11,16 @@ COMPACT_SIGNOFF  := signoff/$(DESIGN)_compact.toml
 # The flow's own rules, with the derivative's folder, settings, kit and
 # sign-off configuration. The kit is brought up to date here first, so that
 # a parallel make never writes it from two processes.
-COMPACT_MAKE     := $(MAKE) BUILD=$(COMPACT) SETTINGS=$(COMPACT_SETTINGS) FLOW_KIT=$(KIT) \
+COMPACT_MAKE     := $(MAKE) BUILD=$(COMPACT) SETTINGS=$(COMPACT_SETTINGS) FLOW_KIT=$(KIT) FINAL_STAGE=size \
                     SIGNOFF=$(COMPACT_SIGNOFF) SIGNOFF_OUT=build/signoff/compact
 
-# Own checks on the routed derivative, as for the post-ECO design
-COMPACT_CHECKS   := CHECKS_FLOW=$(COMPACT) CHECKS_STAGE=repair CHECKS_CHAINS=$(COMPACT)/stitch/chains.txt \
+# Own checks on the routed and sized derivative, as for the post-ECO design
+COMPACT_CHECKS   := CHECKS_FLOW=$(COMPACT) CHECKS_STAGE=size CHECKS_CHAINS=$(COMPACT)/stitch/chains.txt \
                     CHECKS_SYNTH=$(COMPACT)/synth/$(DESIGN).v CHECKS_BUILD=build/checks/compact \
                     CHECKS_RULES=$(KIT)/IHP_rcx_patterns.rules
 
 .PHONY: compact-synth compact-floorplan compact-global compact-place compact-cts compact-global-route \
-        compact-gds compact-early compact-equiv compact-check-floorplan compact-check-floorplan-selftest \
+        compact-size compact-gds compact-early compact-equiv compact-equiv-final compact-check-floorplan compact-check-floorplan-selftest \
         compact-check-clocks compact-check-cells signoff-compact signoff-compact-block drc-extra-compact
 
 compact-synth: $(KIT_MAP)
@@ -41,6 +41,9 @@ compact-cts: $(KIT_MAP)
 compact-global-route: $(KIT_MAP)
 	$(COMPACT_MAKE) global_route
 
+compact-size: $(KIT_MAP)
+	$(COMPACT_MAKE) size
+
 compact-gds: $(KIT_MAP)
 	$(COMPACT_MAKE) gds
 
@@ -49,6 +52,9 @@ compact-early: $(KIT_MAP)
 
 compact-equiv: $(KIT_MAP)
 	$(COMPACT_MAKE) equiv
+
+compact-equiv-final: $(KIT_MAP)
+	$(COMPACT_MAKE) equiv-final
 
 compact-check-floorplan: $(KIT_MAP)
 	$(COMPACT_MAKE) check-floorplan
@@ -63,7 +69,7 @@ compact-check-clocks: $(KIT_MAP)
 # standard-cell area
 compact-check-cells: compact-gds
 	$(PYTHON) scripts/check_eco.py --items banned_cells hold_buffers \
-	    --def $(COMPACT)/repair/$(DESIGN).def --banned $(KIT)/banned_cells.txt
+	    --def $(COMPACT)/size/$(DESIGN).def --banned $(KIT)/banned_cells.txt
 
 # -----------------------------------------------------------------------------
 # Pictures
@@ -76,9 +82,15 @@ doc/layout_compact.png: compact-gds
 	cp $(COMPACT)/gds/layout.png $@
 
 doc/units_compact.png: compact-gds scripts/unit_map.py
-	$(PYTHON) scripts/unit_map.py --def $(COMPACT)/repair/$(DESIGN).def --macro-lef $(COMPACT_SRAM_LEFS) \
+	$(PYTHON) scripts/unit_map.py --def $(COMPACT)/size/$(DESIGN).def --macro-lef $(COMPACT_SRAM_LEFS) \
 	    --title "compact derivative, routed" --output $(COMPACT)/units.svg
 	magick $(COMPACT)/units.svg +dither -colors 64 PNG8:$@
+
+# The clock tree by clock gate over the floorplan
+doc/clock_compact.png: compact-gds scripts/clock_picture.py
+	$(PYTHON) scripts/clock_picture.py --def $(COMPACT)/size/$(DESIGN).def --macro-lef $(COMPACT_SRAM_LEFS) \
+	    --title "compact derivative, revision A, routed and sized" --output $(COMPACT)/clocks.svg
+	magick $(COMPACT)/clocks.svg +dither -colors 64 PNG8:$@
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -93,7 +105,7 @@ signoff-compact-block: $(KIT_MAP)
 # checks run in sequence, each whether or not the one before it passed.
 signoff-compact: $(KIT_MAP)
 	@status=0; \
-	$(COMPACT_MAKE) -k signoff-block check-floorplan check-clocks || status=1; \
+	$(COMPACT_MAKE) -k signoff-block check-floorplan check-clocks equiv-final || status=1; \
 	$(MAKE) compact-check-cells || status=1; \
 	$(MAKE) -k scan-sim xsim idle-power $(COMPACT_CHECKS) || status=1; \
 	exit $$status

@@ -74,7 +74,8 @@ place_on_row $sram_root [expr {$center_x + 2 * $clock_gate_pitch}] $center_y
 # at the center.
 set names {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $inst ne $sram_gate} {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $inst ne $sram_gate
+            && ![string match spare_* [$inst getName]]} {
         lappend names [$inst getName]
     }
 }
@@ -97,10 +98,20 @@ detailed_placement
 # Register trees
 # -----------------------------------------------------------------------------
 # The SRAM root is off the trunk while the register trees are built, because
-# the tree builder would balance the SRAM pins against the registers.
+# the tree builder would balance the SRAM pins against the registers. The
+# spare clock gates, placed with the spare cells, keep their places.
 [$sram_root findITerm A] disconnect
 
-clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew
+# Where the settings give a clock slew and the tree's cells, the trees are
+# built to them in place of the libraries' pace and buffers.
+set tree_options [list -sink_clustering_size $clock_fanout -max_skew $clock_max_skew]
+if {[info exists clock_max_slew]} {
+    set_max_transition -clock_path $clock_max_slew [all_clocks]
+}
+if {[info exists clock_tree_cells]} {
+    lappend tree_options -buf_list $clock_tree_cells
+}
+clock_tree_synthesis {*}$tree_options
 
 # -----------------------------------------------------------------------------
 # SRAM branch

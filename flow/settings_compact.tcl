@@ -96,6 +96,21 @@ set spare_config_clocks  {core_clk fabric_clk}
 set spare_config_units   {u_cfg_*}
 set spare_config_radius  120.0
 
+# Spare clock gates at the roots: one on core_clk for each grid row of
+# clusters (y in um, as in spare_grid_origin and spare_grid_pitch) and one on
+# fabric_clk, each gate with its tie-low, tie-high and spare OR gate beside
+# it, in the row spare_gate_row rows above the roots' row. The spare
+# flip-flops of a band take their clock from its gate.
+set spare_gate_bands {
+    rx   294.0
+    mid  516.0
+    ls   738.0
+    ln   960.0
+}
+set spare_gate_fabric_band fab
+set spare_gate_cells       {sg13g2_tielo sg13g2_slgcp_1 sg13g2_tiehi sg13g2_or2_2}
+set spare_gate_row         2
+
 # Held by every stage: the spare gates and ties with their tie nets, and the
 # port buffers that placement gave back. Flip-flops are never held.
 set dont_touch_instances {spare_* *_input_buffer}
@@ -138,6 +153,14 @@ set clock_root_cell       sg13g2_buf_16
 # corridor east of the pair, level with the middle band.
 set clock_root_location   {960.0 495.0}
 set clock_delay_cell      sg13g2_buf_2
+
+# The register trees are built to a clock slew of 0.18 ns at the slow corner,
+# about 0.12 ns at the typical one against the sign-off limit of 0.15 ns, and
+# of the two smallest buffers, because the tree's own cells took 4.2 of the
+# 7.1 mW of clock power (run compact_a1), most of it in the 86 sg13g2_buf_16
+# and 331 sg13g2_buf_8 that the sharper default slew called for.
+set clock_max_slew        0.18
+set clock_tree_cells      {sg13g2_buf_2 sg13g2_buf_4}
 set clock_sram_gate       u_cg_sram.u_cell
 set clock_gate_pitch      9.6
 set clock_fanout          8
@@ -158,6 +181,10 @@ set route_hold_margin     0.05
 set route_setup_margin    0.1
 set route_repair_dont_use {sg13g2_buf_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1}
 set shift_sdc             constraints/mpcp_dba.shift.sdc
+
+# Sizing after the repair. Cells are made smaller down to 0.30 ns of setup
+# slack at the slow corner, which a metal-only fix needs for its new wire.
+set size_setup_margin     0.30
 
 # -----------------------------------------------------------------------------
 # Routing

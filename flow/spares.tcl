@@ -180,6 +180,103 @@ foreach iterm [$scan_enable getITerms] {
 }
 
 # -----------------------------------------------------------------------------
+# Spare clock gates
+# -----------------------------------------------------------------------------
+# One clock gate on core_clk for each band of clusters and one on fabric_clk
+# stand with the unit clock gates at the roots, each with its own tie-low,
+# tie-high and a spare OR gate beside it. The enable is tied low, so the
+# spare flip-flops behind a gate stand still until a change takes one; the
+# test enable is the scan enable, as at the unit gates, so that the chains
+# still shift through them. The gate itself is left free like the flip-flops,
+# since the tree builder stops at a held clock pin; its tie cells, the OR gate
+# and the tie nets are held.
+set gate_clock_nets {}
+if {[info exists spare_gate_bands]} {
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    lassign $clock_root_location root_x root_y
+    set root_x [expr {round($root_x * $dbu / $site_width) * $site_width}]
+    set root_y [expr {round($root_y * $dbu / $row_height) * $row_height}]
+    set gate_y [expr {$root_y + $spare_gate_row * $row_height}]
+    set orient ""
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $gate_y} {
+            set orient [$row getOrient]
+        }
+    }
+    if {$orient eq ""} {
+        error "spares: no row at [expr {double($gate_y) / $dbu}] um for the spare clock gates"
+    }
+
+    set bands {}
+    foreach {band y} $spare_gate_bands {
+        lappend bands [list $band $spare_clock]
+    }
+    lappend bands [list $spare_gate_fabric_band [lindex $spare_config_clocks 1]]
+
+    set group_width 0
+    foreach name $spare_gate_cells {
+        incr group_width [[$db findMaster $name] getWidth]
+    }
+    set left [expr {$root_x - [llength $bands] * $group_width / 2}]
+    set left [expr {$left - $left % $site_width}]
+    foreach entry $bands {
+        lassign $entry band clock
+        set prefix spare_cg_$band
+        set lo    [odb::dbNet_create $block ${prefix}_lo]
+        set hi    [odb::dbNet_create $block ${prefix}_hi]
+        set gclk  [odb::dbNet_create $block ${prefix}_clk]
+        $gclk setSigType CLOCK
+        dict set gate_clock_nets $band $gclk
+        foreach name $spare_gate_cells {
+            set master [$db findMaster $name]
+            regsub {^sg13g2_} $name {} kind
+            regsub {_[0-9]+$} $kind {} kind
+            set inst_name [expr {[string match *gcp* $name] ? $prefix : "${prefix}_$kind"}]
+            set inst [odb::dbInst_create $block $master $inst_name]
+            $inst setOrient $orient
+            $inst setLocation $left $gate_y
+            $inst setPlacementStatus FIRM
+            incr left [$master getWidth]
+            switch -glob $kind {
+                tielo  { [$inst findITerm L_LO] connect $lo }
+                tiehi  { [$inst findITerm L_HI] connect $hi }
+                *gcp   {
+                    [$inst findITerm CLK]  connect [port_net $clock]
+                    [$inst findITerm GATE] connect $lo
+                    [$inst findITerm SCE]  connect $scan_enable
+                    [$inst findITerm GCLK] connect $gclk
+                }
+                default {
+                    foreach iterm [$inst getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            $iterm connect $lo
+                        }
+                    }
+                }
+            }
+        }
+    }
+}
+
+# The clock of a spare flip-flop: its band's spare gate, or the clock port's
+# net where the settings plan no spare gates.
+proc spare_flop_clock {clock y} {
+    if {![dict size $::gate_clock_nets]} {
+        return [port_net $clock]
+    }
+    if {$clock ne $::spare_clock} {
+        return [dict get $::gate_clock_nets $::spare_gate_fabric_band]
+    }
+    foreach {band row_y} $::spare_gate_bands {
+        if {abs($row_y - $y) < 1.0} {
+            return [dict get $::gate_clock_nets $band]
+        }
+    }
+    error "spares: no spare clock gate for the grid row at $y um"
+}
+
+# -----------------------------------------------------------------------------
 # Clusters
 # -----------------------------------------------------------------------------
 set number 0
@@ -214,7 +311,7 @@ foreach point $points {
             incr left [$master getWidth]
 
             if {[$master isSequential]} {
-                [$inst findITerm CLK]     connect [port_net [lindex $clocks $flops]]
+                [$inst findITerm CLK]     connect [spare_flop_clock [lindex $clocks $flops] $y]
                 [$inst findITerm RESET_B] connect $hi
                 [$inst findITerm D]       connect $lo
                 [$inst findITerm SCE]     connect $scan_enable
@@ -252,5 +349,5 @@ foreach inst [$block getInsts] {
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
 }
-puts [format "spares: %d clusters, %d among the configuration units, %.1f um2" \
-    $number $config_clusters [expr {$area / $dbu / $dbu}]]
+puts [format "spares: %d clusters, %d among the configuration units, %d spare clock gates, %.1f um2" \
+    $number $config_clusters [dict size $gate_clock_nets] [expr {$area / $dbu / $dbu}]]

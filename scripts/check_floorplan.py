@@ -255,11 +255,16 @@ def read_def(path):
 class Report:
     def __init__(self):
         self.failures = 0
+        self.not_applicable = 0
 
     def result(self, name, passed, detail):
         print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
         if not passed:
             self.failures += 1
+
+    def absent(self, name, detail):
+        print(f"N/A   {name:<22} {detail}")
+        self.not_applicable += 1
 
 
 def box_of(component, sizes):
@@ -444,6 +449,11 @@ PHYSICAL = re.compile(r"sg13g2_(fill|decap)_")
 REGISTER = re.compile(r"sg13g2_(s?df|dl[hl]|s?lgcp)")
 SPARE_SETTINGS = ["spare_grid_origin", "spare_grid_pitch", "spare_max_distance", "spare_clock",
                   "spare_config_clocks", "spare_config_units", "spare_config_radius"]
+GATE_PREFIX = "spare_cg_"
+GATE_REACH = 20.0
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
+GATE_SETTINGS = ["spare_gate_fabric_band", "spare_gate_cells", "spare_gate_row", "clock_root_location",
+                 "spare_root_clearance", "dont_touch_instances", "dont_touch_nets"]
 
 
 def words_of(value):
@@ -610,13 +620,15 @@ def check_spares(report, settings, placed, sizes, cell_sizes, macro_sizes, pins,
     else:
         report.result("spare_distance", False, f"{len(names)} placed cells and {len(centres)} clusters")
 
-    # Clocks, resets and data of the spare flip-flops
+    # Clocks of the spare flip-flops, through the spare clock gates where
+    # the settings plan them
     spare_clock = settings["spare_clock"]
     config_clocks = sorted(words_of(settings["spare_config_clocks"]))
     config_units = words_of(settings["spare_config_units"])
     radius = float(settings["spare_config_radius"])
     registers = [(name, component) for name, component in components.items()
-                 if REGISTER.match(component["master"]) and component["x"] is not None and not SPARE.match(name)]
+                 if REGISTER.match(component["master"]) and component["x"] is not None
+                 and not SPARE.match(name) and not name.startswith(GATE_PREFIX)]
     if registers:
         boxes = numpy.array([box_of(component, sizes) for _, component in registers])
         register_centres = (boxes[:, :2] + boxes[:, 2:]) / 2
@@ -626,28 +638,57 @@ def check_spares(report, settings, placed, sizes, cell_sizes, macro_sizes, pins,
         register_centres = numpy.zeros((0, 2))
         in_config = numpy.zeros(0, dtype=bool)
 
-    def tie_net(cluster, master, pin):
-        ties = [name for name in members[cluster] if components[name]["master"] == master]
-        return pin_net.get((ties[0], pin)) if len(ties) == 1 else None
+    # Spare clock gates, where the settings plan them
+    gates = None
+    problem = None
+    if "spare_gate_bands" in settings:
+        gates, problem = planned_gates(settings, spare_clock, config_clocks)
+    gate_of_net = {}
+    for gate in gates or []:
+        net = pin_net.get((gate["name"], "GCLK"))
+        if net:
+            gate_of_net[net] = gate
+    fabric_gates = [gate for gate in gates or [] if gate["clock"] != spare_clock]
+    point_of = {cluster: point for point, clusters in at_point.items() for cluster in clusters}
+
+    def port_on(net):
+        ports = [pin for instance, pin in nets.get(net, []) if instance == "PIN"]
+        return ports[0] if len(ports) == 1 else None
+
+    def row_gate(cluster):
+        """Spare clock gate of the grid row that holds a cluster."""
+        for gate in gates:
+            if gate["y"] is not None and cluster in point_of \
+                    and abs(gate["y"] - point_of[cluster][1]) <= row_height / 2:
+                return gate
+        return None
 
     flops = 0
     config = []
-    wrong = []
+    served = collections.Counter()
+    wrong = [problem] if problem else []
     for cluster, names in sorted(members.items()):
-        high = tie_net(cluster, "sg13g2_tiehi", "L_HI")
-        low = tie_net(cluster, "sg13g2_tielo", "L_LO")
         clocks = []
         for name in sorted(names):
             if not REGISTER.match(components[name]["master"]):
                 continue
             flops += 1
-            ports = [pin for instance, pin in nets.get(pin_net.get((name, "CLK")), []) if instance == "PIN"]
-            clocks.append(ports[0] if len(ports) == 1 else f"{pin_net.get((name, 'CLK')) or 'no net'} (no clock port)")
-            if high is None or pin_net.get((name, "RESET_B")) != high:
-                wrong.append(f"{name} RESET_B on {pin_net.get((name, 'RESET_B')) or 'no net'}, "
-                             f"not the tie-high net {high}")
-            if low is None or pin_net.get((name, "D")) != low:
-                wrong.append(f"{name} D on {pin_net.get((name, 'D')) or 'no net'}, not the tie-low net {low}")
+            net = pin_net.get((name, "CLK"))
+            gate = gate_of_net.get(net)
+            if gate:
+                served[gate["name"]] += 1
+                clocks.append(gate["clock"])
+                wanted = row_gate(cluster) if gate["clock"] == spare_clock else fabric_gates[0]
+                if wanted is None:
+                    wrong.append(f"{name} on {gate['name']}, but the grid row of {cluster} has no spare clock gate")
+                elif gate is not wanted:
+                    wrong.append(f"{name} on {gate['name']}, not on {wanted['name']} of its band")
+                continue
+            port = port_on(net)
+            clocks.append(port or f"{net or 'no net'} (no clock port)")
+            if gates is not None:
+                wrong.append(f"{name} CLK on " + (f"the ungated tree of {port}" if port else net or "no net")
+                             + ", not on a spare clock gate")
         among = False
         if cluster in centres:
             near = numpy.hypot(*(register_centres - numpy.array(centres[cluster])).T) <= radius
@@ -658,12 +699,47 @@ def check_spares(report, settings, placed, sizes, cell_sizes, macro_sizes, pins,
         if sorted(clocks) != wanted:
             wrong.append(f"{cluster} on {sorted(clocks)} against {wanted}"
                          + (" among the configuration units" if among else ""))
+
+    # Nothing but spare flip-flops behind a spare gate
+    for net, gate in sorted(gate_of_net.items()):
+        others = [f"{instance} {pin}" for instance, pin in nets.get(net, [])
+                  if (instance in components or instance == "PIN") and (instance, pin) != (gate["name"], "GCLK")
+                  and not (SPARE.match(instance) and REGISTER.match(components[instance]["master"]) and pin == "CLK")]
+        if others:
+            wrong.append(f"{net} of {gate['name']} also reaches {len(others)} other pins such as {others[0]}")
+
+    if gates is None:
+        rule = " on their clock ports"
+    else:
+        rule = " on the spare clock gates of their bands and clocks, none on an ungated tree"
     report.result("spare_clocks", members and not wrong,
                   f"{flops} spare flip-flops"
-                  + (f", {len(wrong)} faults, first {wrong[0]}" if wrong else
-                     " on their clock ports with reset tied high and data tied low" if members else ", no cluster")
+                  + (f", {len(wrong)} faults, first {wrong[0]}" if wrong else rule if members else ", no cluster")
                   + f", {len(config)} of {len(members)} clusters among the configuration units with "
                   + " and ".join(config_clocks) + (f" ({', '.join(config)})" if config else ""))
+
+    # Reset and data of the spare flip-flops
+    def tie_net(cluster, master, pin):
+        ties = [name for name in members[cluster] if components[name]["master"] == master]
+        return pin_net.get((ties[0], pin)) if len(ties) == 1 else None
+
+    wrong = []
+    for cluster, names in sorted(members.items()):
+        high = tie_net(cluster, "sg13g2_tiehi", "L_HI")
+        low = tie_net(cluster, "sg13g2_tielo", "L_LO")
+        for name in sorted(names):
+            if not REGISTER.match(components[name]["master"]):
+                continue
+            if high is None or pin_net.get((name, "RESET_B")) != high:
+                wrong.append(f"{name} RESET_B on {pin_net.get((name, 'RESET_B')) or 'no net'}, "
+                             f"not the tie-high net {high}")
+            if low is None or pin_net.get((name, "D")) != low:
+                wrong.append(f"{name} D on {pin_net.get((name, 'D')) or 'no net'}, not the tie-low net {low}")
+    report.result("spare_flop_ties", members and not wrong,
+                  f"{flops} spare flip-flops"
+                  + (f", {len(wrong)} faults, first {wrong[0]}" if wrong else
+                     " with reset on their cluster's tie-high net and data on its tie-low net" if members
+                     else ", no cluster"))
 
     # Gate inputs on the tie nets, outputs open but the flip-flops' Q
     inputs = 0
@@ -690,6 +766,214 @@ def check_spares(report, settings, placed, sizes, cell_sizes, macro_sizes, pins,
                   + (f", {len(wrong)} faults, first {wrong[0]}" if wrong else
                      " on their cluster's tie nets, no output connected but the flip-flops' Q" if members
                      else ", no cluster"))
+
+    check_spare_gates(report, settings, placed, sizes, pins, pin_net, gates, problem, served, row_height)
+
+
+# -----------------------------------------------------------------------------
+# Spare clock gates
+# -----------------------------------------------------------------------------
+def planned_gates(settings, spare_clock, config_clocks):
+    """Spare clock gates of the settings, each with its band, clock, grid row
+    and cells under the names that the spares script gives them, or the
+    reason why the settings cannot give them."""
+    missing = [name for name in GATE_SETTINGS if name not in settings]
+    if missing:
+        return [], f"no {', '.join(missing)} in the settings"
+    plan = words_of(settings["spare_gate_bands"])
+    try:
+        rows = [(band, float(y)) for band, y in zip(plan[0::2], plan[1::2])]
+    except ValueError:
+        rows = []
+    if not rows or len(plan) % 2:
+        return [], f"spare_gate_bands '{' '.join(plan)}' is not a list of bands and grid rows"
+    fabric = [clock for clock in config_clocks if clock != spare_clock]
+    if len(fabric) != 1:
+        return [], f"spare_config_clocks {config_clocks} give no single clock beside {spare_clock}"
+    cells = words_of(settings["spare_gate_cells"])
+    if sum(1 for master in cells if CLOCK_GATE.match(master)) != 1 \
+            or cells.count("sg13g2_tielo") != 1 or cells.count("sg13g2_tiehi") != 1:
+        return [], f"spare_gate_cells {cells} without exactly one clock gate, tie-low and tie-high"
+
+    gates = []
+    fabric_band = settings["spare_gate_fabric_band"]
+    for band, clock, y in [(band, spare_clock, y) for band, y in rows] + [(fabric_band, fabric[0], None)]:
+        prefix = GATE_PREFIX + band
+        gate = {"band": band, "clock": clock, "y": y, "name": prefix, "cells": {}, "logic": []}
+        for master in cells:
+            kind = re.sub(r"_\d+$", "", re.sub(r"^sg13g2_", "", master))
+            name = prefix if CLOCK_GATE.match(master) else f"{prefix}_{kind}"
+            gate["cells"][name] = master
+            if master == "sg13g2_tielo":
+                gate["tielo"] = name
+            elif master == "sg13g2_tiehi":
+                gate["tiehi"] = name
+            elif not CLOCK_GATE.match(master):
+                gate["logic"].append(name)
+        gates.append(gate)
+    return gates, None
+
+
+def buffered_source(net, placed, pin_net):
+    """Net ahead of the buffers and inverters that drive a net, and whether
+    they invert it."""
+    components = placed["components"]
+    inverted = False
+    for _ in range(64):
+        drivers = []
+        for instance, pin in placed["nets"].get(net, []):
+            stage = REPEATER.match(components.get(instance, {}).get("master", ""))
+            if stage and pin == ("X" if stage.group(1) == "buf" else "Y"):
+                drivers.append((instance, stage.group(1)))
+        if len(drivers) != 1:
+            break
+        instance, stage = drivers[0]
+        inverted ^= stage == "inv"
+        net = pin_net.get((instance, "A"))
+    return net, inverted
+
+
+def check_spare_gates(report, settings, placed, sizes, pins, pin_net, gates, problem, served, row_height):
+    components = placed["components"]
+    nets = placed["nets"]
+    present = sorted(name for name in components if name.startswith(GATE_PREFIX))
+    if gates is None:
+        for item in ("spare_gates", "spare_gate_enables"):
+            if present:
+                report.result(item, False, f"{len(present)} cells such as {present[0]} in the layout, "
+                              "but no spare_gate_bands in the settings")
+            else:
+                report.absent(item, "no spare_gate_bands in the settings, so no spare clock gates to check")
+        return
+    if problem:
+        for item in ("spare_gates", "spare_gate_enables"):
+            report.result(item, False, problem)
+        return
+
+    # Cells, hold and place
+    root_x, root_y = [float(value) for value in words_of(settings["clock_root_location"])]
+    clear_x, clear_y = [float(value) for value in words_of(settings["spare_root_clearance"])]
+    root_area = (root_x - clear_x, root_y - clear_y, root_x + clear_x, root_y + clear_y)
+    gate_row = (round(root_y / row_height) + int(settings["spare_gate_row"])) * row_height
+    held_cells = words_of(settings["dont_touch_instances"])
+    held_nets = words_of(settings["dont_touch_nets"])
+
+    def held(name, patterns):
+        return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+    def placed_box(name):
+        component = components.get(name)
+        if component is None or component["x"] is None or component["master"] not in sizes:
+            return None
+        return box_of(component, sizes)
+
+    planned = {name for gate in gates for name in gate["cells"]}
+    faults = [f"{name} is not planned" for name in present if name not in planned]
+    listed = []
+    for gate in gates:
+        name = gate["name"]
+        for cell, master in gate["cells"].items():
+            component = components.get(cell)
+            if component is None:
+                faults.append(f"no {cell}")
+                continue
+            if component["master"] != master:
+                faults.append(f"{cell} is {component['master']}, not {master}")
+            if component["status"] != "FIXED":
+                faults.append(f"{cell} is {component['status'] or 'unplaced'}, not FIXED")
+            if cell != name and not held(cell, held_cells):
+                faults.append(f"{cell} matches no pattern of dont_touch_instances {held_cells}")
+        for tie, pin in ((gate["tielo"], "L_LO"), (gate["tiehi"], "L_HI")):
+            net = pin_net.get((tie, pin))
+            if net is None:
+                faults.append(f"{tie} {pin} on no net")
+            elif not held(net, held_nets):
+                faults.append(f"{net} matches no pattern of dont_touch_nets {held_nets}")
+
+        box = placed_box(name)
+        if box is not None:
+            inside = box[0] >= root_area[0] - LENGTH_TOLERANCE and box[1] >= root_area[1] - LENGTH_TOLERANCE \
+                and box[2] <= root_area[2] + LENGTH_TOLERANCE and box[3] <= root_area[3] + LENGTH_TOLERANCE
+            if not inside:
+                faults.append(f"{name} at ({box[0]:.2f}, {box[1]:.2f}) outside the clock root area "
+                              f"({root_area[0]:.2f}, {root_area[1]:.2f}) to ({root_area[2]:.2f}, {root_area[3]:.2f})")
+            if abs(box[1] - gate_row) > LENGTH_TOLERANCE:
+                faults.append(f"{name} on the row at {box[1]:.2f} um, not at {gate_row:.2f} um")
+            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            for cell in gate["cells"]:
+                other = placed_box(cell)
+                if cell == name or other is None:
+                    continue
+                distance = math.dist(centre, ((other[0] + other[2]) / 2, (other[1] + other[3]) / 2))
+                if abs(other[1] - box[1]) > LENGTH_TOLERANCE or distance > GATE_REACH:
+                    faults.append(f"{cell} {distance:.2f} um from {name}"
+                                  + (", on another row" if abs(other[1] - box[1]) > LENGTH_TOLERANCE else ""))
+        elif name in components:
+            faults.append(f"{name} unplaced or of unknown cell")
+        if not served[name]:
+            faults.append(f"{name} serves no spare flip-flop")
+        listed.append(f"{name} on {gate['clock']}"
+                      + (f" for the row at {gate['y']:g} um" if gate["y"] is not None else "")
+                      + f", {served[name]} flip-flops")
+    report.result("spare_gates", not faults,
+                  f"{len(gates)} spare clock gates ({'; '.join(listed)})"
+                  + (f", {len(faults)} faults, first {faults[0]}" if faults else
+                     f", each FIXED in the clock root area with its tie cells and OR gate on its row within "
+                     f"{GATE_REACH:g} um, all held by the settings' patterns but the gates, which are left free "
+                     f"for the tree builder"))
+
+    # Enables, clocks and tie nets
+    def named(source):
+        net, inverted = source
+        port = [pin for instance, pin in nets.get(net, []) if instance == "PIN"]
+        if net is None:
+            return "no net"
+        return ("inverted " if inverted else "") + (f"port {port[0]}" if len(port) == 1 else f"net {net}")
+
+    port_nets = {pin: net for net, net_pins in nets.items() for instance, pin in net_pins if instance == "PIN"}
+    unit_gates = sorted(name for name, component in components.items()
+                        if CLOCK_GATE.match(component["master"]) and not name.startswith("spare_"))
+    sources = {buffered_source(pin_net.get((name, "SCE")), placed, pin_net) for name in unit_gates}
+    unit_source = next(iter(sources)) if len(sources) == 1 else None
+    wrong = []
+    if unit_source is None or unit_source[0] is None:
+        wrong.append(f"{len(unit_gates)} unit clock gates with {len(sources)} test enable sources"
+                     + (", none on a net" if unit_source else ""))
+    for gate in gates:
+        name = gate["name"]
+        if name not in components:
+            wrong.append(f"no {name}")
+            continue
+        low = pin_net.get((gate["tielo"], "L_LO"))
+        high = pin_net.get((gate["tiehi"], "L_HI"))
+        net = pin_net.get((name, "GATE"))
+        if low is None or net != low:
+            wrong.append(f"{name} GATE on {net or 'no net'}, not on its tie-low net {low}")
+        source = buffered_source(pin_net.get((name, "SCE")), placed, pin_net)
+        if unit_source is None or source != unit_source:
+            wrong.append(f"{name} SCE from {named(source)}, not as at the unit clock gates")
+        net = pin_net.get((name, "CLK"))
+        if net is None or net != port_nets.get(gate["clock"]):
+            wrong.append(f"{name} CLK on {net or 'no net'}, not on the net of port {gate['clock']}")
+        for cell in gate["logic"]:
+            master = components.get(cell, {}).get("master")
+            if master not in pins:
+                wrong.append(f"{cell} of unknown cell {master}")
+                continue
+            for pin, direction in sorted(pins[master].items()):
+                net = pin_net.get((cell, pin))
+                if direction == "INPUT" and (low is None or net != low):
+                    wrong.append(f"{cell} {pin} on {net or 'no net'}, not on the tie-low net {low}")
+                elif direction == "OUTPUT" and net is not None and len(nets.get(net, [])) > 1:
+                    wrong.append(f"{cell} {pin} drives {net}")
+        if high is not None and len(nets.get(high, [])) > 1:
+            wrong.append(f"tie-high net {high} has {len(nets[high]) - 1} loads")
+    report.result("spare_gate_enables", not wrong,
+                  f"{len(gates)} spare clock gates"
+                  + (f", {len(wrong)} faults, first {wrong[0]}" if wrong else
+                     f" with GATE on their own tie-low nets, SCE from {named(unit_source)} through buffers as at "
+                     f"the {len(unit_gates)} unit clock gates, CLK on their clock ports' nets, OR inputs tied low, "
+                     "OR outputs and tie-high nets unloaded"))
 
 
 # -----------------------------------------------------------------------------
@@ -980,7 +1264,8 @@ def main():
         pins = read_lef_pins(os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"))
         check_spares(report, settings, placed, sizes, cell_sizes, macro_sizes, pins, core, sites, row_height, pin_net)
 
-    print(f"{'FAIL' if report.failures else 'PASS'}: {report.failures} failed")
+    print(f"{'FAIL' if report.failures else 'PASS'}: {report.failures} failed"
+          + (f", {report.not_applicable} not applicable" if report.not_applicable else ""))
     return 1 if report.failures else 0
 
 

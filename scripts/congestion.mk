@@ -40,7 +40,7 @@ $(1): doc/$(6).png doc/$(6)_sram.png $(2)/sram_corners.txt
 endef
 
 $(eval $(call congestion_design,congestion-map,build/congestion,build/flow/repair/mpcp_dba.def,flow/settings.tcl,,congestion))
-COMPACT_ROUTED := build/compact/repair/mpcp_dba.def
+COMPACT_ROUTED := build/compact/size/mpcp_dba.def
 $(eval $(call congestion_design,congestion-map-compact,build/congestion_compact,$(COMPACT_ROUTED),flow/settings_compact.tcl,$(KIT),congestion_compact))
 
 .DEFAULT_GOAL := $(congestion_default_goal)

@@ -72,7 +72,7 @@ ECO_SETTINGS      ?=
 ECO_ARC_ALLOW     ?=
 
 # The compact derivative is laid out with its own settings on the updated kit.
-COMPACT_FLOW_STAGE ?= build/compact/repair
+COMPACT_FLOW_STAGE ?= build/compact/size
 COMPACT_GDS        ?= build/compact/gds/$(VIEWS_DESIGN).gds
 COMPACT_KIT        ?= $(ECO_KIT)
 COMPACT_RULES      ?= $(COMPACT_KIT)/IHP_rcx_patterns.rules

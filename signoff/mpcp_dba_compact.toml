@@ -43,9 +43,18 @@ figure = "die_area_um2"
 max    = 2120000
 
 # -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# Workload power at most the SRAMs' 5.51 mW of run compact_a1 and 90% of its
+# 21.43 mW of standard-cell power, the target of 10% less.
+[[goal]]
+figure = "power_mw"
+max    = 24.80
+
+# -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
 [files]
 synth = "build/compact/synth/mpcp_dba.v"
-def   = "build/compact/repair/mpcp_dba.def"
+def   = "build/compact/size/mpcp_dba.def"
 gds   = "build/compact/gds/mpcp_dba.gds"

@@ -40,6 +40,15 @@ figure = "die_area_um2"
 max    = 2120000
 
 # -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# Workload power at most the SRAMs' 5.51 mW of run compact_b1 and 90% of its
+# 21.43 mW of standard-cell power, the target of 10% less.
+[[goal]]
+figure = "power_mw"
+max    = 24.80
+
+# -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
 # files.synth is the patched RTL synthesized as revision A is, the reference
@@ -56,7 +65,7 @@ gds   = "build/compact_b/final/mpcp_dba.gds"
 # every cell in its place, fillers and spare cells included, and only Metal1
 # to Metal3 with Via1 and Via2 may change.
 [frozen]
-start  = "build/compact/repair/mpcp_dba.def"
+start  = "build/compact/size/mpcp_dba.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = [
     "Via3", "Metal4", "Via4", "Metal5",

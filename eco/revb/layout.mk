@@ -15,7 +15,7 @@
 
 revb_layout_default_goal := $(.DEFAULT_GOAL)
 
-REVB_START     := $(COMPACT)/repair/$(DESIGN).def
+REVB_START     := $(COMPACT)/size/$(DESIGN).def
 REVB_CHANGES   := eco/revb/changes.txt
 REVB_TECH_LEF  := $(KIT)/lef/sg13g2_tech.lef
 REVB_CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(COMPACT_SRAM_LEFS)
