@@ -182,9 +182,16 @@ set route_setup_margin    0.1
 set route_repair_dont_use {sg13g2_buf_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1}
 set shift_sdc             constraints/mpcp_dba.shift.sdc
 
-# Sizing after the repair. Cells are made smaller down to 0.30 ns of setup
-# slack at the slow corner, which a metal-only fix needs for its new wire.
+# Sizing after the repair. Paths are sized toward 0.30 ns of setup slack at
+# the slow corner, which a metal-only fix needs for the up to 250 um of new
+# wire on a net that it taps (0.15 to 0.3 ns on a drive-2 output). Cells are
+# made smaller only while each of their pins keeps 0.02 ns more, for the
+# rerouting of their nets, and their output slew stays under the larger of
+# its value before and 0.30 ns, about twice the data slews that the repair
+# leaves, since a slower edge costs internal power in the loads.
 set size_setup_margin     0.30
+set size_guard            0.02
+set size_slew_bound       0.30
 
 # -----------------------------------------------------------------------------
 # Routing
