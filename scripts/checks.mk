@@ -39,7 +39,7 @@ CHECKS_SRAM_MODELS   := $(CHECKS_KIT_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bis
 CHECKS_CELL_MODELS   := $(CHECKS_BUILD)/cell_models.v
 CHECKS_GATE_MODELS   := $(CHECKS_CELL_MODELS) tb/kit_cells.sv $(CHECKS_SRAM_MODELS)
 
-.PHONY: scan-sim scan-sim-selftest xsim xsim-selftest idle-power idle-power-selftest
+.PHONY: scan-sim scan-sim-selftest xsim xsim-selftest idle-power idle-power-selftest power-split
 
 # Runs a command with its log in the build folder, and shows the end of the
 # log on failure.
@@ -216,6 +216,18 @@ endef
 idle-power: $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif $(POWER_SPEF)
 	$(call idle_power,$(POWER_DIR))
 	@grep -q '^idle_power: PASS' $(POWER_DIR)/power.log
+
+# The standard-cell power of the same two runs split by class (flip-flops,
+# combinational cells, clock network as clock pins, tree cells and wiring)
+# and by clock subtree, for the power section of the plan. It fails without
+# its closing line, which the script prints after every input was read.
+power-split: $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif $(POWER_SPEF) scripts/power_split.tcl
+	@env CHECKS_NETLIST=$(CHECKS_NETLIST) CHECKS_SPEF=$(POWER_SPEF) CHECKS_SDC=constraints/mpcp_dba.func.sdc \
+	    CHECKS_WORKLOAD_ACTIVITY=$(POWER_DIR)/workload.saif CHECKS_IDLE_ACTIVITY=$(POWER_DIR)/idle.saif \
+	    CHECKS_REPORTS=$(POWER_DIR) $(POWER_TOOL) scripts/power_split.tcl > $(POWER_DIR)/power_split.log 2>&1; \
+	grep -q '^power_split: written' $(POWER_DIR)/power_split.log || { \
+	    echo "power_split: FAIL no result, see $(POWER_DIR)/power_split.log"; exit 1; }
+	@sed -n '/^workload\|^idle\|^  [a-z]/p' $(POWER_DIR)/power_split.rpt | grep -v '^    ' | head -n 24
 
 # A netlist copy whose clock gates never close must fail on the ratio.
 $(POWER_SELFTEST_DIR)/netlist.v: $(CHECKS_ROUTED) $(POWER_SELFTEST_CASE)
