@@ -111,9 +111,12 @@ set spare_gate_fabric_band fab
 set spare_gate_cells       {sg13g2_tielo sg13g2_slgcp_1 sg13g2_tiehi sg13g2_or2_2}
 set spare_gate_row         2
 
-# Held by every stage: the spare gates and ties with their tie nets, and the
-# port buffers that placement gave back. Flip-flops are never held.
-set dont_touch_instances {spare_* *_input_buffer}
+# Held by every stage: the spare cells and ties with their tie nets, the
+# port buffers that placement gave back, and the scan inputs' port buffers,
+# which setup repair took out where a chain starts at a spare flip-flop.
+# Flip-flops and the spare clock gates are never held, since the tree
+# builder stops at a held clock pin.
+set dont_touch_instances {spare_* *_input_buffer scan_in_*_port_buffer*}
 set dont_touch_nets      {spare_*_lo spare_*_hi}
 
 # -----------------------------------------------------------------------------
