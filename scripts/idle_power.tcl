@@ -60,8 +60,8 @@ read_spef $spef
 foreach run {workload idle} {
     read_saif -scope mpcp_dba [set $run]
     report_activity_annotation > $reports/${run}_annotation.rpt
-    report_power > $reports/${run}_power.rpt
-    report_power -format json > $reports/${run}_power.json
+    report_power -digits 5 > $reports/${run}_power.rpt
+    report_power -digits 6 -format json > $reports/${run}_power.json
 
     set stream [open $reports/${run}_power.json]
     set groups [json::json2dict [read $stream]]
