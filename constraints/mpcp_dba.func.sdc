@@ -30,6 +30,20 @@ set_timing_derate -late  -net_delay  1.05
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The spare clock gates of the compact derivative hold their enables on
+# tie-low cells and are shut in this mode. The spare flip-flops behind them
+# are timed as if the gates were open: that adds checks on paths that do not
+# switch and takes none away, and it times the paths that a change which
+# opens a gate will use. A gate whose enable a change has taken off its
+# tie-low net (revision B) is timed by its enable. A design without spare
+# gates matches none.
+foreach spare_enable [get_pins -quiet spare_cg_*/GATE] {
+    if {[string match spare_cg_*_lo [get_full_name [get_nets -of_objects $spare_enable]]]} {
+        # spare gate timed as open, for the paths that a change will use
+        set_case_analysis 1 $spare_enable
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Drivers and loads
 # -----------------------------------------------------------------------------

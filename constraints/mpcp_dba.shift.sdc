@@ -29,6 +29,21 @@ set_timing_derate -late  -net_delay  1.05
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The spare clock gates of the compact derivative hold their enables on
+# tie-low cells and take scan_en as test enable, so in this mode their
+# latches hold 1 and they pass the clock like the unit gates. The timer takes
+# a clock gate's output as constant when its enable pin is, whatever its test
+# enable, and would leave the spare flip-flops unclocked and the scan paths
+# from them untimed. The enables still on their tie-low nets are therefore
+# set to the value that the latches hold (the scan shift simulation shifts
+# through every spare flip-flop). A design without spare gates matches none.
+foreach spare_enable [get_pins -quiet spare_cg_*/GATE] {
+    if {[string match spare_cg_*_lo [get_full_name [get_nets -of_objects $spare_enable]]]} {
+        # spare gate open in shift mode, as its latch holds 1 from scan_en
+        set_case_analysis 1 $spare_enable
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Drivers and loads
 # -----------------------------------------------------------------------------
