@@ -74,6 +74,10 @@ all: gds check-floorplan
 # is rewritten only when that hash changes. A stage is therefore redone when
 # the content of an input changes, never for a new date alone.
 # $(call stamp,STAGE,INPUT FILES,COMMAND)
+# A stage that fails leaves no output behind, so that the next make runs it
+# again rather than taking a partial result as up to date.
+.DELETE_ON_ERROR:
+
 define stamp
 $(BUILD)/stamps/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
