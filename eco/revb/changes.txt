@@ -2,19 +2,35 @@
 # changes.txt : revision B connections on revision A's spare cells
 # -----------------------------------------------------------------------------
 # One edit a line: "disconnect INSTANCE PIN" or "connect INSTANCE PIN NET".
-# Names as in revision A's routed DEF. Nets named revb_* are new. The logic
+# Names as in revision A's routed and sized DEF. Nets named revb_* are new. The logic
 # follows the synthesized fan-in cones of revision B's changed registers, on
 # the gates that revision A already has for bits 0 to 5. A flip-flop taken
 # keeps its output net (spare_NN_qM), which carries the scan chain on.
 
-# Both flip-flops take the core reset of cfg_regs from a leaf net of its
-# buffer tree that has room under the fanout limit of 8: net6366 (6 loads,
-# 11 um from spare_15) and net6331 (4 loads, 86 um from spare_23). The leaf
-# nearest to both, net6439, already drives 8.
+# Both flip-flops take the core reset of cfg_regs from the leaf net of its
+# buffer tree nearest to them that has room under the fanout limit of 8
+# (eco/revb/reset_leaves.py): net14248 (5 loads, the nearest 17 um from
+# spare_15) and net6308 (6 loads, 80 um from spare_23). The two leaves
+# nearest to spare_23, net6309 and net6362, already drive 8.
+
+# The spare clock gates of the two flip-flops' bands, spare_cg_ls (spare_15)
+# and spare_cg_ln (spare_23), take their enable from the enable net of the
+# cfg_regs clock gate, _07771_, beside them at the root, in place of their
+# tie-low cells. The new bits are then clocked when the RTL's gated clock of
+# cfg_regs runs, as revision B's RTL has them.
+disconnect spare_cg_ls GATE
+connect    spare_cg_ls GATE _07771_
+disconnect spare_cg_ln GATE
+connect    spare_cg_ln GATE _07771_
 
 # irq_status[6] on spare_15's core_clk flip-flop
 #   next = (irq_status[6] & ~(status write & cr_wdata[6])) | ev_reg_completed
-#   _08580_ is the inverted status write of bits 0 to 5.
+#        = ~(~(irq_status[6] & keep) & ~ev_reg_completed)
+#   _08580_ is the inverted status write of bits 0 to 5. The OR is built of
+#   NAND gates and an inverter, not of the cluster's AND-OR-invert gates: on
+#   an earlier base a Metal2 trunk ran over the B1 pin of spare_15_a21oi0,
+#   and the branch router found no way into it, neither for the event nor
+#   for the pin's tie-low once its neighbour spare_15_a21oi1 was taken.
 disconnect spare_15_inv0 A
 connect    spare_15_inv0 A _08580_
 connect    spare_15_inv0 Y revb_status_write
@@ -23,20 +39,23 @@ disconnect spare_15_nand20 B
 connect    spare_15_nand20 A revb_status_write
 connect    spare_15_nand20 B u_cfg_cdc.cr_wdata_q\[6\]
 connect    spare_15_nand20 Y revb_status_keep
-disconnect spare_15_a21oi0 A1
-disconnect spare_15_a21oi0 A2
-disconnect spare_15_a21oi0 B1
-connect    spare_15_a21oi0 A1 spare_15_q0
-connect    spare_15_a21oi0 A2 revb_status_keep
-connect    spare_15_a21oi0 B1 u_reg_ctrl.ev_reg_completed
-connect    spare_15_a21oi0 Y revb_status_next_n
-disconnect spare_15_inv1 A
-connect    spare_15_inv1 A revb_status_next_n
-connect    spare_15_inv1 Y revb_status_next
+disconnect spare_15_nand21 A
+disconnect spare_15_nand21 B
+connect    spare_15_nand21 A spare_15_q0
+connect    spare_15_nand21 B revb_status_keep
+connect    spare_15_nand21 Y revb_status_held_n
+disconnect spare_15_inv2 A
+connect    spare_15_inv2 A u_reg_ctrl.ev_reg_completed
+connect    spare_15_inv2 Y revb_status_event_n
+disconnect spare_15_nand22 A
+disconnect spare_15_nand22 B
+connect    spare_15_nand22 A revb_status_held_n
+connect    spare_15_nand22 B revb_status_event_n
+connect    spare_15_nand22 Y revb_status_next
 disconnect spare_15_sdfrbp0 D
 disconnect spare_15_sdfrbp0 RESET_B
 connect    spare_15_sdfrbp0 D revb_status_next
-connect    spare_15_sdfrbp0 RESET_B net6366
+connect    spare_15_sdfrbp0 RESET_B net14248
 
 # irq_enable[6] on spare_23's core_clk flip-flop
 #   next = enable write ? cr_wdata[6] : irq_enable[6], _11531_ the enable write
@@ -50,7 +69,7 @@ connect    spare_23_mux20 X revb_enable_next
 disconnect spare_23_sdfrbp0 D
 disconnect spare_23_sdfrbp0 RESET_B
 connect    spare_23_sdfrbp0 D revb_enable_next
-connect    spare_23_sdfrbp0 RESET_B net6331
+connect    spare_23_sdfrbp0 RESET_B net6308
 
 # irq and the clock gate's enable: _07766_ is the OR of bits 0 to 5, which
 # feeds the irq flip-flop and the comparison with irq in the enable

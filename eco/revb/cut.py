@@ -9,6 +9,9 @@ import sys
 
 import wiring
 
+# Most kept pins of a net that is routed again whole
+WHOLE_NET_PINS = 4
+
 
 # -----------------------------------------------------------------------------
 # Cut of one net
@@ -67,6 +70,17 @@ def cut_net(net, pins, technology, widths):
     held = {index for index, piece in enumerate(pieces)
             if not {layer for layer, _ in shapes[index]} <= wiring.CHANGE_LAYERS}
     removed = set()
+
+    # A small net whose wiring lies on Metal1 to Metal3 alone is taken out
+    # whole and routed again from its kept pins, since trimming it can leave
+    # a stub under the minimum width beside a pin, which the branch router
+    # holds and cannot mend (seen on the tie-low net of a spare clock gate).
+    # A cluster's tie nets, with some 30 pins, are trimmed: routed whole,
+    # their branches crowd the cluster's own.
+    if lost_nodes and not held and len(kept) <= WHOLE_NET_PINS:
+        removed = set(range(len(pieces)))
+        return removed, wiring.components(sorted(kept_nodes), neighbours)
+
     prune(removed, neighbours, lost_nodes, held, patches, shapes, len(pieces))
 
     # Wiring that still touches a lost pin, or covers it on Metal2 where the
@@ -89,8 +103,37 @@ def cut_net(net, pins, technology, widths):
         if touching & lost_nodes or (touching & removed and served <= removed):
             removed.add(index)
 
+    # A via that lost a neighbour and whose metal on one of its layers now
+    # meets no wire, patch or pin there, only other vias, would leave that
+    # metal under the minimum area: it goes, and the part that it served is
+    # joined again by a branch.
+    lonely = lonely_vias(pieces, shapes, neighbours, removed, held, kept_nodes)
+    while lonely:
+        removed |= lonely
+        prune(removed, neighbours, lost_nodes, held, patches, shapes, len(pieces))
+        lonely = lonely_vias(pieces, shapes, neighbours, removed, held, kept_nodes)
+
     left = [index for index in range(len(pieces)) if index not in removed]
     return removed, wiring.components(left + sorted(kept_nodes), neighbours)
+
+
+def lonely_vias(pieces, shapes, neighbours, removed, held, kept_nodes):
+    """Vias off the held layers next to a removed piece with a metal shape
+    that touches no remaining wire or patch and no kept pin on its layer."""
+    staying = [index for index in range(len(pieces)) if index not in removed and pieces[index].kind != "via"]
+    staying += sorted(kept_nodes)
+    found = set()
+    for index, piece in enumerate(pieces):
+        if piece.kind != "via" or index in removed or index in held or not neighbours[index] & removed:
+            continue
+        for layer, box in shapes[index]:
+            if not layer.startswith("Metal"):
+                continue
+            if not any(other == layer and wiring.touches(box, other_box)
+                       for node in staying for other, other_box in shapes[node]):
+                found.add(index)
+                break
+    return found
 
 
 # -----------------------------------------------------------------------------

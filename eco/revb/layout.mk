@@ -33,7 +33,7 @@ COMPACT_B_CHECKS := CHECKS_FLOW=$(COMPACT_B) CHECKS_STAGE=final CHECKS_CHAINS=$(
                     CHECKS_RULES=$(KIT)/IHP_rcx_patterns.rules CHECKS_DESIGN=eco/revb/design.json
 
 .PHONY: drc-extra-compact-b compact-b-layout compact-b-equiv compact-b-check-cells compact-b-check-clocks signoff-compact-b \
-        signoff-compact-b-block compact-b-selftest compact-b-equiv-selftest revb-layout revb-equiv revb-equiv-selftest revb-apply-selftest revb-splice-selftest
+        signoff-compact-b-block compact-b-selftest compact-b-touched-slack compact-b-equiv-selftest revb-layout revb-touched-slack revb-equiv revb-equiv-selftest revb-apply-selftest revb-splice-selftest
 
 # Revision A is brought up to date by its own make first.
 compact-b-layout: compact-gds
@@ -114,6 +114,12 @@ $(REVB_PICTURE): $(REVB_FINAL) $(REVB_TOUCHED) eco/revb/picture.py $(REVB_WIRING
 
 revb-layout: $(REVB_GDS) $(REVB_PICTURE)
 
+# The worst setup slack at the slow corner through each touched net, for the
+# run record (design review, DR-27)
+revb-touched-slack: $(REVB_FINAL_RC) eco/revb/touched_slack.tcl
+	$(call run,touched_slack,env REVB_TOUCHED=$(REVB_TOUCHED) $(LAYOUT) eco/revb/touched_slack.tcl)
+	@grep "^touched_slack:" $(BUILD)/logs/touched_slack.log
+
 # The final netlist against revision B's RTL, in functional mode
 revb-equiv: $(REVB_FINAL) $(NETLIST)
 	$(call run,equiv_final,$(EQUIV) --folder $(BUILD)/equiv/final --netlist $(BUILD)/final/$(DESIGN).v \
@@ -171,6 +177,9 @@ endif
 compact-b-equiv: compact-b-layout compact-b-synth
 	$(COMPACT_B_MAKE) revb-equiv
 
+compact-b-touched-slack: compact-b-layout
+	$(COMPACT_B_MAKE) revb-touched-slack
+
 compact-b-selftest: compact-b-layout
 	$(COMPACT_B_MAKE) revb-apply-selftest revb-splice-selftest
 
@@ -203,7 +212,7 @@ signoff-compact-b-block: compact-b-layout compact-b-synth
 signoff-compact-b: $(KIT_MAP)
 	@status=0; \
 	$(MAKE) signoff-compact-b-block || status=1; \
-	$(MAKE) -k compact-b-equiv compact-b-check-cells compact-b-check-clocks compact-b-selftest || status=1; \
+	$(MAKE) -k compact-b-equiv compact-b-check-cells compact-b-check-clocks compact-b-selftest compact-b-touched-slack || status=1; \
 	$(MAKE) -k scan-sim xsim idle-power $(COMPACT_B_CHECKS) || status=1; \
 	exit $$status
 
