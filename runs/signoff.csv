@@ -26,19 +26,19 @@ mpcp_dba_compact,bench_report_interval_cycles,4
 mpcp_dba_compact,bench_report_to_gate_cycles,8
 mpcp_dba_compact,bench_sustained_end_ns,248275
 mpcp_dba_compact,bench_sustained_start_ns,143940
-mpcp_dba_compact,cell_area_um2,654490
+mpcp_dba_compact,cell_area_um2,652092
 mpcp_dba_compact,core_area_um2,1.3518e+06
 mpcp_dba_compact,die_area_um2,2.11209e+06
 mpcp_dba_compact,excepted_endpoints,2566
-mpcp_dba_compact,exceptions,18
-mpcp_dba_compact,hold_slack_ns,0.095811
+mpcp_dba_compact,exceptions,20
+mpcp_dba_compact,hold_slack_ns,0.121772
 mpcp_dba_compact,max_delays_ns,37.695
 mpcp_dba_compact,period_ns,8.695
-mpcp_dba_compact,power_mw,26.9441
-mpcp_dba_compact,setup_slack_ns,0.372869
+mpcp_dba_compact,power_mw,24.3673
+mpcp_dba_compact,setup_slack_ns,0.20611
 mpcp_dba_compact,synth_cells,32696
 mpcp_dba_compact,timed_endpoints,21853
-mpcp_dba_compact,wire_length_um,2.89024e+06
+mpcp_dba_compact,wire_length_um,2.90151e+06
 mpcp_dba_compact_b,bench_gate_interval_cycles,4
 mpcp_dba_compact_b,bench_idle_end_ns,353132
 mpcp_dba_compact_b,bench_idle_start_ns,5300
@@ -46,19 +46,19 @@ mpcp_dba_compact_b,bench_report_interval_cycles,4
 mpcp_dba_compact_b,bench_report_to_gate_cycles,8
 mpcp_dba_compact_b,bench_sustained_end_ns,248275
 mpcp_dba_compact_b,bench_sustained_start_ns,143940
-mpcp_dba_compact_b,cell_area_um2,654490
+mpcp_dba_compact_b,cell_area_um2,652092
 mpcp_dba_compact_b,core_area_um2,1.3518e+06
 mpcp_dba_compact_b,die_area_um2,2.11209e+06
-mpcp_dba_compact_b,excepted_endpoints,2570
-mpcp_dba_compact_b,exceptions,18
-mpcp_dba_compact_b,hold_slack_ns,0.095828
+mpcp_dba_compact_b,excepted_endpoints,2574
+mpcp_dba_compact_b,exceptions,20
+mpcp_dba_compact_b,hold_slack_ns,0.121352
 mpcp_dba_compact_b,max_delays_ns,37.695
 mpcp_dba_compact_b,period_ns,8.695
-mpcp_dba_compact_b,power_mw,26.9451
-mpcp_dba_compact_b,setup_slack_ns,0.372864
+mpcp_dba_compact_b,power_mw,24.5451
+mpcp_dba_compact_b,setup_slack_ns,0.206404
 mpcp_dba_compact_b,synth_cells,32392
-mpcp_dba_compact_b,timed_endpoints,21861
-mpcp_dba_compact_b,wire_length_um,2.89334e+06
+mpcp_dba_compact_b,timed_endpoints,21865
+mpcp_dba_compact_b,wire_length_um,2.90478e+06
 mpcp_dba_eco,bench_gate_interval_cycles,4
 mpcp_dba_eco,bench_idle_end_ns,353132
 mpcp_dba_eco,bench_idle_start_ns,5300
