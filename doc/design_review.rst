@@ -430,3 +430,57 @@ way before its layout. Its findings are listed below.
      - The lock check of every design, and the record check of the frozen
        and post-ECO designs, in one clean-checkout ``make signoff``
        (runs/release-1.2.rst)
+
+The power recovery of the compact derivative (specification, section 17)
+was reviewed in the same way, from the split of run compact_a1, before its
+layout runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-26
+     - Gating the spare flip-flops removes about 3.4% of run compact_a1's
+       full load F from both runs, leaving idle at about 0.105 F and full
+       load at about 0.966 F. A further 10% cut of full load, mostly in logic
+       that is dark in idle, takes it to about 0.90 F, and an idle ratio
+       target of 11% fails at 11.6% although idle power fell.
+     - serious
+     - Both power targets in mW against run compact_a1: workload
+       standard-cell power at least 10% below, idle at least 22% below. The
+       ratio keeps the specification's limit of 15% and is reported after
+       each measure.
+     - The project's power run on both revisions, with its figures after
+       each measure (runs/power-recovery.rst)
+   * - DR-27
+     - A sizing stage that stopped at the repair margin of 0.10 ns would
+       leave no room for a metal-only fix: revision B taps the event, the
+       register write strobe and data bit 6, the ``irq`` input, the
+       ``cfg_regs`` gate enable and the read multiplexer, each with a new
+       branch of up to about 250 um of Metal2 and Metal3, about 50 fF and
+       0.15 to 0.3 ns at the slow corner on a drive-2 output, and can resize
+       nothing.
+     - medium
+     - The sizing stage makes no cell smaller below 0.30 ns of setup slack at
+       the slow corner; revision B is made again on the sized base in the
+       same release.
+     - Revision B's sign-off on the sized base, and the worst setup slack
+       of its touched nets in its run record (runs/revision-b.rst)
+   * - DR-28
+     - Once revision B puts a band's spare gate on the ``cfg_regs`` enable, a
+       later fix that needs a spare flip-flop of that band for another
+       unit's register would be clocked only when ``cfg_regs`` runs; a
+       second enable or a free-running clock needs a logic cell or a
+       tie-high at the root, and the nearest cluster is up to about 180 um
+       away.
+     - minor
+     - Beside each spare gate stand its own tie-low and tie-high and one
+       spare ``sg13g2_or2_2`` with its inputs tied low.
+     - The spare-gate items of the floorplan check (``spare_gates``,
+       ``spare_gate_enables``: cells present, held, within 20 um of their
+       gate) and its self-test case ``spares_bad``

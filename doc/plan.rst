@@ -1155,8 +1155,9 @@ of their cells are listed below.
 ==============================  ======================================================
 Pin                             Net
 ==============================  ======================================================
-flip-flop ``CLK``               the clock port's net, so the tree builder puts the
-                                flip-flop on the ungated tree of its clock
+flip-flop ``CLK``               the net of the spare clock gate of its band and
+                                clock (section 17.4); up to release 1.2 the clock
+                                port's net, on the ungated tree of its clock
 flip-flop ``RESET_B``           the cluster's tie-high net, reset inactive
 flip-flop ``D``                 the cluster's tie-low net
 flip-flop ``SCE``               the scan enable tree
@@ -1167,8 +1168,8 @@ gate outputs                    open
 
 The spare gates, the tie cells and the tie nets are held (dont_touch) by
 every stage from a list in the settings, so that the removal of unloaded
-cells and every repair leave them alone. The flip-flops are not held, because
-the tree builder stops at a held clock pin. The tie-low net of a cluster has
+cells and every repair leave them alone. The flip-flops and the spare clock
+gates are not held, because the tree builder stops at a held clock pin. The tie-low net of a cluster has
 36 loads, but the fanout limit does not apply to the tie cells' constant
 outputs.
 
@@ -1220,3 +1221,168 @@ Revision B is judged by the sign-off frozen check against the routed DEF of
 revision A, with the base layers, ports, pins, pin order and outline kept and
 Via3 and every layer above it held. Its netlist is proved equal to the RTL
 of revision B, and it is held to every target of the compact derivative.
+
+17 Power recovery of the compact derivative
+===========================================
+
+17.1 Purpose and targets
+------------------------
+
+Revision A of release 1.2 (run compact_a1) clocks its 56 spare flip-flops on
+the ungated trees, and its clock network takes a third of its standard-cell
+power. The derivative is laid out again with three measures, without a change
+to the RTL, the testbench or the function: the spare flip-flops behind spare
+clock gates, a register tree of smaller buffers, and a sizing stage after
+routing. Revision B is then made again on the new base by the same change.
+
+The targets are in mW against run compact_a1, from the project's power run
+(``make idle-power``: the bench's workload and idle windows simulated on the
+routed netlist and timed at the typical corner with the routed parasitics),
+each on both revisions:
+
+=================================================  ==================  ==================
+Figure                                             Run compact_a1      Target
+=================================================  ==================  ==================
+workload standard-cell power                       21.696 mW           at most 19.526 mW
+                                                                       (10% below)
+idle standard-cell power                           3.016 mW            at most 2.352 mW
+                                                                       (22% below)
+idle power as a share of full load                 13.90%              at most 15%
+sign-off ``power_mw`` (SRAMs and standard cells)   26.944 mW           at most 24.80 mW
+every other target of sections 15 and 16           met                 met
+=================================================  ==================  ==================
+
+The power run reads the power report at six digits; at the three of release
+1.2 run compact_a1 read 21.69 mW and 13.91%. The sign-off goal is the SRAMs'
+5.514 mW of the sign-off of run compact_a1 and 90% of its 21.430 mW of
+standard cells. The ratio is reported after each measure but is not a target
+in itself: the measures that cut workload power act mostly on logic that is
+dark in idle, so the ratio can rise while both powers fall (design review,
+DR-26).
+
+17.2 Split of run compact_a1
+----------------------------
+
+``make power-split`` divides the standard-cell power of the same two runs by
+class, from the power of each instance and net (``scripts/power_split.tcl``,
+typical corner). A clock cell is a cell whose output is a clock net; its
+switching power is divided in proportion to the capacitance on its output net
+between the flip-flops' clock pins, the tree's own input pins and the wire.
+
+=============================================  ==========  ======  ==========  ======
+Class, run compact_a1                          Workload            Idle
+=============================================  ==========  ======  ==========  ======
+flip-flops (internal, leakage, outputs)        11.723 mW   54.0%   1.234 mW    40.9%
+combinational cells                            2.768 mW    12.8%   0.407 mW    13.5%
+clock network                                  7.205 mW    33.2%   1.375 mW    45.6%
+- flip-flop clock pins                         1.113 mW    5.1%    0.119 mW    3.9%
+- tree buffers and gates                       4.207 mW    19.4%   0.898 mW    29.8%
+- clock wiring                                 1.885 mW    8.7%    0.358 mW    11.9%
+total                                          21.696 mW   100%    3.016 mW    100%
+of which the 56 spare flip-flops and pins      0.295 mW    1.4%    0.293 mW    9.7%
+=============================================  ==========  ======  ==========  ======
+
+In idle the unit gates are shut, and almost all of the 1.375 mW of clock
+power is the ungated trees: the ungated ``core_clk`` tree with 1.100 mW
+(0.095 clock pins, 0.684 tree cells, 0.321 wiring) for 192 flip-flops, 51 of
+them spare, and the ``fabric_clk`` tree with 0.183 mW for 107, 5 of them
+spare. The spare flip-flops lie in 28 clusters over the whole core, so the
+ungated ``core_clk`` tree reaches every part of the die for them. Of the
+tree's 4.207 mW at the workload, the sg13g2_buf_16 and sg13g2_buf_8 take
+4.72 mW of tree cells and wiring together (86 and 331 of the 892 buffers),
+the sg13g2_buf_4 at the leaves 1.11 mW. The tree stage builds the leaves to
+the libraries' own slew of 84 ps, against the sign-off's clock slew limit of
+150 ps at the typical corner, where run compact_a1 reaches 57 ps.
+
+17.3 Measures and their expected gains
+--------------------------------------
+
+Each gain below was derived from the split before the layout runs.
+
+Spare clock gates. The spare flip-flops and their clock pins stop switching
+in both runs: 0.295 mW at the workload and 0.293 mW in idle. The part of the
+ungated tree that reaches them lies behind the spare gates and goes dark too:
+by their share of the ungated flip-flops (51 of 192, 5 of 107) that is
+0.27 mW, and at most the whole of the ungated ``core_clk`` tree's cells and
+wiring that serve no unit flip-flop, about 1.0 mW. The expected gain is 0.57
+to 1.3 mW in both runs, 2.6 to 6% of the workload and 19 to 43% of idle.
+
+Register tree. The buffers and gates of the tree and its wiring take
+6.09 mW at the workload. The leaves are built to 0.18 ns of slew at the slow
+corner (about 0.12 ns at the typical corner, under the sign-off limit of
+0.15 ns) and from sg13g2_buf_2 and sg13g2_buf_4 alone; the levels above the
+gates, the SRAM branch and the roots are as before. In trials at the tree
+stage (estimated wires, clock group power at the slow corner, base with the
+spare gates) the slew alone took the clock network from 7.84 to 7.39 mW,
+without sg13g2_buf_16 to 7.10 mW and without sg13g2_buf_8 as well to 6.65 mW,
+15% less. The expected gain is 15% of the clock network after the first
+measure, about 0.9 mW at the workload, and less in idle, where only the
+ungated trees run. The slower edges may raise the flip-flops' internal power,
+and a deeper tree adds latency under the gates, which the clock gating checks
+of the unit gates' enables pay in full.
+
+Sizing. Of the 31,000 logic cells of run compact_a1, 1,446 off the clock
+network have a smaller size of the same function in use (the kit update bans
+sg13g2_inv_1, sg13g2_buf_1, sg13g2_nand2_1 and sg13g2_nor2_1, the smallest of
+the most used functions), 231 of them sg13g2_sdfrbpq_2. With the
+combinational cells at 2.77 mW, the expected gain is under 0.1 mW: sizing is
+kept for the cells that the repairs made larger than their paths need, not
+for its power.
+
+17.4 Spare clock gates
+----------------------
+
+The five spare gates stand in the row two rows above the clock roots, each
+with its own tie-low, tie-high and spare OR gate beside it
+(``flow/spares.tcl``, ``spare_gate_*`` in the settings):
+
+================  ==============  ======  ===================  ================  ==========  ======================  ======================  ====================
+Gate              Clock           Band    Enable (``GATE``)    Test enable       Flip-flops  Tie-low                 Tie-high                Spare OR
+================  ==============  ======  ===================  ================  ==========  ======================  ======================  ====================
+``spare_cg_rx``   ``core_clk``    294 um  ``spare_cg_rx_lo``   ``scan_en`` tree  16          ``spare_cg_rx_tielo``   ``spare_cg_rx_tiehi``   ``spare_cg_rx_or2``
+``spare_cg_mid``  ``core_clk``    516 um  ``spare_cg_mid_lo``  ``scan_en`` tree  8           ``spare_cg_mid_tielo``  ``spare_cg_mid_tiehi``  ``spare_cg_mid_or2``
+``spare_cg_ls``   ``core_clk``    738 um  ``spare_cg_ls_lo``   ``scan_en`` tree  14          ``spare_cg_ls_tielo``   ``spare_cg_ls_tiehi``   ``spare_cg_ls_or2``
+``spare_cg_ln``   ``core_clk``    960 um  ``spare_cg_ln_lo``   ``scan_en`` tree  13          ``spare_cg_ln_tielo``   ``spare_cg_ln_tiehi``   ``spare_cg_ln_or2``
+``spare_cg_fab``  ``fabric_clk``  fabric  ``spare_cg_fab_lo``  ``scan_en`` tree  5           ``spare_cg_fab_tielo``  ``spare_cg_fab_tiehi``  ``spare_cg_fab_or2``
+================  ==============  ======  ===================  ================  ==========  ======================  ======================  ====================
+
+The bands are the grid rows of the clusters: receive channel (294 um),
+middle band (516 um), and the logic band's south (738 um) and north (960 um)
+halves. All cells are ``sg13g2_slgcp_1``, ``sg13g2_tielo``, ``sg13g2_tiehi``
+and ``sg13g2_or2_2``. The enable is tied low, so the subtree behind a gate
+is dark in every functional mode; the test enable takes the scan enable like
+the 13 unit gates, so the spare flip-flops shift with their chains. The tie
+cells, the OR gates and the tie nets are held by every stage; the gates are
+left free, since the tree builder stops at a held clock pin, and the tree
+stage balances each gate's subtree like any other gated branch. A change that
+takes a spare flip-flop moves its band's gate enable from the tie-low to the
+enable that the RTL gives the register (revision B: the ``cfg_regs`` gate's
+enable), and a second enable or a free-running clock takes the spare OR gate
+or the tie-high, within 20 um of the gate (design review, DR-28).
+
+The floorplan check reports the gates with the clusters (``spare_gates``,
+``spare_gate_enables``, ``spare_clocks``), and its self-test fails on a gate
+whose enable is not its tie-low and on a spare flip-flop put back on the
+ungated tree.
+
+17.5 Sizing stage
+-----------------
+
+The stage ``size`` (``flow/size.tcl``) follows the repair after routing and
+has its own database; the GDS, the clock check, the derivative's checks and
+revision B start from it, and ``make compact-equiv-final`` proves its netlist
+equal to the RTL. It first takes the paths under 0.30 ns of setup slack at
+the slow corner up by sizes alone, then makes each cell off the clock network
+smaller, the cells with most slack first, where every pin of the cell keeps
+0.32 ns, the worst slack does not fall and the output slew stays under the
+larger of its value before and 0.30 ns. Hold is repaired again in both modes
+to the routed design's margin of 0.05 ns without taking setup below 0.30 ns,
+and the changed nets are routed again.
+
+The stop is 0.30 ns, not the repair margin of 0.10 ns, because a later
+metal-only fix such as revision B adds up to about 250 um of Metal2 and
+Metal3 to each net that it taps, about 50 fF and 0.15 to 0.3 ns on a drive-2
+output at the slow corner, and can resize nothing (design review, DR-27).
+The 0.02 ns above it covers the rerouting of the changed nets. A path that
+the repair left under 0.30 ns and that sizes cannot lift stays where it was:
+the stage makes nothing smaller on it.
