@@ -33,7 +33,7 @@ COMPACT_B_CHECKS := CHECKS_FLOW=$(COMPACT_B) CHECKS_STAGE=final CHECKS_CHAINS=$(
                     CHECKS_RULES=$(KIT)/IHP_rcx_patterns.rules CHECKS_DESIGN=eco/revb/design.json
 
 .PHONY: drc-extra-compact-b compact-b-layout compact-b-equiv compact-b-check-cells compact-b-check-clocks signoff-compact-b \
-        signoff-compact-b-block compact-b-selftest compact-b-touched-slack compact-b-equiv-selftest revb-layout revb-touched-slack revb-equiv revb-equiv-selftest revb-apply-selftest revb-splice-selftest
+        signoff-compact-b-block compact-b-selftest compact-b-touched-slack compact-b-equiv-selftest revb-layout revb-touched-slack revb-gate-twins revb-gate-twins-selftest revb-equiv revb-equiv-selftest revb-apply-selftest revb-splice-selftest
 
 # Revision A is brought up to date by its own make first.
 compact-b-layout: compact-gds
@@ -120,10 +120,20 @@ revb-touched-slack: $(REVB_FINAL_RC) eco/revb/touched_slack.tcl
 	$(call run,touched_slack,env REVB_TOUCHED=$(REVB_TOUCHED) $(LAYOUT) eco/revb/touched_slack.tcl)
 	@grep "^touched_slack:" $(BUILD)/logs/touched_slack.log
 
-# The final netlist against revision B's RTL, in functional mode
-revb-equiv: $(REVB_FINAL) $(NETLIST)
+# The two spare clock gates that clock the new flip-flops must be twins of
+# the cfg_regs gate, so that the proof below may take the flip-flops' clock
+# from that gate's output (eco/revb/equiv_clock.sed).
+REVB_TWINS := $(PYTHON) eco/revb/gate_twins.py --unit u_cg_cfg_regs.u_cell --edit eco/revb/equiv_clock.sed \
+              --pair spare_cg_ls:spare_15_sdfrbp0 --pair spare_cg_ln:spare_23_sdfrbp0
+
+revb-gate-twins: $(REVB_FINAL) eco/revb/gate_twins.py eco/revb/equiv_clock.sed
+	$(REVB_TWINS) --def $(REVB_FINAL)
+
+# The final netlist against revision B's RTL, in functional mode, with the
+# new flip-flops clocked from the cfg_regs gate on the proof's copy
+revb-equiv: $(REVB_FINAL) $(NETLIST) revb-gate-twins
 	$(call run,equiv_final,$(EQUIV) --folder $(BUILD)/equiv/final --netlist $(BUILD)/final/$(DESIGN).v \
-	    --hints $(EQUIV_HINTS) $(RTL))
+	    --hints $(EQUIV_HINTS) --edit eco/revb/equiv_clock.sed $(RTL))
 	@tail -n 1 $(BUILD)/logs/equiv_final.log
 
 # Revision A's routed netlist must differ from revision B's RTL, or the
@@ -156,6 +166,16 @@ revb-apply-selftest: $(REVB_START)
 	    echo "revb-apply-selftest: a DEF was written"; exit 1; }
 	@echo "revb-apply-selftest: refused as it must"
 
+# The twin check must fail on revision A's layout, where the spare gates'
+# enables are still on their tie-low nets.
+revb-gate-twins-selftest: $(REVB_START) eco/revb/gate_twins.py eco/revb/equiv_clock.sed
+	@mkdir -p $(BUILD)/logs
+	@if $(REVB_TWINS) --def $(REVB_START) > $(BUILD)/logs/gate_twins_selftest.log 2>&1; then \
+	    echo "revb-gate-twins-selftest: revision A's gates passed"; exit 1; fi
+	@grep -q '^FAIL  enable' $(BUILD)/logs/gate_twins_selftest.log || { \
+	    cat $(BUILD)/logs/gate_twins_selftest.log; echo "revb-gate-twins-selftest: failed for another reason"; exit 1; }
+	@echo "revb-gate-twins-selftest: failed as it must"
+
 # The splice must refuse a routed scratch DEF in which one branch lost its
 # wiring, since the net is then not in one piece with its pins.
 revb-splice-selftest: $(REVB_SPLICED)
@@ -181,7 +201,7 @@ compact-b-touched-slack: compact-b-layout
 	$(COMPACT_B_MAKE) revb-touched-slack
 
 compact-b-selftest: compact-b-layout
-	$(COMPACT_B_MAKE) revb-apply-selftest revb-splice-selftest
+	$(COMPACT_B_MAKE) revb-apply-selftest revb-splice-selftest revb-gate-twins-selftest
 
 # Not part of ci, because the search for a difference takes minutes.
 compact-b-equiv-selftest: compact-b-layout compact-b-synth
