@@ -293,18 +293,22 @@ $$(views_$(1)_out)/$$(call views_model_name,$(2),$(3)).lib: $$(views_$(1)_out)/w
 	    VIEWS_LIBS="$$(call views_libs,$(3),$$(views_$(1)_cells))" VIEWS_DB=$$(views_$(1)_odb) $$(LAYOUT) flow/views.tcl)
 endef
 
-# One mode at one corner in the timer
+# One mode at one corner in the timer. The SDCs hold the spare clock gates'
+# tied-low enables at 1 (their reason is in the SDC), which the timer notes
+# against the tie cells' value; that note alone is allowed.
+VIEWS_SPARE_ENABLE_WARNING := propagated logic value 0 differs from constraint value of 1 on pin spare_cg_[a-z]*/GATE\.$$
+
 # $(call views_timing,FOLDER,MODE,CORNER,CELL_FOLDER)
 views_timing = $(call views_reader,$(1)/check/timing_$(2)_$(3).log,env VIEWS_READ=timing VIEWS_FOLDER=$(1) \
     VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_LIBRARIES="$(call views_libraries,$(4))" \
-    $(VIEWS_STA) scripts/views_read.tcl)
+    $(VIEWS_STA) scripts/views_read.tcl,$(VIEWS_SPARE_ENABLE_WARNING))
 
 # The full design's ports, then the model's in its wrapper, each in a session
 # of its own, compared without derates and with the block's OCV
 # $(call views_compare,DESIGN,MODE,CORNER)
 views_compare = $(call views_reader,$(views_$(1)_out)/check/ports_$(2)_$(3).log,env VIEWS_READ=ports \
     VIEWS_FOLDER=$(views_$(1)_out) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_LIBRARIES="$(views_$(1)_libs)" \
-    $(VIEWS_STA) scripts/views_read.tcl); \
+    $(VIEWS_STA) scripts/views_read.tcl,$(VIEWS_SPARE_ENABLE_WARNING)); \
     $(call views_reader,$(views_$(1)_out)/check/model_$(2)_$(3).log,env VIEWS_READ=model \
     VIEWS_FOLDER=$(views_$(1)_out) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) $(VIEWS_STA) scripts/views_read.tcl); \
     $(call views_arcs,$(views_$(1)_out)/check,$(2),$(3),,$(views_$(1)_allow)); \

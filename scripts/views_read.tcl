@@ -108,6 +108,22 @@ if {$step eq "timing"} {
 
     check_annotation $corner
     set unchecked [text_of [list check_setup -verbose]]
+    # The SDCs hold the spare clock gates' tied-low enables at 1 (their
+    # reason is in the SDC), which the timer notes against the tie cells'
+    # value; any other line fails.
+    set held {}
+    set others {}
+    foreach line [split $unchecked \n] {
+        if {[regexp {^Warning 1521: propagated logic value 0 differs from constraint value of 1 on pin spare_cg_[a-z]+/GATE\.$} $line]} {
+            lappend held $line
+        } elseif {[string trim $line] ne ""} {
+            lappend others $line
+        }
+    }
+    set unchecked [join $others \n]
+    if {[llength $held]} {
+        pass "$mode $corner: [llength $held] spare gate enables held at 1 by the SDC against their tie-low"
+    }
     if {[string trim $unchecked] ne ""} {
         fail "$mode $corner: check_setup reports\n$unchecked"
     } else {
