@@ -1365,6 +1365,16 @@ The floorplan check reports the gates with the clusters (``spare_gates``,
 whose enable is not its tie-low and on a spare flip-flop put back on the
 ungated tree.
 
+The timer takes a clock gate's output as constant when its enable pin is,
+whatever its test enable. Both SDCs therefore set the enables that are still
+on their tie-low nets to 1: in shift mode that is what the gates' latches
+hold, and in functional mode it times the spare flip-flops as if their gates
+were open, on the safe side. A gate whose enable a change has moved is timed
+by that enable. The equivalence proof of revision B, which finds no partner
+in the RTL for a second gate on the ``cfg_regs`` enable, clocks the new
+flip-flops from the ``cfg_regs`` gate on its copy of the netlist, after a
+check that each spare gate used is a twin of that gate.
+
 17.5 Sizing stage
 -----------------
 

@@ -307,6 +307,96 @@ fix and the figures before and after.
      - 0
      - 608,058 / 641,809 / 654,490 / 654,490
      - release-1.2.rst
+   * - compact_a2
+     - global route, stopped: 13 gcell edges over the limit of 10
+     - --
+     - --
+     - --
+     - --
+     - 13
+     - --
+     - --
+     - power-recovery.rst
+   * - compact_a2x
+     - repair, limit eased to 20, 4 threads, for figures only
+     - 0.000 (+0.147)
+     - 0.000
+     - +0.348
+     - +0.116
+     - 13
+     - 0
+     - 651,673
+     - power-recovery.rst
+   * - compact_a3
+     - GDS, spare gates and small-buffer tree
+     - 0.000 (+0.188)
+     - 0.000
+     - +0.296
+     - +0.118
+     - 6
+     - 0
+     - 650,638
+     - power-recovery.rst
+   * - compact_a4
+     - size, own sizing (second run)
+     - 0.000 (+0.253)
+     - 0.000
+     - +0.301
+     - +0.120
+     - 6
+     - 0
+     - 647,951
+     - power-recovery.rst
+   * - compact_a5
+     - GDS, as compact_a4 in build/compact; sign-off port_buffers failed
+     - 0.000 (+0.253)
+     - 0.000
+     - +0.301
+     - +0.120
+     - 6
+     - 0
+     - 647,951
+     - power-recovery.rst
+   * - compact_a6
+     - GDS, port buffers held; sign-off constrained failed
+     - 0.000 (+0.106)
+     - 0.000
+     - +0.344
+     - +0.120
+     - 3
+     - 0
+     - 647,919
+     - power-recovery.rst
+   * - compact_a7
+     - GDS and sign-off, spare flip-flops timed, PASS
+     - 0.000 (+0.206)
+     - 0.000
+     - +0.351
+     - +0.122
+     - 7
+     - 0
+     - 652,092
+     - power-recovery.rst
+   * - compact_b2
+     - revision B on compact_a6, branches routed after four rounds
+     - 0.000 (+0.100)
+     - 0.000
+     - +0.344
+     - +0.120
+     - --
+     - 0
+     - 647,919
+     - revision-b.rst
+   * - compact_b3
+     - revision B on compact_a7, final stage and sign-off, PASS
+     - 0.000 (+0.206)
+     - 0.000
+     - +0.351
+     - +0.121
+     - --
+     - 0
+     - 652,092
+     - revision-b.rst
 
 WNS is the worst negative slack, 0.000 when every path meets timing. The
 worst slack itself is given in parentheses. The place-repair row was entered
@@ -319,5 +409,7 @@ compact_t1 stopped at global route, where the slacks are the layout tool's
 estimates, and the hold at fast was repaired after routing. The run
 compact_r3 stopped on 12 gcell edges above their adjusted capacity.
 
-Run compact_b1 has no global route of its own: its branches were routed in
-a scratch session on revision A's layout (runs/revision-b.rst).
+Runs compact_b1 to compact_b3 have no global route of their own: their
+branches were routed in a scratch session on revision A's layout
+(runs/revision-b.rst). Run compact_a2x ran with 4 threads in a folder of its
+own; every other compact run used 8.

@@ -324,3 +324,31 @@ views-check-frozen views-check-eco``: every view was read and every
 comparison stayed within its limit, the largest without derates 0.096 ns at
 slow for the frozen design (the allowed ``tx_ready`` setup check) and
 0.005 ns for the post-ECO design.
+
+Release 1.3
+===========
+
+``make views views-check`` (8 threads) wrote and read the views of all four
+designs again, those of revision A from run compact_a7's sized stage
+(``build/compact/size``) and those of revision B from run compact_b3's final
+stage. The SDCs now hold the spare clock gates' tied-low enables at 1; the
+timer notes each such pin against its tie cell's value (Warning 1521), and
+the timing reader counts that note, on a spare gate's enable pin alone,
+instead of failing on it (``5 spare gate enables held at 1 by the SDC``
+for revision A, 3 for revision B). Every reader check passed, revision B's
+LEF equals revision A's byte for byte, and the largest differences of the
+models from the full designs, in ns, were:
+
+======  =====  ======  ==================  ==================  ==================
+Design  Mode   OCV     Slow                Typical             Fast
+======  =====  ======  ==================  ==================  ==================
+A, B    func   no      0.007 / 0.007       0.006 / 0.006       0.004 / 0.004
+A, B    func   yes     0.274 / 0.274       0.194 / 0.194       0.124 / 0.124
+A, B    shift  no      0.007 / 0.007       none                0.002 / 0.002
+A, B    shift  yes     0.149 / 0.149       none                0.058 / 0.058
+======  =====  ======  ==================  ==================  ==================
+
+Each entry gives revision A, then revision B; with OCV the entry is the
+largest of setup and hold. The frozen design stayed at 0.096 ns without
+derates at slow (the allowed ``tx_ready`` setup check) and the post-ECO
+design at 0.005 ns.
