@@ -50,10 +50,9 @@ above the roots, every spare flip-flop on the gate of its band, the tree
 otherwise as in compact_a1. Global routing left 13 gcell edges above their
 adjusted capacity, against the flow's limit of 10, at the mouth of the
 channel north of the middle pair (x 424 to 468 um, y 576 to 597 um); the run
-stopped there. Cause: the gate row adds 5 x 19.2 um of cells at the roots,
-and the tree stage, which the spare gates give five more branches, drew
-more clock wire through that channel. The tree of the next measure has no
-sg13g2_buf_8 at its leaves, and its runs had 3 to 6 edges; the limit was
+stopped there. Its congestion report went with the machine it ran on, so the
+nets over those edges were not read. The next measure's tree has no
+sg13g2_buf_8 at its leaves, and its runs had 3 to 7 edges; the limit was
 left at 10.
 
 compact_a2x: the same layout for the measure's figures
@@ -75,8 +74,8 @@ compact_a3: spare gates and the register tree
 
 The leaves built to 0.18 ns of slew at the slow corner from sg13g2_buf_2
 and sg13g2_buf_4 alone (``clock_max_slew``, ``clock_tree_cells``), chosen in
-three trials at the tree stage on the base with the spare gates (estimated
-wires, clock group power at the slow corner): the slew limit alone 7.84 to
+three trials at the tree stage on the base with the spare gates (4 threads,
+estimated wires, clock group power at the slow corner): the slew limit alone 7.84 to
 7.39 mW, without sg13g2_buf_16 7.10 mW, without sg13g2_buf_8 too 6.65 mW.
 Global routing 6 edges. The clock network fell from 5.913 to 5.053 mW, as
 expected; the flip-flops' power stayed at 11.45 mW, so the slower edges cost
