@@ -26,10 +26,15 @@ drc_extra_compact           revision A of the derivative          862          0
                             (run compact_a1)
 drc_extra_compact_b         revision B of the derivative          862          0         35.9 min
                             (run compact_b1)
+drc_extra_compact           revision A of the derivative          862          0         22.2 min
+                            (run compact_a7)
+drc_extra_compact_b         revision B of the derivative          862          0         21.9 min
+                            (run compact_b3)
 ==========================  ====================================  ===========  ========  ==========
 
 The rows of revisions A and B come from ``make drc-extra-compact`` and ``make
-drc-extra-compact-b`` of release 1.2, each run while a sign-off or the
+drc-extra-compact-b`` of releases 1.2 (runs compact_a1 and compact_b1) and
+1.3 (runs compact_a7 and compact_b3), each run while a sign-off or the
 release run shared the machine. The routine runs check 590 rules, so the
 extra rules add 272. Their six parts
 took 10 to 45 minutes each, in parallel, while other runs shared the machine.
