@@ -170,8 +170,8 @@ SRAM lead, slow / fast         1.113 / 0.408 ns    1.113 / 0.408 ns
 Static drop, VDD / VSS         0.49% / 0.21%       0.49% / 0.21%
 Workload power, sign-off       24.367 mW           24.545 mW
 Clock power, sign-off          4.870 mW            4.980 mW
-Workload std. cells, power run 19.201 mW           19.383 mW
-Idle std. cells, power run     1.989 mW            1.990 mW
+Workload std. cells (power)    19.201 mW           19.383 mW
+Idle std. cells (power run)    1.989 mW            1.990 mW
 Idle power ratio               10.36%              10.26%
 Cell area                      652,092 um2         652,092 um2
 Hold buffers                   778, 1.08%          778, 1.08%

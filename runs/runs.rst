@@ -397,6 +397,16 @@ fix and the figures before and after.
      - 0
      - 652,092
      - revision-b.rst
+   * - release-1.3
+     - four designs, release bars from a clean checkout, PASS
+     - 0.000 (+0.786 / +0.365 / +0.206 / +0.206)
+     - 0.000
+     - +0.366 / +0.365 / +0.351 / +0.351
+     - +0.110 / +0.113 / +0.122 / +0.121
+     - 5 / -- / 7 / --
+     - 0
+     - 608,058 / 641,810 / 652,092 / 652,092
+     - release-1.3.rst
 
 WNS is the worst negative slack, 0.000 when every path meets timing. The
 worst slack itself is given in parentheses. The place-repair row was entered

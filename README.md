@@ -24,73 +24,84 @@ that it uses:
 
 ![Changed nets of revision B](doc/revb_changes.png)
 
-## Status: Release 1.2
+## Status: Release 1.3
 
-Release 1.2 is the commit "Record release 1.2 from one clean-checkout make
-release", tagged `v1.2`. Each of its four designs gives **SIGNOFF PASS**
-with the release bars of the sign-off command, with the `record` check and
-every own check passing, in one `make release` (`make -k signoff` with the
-release bars) from a clean checkout of commit "Record the views of both
-revisions of the derivative and the one abstract that they share" with an
-empty build folder, in 112 min 42 s (runs/release-1.2.rst). Only documents
-changed between that commit and the release. The designs are:
+Release 1.3 recovers power on both revisions of the compact derivative
+(specification, section 17; runs/power-recovery.rst): the spare flip-flops
+stand behind five spare clock gates, the register trees are built of
+sg13g2_buf_2 and sg13g2_buf_4 to a slew of 0.18 ns, and a sizing stage after
+routing makes cells smaller down to 0.30 ns of setup slack. Revision B is
+made again on the new base by the same metal-only change, with its two new
+flip-flops clocked by spare gates on the enable of the `cfg_regs` clock
+gate. Release 1.3 is the commit "Record release 1.3 from one clean-checkout
+make release" (section Releases below). Each of its four designs gives
+**SIGNOFF PASS** with the release bars of the sign-off command, with the
+`record` check and every own check passing, in one `make release` (`make -k
+signoff` with the release bars) from a clean checkout of commit "List the
+sizing stage, the final-netlist proof, the power split and the touched-net
+slack in the tools' steps" with an empty build folder, in 92 min 41 s
+(runs/release-1.3.rst). Between that commit and the release only documents
+and the views' timing check changed. The designs are:
 
 - the frozen design of release 1.0 (`signoff/mpcp_dba.toml`),
 - the same design after the ECO for the late kit update
   (`signoff/mpcp_dba_eco.toml`),
-- revision A of the compact derivative, laid out anew on the updated kit at
-  a die of at most 2,120,000 um2 with 28 spare-cell clusters
-  (`signoff/mpcp_dba_compact.toml`); it replaces the derivative of release
-  1.1, which stays buildable from the tag `v1.1`,
+- revision A of the compact derivative, laid out anew with the power
+  measures (`signoff/mpcp_dba_compact.toml`); release 1.2's revision A stays
+  buildable from its release commit,
 - revision B of the compact derivative, revision A changed on five metal
   masks (`signoff/mpcp_dba_compact_b.toml`), whose RTL and testbench are
   patches in `eco/revb` applied to copies.
 
 The frozen and post-ECO designs build and sign off exactly as released in
 1.0: the sign-off's `record` check holds their figures to runs/signoff.csv.
-`rtl/` and `tb/` are those of release 1.0. The figures of the first two
+`rtl/` and `tb/` are those of release 1.0, and `eco/revb/rtl.patch` and
+`eco/revb/tb.patch` those of release 1.2. The figures of the first two
 columns come from the runs full_r1 (commit "Time routed stages with the
 sign-off extraction and repair hold after routing") and eco_r2 (commit
 "Close the kit update by ECO on the frozen routed database") of release 1.0,
-those of revision A from run compact_a1 (commit "Give the compact derivative
-28 spare-cell clusters (revision A)") and those of revision B from run
-compact_b1 (commit "Take the spare flip-flops' reset from leaf nets of the
-reset tree with room under the fanout limit"). The clean checkout of release 1.2 gave
-every one of them again.
+those of revision A from run compact_a7 (commit "Time the spare flip-flops
+of the derivative as if their gates were open") and those of revision B from
+run compact_b3 (commit "Make revision B again on the sized base, with its
+spare gates on the cfg_regs enable"); the power run's figures of the first
+two columns are those of the release run.
 
 | Target (specification) | Limit | Frozen | Post-ECO | Compact, revision A | Compact, revision B | Run |
 |---|---|---|---|---|---|---|
-| Cells at `RESERVED_WINDOWS` = 12 | about 31,000 | 31,006 logic cells (32,367 in all) | same netlist | 31,185 logic cells (32,702 in all), 588 spare cells | revision A's cells | runs/rtl-freeze.rst, runs/compact-trial.rst, runs/revision-a.rst |
+| Cells at `RESERVED_WINDOWS` = 12 | about 31,000 | 31,006 logic cells (32,367 in all) | same netlist | 31,179 logic cells (32,696 in all), 588 spare cells and 5 spare clock gates | revision A's cells | runs/rtl-freeze.rst, runs/compact-trial.rst, runs/revision-a.rst |
 | REPORT acceptance interval | at most 4 cycles | 4.00 | 4.00 | 4.00 | 4.00 | bench `workload` |
 | GATE interval | at most 4 cycles | 4.00 | 4.00 | 4.00 | 4.00 | bench `workload` |
 | REPORT to GATE latency | at most 10 cycles | 8 | 8 | 8 | 8 | bench `latency` |
-| Setup, slow corner, 115 MHz, 5% OCV | slack at least 0 | +0.786 ns | +0.365 ns | +0.373 ns | +0.373 ns | sign-off |
-| Hold, fast / slow corner | slack at least 0 | +0.110 / +0.366 ns | +0.113 / +0.365 ns | +0.096 / +0.309 ns | +0.096 / +0.309 ns | sign-off |
-| Scan shift, 25 MHz, setup / hold | slack at least 0 | +6.971 / +0.110 ns | +6.957 / +0.113 ns | +6.875 / +0.096 ns | +6.853 / +0.096 ns | sign-off |
-| Static IR drop, VDD / VSS | at most 3% | 0.075% / 0.055% | 0.077% / 0.058% | 1.00% / 0.18% | 1.00% / 0.18% | sign-off |
+| Setup, slow corner, 115 MHz, 5% OCV | slack at least 0 | +0.786 ns | +0.365 ns | +0.206 ns | +0.206 ns | sign-off |
+| Hold, fast / slow corner | slack at least 0 | +0.110 / +0.366 ns | +0.113 / +0.365 ns | +0.122 / +0.351 ns | +0.121 / +0.351 ns | sign-off |
+| Scan shift, 25 MHz, setup / hold | slack at least 0 | +6.971 / +0.110 ns | +6.957 / +0.113 ns | +6.783 / +0.122 ns | +6.746 / +0.121 ns | sign-off |
+| Static IR drop, VDD / VSS | at most 3% | 0.075% / 0.055% | 0.077% / 0.058% | 0.49% / 0.21% | 0.49% / 0.21% | sign-off |
 | DRC (with the kit's extra rules once), LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off, runs/extra-drc.rst |
 | Die area | at most 2,543,200 um2 (compact: 2,120,000) | 2,543,132 um2 | 2,543,132 um2 | 2,112,092 um2 | 2,112,092 um2 | sign-off |
 | Starting utilization, aspect ratio | 53% (compact: about 65%), 1.3:1 | 53.0%, 1.30:1 | unchanged outline | 65.4%, 1.30:1 | unchanged outline | `make check-floorplan`, `make compact-check-floorplan` |
-| Spare cells | about 1.5% of cell area, every cell within about 180 um | -- | -- | 28 clusters, 9,855.8 um2 (1.5%), 160.5 um | 16 of 588 used | `make compact-check-floorplan`, runs/revision-b.rst |
-| Masks changed from revision A | Metal1 to Metal3, Via1, Via2 | -- | -- | -- | 33 nets on Metal1 to Metal3; base layers and Via3 to TopMetal2 unchanged | sign-off `frozen` |
-| Idle standard-cell power | at most 15% of full load | 10.19% | 10.29% | 13.91% | 13.91% | `make idle-power` |
+| Spare cells | about 1.5% of cell area, every cell within about 180 um | -- | -- | 28 clusters, 9,855.8 um2 (1.55%), 161.0 um; 5 spare clock gates | 19 of 588 used, 2 of 5 spare gates | `make compact-check-floorplan`, runs/revision-b.rst |
+| Masks changed from revision A | Metal1 to Metal3, Via1, Via2 | -- | -- | -- | 37 nets on Metal1 to Metal3; base layers and Via3 to TopMetal2 unchanged | sign-off `frozen` |
+| Workload standard-cell power (compact: at least 10% below runs compact_a1 and compact_b1, 21.696 and 21.697 mW) | -- | 19.537 mW | 20.042 mW | 19.201 mW (-11.5%) | 19.383 mW (-10.7%) | `make idle-power` |
+| Idle standard-cell power (compact: at least 22% below runs compact_a1 and compact_b1, 3.016 and 3.017 mW) | -- | 1.990 mW | 2.055 mW | 1.989 mW (-34.1%) | 1.990 mW (-34.0%) | `make idle-power` |
+| Idle power as a share of full load | at most 15% | 10.18% | 10.25% | 10.36% | 10.26% | `make idle-power` |
+| Sign-off workload power, goal (compact) | at most 24.80 mW | 24.8 mW | 25.3 mW | 24.37 mW (clock 4.87 mW) | 24.55 mW (clock 4.98 mW) | sign-off `power_mw` |
 | Line and branch coverage | at least 90% | 99.85%, 99.27% | 99.85%, 99.27% | 99.85%, 99.27% | 99.85%, 99.27% | sign-off |
 | Mutants caught, all and control | 85%, 70% | 90%, 70% | 90%, 70% | 90%, 70% | 90%, 70% | sign-off |
-| SRAM clock lead, slow / fast | about 1.0 / 0.45 ns | 1.128 / 0.473 ns | 1.144 / 0.478 ns | 1.033 / 0.444 ns | 1.033 / 0.444 ns | `make check-clocks` |
+| SRAM clock lead, slow / fast | about 1.0 / 0.45 ns | 1.128 / 0.473 ns | 1.144 / 0.478 ns | 1.113 / 0.408 ns | 1.113 / 0.408 ns | `make check-clocks` |
 | Scan chains | 8, shifted bit for bit | 8 pass | 8 pass | 8 pass | 8 pass, with the two used spare flip-flops | `make scan-sim` |
 | No control output unknown after reset | none | pass | pass | pass | pass | `make xsim` |
 | Banned cells | none after the ECO, none in the compact netlist | 13,823 (before the ECO) | 0 | 0 | 0 | `make check-eco`, `make compact-check-cells`, `make compact-b-check-cells` |
-| Hold buffers | under 8% of cell area | 0.12% (81 cells) | 0.18% (129 cells) | 0.38% (271 cells) | 0.38% (271 cells) | `make check-eco`, `make compact-check-cells`, `make compact-b-check-cells` |
-| Equivalence of the layout netlist with the RTL | proved | placed netlist | -- | placed netlist | final netlist against revision B's RTL | `make equiv`, `make compact-equiv`, `make compact-b-equiv` |
+| Hold buffers | under 8% of cell area | 0.12% (81 cells) | 0.18% (129 cells) | 1.08% (778 cells) | 1.08% (778 cells) | `make check-eco`, `make compact-check-cells`, `make compact-b-check-cells` |
+| Equivalence of the layout netlist with the RTL | proved | placed netlist | -- | placed and final (sized) netlist | final netlist against revision B's RTL, the new flip-flops clocked from the `cfg_regs` gate on the proof's copy, its spare gates checked as twins of that gate | `make equiv`, `make compact-equiv`, `make compact-equiv-final`, `make compact-b-equiv` (with `revb-gate-twins`) |
+| Worst setup slack through revision B's touched nets, slow corner | room for a metal-only fix (DR-27) | -- | -- | -- | +1.713 ns | `make compact-b-touched-slack` |
 | Outline, pins and macros through the ECO | unchanged | -- | unchanged | -- | unchanged | sign-off `frozen`, `make check-eco` |
 
 The IR drop is fed at the block's own supply pins on TopMetal2 and is the
-block's share of the chip's drop. Workload power is 24.8 mW frozen, 25.3 mW
-post-ECO, 26.9 mW for revision A and 26.9 mW for revision B. Nothing is
-open: signoff/pending is not needed.
+block's share of the chip's drop. Every power target of the derivative is
+met on both revisions, and nothing is open: signoff/pending is not needed.
 
 The kit's extra DRC rules (862 rules) were run once on each GDS with no
-marker (runs/extra-drc.rst).
+marker, for the derivative on those of release 1.3 too (runs/extra-drc.rst).
 
 What differs between the revisions, for the chip: `ID` reads 0x4D50_0100 on
 revision A and 0x4D50_0101 on revision B, and only revision B has bit 6
@@ -99,23 +110,48 @@ section 8.4). Both have the same outline, pins and abstract view (`make
 views-check-revisions` finds the LEFs equal).
 
 Weaknesses found and kept: the north-east corner of the compact derivative's
-middle pair is its most crowded place, with 5 gcell edges above their
+middle pair is its most crowded place, with 7 gcell edges above their
 adjusted capacity at global routing of revision A against the flow's limit
-of 10 (runs/revision-a.rst); the vertical passages beside the frozen design's
-middle-band SRAMs carry Metal2 at 96 to 98% of their tracks
+of 10 (runs/power-recovery.rst), and a small change of the cells at the
+clock roots moved it to 11 in one run; the vertical passages beside the
+frozen design's middle-band SRAMs carry Metal2 at 96 to 98% of their tracks
 (runs/global-route.rst); the window table costs about 660 cells a window;
 the idle run uses a discovery period of 0x1000 TQ, so its power ratio is an
 upper bound; the frozen slow model makes the setup check of `tx_ready`
 0.096 ns longer than the full design, an error of the layout tool's model
 writer that is on the safe side (doc/integration.rst, section 6.5); the
 compact derivative's static drop leaves the chip less of a shared 3% budget
-than the frozen design's (0.075%); revision A's 56 spare flip-flops on the
-ungated clock trees raise its idle power ratio by about 3 points over release
-1.1's derivative (runs/revision-a.rst); a detour of one clock net after the
-tree stage can move the SRAM clock spread by 0.1 ns, which only the routed
-report shows (runs/revision-a.rst); revision B's new flip-flops run on the
-ungated clock, which the equivalence proof covers but which costs their clock
-power in idle.
+than the frozen design's; the derivative's worst setup slack, 0.206 ns, is
+under the 0.30 ns that the sizing stage keeps, on paths that the repair left
+there and that sizes could not lift, and the smaller tree buffers lengthen
+the register clock by about 0.3 ns at the slow corner, which every clock
+gating check pays (runs/power-recovery.rst); the timer takes a clock gate's
+output as constant when its enable is, whatever its test enable, so both
+SDCs set the spare gates' tied-low enables to 1 and time the spare
+flip-flops as if their gates were open, which in functional mode times
+paths that do not switch and cost 300 hold buffers; a detour of one clock
+net after the tree stage can move the SRAM clock spread by 0.1 ns, which
+only the routed report shows (runs/revision-a.rst); in revision B the other
+spare flip-flops of the two bands run with the `cfg_regs` clock, which
+costs 0.18 mW at the workload against revision A.
+
+## Releases
+
+A fresh clone has no tags, so each release is named by the title of its
+record commit, and checked out by that title:
+
+    git checkout ':/^Record release 1.2 from'
+
+`:/` takes the newest commit whose message matches, so each title below is
+unique in the history. This was run in a fresh clone for releases 1.0 to 1.2
+(runs/release-1.3.rst).
+
+| Release | Commit title | Designs | Record |
+|---|---|---|---|
+| 1.0 | Record release 1.0: release bars and a clean-checkout make signoff pass on both designs | frozen, post-ECO | runs/release.rst |
+| 1.1 | Record release 1.1 from one clean-checkout make release | frozen, post-ECO, compact derivative without spares | runs/release-1.1.rst |
+| 1.2 | Record release 1.2 from one clean-checkout make release | frozen, post-ECO, compact revisions A and B with spare cells | runs/release-1.2.rst |
+| 1.3 | Record release 1.3 from one clean-checkout make release | frozen, post-ECO, compact revisions A and B with power recovery | runs/release-1.3.rst |
 
 ## Tools
 
@@ -144,10 +180,13 @@ designs (GDS, LEF, Liberty of both modes, netlists, SPEF, SDC) and `make
 views-check` reads them back, compares the models with the full designs and
 compares revision B's LEF with revision A's.
 
-The compact derivative of release 1.1, without spare cells, is built from
-the tag `v1.1` (`git checkout v1.1`, then `make compact-gds` and `make
-signoff-compact`); a clone of the tag rebuilt its layout with the figures of
-its run compact_r6 (runs/release-1.2.rst).
+The compact derivative of release 1.1, without spare cells, and release
+1.2's revisions A and B are built from their release commits (section
+Releases: `git checkout ':/^Record release 1.1 from'`, then `make
+compact-gds` and `make signoff-compact`); a clone of release 1.1 rebuilt its
+layout with the figures of its run compact_r6 (runs/release-1.2.rst), and a
+work tree of release 1.2 rebuilt run compact_a1 for the base figures of
+release 1.3 (runs/power-recovery.rst).
 
 ## Test command
 
@@ -163,11 +202,11 @@ check with the spare-cell items and their self-test, and the equivalence
 proof of the placed netlist against the RTL. For revision B it applies the
 patches and runs the sign-off's `design` and `bench` checks on its
 configuration. The self-tests of the floorplan, constraint, clock, ECO and
-kit update checks run on bad inputs. A clean clone of commit "Write the
-views of revision B, and one abstract for both revisions of the derivative"
-ran the CI entry point (`.ci/run`, which calls it) in 17 min 2 s while two
-sign-off runs shared the machine, under the 20 minutes that CI aims at, so
-nothing moved out of it. Revision B's layout, which needs revision A's
+kit update checks run on bad inputs. A clean clone of commit "Specify the
+power recovery of the compact derivative and review it (DR-26 to DR-28)" ran
+the CI entry point (`.ci/run`, which calls it) in 13 min 44 s while a
+sign-off run and an equivalence search shared the machine, under the 20
+minutes that CI aims at, so nothing moved out of it. Revision B's layout, which needs revision A's
 routed layout, runs in `make signoff`.
 
 ## Layout of the repository
