@@ -107,7 +107,9 @@ Releases by title
 A fresh clone has no tags. In a fresh clone of the project the command
 ``git checkout ':/^Record release 1.2 from'`` and its like for releases 1.0
 and 1.1 checked out the record commits of those releases (fe9fd18, e8c76bd
-and 7c68483), as the README's table of releases gives them. Release 1.2's
+and 7c68483), as the README's table of releases gives them, and after the record commit
+of this release a second fresh clone found it by its title too
+(``git checkout ':/^Record release 1.3 from'``, commit 238f21a). Release 1.2's
 revisions A and B were built again from its commit in a work tree of their
 own (``make compact-gds`` and ``make compact-b-layout``, 4 threads) for the
 base figures of this release: runs compact_a1 and compact_b1 read 21.696
