@@ -202,11 +202,13 @@ check with the spare-cell items and their self-test, and the equivalence
 proof of the placed netlist against the RTL. For revision B it applies the
 patches and runs the sign-off's `design` and `bench` checks on its
 configuration. The self-tests of the floorplan, constraint, clock, ECO and
-kit update checks run on bad inputs. A clean clone of commit "Specify the
-power recovery of the compact derivative and review it (DR-26 to DR-28)" ran
-the CI entry point (`.ci/run`, which calls it) in 13 min 44 s while a
-sign-off run and an equivalence search shared the machine, under the 20
-minutes that CI aims at, so nothing moved out of it. Revision B's layout, which needs revision A's
+kit update checks run on bad inputs. A clean clone of commit "Note that
+a fresh clone finds release 1.3 by its title" ran the CI entry point
+(`.ci/run`, which calls it) in 10 min 59 s on an otherwise idle machine, and
+one of commit "Specify the power recovery of the compact derivative and
+review it (DR-26 to DR-28)" in 13 min 44 s while a sign-off run and an
+equivalence search shared it, under the 20 minutes that CI aims at, so
+nothing moved out of it. Revision B's layout, which needs revision A's
 routed layout, runs in `make signoff`.
 
 ## Layout of the repository
