@@ -323,6 +323,7 @@ include eco/eco.mk
 include scripts/eco_checks.mk
 include scripts/congestion.mk
 include scripts/views.mk
+include scripts/docs.mk
 include flow/compact.mk
 include eco/revb/revb.mk
 include eco/revb/layout.mk
@@ -398,7 +399,7 @@ probes-selftest:
 ci: function probes probes-selftest place early check-floorplan check-floorplan-selftest check-constraints-selftest \
     check-clocks-selftest check-eco-selftest kit-update-selftest equiv \
     compact-place compact-early compact-check-floorplan compact-check-floorplan-selftest compact-equiv \
-    compact-b-ci
+    compact-b-ci check-docs check-docs-selftest
 
 # -----------------------------------------------------------------------------
 # Other

@@ -283,16 +283,16 @@ OCV in the full design and the same derates on the model's arcs.
 Without derates the model and the full design must agree within 0.010 ns.
 The largest differences are listed below, in ns.
 
-======  =====  ===================  ===================  ===================
-Design  Mode   Slow                 Typical              Fast
-======  =====  ===================  ===================  ===================
-frozen  func   0.006 (0.096)        0.003 (0.061)        0.002 (0.039)
-frozen  shift  0.006                none                 0.001
-ECO     func   0.005                0.003                0.003
-ECO     shift  0.005                none                 0.001
-compact func   0.010                0.002                0.001
-compact shift  0.010                none                 0.002
-======  =====  ===================  ===================  ===================
+=======  =====  ===================  ===================  ===================
+Design   Mode   Slow                 Typical              Fast
+=======  =====  ===================  ===================  ===================
+frozen   func   0.006 (0.096)        0.003 (0.061)        0.002 (0.039)
+frozen   shift  0.006                none                 0.001
+ECO      func   0.005                0.003                0.003
+ECO      shift  0.005                none                 0.001
+compact  func   0.010                0.002                0.001
+compact  shift  0.010                none                 0.002
+=======  =====  ===================  ===================  ===================
 
 The figure in parentheses is the setup check of ``tx_ready`` in the frozen
 model, which the model makes longer than the full design. The model writer
@@ -310,16 +310,16 @@ the block, so the chip sees each check shorter than the full design does.
 The difference is bounded by 5/95 of the delay inside the block (data path
 plus capture clock insertion) and was at most as listed below, in ns.
 
-======  =====  ===================  ===================  ===================
-Design  Mode   Slow                 Typical              Fast
-======  =====  ===================  ===================  ===================
-frozen  func   0.224 / 0.167        0.135 / 0.103        0.085 / 0.067
-frozen  shift  0.139 / 0.136        none                 0.058 / 0.057
-ECO     func   0.231 / 0.155        0.144 / 0.096        0.095 / 0.064
-ECO     shift  0.143 / 0.140        none                 0.060 / 0.059
-compact func   0.263 / 0.144        0.167 / 0.090        0.113 / 0.060
-compact shift  0.134 / 0.130        none                 0.056 / 0.054
-======  =====  ===================  ===================  ===================
+=======  =====  ===================  ===================  ===================
+Design   Mode   Slow                 Typical              Fast
+=======  =====  ===================  ===================  ===================
+frozen   func   0.224 / 0.167        0.135 / 0.103        0.085 / 0.067
+frozen   shift  0.139 / 0.136        none                 0.058 / 0.057
+ECO      func   0.231 / 0.155        0.144 / 0.096        0.095 / 0.064
+ECO      shift  0.143 / 0.140        none                 0.060 / 0.059
+compact  func   0.263 / 0.144        0.167 / 0.090        0.113 / 0.060
+compact  shift  0.134 / 0.130        none                 0.056 / 0.054
+=======  =====  ===================  ===================  ===================
 
 The compact derivative's largest difference without derates, 0.010 ns, is
 the late clock-to-output of ``rx_ready`` at the slow corner, which the model

@@ -2,9 +2,9 @@
 .. compact-signoff.rst : full passes and closure of the compact derivative
 .. -----------------------------------------------------------------------------
 
-==============================================
+===============================================
 Run record: compact derivative, sign-off passes
-==============================================
+===============================================
 
 Each run below took the compact derivative from synthesis to the GDS with
 ``make compact-gds`` (8 threads), and runs compact_r1, compact_r4, compact_r5

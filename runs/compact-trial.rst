@@ -19,17 +19,17 @@ Netlist and outline
 The netlist on the updated kit holds no banned cell and is 6.0% larger in
 area than that of release 1.0. The outline follows from it at 65.3%.
 
-===============================  ==================  ==================
-Figure                           Release 1.0         Compact derivative
-===============================  ==================  ==================
-Cells as synthesized             32,373              32,702
-Cell area as synthesized         483,959 um2         512,886 um2
-Cell area with scan flip-flops   551,033 um2         579,911 um2
-Core                             1,793.28 x 1,379.70 1,632.96 x 1,254.96
-Utilization at the floorplan     53.0%               65.4%
-Die area                         2,543,132 um2       2,112,092 um2
-Rows after the cuts              365                 219 (1.149 mm2)
-===============================  ==================  ==================
+===============================  ===================  ===================
+Figure                           Release 1.0          Compact derivative
+===============================  ===================  ===================
+Cells as synthesized             32,373               32,702
+Cell area as synthesized         483,959 um2          512,886 um2
+Cell area with scan flip-flops   551,033 um2          579,911 um2
+Core                             1,793.28 x 1,379.70  1,632.96 x 1,254.96
+Utilization at the floorplan     53.0%                65.4%
+Die area                         2,543,132 um2        2,112,092 um2
+Rows after the cuts              365                  219 (1.149 mm2)
+===============================  ===================  ===================
 
 A first target of 65.2% gave a die of 2,120,189 um2, over the goal by
 189 um2, because the core is rounded up to whole rows. The target was raised

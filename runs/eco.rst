@@ -2,9 +2,9 @@
 .. eco.rst : late kit update closed by ECO
 .. -----------------------------------------------------------------------------
 
-====================================
+=======================================
 Run record: ECO for the late kit update
-====================================
+=======================================
 
 The kit update (``make kit-update``) banned 7 cells, found by query of the
 Liberty: ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_nand2_1``,

@@ -2,9 +2,9 @@
 .. hold-correlation.rst : flow and sign-off hold at the fast corner
 .. -----------------------------------------------------------------------------
 
-=================================================
+===================================================
 Run record: hold correlation and repair after route
-=================================================
+===================================================
 
 The whole sign-off of the frozen layout (commit "Record the sign-off of the
 layout with setup repair at placement") gave hold +0.017 ns at the fast
