@@ -28,8 +28,17 @@ FUNC_SDC    := constraints/$(DESIGN).func.sdc
 SHIFT_SDC   := constraints/$(DESIGN).shift.sdc
 
 # A design on the updated kit depends on the kit's files through its stamp.
+# Settings that source another file name it in SETTINGS_BASE.
+SETTINGS_BASE ?=
 KIT_INPUTS  := $(if $(FLOW_KIT),$(KIT_STAMP) $(KIT_MAP))
-FLOW_COMMON := flow/setup.tcl $(SETTINGS) $(KIT_INPUTS)
+FLOW_COMMON := flow/setup.tcl $(SETTINGS_BASE) $(SETTINGS) $(KIT_INPUTS)
+
+# A faster grade gives its core period in ns, which both constraint files
+# read. Empty keeps their 8.695 ns.
+CORE_PERIOD_NS ?=
+ifneq ($(CORE_PERIOD_NS),)
+export CORE_PERIOD_NS
+endif
 
 export FLOW_RESULTS  := $(BUILD)
 export FLOW_THREADS  := $(THREADS)
@@ -81,7 +90,7 @@ all: gds check-floorplan
 define stamp
 $(BUILD)/stamps/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ cat $(2); echo '$(3)'; echo '$$(TOOL_VERSIONS)'; } | sha256sum > $$@.new
+	@{ cat $(2); echo '$(3)'; echo '$$(TOOL_VERSIONS)'; $(if $(CORE_PERIOD_NS),echo 'period $(CORE_PERIOD_NS)';) } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -150,7 +159,7 @@ place:     $(PLACE)
 # -----------------------------------------------------------------------------
 CLOCK_COMMON := $(FLOW_COMMON) flow/clock_report.tcl $(FUNC_SDC)
 GDS_COMMAND  := $(PYTHON_EXE) flow/gds.py --def $(FINAL) --gds $(GDS) --image $(LAYOUT_PNG)
-RC_COMMON    := flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/timing.tcl $(SETTINGS) \
+RC_COMMON    := flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/timing.tcl $(SETTINGS_BASE) $(SETTINGS) \
                 flow/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC) $(KIT_INPUTS)
 
 $(eval $(call stamp,cts,$(PLACE) flow/cts.tcl $(CLOCK_COMMON) $(SHIFT_SDC),$(LAYOUT)))
@@ -268,11 +277,19 @@ check-clocks: $(FINAL_RC)
 	$(PYTHON) scripts/check_clocks.py $(BUILD)/$(FINAL_STAGE)/clock_groups.rpt
 
 check-clocks-selftest:
+	@mkdir -p $(BUILD)/logs
 	@if $(PYTHON) scripts/check_clocks.py tests/cases/clock_groups_bad.rpt > $(BUILD)/logs/clocks_selftest.log; then \
 	    echo "check-clocks-selftest: the bad report passed"; exit 1; fi
 	@grep -q "FAIL  lead slow" $(BUILD)/logs/clocks_selftest.log && grep -q "FAIL  skew slow  registers" $(BUILD)/logs/clocks_selftest.log \
 	    || { echo "check-clocks-selftest: the bad report failed on other items"; exit 1; }
 	@echo "check-clocks-selftest: the bad report failed as it must"
+	@if $(PYTHON) scripts/check_clocks.py --capture-lead 0.40 0.70 0.15 0.35 tests/cases/clock_groups_capture_bad.rpt \
+	        > $(BUILD)/logs/clocks_capture_selftest.log; then \
+	    echo "check-clocks-selftest: the bad capture lead passed"; exit 1; fi
+	@grep -q "FAIL  lead slow  capture_rows" $(BUILD)/logs/clocks_capture_selftest.log && \
+	    grep -q "FAIL  lead fast  capture_rows" $(BUILD)/logs/clocks_capture_selftest.log \
+	    || { echo "check-clocks-selftest: the bad capture lead failed on other items"; exit 1; }
+	@echo "check-clocks-selftest: the bad capture lead failed as it must"
 
 # The first placement stage must stop on a constraint that names nothing and
 # on an output without a delay. It stops before global placement, in a

@@ -2,7 +2,12 @@
 # mpcp_dba.func.sdc : functional mode timing constraints
 # -----------------------------------------------------------------------------
 
+# The core period is 8.695 ns (115 MHz) unless CORE_PERIOD_NS gives the
+# period of a faster grade.
 set core_period   8.695
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+}
 set fabric_period 20.0
 
 # -----------------------------------------------------------------------------

@@ -4,6 +4,12 @@
 
 set shift_period 40.0
 
+# Functional core period, for the crossing bounds below
+set core_period 8.695
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+}
+
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
@@ -122,9 +128,9 @@ set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 # the configuration bridge carry nothing that is captured. Each crossing wire
 # keeps the functional bound of one core period, and no hold check applies
 # across the clocks.
-set_max_delay -ignore_clock_latency 8.695 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # The acknowledge, read data and core status go back the same way.
-set_max_delay -ignore_clock_latency 8.695 -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

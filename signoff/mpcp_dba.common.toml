@@ -1,19 +1,9 @@
 # -----------------------------------------------------------------------------
 # mpcp_dba.common.toml : sign-off settings shared by every mpcp_dba design
 # -----------------------------------------------------------------------------
-# The design description is named by each configuration, since revision B of
-# the compact derivative has its own.
-
-# -----------------------------------------------------------------------------
-# Modes
-# -----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/mpcp_dba.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/mpcp_dba.shift.sdc"]
+# The design description and the modes are named by each configuration,
+# since revision B of the compact derivative has its own description and the
+# 125 MHz grade its own core period.
 
 # -----------------------------------------------------------------------------
 # Macros
