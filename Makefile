@@ -272,9 +272,11 @@ check-spares-selftest: $(PLACE)
 	    --floorplan $(SCAN) --placed $(BUILD)/selftest/spares_bad.def,\
 	    spare_clusters spare_grid spare_clocks spare_flop_ties spare_ties spare_gate_enables)
 
-# Clock insertion and skew by sink group, from the routed design's report
+# Clock insertion and skew by sink group, from the routed design's report.
+# A design whose capture rows lead gives their range in CHECK_CLOCKS_OPTIONS.
+CHECK_CLOCKS_OPTIONS ?=
 check-clocks: $(FINAL_RC)
-	$(PYTHON) scripts/check_clocks.py $(BUILD)/$(FINAL_STAGE)/clock_groups.rpt
+	$(PYTHON) scripts/check_clocks.py $(CHECK_CLOCKS_OPTIONS) $(BUILD)/$(FINAL_STAGE)/clock_groups.rpt
 
 check-clocks-selftest:
 	@mkdir -p $(BUILD)/logs

@@ -90,6 +90,11 @@ proc report_clock_groups {file} {
         set lead [expr {$::clock_group_mean($corner,registers) - $::clock_group_mean($corner,sram_clock_pins)}]
         set ::clock_lead($corner) $lead
         puts $report [format "%-8s %-18s %6s %9s %9.3f" $corner sram_lead - - $lead]
+        if {[info exists ::clock_group_mean($corner,capture_rows)]} {
+            set lead [expr {$::clock_group_mean($corner,registers) - $::clock_group_mean($corner,capture_rows)}]
+            set ::capture_row_lead($corner) $lead
+            puts $report [format "%-8s %-18s %6s %9s %9.3f" $corner capture_lead - - $lead]
+        }
     }
     close $report
 }

@@ -66,6 +66,17 @@ set sram_root [inst_of [insert_buffer -buffer_cell $clock_root_cell -load_pins [
 place_on_row $root $center_x $center_y
 place_on_row $sram_root [expr {$center_x + 2 * $clock_gate_pitch}] $center_y
 
+# A design whose capture rows lead the register leaves gives their gate a
+# root of its own on the other side, built and timed like the SRAM branch.
+set capture_root ""
+if {[info exists clock_capture_lead]} {
+    set capture_x [expr {$center_x - 2 * $clock_gate_pitch}]
+    set capture_root [inst_of [insert_buffer -buffer_cell $clock_root_cell \
+        -load_pins [get_pins $clock_capture_gate/CLK] -buffer_name core_clk_capture_root \
+        -net_name core_clk_capture_root_net -location [list $capture_x $center_y]]]
+    place_on_row $capture_root $capture_x $center_y
+}
+
 # -----------------------------------------------------------------------------
 # Clock gates around the roots
 # -----------------------------------------------------------------------------
@@ -101,6 +112,9 @@ detailed_placement
 # the tree builder would balance the SRAM pins against the registers. The
 # spare clock gates, placed with the spare cells, keep their places.
 [$sram_root findITerm A] disconnect
+if {$capture_root ne ""} {
+    [$capture_root findITerm A] disconnect
+}
 
 # Where the settings give a clock slew and the tree's cells, the trees are
 # built to them in place of the libraries' pace and buffers.
@@ -122,26 +136,46 @@ clock_tree_synthesis {*}$tree_options
 set sram_net [[$sram_gate findITerm GCLK] getNet]
 clock_tree_synthesis -clk_nets [list [$sram_net getName]] -sink_clustering_size $clock_fanout
 
+# The capture rows' branch likewise, with the register trees' slew and cells
+if {$capture_root ne ""} {
+    [$capture_root findITerm A] connect [[$root findITerm A] getNet]
+    set capture_net [[[$block findInst $clock_capture_gate] findITerm GCLK] getNet]
+    clock_tree_synthesis -clk_nets [list [$capture_net getName]] {*}$tree_options
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # The SRAM pins must lead the register mean by clock_sram_lead at the slow
-# corner. A buffer ahead of the SRAM gate makes them later, one ahead of the
-# register root makes the registers later.
+# corner, and the capture rows by clock_capture_lead where the settings give
+# one. A buffer ahead of the SRAM gate or the capture root makes its branch
+# later, one ahead of the register root makes the registers later. The SRAM
+# lead is set first, since a register delay moves both.
 for {set round 0} {1} {incr round} {
     report_clock_groups $reports/clock_groups.rpt
     set lead $::clock_lead(slow)
-    puts [format "cts: SRAM lead %.3f ns at the slow corner" $lead]
-    if {abs($lead - $clock_sram_lead) <= $clock_lead_tolerance} break
-    if {$round == $clock_lead_rounds} {
-        error "cts: the SRAM lead is still $lead ns after $round buffers"
+    set capture_error 0.0
+    if {$capture_root ne ""} {
+        set capture_lead $::capture_row_lead(slow)
+        set capture_error [expr {$capture_lead - $clock_capture_lead}]
+        puts [format "cts: SRAM lead %.3f ns, capture lead %.3f ns at the slow corner" $lead $capture_lead]
+    } else {
+        puts [format "cts: SRAM lead %.3f ns at the slow corner" $lead]
     }
-    if {$lead > $clock_sram_lead} {
+    set sram_error [expr {$lead - $clock_sram_lead}]
+    if {abs($sram_error) <= $clock_lead_tolerance && abs($capture_error) <= $clock_lead_tolerance} break
+    if {$round == $clock_lead_rounds} {
+        error "cts: the SRAM lead is $lead ns and the capture error $capture_error ns after $round buffers"
+    }
+    if {$sram_error > $clock_lead_tolerance} {
         set load [$sram_root findITerm A]
         set name core_clk_sram_delay
-    } else {
+    } elseif {$sram_error < -$clock_lead_tolerance || $capture_error < -$clock_lead_tolerance} {
         set load [$root findITerm A]
         set name core_clk_register_delay
+    } else {
+        set load [$capture_root findITerm A]
+        set name core_clk_capture_delay
     }
     set box [[$load getInst] getBBox]
     insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \

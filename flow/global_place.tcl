@@ -59,6 +59,46 @@ foreach bterm [$block getBTerms] {
 # -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
+# -----------------------------------------------------------------------------
+# Partial blockages at macro corners
+# -----------------------------------------------------------------------------
+# Where wires from both sides of a macro row turn round its corners, the
+# cells there are held to a share of the area, so that their own wiring
+# leaves tracks for the wires passing. Each entry gives the macro, its
+# corner, the box's width and height outward from the corner in um, and the
+# percentage of the box that cells may fill.
+if {[info exists corner_density_boxes]} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {name corner width height percent} $corner_density_boxes {
+        set macro ""
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] && [string match $name.* [$inst getName]]} {
+                set macro $inst
+            }
+        }
+        if {$macro eq ""} {
+            error "global_place: no macro in $name for a corner box"
+        }
+        set box [$macro getBBox]
+        set width  [expr {round($width * $dbu)}]
+        set height [expr {round($height * $dbu)}]
+        switch $corner {
+            north_east { set area [list [expr {[$box xMax] - $width}] [$box yMax] [expr {[$box xMax] + $width}] [expr {[$box yMax] + $height}]] }
+            north_west { set area [list [expr {[$box xMin] - $width}] [$box yMax] [expr {[$box xMin] + $width}] [expr {[$box yMax] + $height}]] }
+            south_east { set area [list [expr {[$box xMax] - $width}] [expr {[$box yMin] - $height}] [expr {[$box xMax] + $width}] [$box yMin]] }
+            south_west { set area [list [expr {[$box xMin] - $width}] [expr {[$box yMin] - $height}] [expr {[$box xMin] + $width}] [$box yMin]] }
+            default    { error "global_place: unknown corner $corner" }
+        }
+        set core [$block getCoreArea]
+        set area [list [expr {max([lindex $area 0], [$core xMin])}] [expr {max([lindex $area 1], [$core yMin])}] \
+                       [expr {min([lindex $area 2], [$core xMax])}] [expr {min([lindex $area 3], [$core yMax])}]]
+        set blockage [odb::dbBlockage_create $block {*}$area]
+        $blockage setMaxDensity $percent
+        puts [format "global_place: %s %s corner held to %.0f%% over %.1f x %.1f um" $name $corner $percent \
+            [expr {([lindex $area 2] - [lindex $area 0]) / double($dbu)}] [expr {([lindex $area 3] - [lindex $area 1]) / double($dbu)}]]
+    }
+}
+
 global_placement -timing_driven -density $place_density
 
 # Timing-driven placement sizes the design as it goes, and on the compact

@@ -29,8 +29,8 @@ def read_report(path):
             words = line.split()
             if not words:
                 continue
-            # The lead row has no maximum or skew column.
-            if len(words) != len(header) and not (words[1:2] == ["sram_lead"] and len(words) == 5):
+            # The lead rows have no maximum or skew column.
+            if len(words) != len(header) and not (words[1:2] in (["sram_lead"], ["capture_lead"]) and len(words) == 5):
                 raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
             rows[(words[0], words[1])] = dict(zip(header, words))
     return rows
@@ -46,6 +46,8 @@ def number(row, key, where):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
+    parser.add_argument("--capture-lead", nargs=4, type=float, metavar=("SLOW_LOW", "SLOW_HIGH", "FAST_LOW", "FAST_HIGH"),
+                        help="range of the capture rows' lead on the registers at each corner, in ns")
     arguments = parser.parse_args()
 
     try:
@@ -69,6 +71,15 @@ def main():
             verdict = "PASS" if low <= lead <= high else "FAIL"
             failures += verdict == "FAIL"
             print(f"{verdict}  lead {corner:5s} sram_clock_pins   {lead:.3f} ns against {low:.2f} to {high:.2f}")
+            if arguments.capture_lead:
+                row = rows.get((corner, "capture_lead"))
+                if row is None:
+                    raise ValueError(f"{arguments.report}: no capture_lead at {corner}")
+                lead = number(row, "mean_ns", f"capture_lead at {corner}")
+                low, high = arguments.capture_lead[0:2] if corner == "slow" else arguments.capture_lead[2:4]
+                verdict = "PASS" if low <= lead <= high else "FAIL"
+                failures += verdict == "FAIL"
+                print(f"{verdict}  lead {corner:5s} capture_rows      {lead:.3f} ns against {low:.2f} to {high:.2f}")
     except (OSError, ValueError) as error:
         print(f"FAIL  {error}")
         return 1

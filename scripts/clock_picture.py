@@ -19,9 +19,10 @@ CLASSES = [
     ("unit",    "#1f77b4", "unit clock gates"),
     ("sram",    "#ff7f00", "SRAM branch"),
     ("spare",   "#e4007c", "spare clock gates"),
+    ("capture", "#d62728", "capture rows' subtree"),
 ]
 CLASS_COLOUR = {kind: colour for kind, colour, _ in CLASSES}
-WIRE_WIDTH = {"ungated": 1.0, "unit": 1.0, "sram": 2.0, "spare": 2.0}
+WIRE_WIDTH = {"ungated": 1.0, "unit": 1.0, "sram": 2.0, "spare": 2.0, "capture": 2.0}
 
 # One cool colour per unit gate, so that orange and magenta stay with the
 # SRAM branch and the spare gates.
@@ -105,7 +106,9 @@ def wire_segments(statement, units):
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-def gate_class(name):
+def gate_class(name, capture_gate=None):
+    if name == capture_gate:
+        return "capture"
     if name == "u_cg_sram.u_cell":
         return "sram"
     if re.fullmatch(r"u_cg_\w+\.u_cell", name):
@@ -261,6 +264,7 @@ def main():
     parser.add_argument("--macro-lef", nargs="+", required=True)
     parser.add_argument("--clocks", nargs="+", default=["core_clk", "fabric_clk"])
     parser.add_argument("--title", default="")
+    parser.add_argument("--capture-gate", help="clock gate whose subtree leads, drawn as a class of its own")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -283,12 +287,13 @@ def main():
 
     # gates and their colours
     gates = sorted({entry["gate"] for entry in tree.values() if entry["gate"]})
-    gate_kind = {gate: gate_class(gate) for gate in gates}
+    classes = [entry for entry in CLASSES if entry[0] != "capture" or arguments.capture_gate]
+    gate_kind = {gate: gate_class(gate, arguments.capture_gate) for gate in gates}
     unit_gates = [gate for gate in gates if gate_kind[gate] == "unit"]
     gate_colour = {gate: CLASS_COLOUR[gate_kind[gate]] for gate in gates}
     for index, gate in enumerate(unit_gates):
         gate_colour[gate] = UNIT_COLOURS[index % len(UNIT_COLOURS)]
-    order = [kind for kind, _, _ in CLASSES]
+    order = [kind for kind, _, _ in classes]
     gate_number = {gate: index + 1 for index, gate in
                    enumerate(sorted(gates, key=lambda gate: (order.index(gate_kind[gate]), gate)))}
     roots = root_buffers(tree, set(gates))
@@ -300,7 +305,7 @@ def main():
         return gate_colour[entry["gate"]] if entry["gate"] else CLASS_COLOUR["ungated"]
 
     # figures by class and by gate
-    figures = {kind: {"nets": 0, "length": 0.0, "sinks": 0, "gates": 0} for kind, _, _ in CLASSES}
+    figures = {kind: {"nets": 0, "length": 0.0, "sinks": 0, "gates": 0} for kind, _, _ in classes}
     by_gate = {gate: {"nets": 0, "length": 0.0, "sinks": 0} for gate in gates}
     for entry in tree.values():
         for total in [figures[entry["kind"]]] + ([by_gate[entry["gate"]]] if entry["gate"] else []):
@@ -353,7 +358,7 @@ def main():
     # straight from its driver to each load.
     def draw_wires(frame, clipped):
         drawn = []
-        for kind, _, _ in CLASSES:
+        for kind, _, _ in classes:
             width = WIRE_WIDTH[kind] * (1.5 if clipped else 1.0)
             edge = (width / 2 + 1.0) / frame.scale
             inner = (frame.box[0] + edge, frame.box[1] + edge, frame.box[2] - edge, frame.box[3] - edge)
@@ -404,7 +409,7 @@ def main():
 
     lines.append(text(side, y, "class: gates, nets, wire length, sinks", 12, weight="bold"))
     y += 22
-    for kind, colour, label in CLASSES:
+    for kind, colour, label in classes:
         total = figures[kind]
         lines.append(f'<rect x="{side}" y="{y - 8}" width="22" height="5" fill="{colour}"/>')
         lines.append(text(side + 30, y, label, 12))
@@ -467,7 +472,7 @@ def main():
 
     with open(arguments.output, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    for kind, _, label in CLASSES:
+    for kind, _, label in classes:
         total = figures[kind]
         print(f"clock_picture: {label:18} {total['gates']:3d} gates {total['nets']:5d} nets "
               f"{total['length']:10.1f} um {total['sinks']:6d} sinks")
