@@ -118,7 +118,9 @@ synth: $(NETLIST)
 # -----------------------------------------------------------------------------
 # Floorplan, scan swap, power grid, placement, stitching
 # -----------------------------------------------------------------------------
-$(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON),$(LAYOUT)))
+# A design that takes another's pins names that floorplan in FLOORPLAN_INPUTS.
+FLOORPLAN_INPUTS ?=
+$(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(FLOORPLAN_INPUTS),$(LAYOUT)))
 $(eval $(call stamp,scan,$(FLOORPLAN) flow/scan_swap.tcl $(FLOW_COMMON),$(LAYOUT)))
 $(eval $(call stamp,pdn,$(SCAN) flow/pdn.tcl $(FLOW_COMMON),$(LAYOUT)))
 $(eval $(call stamp,global,$(PDN) flow/global_place.tcl flow/spares.tcl $(FLOW_COMMON) $(FUNC_SDC),$(LAYOUT)))

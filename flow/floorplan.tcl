@@ -45,10 +45,16 @@ foreach library [$db getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_sites  [expr {round(sqrt($core_target * $core_aspect) / $site_width)}]
+# A design that shares another's die slot gives that core's size in sites
+# and rows.
+if {[info exists core_size]} {
+    lassign $core_size core_sites core_rows
+} else {
+    set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+    set core_sites  [expr {round(sqrt($core_target * $core_aspect) / $site_width)}]
+    set core_rows   [expr {round($core_sites * $site_width / $core_aspect / $row_height)}]
+}
 set core_width  [expr {$core_sites * $site_width}]
-set core_rows   [expr {round($core_width / $core_aspect / $row_height)}]
 set core_height [expr {$core_rows * $row_height}]
 
 set margin_x [expr {$core_margin_sites * $site_width}]
@@ -296,6 +302,32 @@ if {![info exists pin_ungrouped_edges]} {
     set pin_ungrouped_edges {}
 }
 
+# A design that shares another's die slot takes that design's pins from its
+# floorplan, each on its layer and at its place, in place of the pin placer.
+proc copy_pins {file} {
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units]
+            || ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+        error "floorplan: no units or pins in $file"
+    }
+    set copied 0
+    foreach entry [split $section ";"] {
+        set entry [string trim $entry]
+        if {$entry eq ""} continue
+        if {![regexp {^- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) \+ PLACED \( (-?\d+) (-?\d+) \) N$} \
+                [regsub -all {\s+} $entry " "] -> name layer x0 y0 x1 y1 x y]} {
+            error "floorplan: cannot read the pin '[string range $entry 0 60]' of $file"
+        }
+        set center [list [expr {($x + ($x0 + $x1) / 2.0) / $units}] [expr {($y + ($y0 + $y1) / 2.0) / $units}]]
+        set size   [list [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}]]
+        place_pin -pin_name $name -layer $layer -location $center -pin_size $size
+        incr copied
+    }
+    return $copied
+}
+
 set placed_ports {}
 foreach {edge bases} $pin_plan {
     set names [port_names $bases]
@@ -316,8 +348,16 @@ foreach port [get_ports *] {
 if {![info exists pin_min_distance_tracks]} {
     set pin_min_distance_tracks 3
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -min_distance $pin_min_distance_tracks -min_distance_in_tracks
+if {[info exists pin_source_def]} {
+    set copied [copy_pins $pin_source_def]
+    if {$copied != [llength [get_ports *]]} {
+        error "floorplan: $copied pins in $pin_source_def for [llength [get_ports *]] ports"
+    }
+    puts "floorplan: $copied pins copied from $pin_source_def"
+} else {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -min_distance $pin_min_distance_tracks -min_distance_in_tracks
+}
 
 # -----------------------------------------------------------------------------
 # Report and checkpoint

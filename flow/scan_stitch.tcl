@@ -138,6 +138,44 @@ proc place_first_stages {chain} {
     return $chain
 }
 
+# A chain's ends are port registers, which sign-off holds near the mean
+# clock arrival. Where the settings name gates whose flip-flops lead the
+# others (scan_end_free_gates), the nearest other flip-flop along the chain
+# moves to each end instead.
+proc leading {inst} {
+    if {![info exists ::scan_end_free_gates]} {
+        return 0
+    }
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    expr {$driver ne "NULL" && [[$driver getInst] getName] in $::scan_end_free_gates}
+}
+
+proc movable {chain index} {
+    set inst [lindex $chain $index]
+    expr {![leading $inst] && ![first_stage $inst] && !($index > 0 && [first_stage [lindex $chain $index-1]])}
+}
+
+proc plain_ends {chain} {
+    if {[leading [lindex $chain 0]]} {
+        for {set index 1} {$index < [llength $chain]} {incr index} {
+            if {[movable $chain $index]} break
+        }
+        set chain [linsert [lreplace $chain $index $index] 0 [lindex $chain $index]]
+    }
+    if {[leading [lindex $chain end]]} {
+        for {set index [expr {[llength $chain] - 2}]} {$index > 0} {incr index -1} {
+            if {[movable $chain $index]} break
+        }
+        set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+    }
+    foreach end {0 end} {
+        if {[leading [lindex $chain $end]]} {
+            error "scan_stitch: a leading flip-flop is left at an end of a chain"
+        }
+    }
+    return $chain
+}
+
 set chains {}
 foreach {clock count} $scan_chain_plan {
     if {![dict exists $flops_by_clock $clock]} {
@@ -149,7 +187,7 @@ foreach {clock count} $scan_chain_plan {
         set first [expr {$index * $total / $count}]
         set last  [expr {($index + 1) * $total / $count - 1}]
         set chain [lmap item [strip_order [lrange $items $first $last]] { lindex $item 0 }]
-        lappend chains [list $clock [place_first_stages $chain]]
+        lappend chains [list $clock [plain_ends [place_first_stages $chain]]]
     }
     dict unset flops_by_clock $clock
 }

@@ -184,15 +184,23 @@ def read_def(path):
             "step_x": int(step_x or 0) / units, "step_y": int(step_y or 0) / units,
         })
 
-    # Placement blockages. A soft or partial one is left unread, so that the
-    # items on blockages fail rather than count it as a keep-out.
+    # Placement blockages. A partial one is kept apart with its percentage,
+    # and a soft one is left unread, so that the items on blockages fail
+    # rather than count it as a keep-out.
     layout["blockages"] = []
+    layout["partial_blockages"] = []
     layout["unread_blockages"] = []
     section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
     if section:
         for entry in section.group(1).split(";"):
             entry = " ".join(entry.split())
             if not entry or entry.startswith("- LAYER "):
+                continue
+            partial = re.fullmatch(r"- PLACEMENT \+ PARTIAL ([0-9.]+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+            if partial:
+                x0, y0, x1, y1 = [int(v) / units for v in partial.groups()[1:]]
+                layout["partial_blockages"].append(((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)),
+                                                    float(partial.group(1))))
                 continue
             match = re.fullmatch(r"- PLACEMENT((?: RECT \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \))+)", entry)
             if not match:
@@ -1157,6 +1165,20 @@ def main():
                   f"{len(blocked)} cells over {len(blockages)} placement blockages"
                   + (f", first {blocked[0]}" if blocked else "")
                   + (f", {len(unread)} DEF statements not read" if unread else ""))
+
+    # Partial blockages at macro corners, one for each entry of the settings
+    boxes = words_of(settings.get("corner_density_boxes", []))
+    partial = placed["partial_blockages"]
+    if boxes or partial:
+        wanted = []
+        for index in range(0, len(boxes), 5):
+            macro, corner, width, height, percent = boxes[index:index + 5]
+            wanted.append(f"{macro} {corner} {float(percent):g}%")
+        found = sorted(percent for _, percent in partial)
+        listed = sorted(float(value) for value in boxes[4::5])
+        report.result("corner_boxes", len(boxes) % 5 == 0 and found == listed,
+                      f"{len(partial)} partial blockages at {', '.join(f'{value:g}%' for value in found) or 'none'} "
+                      f"against {len(wanted)} in the settings ({'; '.join(wanted) or 'none'})")
 
     # Rows and straps
     straps = {"POWER": [], "GROUND": []}
