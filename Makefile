@@ -346,6 +346,7 @@ include scripts/congestion.mk
 include scripts/views.mk
 include scripts/docs.mk
 include flow/compact.mk
+include flow/compact_125.mk
 include eco/revb/revb.mk
 include eco/revb/layout.mk
 
@@ -357,10 +358,10 @@ include eco/revb/layout.mk
 function:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The three designs, each with the whole sign-off of its routed layout and the
+# The five designs, each with the whole sign-off of its routed layout and the
 # project's own checks of what the sign-off command does not measure. make -k
 # runs them all.
-signoff: signoff-frozen signoff-eco signoff-compact signoff-compact-b
+signoff: signoff-frozen signoff-eco signoff-compact signoff-compact-b signoff-compact-125
 
 signoff-frozen: signoff-block check-floorplan check-clocks scan-sim xsim idle-power
 
@@ -386,7 +387,7 @@ check-eco-clocks: $(ECO_REPAIR_RC)
 	$(PYTHON) scripts/check_clocks.py $(ECO)/repair/clock_groups.rpt
 
 # The whole sign-off with the release bars of the sign-off command on the
-# three designs, where nothing may be open, and every own check.
+# five designs, where nothing may be open, and every own check.
 release:
 	$(MAKE) -k signoff SIGNOFF_FLAGS=--release
 
@@ -420,7 +421,9 @@ probes-selftest:
 ci: function probes probes-selftest place early check-floorplan check-floorplan-selftest check-constraints-selftest \
     check-clocks-selftest check-eco-selftest kit-update-selftest equiv \
     compact-place compact-early compact-check-floorplan compact-check-floorplan-selftest compact-equiv \
-    compact-b-ci check-docs check-docs-selftest
+    compact-b-ci compact-125-place compact-125-early compact-125-check-floorplan compact-125-check-floorplan-selftest \
+    compact-125-equiv \
+    check-docs check-docs-selftest
 
 # -----------------------------------------------------------------------------
 # Other

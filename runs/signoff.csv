@@ -39,6 +39,26 @@ mpcp_dba_compact,setup_slack_ns,0.20611
 mpcp_dba_compact,synth_cells,32696
 mpcp_dba_compact,timed_endpoints,21853
 mpcp_dba_compact,wire_length_um,2.90151e+06
+mpcp_dba_compact_125,bench_gate_interval_cycles,4
+mpcp_dba_compact_125,bench_idle_end_ns,324820
+mpcp_dba_compact_125,bench_idle_start_ns,4820
+mpcp_dba_compact_125,bench_report_interval_cycles,4
+mpcp_dba_compact_125,bench_report_to_gate_cycles,8
+mpcp_dba_compact_125,bench_sustained_end_ns,230508
+mpcp_dba_compact_125,bench_sustained_start_ns,134520
+mpcp_dba_compact_125,cell_area_um2,667260
+mpcp_dba_compact_125,core_area_um2,1.3518e+06
+mpcp_dba_compact_125,die_area_um2,2.11209e+06
+mpcp_dba_compact_125,excepted_endpoints,2570
+mpcp_dba_compact_125,exceptions,20
+mpcp_dba_compact_125,hold_slack_ns,0.108388
+mpcp_dba_compact_125,max_delays_ns,37
+mpcp_dba_compact_125,period_ns,8
+mpcp_dba_compact_125,power_mw,27.6216
+mpcp_dba_compact_125,setup_slack_ns,0.277931
+mpcp_dba_compact_125,synth_cells,33315
+mpcp_dba_compact_125,timed_endpoints,21855
+mpcp_dba_compact_125,wire_length_um,3.01603e+06
 mpcp_dba_compact_b,bench_gate_interval_cycles,4
 mpcp_dba_compact_b,bench_idle_end_ns,353132
 mpcp_dba_compact_b,bench_idle_start_ns,5300

@@ -118,7 +118,7 @@ def gate_class(name, capture_gate=None):
     raise ValueError(f"clock gate {name} is neither a unit, SRAM nor spare gate")
 
 
-def trace(ports, components, nets):
+def trace(ports, components, nets, capture_gate=None):
     pins = {name: connections(statement) for name, statement in nets.items()}
     net_of = {pin: name for name, connected in pins.items() for pin in connected}
 
@@ -144,7 +144,7 @@ def trace(ports, components, nets):
             outputs = [output for pattern, clock_pin, outputs in FOLLOW if pattern.match(master) and pin == clock_pin
                        for output in outputs if (instance, output) in net_of]
             if outputs:
-                next_kind, next_gate = (gate_class(instance), instance) if GATE.match(master) else (kind, gate)
+                next_kind, next_gate = (gate_class(instance, capture_gate), instance) if GATE.match(master) else (kind, gate)
                 for output in outputs:
                     queue.append((net_of[(instance, output)], (instance, output), next_kind, next_gate))
                     entry["next"].append((instance, net_of[(instance, output)]))
@@ -272,7 +272,7 @@ def main():
     if not any("+ USE CLOCK" in statement for statement in nets.values()):
         raise ValueError(f"no clock net (USE CLOCK) in {arguments.layout}")
     sizes = macro_sizes(arguments.macro_lef)
-    tree = trace(arguments.clocks, components, nets)
+    tree = trace(arguments.clocks, components, nets, arguments.capture_gate)
 
     # wiring
     unrouted = []
@@ -323,7 +323,8 @@ def main():
     picture_height = round(TITLE_HEIGHT + die_frame.height + CAPTION_HEIGHT)
     side = 10 + DRAWING_WIDTH + 18
     inset_width = SIDE_WIDTH - 30
-    inset_height = 230
+    # A fifth class lengthens the legend, so the inset gives way to it.
+    inset_height = 230 - 45 * (len(classes) - 4)
     xs = [components[gate][1] for gate in placed_gates]
     ys = [components[gate][2] for gate in placed_gates]
     span = max(max(xs) - min(xs), (max(ys) - min(ys)) * inset_width / inset_height) + 2 * INSET_MARGIN

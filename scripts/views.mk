@@ -81,6 +81,13 @@ COMPACT_CELL_LIBS  ?= $(COMPACT_KIT)/lib
 COMPACT_SETTINGS   ?= flow/settings_compact.tcl
 COMPACT_ARC_ALLOW  ?=
 
+# The 125 MHz grade: revision A's outline and pins, its own layout, and
+# constraints read at its own core period.
+COMPACT_125_FLOW_STAGE ?= build/compact_125/size
+COMPACT_125_GDS        ?= build/compact_125/gds/$(VIEWS_DESIGN).gds
+COMPACT_125_ARC_ALLOW  ?=
+COMPACT_125_PERIOD_NS  ?= 8.000
+
 # Revision B of the derivative: revision A's layout with the metal-only
 # change, read from its final stage (eco/revb/layout.mk).
 COMPACT_B_FLOW_STAGE ?= build/compact_b/final
@@ -95,6 +102,7 @@ FROZEN_TARGETS    ?= $(FROZEN_FLOW_STAGE)/$(VIEWS_DESIGN).def $(FROZEN_GDS)
 ECO_TARGETS       ?= $(if $(ECO_REPAIR),$(ECO_REPAIR) $(ECO_GDS))
 COMPACT_TARGETS   ?= compact-gds
 COMPACT_B_TARGETS ?= compact-b-layout
+COMPACT_125_TARGETS ?= compact-125-gds
 
 # -----------------------------------------------------------------------------
 # Kit views
@@ -129,11 +137,13 @@ views_libraries = $(foreach corner,$(VIEWS_CORNERS),$(corner) {$(call views_libs
 
 # Each step runs on VIEWS_THREADS threads, so the steps run one at a time.
 .NOTPARALLEL: views views-check views-frozen views-eco views-check-frozen views-check-eco \
-    views-compact views-check-compact views-compact_b views-check-compact_b views-check-revisions
+    views-compact views-check-compact views-compact_b views-check-compact_b views-check-revisions \
+    views-compact_125 views-check-compact_125 views-check-grade
 
-views: views-frozen views-eco views-compact views-compact_b
+views: views-frozen views-eco views-compact views-compact_b views-compact_125
 
-views-check: views-check-frozen views-check-eco views-check-compact views-check-compact_b views-check-revisions
+views-check: views-check-frozen views-check-eco views-check-compact views-check-compact_b views-check-revisions \
+    views-check-compact_125 views-check-grade
 
 # A metal-only change leaves the block's outline, pins and blockages as
 # they were: revision B's abstract must be revision A's, byte for byte.
@@ -142,6 +152,13 @@ views-check-revisions: views-compact views-compact_b
 	    diff $(VIEWS_BUILD)/compact/$(VIEWS_DESIGN).lef $(VIEWS_BUILD)/compact_b/$(VIEWS_DESIGN).lef | head -n 20; \
 	    echo "views-check-revisions: FAIL revision B's LEF differs from revision A's"; exit 1; }
 	@echo "views-check-revisions: revision B's LEF equals revision A's"
+
+# The grade takes the same die slot: its abstract must be revision A's.
+views-check-grade: views-compact views-compact_125
+	@cmp $(VIEWS_BUILD)/compact/$(VIEWS_DESIGN).lef $(VIEWS_BUILD)/compact_125/$(VIEWS_DESIGN).lef || { \
+	    diff $(VIEWS_BUILD)/compact/$(VIEWS_DESIGN).lef $(VIEWS_BUILD)/compact_125/$(VIEWS_DESIGN).lef | head -n 20; \
+	    echo "views-check-grade: FAIL the 125 MHz grade's LEF differs from revision A's"; exit 1; }
+	@echo "views-check-grade: the 125 MHz grade's LEF equals revision A's"
 
 FORCE:
 
@@ -180,8 +197,9 @@ VIEWS_SUPPLY_WARNING := port \(VDD\|VSS\|VDD!\|VSS!\|VDDARRAY!\) not found
 # constraints and the scripts, and is rewritten only when that hash changes.
 # A missing input stops the design's views with its name.
 # ABSTRACT is "blocked" for a design whose revisions share one abstract
-# (flow/views.tcl), else empty.
-# $(call views_design,DESIGN,STAGE,GDS,RULES,TECH_LEF,CELL_FOLDER,TARGETS,SETTINGS,ALLOW,ABSTRACT)
+# (flow/views.tcl), else empty. PERIOD is the core period in ns of a faster
+# grade, else empty.
+# $(call views_design,DESIGN,STAGE,GDS,RULES,TECH_LEF,CELL_FOLDER,TARGETS,SETTINGS,ALLOW,ABSTRACT,PERIOD)
 define views_design
 views_$(1)_cells  := $(6)
 views_$(1)_allow  := $(9)
@@ -194,7 +212,8 @@ views_$(1)_libs    = $$(call views_libraries,$$(views_$(1)_cells))
 views_$(1)_inputs  = $$(views_$(1)_odb) $$(views_$(1)_def) $(3) $(4) $$(views_$(1)_lefs) \
     $$(call views_all_libs,$$(views_$(1)_cells)) flow/views.tcl $(or $(8),flow/settings.tcl) \
     $$(foreach mode,$$(VIEWS_MODES),constraints/$$(VIEWS_DESIGN).$$(mode).sdc)
-views_$(1)_env     = $(if $(8),FLOW_SETTINGS=$(8),-u FLOW_SETTINGS) VIEWS_OUT=$$(views_$(1)_out) \
+views_$(1)_env     = $(if $(8),FLOW_SETTINGS=$(8),-u FLOW_SETTINGS) $(if $(strip $(11)),CORE_PERIOD_NS=$(strip $(11)),-u CORE_PERIOD_NS) \
+    VIEWS_OUT=$$(views_$(1)_out) \
     VIEWS_THREADS=$$(VIEWS_THREADS)
 views_$(1)_stamp  := $(VIEWS_BUILD)/stamps/$(1).sha
 
@@ -202,7 +221,7 @@ $$(views_$(1)_stamp): $(7) FORCE
 	@for file in $$(views_$(1)_inputs); do \
 	    test -f $$$$file || { echo "views-$(1): FAIL no $$$$file, an input of the $(1) views"; exit 1; }; done
 	@mkdir -p $$(@D)
-	@{ cat $$(views_$(1)_inputs); echo '$$(VIEWS_SPEF_CORNERS) $$(VIEWS_OPENROAD) $$(LAYOUT)'; \
+	@{ cat $$(views_$(1)_inputs); echo '$$(VIEWS_SPEF_CORNERS) $$(VIEWS_OPENROAD) $$(LAYOUT)$(if $(strip $(11)), period $(strip $(11)))'; \
 	    echo '$$(TOOL_VERSIONS)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "views-$(1): inputs changed"; fi
 
@@ -330,6 +349,9 @@ $(eval $(call views_design,compact,$(COMPACT_FLOW_STAGE),$(COMPACT_GDS),$(COMPAC
     $(COMPACT_CELL_LIBS),$(COMPACT_TARGETS),$(COMPACT_SETTINGS),$(COMPACT_ARC_ALLOW),blocked))
 $(eval $(call views_design,compact_b,$(COMPACT_B_FLOW_STAGE),$(COMPACT_B_GDS),$(COMPACT_RULES),$(COMPACT_TECH_LEF),\
     $(COMPACT_CELL_LIBS),$(COMPACT_B_TARGETS),$(COMPACT_SETTINGS),$(COMPACT_B_ARC_ALLOW),blocked))
+$(eval $(call views_design,compact_125,$(COMPACT_125_FLOW_STAGE),$(COMPACT_125_GDS),$(COMPACT_RULES),$(COMPACT_TECH_LEF),\
+    $(COMPACT_CELL_LIBS),$(COMPACT_125_TARGETS),flow/settings_compact_125.tcl,$(COMPACT_125_ARC_ALLOW),blocked,\
+    $(COMPACT_125_PERIOD_NS)))
 
 # -----------------------------------------------------------------------------
 # Self-test
