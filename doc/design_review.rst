@@ -484,3 +484,80 @@ layout runs.
      - The spare-gate items of the floorplan check (``spare_gates``,
        ``spare_gate_enables``: cells present, held, within 20 um of their
        gate) and its self-test case ``spares_bad``
+
+The 125 MHz grade of the compact derivative (specification, section 18) was
+reviewed in the same way, from revision A's records at 115 MHz, before its
+layout runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-29
+     - The failing read paths start at the capture rows, which the register
+       leaves clock (run compact_r5's worst, ``u_sla.rdata[6]`` to
+       ``u_poll_sched.window[12]``, +0.161 ns at 8.695 ns, is -0.534 ns at
+       8.000 ns), so no SRAM clock lies on them. The ``u_queue_rpt``
+       write-back loop gains only from a smaller lead on that macro, which
+       fast-corner hold bounds at about 0.36 ns against 0.408 ns now: 0.13
+       to 0.16 ns at the slow corner, so the loop stays near -0.36 ns.
+     - serious
+     - The capture rows' subtree gets a root of its own and leads the
+       register leaves by 0.5 ns at the slow corner, taken from the
+       SRAM-to-capture arc; the SRAM leads stay; the hold paths from the
+       capture rows are repaired at the fast corner. The specification
+       gives the lead's range at both corners.
+     - The grade's clock check (capture lead 0.40 to 0.70 ns slow, 0.15 to
+       0.35 ns fast, and its self-test case), its sign-off setup and hold,
+       and the listing by class before and after (runs/grade-125.rst)
+   * - DR-30
+     - Run compact_a7's 24.37 mW scaled to 125 MHz is 26.49 mW, so a goal of
+       26.96 mW leaves 0.47 mW; giving back the 0.3 ns of register latency
+       that the 1.3 tree cost undoes its 0.86 mW saving, 0.93 mW at 125 MHz,
+       and 26.49 + 0.93 = 27.42 mW fails the goal before any cell grows.
+     - serious
+     - The ``power_mw`` goal is 27.9 mW: the scaled power, the tree's cost
+       and 0.5 mW for larger cells. Each measure states its power cost with
+       its expected gain.
+     - The sign-off's ``power_mw`` goal in the grade's configuration, and
+       the power split of the grade (runs/grade-125.rst)
+   * - DR-31
+     - A path across two unit gates shares only about 0.28 ns of tree; at
+       2.53 ns of mean register latency, 5% OCV on 2.25 ns of unshared tree
+       on each side costs 0.225 ns. A path of 7.20 ns of clock-to-output and
+       logic and 0.10 ns of setup fits a budget of 7.34 ns, yet its slack is
+       8.000 - 0.26 - 1.05 x 7.20 - 0.225 - 0.10 = -0.145 ns.
+     - medium
+     - The stage budget is 7.52 ns of derated path, about 7.16 ns at
+       nominal delay, and the expected gains are derived from it.
+     - The listing by class at 8.000 ns and the grade's sign-off setup
+   * - DR-32
+     - If the ``reg_ctrl`` gate, compact_a7's worst gating check at 8.000 ns,
+       moves down into its unit's subtree while the spare gates of its bands
+       stay at the roots, a later fix that gives a spare gate that enable
+       meets the check that failed at the root, plus a branch of several
+       hundred um back to the root, against the 250 um that the 0.30 ns stop
+       allows for.
+     - medium
+     - Each spare gate stands at the tree level of the unit gates of its
+       band, beside the moved gate of the unit with the most flip-flops in
+       its band, where a gate moves.
+     - The spare-gate items of the floorplan check, and the gating checks
+       and clock arrivals of the unit and spare gates in the grade's listing
+   * - DR-33
+     - Revision B's proof found no relation between the registers in four
+       jobs of 900 to 1,800 s when one ``cfg_regs`` gate of the reference
+       faced three gates on one enable in the final netlist; cloning the
+       ``reg_ctrl`` gate into one gate per region gives the same shape, and
+       the grade's final-netlist proof fails the same way.
+     - medium
+     - A gate is moved in preference to cloning; a cloned gate gets
+       revision B's proof (a twin check of every clone on the final DEF, and
+       the proof on a copy whose registers take the first clone's output).
+     - The grade's final-netlist equivalence proof (``make
+       compact-125-equiv-final``)

@@ -1396,3 +1396,227 @@ output at the slow corner, and can resize nothing (design review, DR-27).
 The 0.02 ns above it covers the rerouting of the changed nets. A path that
 the repair left under 0.30 ns and that sizes cannot lift stays where it was:
 the stage makes nothing smaller on it.
+
+18 Faster grade of the compact derivative
+=========================================
+
+18.1 Purpose and targets
+------------------------
+
+The 125 MHz grade is revision A of the compact derivative closed at a core
+clock of 8.000 ns on the updated kit, with revision A's function, outline,
+pins and macro places, so that one die slot takes either grade. It is a
+design of its own, ``mpcp_dba_compact_125``, built in ``build/compact_125``
+(``flow/compact_125.mk``). The RTL and the testbench are those of release
+1.3 with ``RESERVED_WINDOWS`` = 12, and no RTL change is made for the grade.
+The netlist is synthesized afresh for 8.000 ns. Level, clock, mode and port
+names are unchanged. Both constraint files take the core period from
+``CORE_PERIOD_NS``, which only the grade's flow and sign-off configuration
+set, so the four released designs keep 8.695 ns.
+
+The targets of the grade are listed below against revision A at 115 MHz.
+
+==========================================  =============================  ==================================
+Figure                                      Revision A (run compact_a7)    Grade
+==========================================  =============================  ==================================
+core clock, functional mode                 8.695 ns                       8.000 ns, uncertainty 0.26 ns
+                                                                           setup and 0.05 ns hold, 5% OCV
+fabric clock, scan shift                    20 ns, 40 ns                   unchanged
+port budgets                                specification, in ns           unchanged in ns
+setup and hold, both corners and modes      met                            met
+REPORT and GATE interval, latency           4, 4 and 8 cycles              unchanged: 32 ns, 32 ns, 64 ns
+outline, pins, macro places                 2,112,092 um2, 1.3:1           unchanged, LEF equal to
+                                                                           revision A's
+spares                                      28 clusters, 5 spare gates     unchanged in kind and place rules
+sign-off ``power_mw`` at the workload       24.37 mW                       at most 27.9 mW
+idle power as a share of full load          10.36%                         at most 15%
+static IR drop, banned cells, hold buffers  met                            3% share, none, under 8%
+gcell edges over capacity                   7                              fewer than 10, each named
+==========================================  =============================  ==================================
+
+The power goal is run compact_a7's 24.37 mW scaled by 125/115 to 26.49 mW,
+plus 0.93 mW for a register tree of release 1.2's latency (the 0.86 mW that
+the tree of release 1.3 saved, at 125 MHz) and 0.5 mW for larger cells:
+27.92 mW, taken as 27.9 mW (design review, DR-30).
+
+18.2 Starting point by path class
+---------------------------------
+
+Before any new layout, the sized layout of run compact_a7 was timed with the
+8.000 ns clock and the flow's extraction, which is the sign-off's
+(``make compact-125-listing``, ``scripts/path_classes.tcl``). Each failing
+endpoint is put in the class of its worst path. The classes and their counts
+at the slow corner are listed below.
+
+================================  =====  ==========  ==========  ==============================================
+Class                             Count  Worst ns    TNS ns      Worst path
+================================  =====  ==========  ==========  ==============================================
+gating checks of the unit gates   3      -0.406      -0.913      ``u_mem_sched.phase[1]`` to ``u_cg_sram``
+SRAM inputs                       33     -0.489      -9.083      ``u_cfg_regs.base_len_10g[1]`` to
+                                                                 ``u_queue_rpt`` ``A_DIN[12]``
+capture rows to logic             33     -0.311      -4.158      ``u_sla.rdata[30]`` to
+                                                                 ``u_report_sizer.s1_grant_sum[12]``
+allocator and reserved windows    127    -0.388      -19.620     ``u_grant_alloc.next_free[28]`` to
+                                                                 ``u_resv_windows.room_before_q[0]``
+ports                             6      -0.324      -1.434      ``rx_valid`` to ``u_rx_ingest.payload[32]``
+other register paths              16     -0.360      -2.595      ``now[7]`` to ``u_poll_sched.elapsed[31]``
+all                               218    -0.489      -37.803
+================================  =====  ==========  ==========  ==============================================
+
+The failing gating checks are those of ``u_cg_sram`` (-0.406 ns),
+``u_cg_reg_ctrl`` (-0.317 ns) and ``u_cg_rx_ingest`` (-0.190 ns). The
+``u_queue_rpt`` write-back loop (+0.359 ns at 8.695 ns, -0.336 ns at
+8.000 ns) has its endpoints in the SRAM input class, where a path from
+``u_cfg_regs`` is worse. The SRAM-to-capture arc is not the 2 ns that a
+read access of 6.75 ns at the slow corner and the SRAM lead suggest: the
+worst, ``u_reg_state`` ``A_DOUT[0]`` to its capture row, had 0.040 ns,
+because a 0.40 pF route from the pin edge left a slew of 1.25 ns.
+
+Revision A's worst path at 115 MHz, +0.206 ns, is the SRAM input path at the
+head of this listing. It runs from a configuration register through the
+sizer's overhead sum into the write data of ``u_queue_rpt``, which is clocked
+1.1 ns before the registers, and most of its delay is in cells that sizes
+alone could not shorten further, so the sizing stage left it under its
+0.30 ns stop. A netlist synthesized for a shorter clock restructures that
+sum, which only a new synthesis and layout of revision A would bring.
+
+18.3 Stage budget
+-----------------
+
+A register-to-register path across two unit gates shares about 0.28 ns of
+tree, and 5% OCV on the 2.25 ns of unshared tree on each side costs about
+0.225 ns. A stage therefore has 8.000 - 0.26 - 0.225 = 7.52 ns of derated
+path, about 7.16 ns at nominal delay, at run compact_a7's mean register
+latency of 2.53 ns (design review, DR-31).
+
+18.4 Measures and their expected gains
+--------------------------------------
+
+The first three measures were derived from the listing before the layout
+runs; the placement measures were derived from the global routes of the
+first attempts (runs/grade-125.rst).
+
+Synthesis for 8.000 ns. Synthesis at 8.695 ns met its own estimate with
+0.001 ns to spare, so the logic classes (allocator, other register paths,
+ports, SRAM inputs and the three gating checks, 185 endpoints down to
+-0.489 ns) need about 0.7 ns of logic that the repairs cannot find by sizes
+alone. The netlist for 8.000 ns meets its estimate with 0.03 ns and has
+33,321 cells and 518,595 um2 of standard cells, against 32,702 and
+512,886 um2: 1.1% more area, about 0.1 mW.
+
+Capture lead. The capture rows' gate ``u_cg_capture`` gets its own root
+beside the register root, its subtree is built with the register trees'
+settings, and buffers ahead of the SRAM root, the capture root or the
+register root set both leads at the slow corner. A lead of 0.5 ns gives the
+capture-row class (33 endpoints, -0.311 ns) and the ``u_queue_rpt``
+write-back loop (-0.336 ns) 0.5 ns less 5% OCV, about +0.16 ns each,
+and takes 0.5 ns from the SRAM-to-capture arc. The hold paths from the
+capture rows into the sizer, the poll scheduler and the SRAM inputs lose the
+fast corner's lead, about 0.2 ns, and take hold buffers; the expected cost is
+a few hundred sg13g2_buf_2, under 0.2 mW and under 1% of the area.
+
+Register tree. The leaf slew and the buffer sizes are chosen from the clock
+groups of the routed attempts. With the tree of release 1.3 (0.18 ns,
+sg13g2_buf_2 and sg13g2_buf_4) the poll scheduler's leaves in the receive
+channel arrived 0.33 ns after the earliest registers once routed, over the
+0.30 ns that the clock check allows. A slew of 0.15 ns at the slow corner
+with sg13g2_buf_8 among the tree's cells gives a shorter subtree under each
+unit gate, which adds its gain to every gating check, and keeps the skew to
+about 0.18 ns. Its power cost is at most the 0.93 mW that the goal allows for
+the tree. The register latency itself is set by the SRAM lead: the SRAM
+branch's own latency plus the 1.0 ns lead, so the register root takes delay
+buffers whatever the tree.
+
+Gate moves. A unit gate is moved down its subtree only where its gating
+check at the root needs it. After synthesis for 8.000 ns every check at the
+root met it: ``u_cg_reg_ctrl``'s was +0.32 ns in the first layouts and
++0.353 ns in the grade's, at or above the 0.30 ns that a metal-only fix
+needs, so no gate is moved (table in 18.6) and the
+equivalence proof of the final netlist keeps one gate for each enable
+(design review, DR-33).
+
+Roots and corners. The roots' cluster stands 48 um further east than revision
+A's, at (1008, 495) um, with the unit gates at a pitch of 19.2 um in place of
+9.6 um, so that the mouth of the channel north-east of ``u_sla`` keeps its
+tracks for the wires round the corner; the spare clusters keep 64 um clear of
+it. Cells at five macro corners of the middle pair (north-east and
+north-west of ``u_sla``, north-east, north-west and south-west of
+``u_reg_state``) are held to 40% of partial blockages, 40 um or 60 um on a
+side (``corner_density_boxes``). Neither costs power beyond a few
+micrometres of wire.
+
+Die slot. The floorplan would size the core from the netlist's area, and
+the grade's larger netlist gave a die of 2,123,262 um2, over the 2,120,000
+um2 of the specification and not revision A's. The grade takes revision A's
+core of 3,402 sites by 332 rows (``core_size``) and copies each of its 433
+pins from revision A's floorplan, layer and place (``pin_source_def``), so
+the outline, the pins and the macro places are revision A's and its LEF
+equals revision A's.
+
+Chain ends. A scan chain's first and last flip-flops are port registers,
+which the sign-off holds within 0.5 ns of the mean clock arrival. The
+stitching by place started and ended six chains on capture rows, 0.52 ns
+early. The stitching moves the nearest other flip-flop of the chain to each
+end where the end is a capture row (``scan_end_free_gates``).
+
+Sizes. The repair after routing takes setup to 0.1 ns and the sizing stage
+lifts paths toward 0.30 ns by sizes and makes cells smaller only above it,
+as on revision A.
+
+18.5 Capture lead
+-----------------
+
+The capture rows are the 320 flip-flops behind ``u_cg_capture``, which take
+the read data of the six SRAMs. They lead the mean of the register leaves by
+0.5 ns at the slow corner, within 0.05 ns when the tree is built. The clock
+check (``make compact-125-check-clocks``) holds the lead of the routed and
+sized layout to the range below. The lower bound keeps most of the gain of
+the capture-row class; the upper bound keeps the SRAM-to-capture arc, which
+has about 1 ns at 8.000 ns after the lead less the route from the pin edge,
+and bounds the hold buffers behind the capture rows.
+
+=========  =========  ============
+Corner     Nominal    Range
+=========  =========  ============
+slow       0.50 ns    0.40 to 0.70 ns
+fast       0.22 ns    0.15 to 0.35 ns
+=========  =========  ============
+
+The SRAM leads of section 15 stay: 1.0 ns at the slow corner, 0.90 to
+1.20 ns, and 0.35 to 0.60 ns at the fast corner.
+
+18.6 Clock gates
+----------------
+
+The gating checks of the 13 unit gates at the slow corner are listed below,
+before (run compact_a7's layout at 8.000 ns) and after (run compact_g7, the
+grade), with the clock arrival of each gate in the grade. No gate is moved,
+so no level of a unit's subtree is left ungated and no idle power is spent
+on it.
+
+=============================  ==========  ==========  ============
+Gate                           Before ns   After ns    Clock ns
+=============================  ==========  ==========  ============
+``u_cg_reg_ctrl``              -0.317      +0.353      1.112
+``u_cg_sram``                  -0.406      +0.360      0.548
+``u_cg_mem_sched``             +0.139      +0.364      1.538
+``u_cg_rx_ingest``             -0.190      +0.384      1.247
+``u_cg_grant_merge``           +0.374      +1.293      1.401
+``u_cg_report_sizer``          +1.796      +1.487      1.222
+``u_cg_resv_windows``          +1.761      +1.805      1.112
+``u_cg_capture``               +1.305      +1.935      0.530
+``u_cg_poll_sched``            +2.563      +2.096      1.385
+``u_cg_cfg_regs``              +1.250      +2.530      1.112
+``u_cg_gate_build``            +2.576      +2.622      1.349
+``u_cg_grant_alloc``           +1.837      +3.083      1.219
+``u_cg_cfg_cdc``               +1.972      +3.562      1.558
+=============================  ==========  ==========  ============
+
+The five spare gates stay with the unit gates at the roots, at the tree level
+of the unit gates of their bands, two rows above the roots' row. Their
+enables are tied, so they have no check of their own; their clocks arrive at
+0.56 ns (``spare_cg_fab``) and 1.52 to 1.75 ns (the four ``core_clk``
+gates), no earlier than the unit gates beside them (1.11 to 1.56 ns). A later fix that gives a
+spare gate a unit's enable therefore meets that unit's check at the root or
+a better one, less the enable's new branch of a few tens of micrometres
+inside the cluster (design review, DR-32).

@@ -407,6 +407,116 @@ fix and the figures before and after.
      - 0
      - 608,058 / 641,810 / 652,092 / 652,092
      - release-1.3.rst
+   * - compact_g1
+     - grade, synthesis for 8.000 ns, stopped at global route
+     - 0.000 (+0.380)
+     - 0.000
+     - +0.293
+     - +0.100
+     - 14
+     - --
+     - 657,188
+     - grade-125.rst
+   * - compact_g1x
+     - compact_g1 with the overflow limit raised, sized
+     - 0.000 (+0.099)
+     - 0.000
+     - +0.316
+     - +0.119
+     - 16
+     - --
+     - 660,204
+     - grade-125.rst
+   * - compact_g2
+     - roots 48 um east, sized, register skew 0.327 ns
+     - 0.000 (+0.238)
+     - 0.000
+     - +0.326
+     - +0.113
+     - 10
+     - --
+     - 662,171
+     - grade-125.rst
+   * - compact_g2r
+     - routability-driven placement, global route
+     - --
+     - --
+     - --
+     - --
+     - 19
+     - --
+     - 661,383
+     - grade-125.rst
+   * - compact_g3
+     - gate pitch, capture lead, 0.15 ns tree, sized
+     - 0.000 (+0.295)
+     - 0.000
+     - +0.351
+     - +0.114
+     - 18
+     - --
+     - 668,574
+     - grade-125.rst
+   * - compact_g4
+     - corner blockages, sized, sign-off FAIL (port skew, die area)
+     - 0.000 (+0.260)
+     - 0.000
+     - +0.316
+     - +0.109
+     - 8
+     - 0
+     - 666,536
+     - grade-125.rst
+   * - compact_g4t
+     - compact_g4 with the 1.3 tree, repaired, skew 0.326 ns
+     - 0.000 (+0.095)
+     - 0.000
+     - +0.351
+     - +0.120
+     - 6
+     - --
+     - 674,765
+     - grade-125.rst
+   * - compact_g5
+     - chain ends off the capture rows, sized
+     - 0.000 (+0.319)
+     - 0.000
+     - +0.306
+     - +0.108
+     - 10
+     - --
+     - 668,625
+     - grade-125.rst
+   * - compact_g5r
+     - setup left to the route repair, global route
+     - --
+     - --
+     - --
+     - --
+     - 13
+     - --
+     - --
+     - grade-125.rst
+   * - compact_g6
+     - revision A's core size, global route, 5 threads
+     - --
+     - --
+     - +0.268
+     - +0.094
+     - 5
+     - --
+     - 670,726
+     - grade-125.rst
+   * - compact_g7
+     - revision A's core and pins, GDS and sign-off, PASS
+     - 0.000 (+0.278)
+     - 0.000
+     - +0.339
+     - +0.108
+     - 5
+     - 0
+     - 667,260
+     - grade-125.rst
 
 WNS is the worst negative slack, 0.000 when every path meets timing. The
 worst slack itself is given in parentheses. The place-repair row was entered
@@ -423,3 +533,9 @@ Runs compact_b1 to compact_b3 have no global route of their own: their
 branches were routed in a scratch session on revision A's layout
 (runs/revision-b.rst). Run compact_a2x ran with 4 threads in a folder of its
 own; every other compact run used 8.
+
+The compact_g rows are the 125 MHz grade's, timed with its 8.000 ns clock.
+Their overflow is that of the last global route of the stage. Runs
+compact_g1x to compact_g5r ran with 7 or 8 threads in folders of their own,
+and compact_g6 with 5; compact_g1 and compact_g7 ran in the grade's folder
+with 8. Run compact_g7 is the grade of release 1.4.
