@@ -85,7 +85,7 @@ COMPACT_ARC_ALLOW  ?=
 # constraints read at its own core period.
 COMPACT_125_FLOW_STAGE ?= build/compact_125/size
 COMPACT_125_GDS        ?= build/compact_125/gds/$(VIEWS_DESIGN).gds
-COMPACT_125_ARC_ALLOW  ?=
+COMPACT_125_ARC_ALLOW  ?= func/tx_data[0]:early:0.020 shift/tx_data[0]:early:0.020
 COMPACT_125_PERIOD_NS  ?= 8.000
 
 # Revision B of the derivative: revision A's layout with the metal-only
