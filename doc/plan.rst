@@ -1479,6 +1479,12 @@ sizer's overhead sum into the write data of ``u_queue_rpt``, which is clocked
 alone could not shorten further, so the sizing stage left it under its
 0.30 ns stop. A netlist synthesized for a shorter clock restructures that
 sum, which only a new synthesis and layout of revision A would bring.
+Revision A's 7 gcell edges above capacity (11 in one run) stand at the
+north-east corner of ``u_sla`` and the north mouth of the channel between
+the middle pair, where the wires round the corners meet the cells beside
+them and, north-east of ``u_sla``, the enable and clock nets of the roots'
+cluster; the grade's partial blockages and the move of the cluster
+(section 18.4) answer both.
 
 18.3 Stage budget
 -----------------

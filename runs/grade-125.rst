@@ -47,6 +47,13 @@ route with a slew of 1.25 ns. The SRAM read access at the slow corner is
 6.75 ns, so a capture lead of 0.5 ns leaves that arc about 1 ns less its
 route.
 
+What of this would lift revision A, which is not laid out again: its worst
+path gains only from a netlist synthesized for a shorter clock, and its 7
+gcell edges above capacity stand at the same macro corners as the grade's
+first runs with revision A's settings (14 to 19 edges), which the partial
+blockages at the corners and the move of the roots' cluster brought to 5 in
+run compact_g7.
+
 Attempts
 ========
 

@@ -24,81 +24,83 @@ that it uses:
 
 ![Changed nets of revision B](doc/revb_changes.png)
 
-## Status: Release 1.3
+## Status: Release 1.4
 
-Release 1.3 recovers power on both revisions of the compact derivative
-(specification, section 17; runs/power-recovery.rst): the spare flip-flops
-stand behind five spare clock gates, the register trees are built of
-sg13g2_buf_2 and sg13g2_buf_4 to a slew of 0.18 ns, and a sizing stage after
-routing makes cells smaller down to 0.30 ns of setup slack. Revision B is
-made again on the new base by the same metal-only change, with its two new
-flip-flops clocked by spare gates on the enable of the `cfg_regs` clock
-gate. Release 1.3 is the commit "Record release 1.3 from one clean-checkout
-make release" (section Releases below). Each of its four designs gives
-**SIGNOFF PASS** with the release bars of the sign-off command, with the
-`record` check and every own check passing, in one `make release` (`make -k
-signoff` with the release bars) from a clean checkout of commit "List the
-sizing stage, the final-netlist proof, the power split and the touched-net
-slack in the tools' steps" with an empty build folder, in 92 min 41 s
-(runs/release-1.3.rst). Between that commit and the release only documents
-and the views' timing check changed. The designs are:
+Release 1.4 adds a faster grade of the compact derivative,
+`mpcp_dba_compact_125` (specification, section 18; runs/grade-125.rst):
+revision A's RTL synthesized for a 125 MHz core clock (8.000 ns) and laid out
+in revision A's die slot, with its outline, pins and macro places and a LEF
+equal to revision A's, so that one die slot takes either grade. Its measures
+are partial placement blockages at five corners of the middle pair, the
+roots' cluster moved east and spread, the capture rows clocked 0.5 ns ahead
+of the registers, a register tree of 0.15 ns slew with sg13g2_buf_8, and
+scan chains that end off the capture rows; no unit clock gate had to move.
+Both constraint files take the core period from `CORE_PERIOD_NS`, which only
+the grade sets. Release 1.4 is the commit "Record release 1.4 from one
+clean-checkout make release" (section Releases below). The designs are:
 
 - the frozen design of release 1.0 (`signoff/mpcp_dba.toml`),
 - the same design after the ECO for the late kit update
   (`signoff/mpcp_dba_eco.toml`),
-- revision A of the compact derivative, laid out anew with the power
-  measures (`signoff/mpcp_dba_compact.toml`); release 1.2's revision A stays
-  buildable from its release commit,
+- revision A of the compact derivative with the power measures of release
+  1.3 (`signoff/mpcp_dba_compact.toml`),
 - revision B of the compact derivative, revision A changed on five metal
   masks (`signoff/mpcp_dba_compact_b.toml`), whose RTL and testbench are
-  patches in `eco/revb` applied to copies.
+  patches in `eco/revb` applied to copies,
+- the 125 MHz grade of the compact derivative
+  (`signoff/mpcp_dba_compact_125.toml`, design description
+  `designs/mpcp_dba_compact_125.json`).
 
-The frozen and post-ECO designs build and sign off exactly as released in
-1.0: the sign-off's `record` check holds their figures to runs/signoff.csv.
-`rtl/` and `tb/` are those of release 1.0, and `eco/revb/rtl.patch` and
-`eco/revb/tb.patch` those of release 1.2. The figures of the first two
-columns come from the runs full_r1 (commit "Time routed stages with the
-sign-off extraction and repair hold after routing") and eco_r2 (commit
-"Close the kit update by ECO on the frozen routed database") of release 1.0,
-those of revision A from run compact_a7 (commit "Time the spare flip-flops
-of the derivative as if their gates were open") and those of revision B from
-run compact_b3 (commit "Make revision B again on the sized base, with its
-spare gates on the cfg_regs enable"); the power run's figures of the first
-two columns are those of the release run.
+The four designs of release 1.3 build and sign off exactly as released: the
+sign-off's `record` check holds their figures to runs/signoff.csv, and
+revision A rebuilt with the flow of release 1.4 gives a DEF identical to run
+compact_a7's. `rtl/` and `tb/` are those of release 1.0, and
+`eco/revb/rtl.patch` and `eco/revb/tb.patch` those of release 1.2. The
+figures of the first two columns come from the runs full_r1 (commit "Time
+routed stages with the sign-off extraction and repair hold after routing")
+and eco_r2 (commit "Close the kit update by ECO on the frozen routed
+database") of release 1.0, those of revision A from run compact_a7 (commit
+"Time the spare flip-flops of the derivative as if their gates were open"),
+those of revision B from run compact_b3 (commit "Make revision B again on
+the sized base, with its spare gates on the cfg_regs enable") and those of
+the grade from run compact_g7 (commit "Add the 125 MHz grade of the compact
+derivative, mpcp_dba_compact_125"); the power run's figures of the first two
+columns are those of the release 1.3 run.
 
-| Target (specification) | Limit | Frozen | Post-ECO | Compact, revision A | Compact, revision B | Run |
-|---|---|---|---|---|---|---|
-| Cells at `RESERVED_WINDOWS` = 12 | about 31,000 | 31,006 logic cells (32,367 in all) | same netlist | 31,179 logic cells (32,696 in all), 588 spare cells and 5 spare clock gates | revision A's cells | runs/rtl-freeze.rst, runs/compact-trial.rst, runs/revision-a.rst |
-| REPORT acceptance interval | at most 4 cycles | 4.00 | 4.00 | 4.00 | 4.00 | bench `workload` |
-| GATE interval | at most 4 cycles | 4.00 | 4.00 | 4.00 | 4.00 | bench `workload` |
-| REPORT to GATE latency | at most 10 cycles | 8 | 8 | 8 | 8 | bench `latency` |
-| Setup, slow corner, 115 MHz, 5% OCV | slack at least 0 | +0.786 ns | +0.365 ns | +0.206 ns | +0.206 ns | sign-off |
-| Hold, fast / slow corner | slack at least 0 | +0.110 / +0.366 ns | +0.113 / +0.365 ns | +0.122 / +0.351 ns | +0.121 / +0.351 ns | sign-off |
-| Scan shift, 25 MHz, setup / hold | slack at least 0 | +6.971 / +0.110 ns | +6.957 / +0.113 ns | +6.783 / +0.122 ns | +6.746 / +0.121 ns | sign-off |
-| Static IR drop, VDD / VSS | at most 3% | 0.075% / 0.055% | 0.077% / 0.058% | 0.49% / 0.21% | 0.49% / 0.21% | sign-off |
-| DRC (with the kit's extra rules once), LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off, runs/extra-drc.rst |
-| Die area | at most 2,543,200 um2 (compact: 2,120,000) | 2,543,132 um2 | 2,543,132 um2 | 2,112,092 um2 | 2,112,092 um2 | sign-off |
-| Starting utilization, aspect ratio | 53% (compact: about 65%), 1.3:1 | 53.0%, 1.30:1 | unchanged outline | 65.4%, 1.30:1 | unchanged outline | `make check-floorplan`, `make compact-check-floorplan` |
-| Spare cells | about 1.5% of cell area, every cell within about 180 um | -- | -- | 28 clusters, 9,855.8 um2 (1.55%), 161.0 um; 5 spare clock gates | 19 of 588 used, 2 of 5 spare gates | `make compact-check-floorplan`, runs/revision-b.rst |
-| Masks changed from revision A | Metal1 to Metal3, Via1, Via2 | -- | -- | -- | 37 nets on Metal1 to Metal3; base layers and Via3 to TopMetal2 unchanged | sign-off `frozen` |
-| Workload standard-cell power (compact: at least 10% below runs compact_a1 and compact_b1, 21.696 and 21.697 mW) | -- | 19.537 mW | 20.042 mW | 19.201 mW (-11.5%) | 19.383 mW (-10.7%) | `make idle-power` |
-| Idle standard-cell power (compact: at least 22% below runs compact_a1 and compact_b1, 3.016 and 3.017 mW) | -- | 1.990 mW | 2.055 mW | 1.989 mW (-34.1%) | 1.990 mW (-34.0%) | `make idle-power` |
-| Idle power as a share of full load | at most 15% | 10.18% | 10.25% | 10.36% | 10.26% | `make idle-power` |
-| Sign-off workload power, goal (compact) | at most 24.80 mW | 24.8 mW | 25.3 mW | 24.37 mW (clock 4.87 mW) | 24.55 mW (clock 4.98 mW) | sign-off `power_mw` |
-| Line and branch coverage | at least 90% | 99.85%, 99.27% | 99.85%, 99.27% | 99.85%, 99.27% | 99.85%, 99.27% | sign-off |
-| Mutants caught, all and control | 85%, 70% | 90%, 70% | 90%, 70% | 90%, 70% | 90%, 70% | sign-off |
-| SRAM clock lead, slow / fast | about 1.0 / 0.45 ns | 1.128 / 0.473 ns | 1.144 / 0.478 ns | 1.113 / 0.408 ns | 1.113 / 0.408 ns | `make check-clocks` |
-| Scan chains | 8, shifted bit for bit | 8 pass | 8 pass | 8 pass | 8 pass, with the two used spare flip-flops | `make scan-sim` |
-| No control output unknown after reset | none | pass | pass | pass | pass | `make xsim` |
-| Banned cells | none after the ECO, none in the compact netlist | 13,823 (before the ECO) | 0 | 0 | 0 | `make check-eco`, `make compact-check-cells`, `make compact-b-check-cells` |
-| Hold buffers | under 8% of cell area | 0.12% (81 cells) | 0.18% (129 cells) | 1.08% (778 cells) | 1.08% (778 cells) | `make check-eco`, `make compact-check-cells`, `make compact-b-check-cells` |
-| Equivalence of the layout netlist with the RTL | proved | placed netlist | -- | placed and final (sized) netlist | final netlist against revision B's RTL, the new flip-flops clocked from the `cfg_regs` gate on the proof's copy, its spare gates checked as twins of that gate | `make equiv`, `make compact-equiv`, `make compact-equiv-final`, `make compact-b-equiv` (with `revb-gate-twins`) |
-| Worst setup slack through revision B's touched nets, slow corner | room for a metal-only fix (DR-27) | -- | -- | -- | +1.713 ns | `make compact-b-touched-slack` |
-| Outline, pins and macros through the ECO | unchanged | -- | unchanged | -- | unchanged | sign-off `frozen`, `make check-eco` |
+| Target (specification) | Limit | Frozen | Post-ECO | Compact, revision A | Compact, revision B | Compact, 125 MHz grade | Run |
+|---|---|---|---|---|---|---|---|
+| Cells at `RESERVED_WINDOWS` = 12 | about 31,000 | 31,006 logic cells (32,367 in all) | same netlist | 31,179 logic cells (32,696 in all), 588 spare cells and 5 spare clock gates | revision A's cells | 31,900 logic cells (33,315 in all), 588 spare cells and 5 spare clock gates | runs/rtl-freeze.rst, runs/compact-trial.rst, runs/revision-a.rst, runs/grade-125.rst |
+| REPORT acceptance interval | at most 4 cycles | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 (32 ns) | bench `workload` |
+| GATE interval | at most 4 cycles | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 (32 ns) | bench `workload` |
+| REPORT to GATE latency | at most 10 cycles | 8 | 8 | 8 | 8 | 8 (64 ns) | bench `latency` |
+| Setup, slow corner, 115 MHz (grade: 125 MHz), 5% OCV | slack at least 0 | +0.786 ns | +0.365 ns | +0.206 ns | +0.206 ns | +0.278 ns at 125 MHz | sign-off |
+| Hold, fast / slow corner | slack at least 0 | +0.110 / +0.366 ns | +0.113 / +0.365 ns | +0.122 / +0.351 ns | +0.121 / +0.351 ns | +0.108 / +0.339 ns | sign-off |
+| Scan shift, 25 MHz, setup / hold | slack at least 0 | +6.971 / +0.110 ns | +6.957 / +0.113 ns | +6.783 / +0.122 ns | +6.746 / +0.121 ns | +6.065 / +0.108 ns | sign-off |
+| Static IR drop, VDD / VSS | at most 3% | 0.075% / 0.055% | 0.077% / 0.058% | 0.49% / 0.21% | 0.49% / 0.21% | 0.75% / 0.15% | sign-off |
+| DRC (with the kit's extra rules once), LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off, runs/extra-drc.rst |
+| Die area | at most 2,543,200 um2 (compact: 2,120,000) | 2,543,132 um2 | 2,543,132 um2 | 2,112,092 um2 | 2,112,092 um2 | 2,112,092 um2, revision A's outline | sign-off |
+| Starting utilization, aspect ratio | 53% (compact: about 65%), 1.3:1 | 53.0%, 1.30:1 | unchanged outline | 65.4%, 1.30:1 | unchanged outline | 65.7% in revision A's core, 1.30:1 | `make check-floorplan`, `make compact-check-floorplan`, `make compact-125-check-floorplan` |
+| Spare cells | about 1.5% of cell area, every cell within about 180 um | -- | -- | 28 clusters, 9,855.8 um2 (1.55%), 161.0 um; 5 spare clock gates | 19 of 588 used, 2 of 5 spare gates | 28 clusters, 9,855.8 um2 (1.55%), 158.7 um; 5 spare clock gates | `make compact-check-floorplan`, runs/revision-b.rst, `make compact-125-check-floorplan` |
+| Masks changed from revision A | Metal1 to Metal3, Via1, Via2 | -- | -- | -- | 37 nets on Metal1 to Metal3; base layers and Via3 to TopMetal2 unchanged | -- | sign-off `frozen` |
+| Workload standard-cell power (compact: at least 10% below runs compact_a1 and compact_b1, 21.696 and 21.697 mW) | -- | 19.537 mW | 20.042 mW | 19.201 mW (-11.5%) | 19.383 mW (-10.7%) | 21.993 mW at 125 MHz | `make idle-power` |
+| Idle standard-cell power (compact: at least 22% below runs compact_a1 and compact_b1, 3.016 and 3.017 mW) | -- | 1.990 mW | 2.055 mW | 1.989 mW (-34.1%) | 1.990 mW (-34.0%) | 2.363 mW at 125 MHz | `make idle-power` |
+| Idle power as a share of full load | at most 15% | 10.18% | 10.25% | 10.36% | 10.26% | 10.75% | `make idle-power` |
+| Sign-off workload power, goal (compact) | at most 24.80 mW | 24.8 mW | 25.3 mW | 24.37 mW (clock 4.87 mW) | 24.55 mW (clock 4.98 mW) | 27.62 mW (clock 6.43 mW), goal at most 27.9 mW | sign-off `power_mw` |
+| Line and branch coverage | at least 90% | 99.85%, 99.27% | 99.85%, 99.27% | 99.85%, 99.27% | 99.85%, 99.27% | 99.85%, 99.27% | sign-off |
+| Mutants caught, all and control | 85%, 70% | 90%, 70% | 90%, 70% | 90%, 70% | 90%, 70% | 90%, 70% | sign-off |
+| SRAM clock lead, slow / fast | about 1.0 / 0.45 ns | 1.128 / 0.473 ns | 1.144 / 0.478 ns | 1.113 / 0.408 ns | 1.113 / 0.408 ns | 1.077 / 0.417 ns; capture rows 0.536 / 0.223 ns (0.40 to 0.70 / 0.15 to 0.35 ns) | `make check-clocks`, `make compact-125-check-clocks` |
+| Scan chains | 8, shifted bit for bit | 8 pass | 8 pass | 8 pass | 8 pass, with the two used spare flip-flops | 8 pass | `make scan-sim` |
+| No control output unknown after reset | none | pass | pass | pass | pass | pass | `make xsim` |
+| Banned cells | none after the ECO, none in the compact netlist | 13,823 (before the ECO) | 0 | 0 | 0 | 0 | `make check-eco`, `make compact-check-cells`, `make compact-b-check-cells`, `make compact-125-check-cells` |
+| Hold buffers | under 8% of cell area | 0.12% (81 cells) | 0.18% (129 cells) | 1.08% (778 cells) | 1.08% (778 cells) | 1.62% (1,195 cells) | `make check-eco`, `make compact-check-cells`, `make compact-b-check-cells`, `make compact-125-check-cells` |
+| Equivalence of the layout netlist with the RTL | proved | placed netlist | -- | placed and final (sized) netlist | final netlist against revision B's RTL, the new flip-flops clocked from the `cfg_regs` gate on the proof's copy, its spare gates checked as twins of that gate | placed and final (sized) netlist | `make equiv`, `make compact-equiv`, `make compact-equiv-final`, `make compact-b-equiv` (with `revb-gate-twins`), `make compact-125-equiv`, `make compact-125-equiv-final` |
+| Worst setup slack through revision B's touched nets, slow corner | room for a metal-only fix (DR-27) | -- | -- | -- | +1.713 ns | -- | `make compact-b-touched-slack` |
+| Outline, pins and macros through the ECO | unchanged | -- | unchanged | -- | unchanged | revision A's; LEF equal to revision A's | sign-off `frozen`, `make check-eco`, `make views-check-grade` |
 
 The IR drop is fed at the block's own supply pins on TopMetal2 and is the
 block's share of the chip's drop. Every power target of the derivative is
-met on both revisions, and nothing is open: signoff/pending is not needed.
+met on both revisions, every target and goal of the 125 MHz grade is met,
+and nothing is open: signoff/pending is not needed.
 
 The kit's extra DRC rules (862 rules) were run once on each GDS with no
 marker, for the derivative on those of release 1.3 too (runs/extra-drc.rst).
@@ -107,7 +109,10 @@ What differs between the revisions, for the chip: `ID` reads 0x4D50_0100 on
 revision A and 0x4D50_0101 on revision B, and only revision B has bit 6
 REG_COMPLETED in `IRQ_STATUS` and `IRQ_ENABLE` (interface specification,
 section 8.4). Both have the same outline, pins and abstract view (`make
-views-check-revisions` finds the LEFs equal).
+views-check-revisions` finds the LEFs equal). The 125 MHz grade has revision
+A's function and registers, so its `ID` also reads 0x4D50_0100: software
+cannot tell the grades apart, and the chip must record which grade it
+carries. Its LEF equals revision A's (`make views-check-grade`).
 
 Weaknesses found and kept: the north-east corner of the compact derivative's
 middle pair is its most crowded place, with 7 gcell edges above their
@@ -133,7 +138,16 @@ paths that do not switch and cost 300 hold buffers; a detour of one clock
 net after the tree stage can move the SRAM clock spread by 0.1 ns, which
 only the routed report shows (runs/revision-a.rst); in revision B the other
 spare flip-flops of the two bands run with the `cfg_regs` clock, which
-costs 0.18 mW at the workload against revision A.
+costs 0.18 mW at the workload against revision A. Of the 125 MHz grade
+(runs/grade-125.rst): revision A's worst path is a write path into
+`u_queue_rpt` through the sizer's overhead sum that sizes could not lift,
+which only a new synthesis for a shorter clock shortens; the gcell edges
+above capacity moved between 4 and 19 with small changes of the layout, so
+the grade's 5 hold for its own layout; the capture lead costs 417 hold
+buffers more than revision A, and the grade's worst path, from a capture row
+into the sizer, carries one; the sharper register tree takes about 0.2 mW
+more than the power goal allowed for it; its static drop on VDD, 0.75%, is
+the derivative's highest, at the north-west corner of `u_reg_state`.
 
 ## Releases
 
@@ -147,11 +161,12 @@ unique in the history. This was run in a fresh clone for releases 1.0 to 1.2
 (runs/release-1.3.rst).
 
 | Release | Commit title | Designs | Record |
-|---|---|---|---|
+|---|---|---|---|---|
 | 1.0 | Record release 1.0: release bars and a clean-checkout make signoff pass on both designs | frozen, post-ECO | runs/release.rst |
 | 1.1 | Record release 1.1 from one clean-checkout make release | frozen, post-ECO, compact derivative without spares | runs/release-1.1.rst |
 | 1.2 | Record release 1.2 from one clean-checkout make release | frozen, post-ECO, compact revisions A and B with spare cells | runs/release-1.2.rst |
 | 1.3 | Record release 1.3 from one clean-checkout make release | frozen, post-ECO, compact revisions A and B with power recovery | runs/release-1.3.rst |
+| 1.4 | Record release 1.4 from one clean-checkout make release | frozen, post-ECO, compact revisions A and B, 125 MHz grade of the compact derivative | runs/release-1.4.rst |
 
 ## Tools
 
@@ -159,26 +174,28 @@ The sign-off command `signoff` of this machine is a required tool: only its
 verdict SIGNOFF PASS signs the block off. `signoff/mpcp_dba.toml` configures
 it for the frozen design, `signoff/mpcp_dba_eco.toml` for the post-ECO
 design, `signoff/mpcp_dba_compact.toml` for revision A of the compact
-derivative and `signoff/mpcp_dba_compact_b.toml` for its revision B, all on
-the locked limits. Synthesis, place and route, simulation and equivalence use the
+derivative, `signoff/mpcp_dba_compact_b.toml` for its revision B and
+`signoff/mpcp_dba_compact_125.toml` for its 125 MHz grade, all on the locked
+limits. Synthesis, place and route, simulation and equivalence use the
 tools named in `tools/README.rst`, which also gives their versions and which
 tool runs each step. Yosys, OpenROAD (extraction of the routed stages, views,
 congestion maps), OpenSTA, Verilator and KLayout serve the rest, and
 ImageMagick writes the congestion and unit pictures.
 
-`make signoff` rebuilds the four designs from synthesis and runs their
+`make signoff` rebuilds the five designs from synthesis and runs their
 sign-off configurations, then the project's own checks of what the command
 does not measure: the floorplan and scan plan, clock insertion and skew by
 group, the scan shift simulation, a four-state simulation with no unknown
 control output after reset, the idle power ratio and, for the ECO and the
-compact derivative, the banned cells and the hold-buffer share, and for the
-ECO and revision B the macros' places. For revision B it also proves the
+compact derivative and its grade, the banned cells and the hold-buffer
+share, for the grade the capture lead, and for the ECO and revision B the
+macros' places. For revision B it also proves the
 final netlist equal to revision B's RTL and runs the self-tests of the
 change stages. `make -k signoff` runs them all, and `make release` runs it
-with the release bars. `make views` writes the hand-off views of the four
+with the release bars. `make views` writes the hand-off views of the five
 designs (GDS, LEF, Liberty of both modes, netlists, SPEF, SDC) and `make
 views-check` reads them back, compares the models with the full designs and
-compares revision B's LEF with revision A's.
+compares revision B's LEF and the grade's with revision A's.
 
 The compact derivative of release 1.1, without spare cells, and release
 1.2's revisions A and B are built from their release commits (section
@@ -195,30 +212,33 @@ release 1.3 (runs/power-recovery.rst).
 This runs the sign-off function checks on the sources (locked limits, design
 description, all testbench runs, coverage, mutants), the testbench with the
 probes bound into the RTL and their mutant self-test, and for the frozen
-design and revision A of the compact derivative the flow through placement
-with its constraint, macro and supply checks (revision A's with its spare
-cells), the early sign-off run on the placed design, the floorplan and scan
-check with the spare-cell items and their self-test, and the equivalence
-proof of the placed netlist against the RTL. For revision B it applies the
-patches and runs the sign-off's `design` and `bench` checks on its
-configuration. The self-tests of the floorplan, constraint, clock, ECO and
-kit update checks run on bad inputs. A clean clone of commit "Note that
-a fresh clone finds release 1.3 by its title" ran the CI entry point
-(`.ci/run`, which calls it) in 10 min 59 s on an otherwise idle machine, and
-one of commit "Specify the power recovery of the compact derivative and
-review it (DR-26 to DR-28)" in 13 min 44 s while a sign-off run and an
-equivalence search shared it, under the 20 minutes that CI aims at, so
-nothing moved out of it. Revision B's layout, which needs revision A's
-routed layout, runs in `make signoff`.
+design, revision A of the compact derivative and its 125 MHz grade the flow
+through placement with its constraint, macro and supply checks (the
+derivative's with its spare cells, the grade's with its 8.000 ns clock), the
+early sign-off run on the placed design, the floorplan and scan check with
+the spare-cell items, the grade's corner blockages and their self-tests,
+and the equivalence proof of the placed netlist against the RTL. For
+revision B it applies the patches and runs the sign-off's `design` and
+`bench` checks on its configuration. Every document under `doc/` and
+`runs/` must build with docutils without a warning (`make check-docs`). The
+self-tests of the floorplan, constraint, clock (with the capture lead),
+document, ECO and kit update checks run on bad inputs. A clean clone of
+commit "Specify the 125 MHz grade and review it (DR-29 to DR-33), with its
+run record" ran the CI entry point (`.ci/run`, which calls it) in 12 min
+55 s while the grade's view checks shared the machine, under the 20 minutes
+that CI aims at, so nothing moved out of it. Revision B's layout, which
+needs revision A's routed layout, and the grade's layout run in `make
+signoff`.
 
 ## Layout of the repository
 
 | Path | Content |
-|---|---|
+|---|---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model, self-checking testbench and probes |
 | `model/` | Murphi models of registration and of the frame pipeline (`make model`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
+| `designs/` | design description of the 125 MHz grade |
 | `flow/` | Tcl flow, one script per stage, and the settings of each design |
 | `eco/` | kit update script and ECO stages (`make kit-update`, `make eco`); `eco/revb/` revision B's patches, change list and stages (`make compact-b-layout`) |
 | `tools/` | tool commands, synthesis script and versions |
@@ -230,6 +250,7 @@ routed layout, runs in `make signoff`.
 
 `make` rebuilds the frozen design from synthesis to the GDS in `build/`,
 `make eco` the post-ECO design from it, `make compact-gds` revision A of the
-compact derivative in `build/compact`, and `make compact-b-layout` revision B
-from revision A's routed layout in `build/compact_b`; each stage is redone when the content of its
+compact derivative in `build/compact`, `make compact-b-layout` revision B
+from revision A's routed layout in `build/compact_b`, and `make
+compact-125-gds` the 125 MHz grade in `build/compact_125`; each stage is redone when the content of its
 inputs changes. Run one make at a time on a build folder.
