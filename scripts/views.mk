@@ -212,8 +212,8 @@ views_$(1)_libs    = $$(call views_libraries,$$(views_$(1)_cells))
 views_$(1)_inputs  = $$(views_$(1)_odb) $$(views_$(1)_def) $(3) $(4) $$(views_$(1)_lefs) \
     $$(call views_all_libs,$$(views_$(1)_cells)) flow/views.tcl $(or $(8),flow/settings.tcl) \
     $$(foreach mode,$$(VIEWS_MODES),constraints/$$(VIEWS_DESIGN).$$(mode).sdc)
-views_$(1)_env     = $(if $(8),FLOW_SETTINGS=$(8),-u FLOW_SETTINGS) $(if $(strip $(11)),CORE_PERIOD_NS=$(strip $(11)),-u CORE_PERIOD_NS) \
-    VIEWS_OUT=$$(views_$(1)_out) \
+views_$(1)_env     = $(if $(8),,-u FLOW_SETTINGS) $(if $(strip $(11)),,-u CORE_PERIOD_NS) \
+    $(if $(8),FLOW_SETTINGS=$(8)) $(if $(strip $(11)),CORE_PERIOD_NS=$(strip $(11))) VIEWS_OUT=$$(views_$(1)_out) \
     VIEWS_THREADS=$$(VIEWS_THREADS)
 views_$(1)_stamp  := $(VIEWS_BUILD)/stamps/$(1).sha
 
