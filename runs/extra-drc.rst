@@ -30,11 +30,14 @@ drc_extra_compact           revision A of the derivative          862          0
                             (run compact_a7)
 drc_extra_compact_b         revision B of the derivative          862          0         21.9 min
                             (run compact_b3)
+drc_extra_compact_125       125 MHz grade of the derivative       862          0         23.5 min
+                            (run compact_g7)
 ==========================  ====================================  ===========  ========  ==========
 
 The rows of revisions A and B come from ``make drc-extra-compact`` and ``make
 drc-extra-compact-b`` of releases 1.2 (runs compact_a1 and compact_b1) and
-1.3 (runs compact_a7 and compact_b3), each run while a sign-off or the
+1.3 (runs compact_a7 and compact_b3), and the grade's from ``make
+drc-extra-compact-125`` of release 1.4, each run while a sign-off or the
 release run shared the machine. The routine runs check 590 rules, so the
 extra rules add 272. Their six parts
 took 10 to 45 minutes each, in parallel, while other runs shared the machine.
