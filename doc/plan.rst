@@ -1556,8 +1556,11 @@ the grade's larger netlist gave a die of 2,123,262 um2, over the 2,120,000
 um2 of the specification and not revision A's. The grade takes revision A's
 core of 3,402 sites by 332 rows (``core_size``) and copies each of its 433
 pins from revision A's floorplan, layer and place (``pin_source_def``), so
-the outline, the pins and the macro places are revision A's and its LEF
-equals revision A's.
+the outline, the pins and the macro places are revision A's, and so are
+the LEF's outline, pins and obstructions. The LEF's antenna figures of each
+pin (the metal, cut and gate area behind it) follow the grade's own wiring
+and differ from revision A's, so the target of a LEF equal to revision A's
+is met in its geometry only.
 
 Chain ends. A scan chain's first and last flip-flops are port registers,
 which the sign-off holds within 0.5 ns of the mean clock arrival. The

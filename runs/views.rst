@@ -352,3 +352,46 @@ Each entry gives revision A, then revision B; with OCV the entry is the
 largest of setup and hold. The frozen design stayed at 0.096 ns without
 derates at slow (the allowed ``tx_ready`` setup check) and the post-ECO
 design at 0.005 ns.
+
+Release 1.4
+===========
+
+``make views-check`` (8 threads) wrote and read the views of all five
+designs again in the working build, the grade's from run compact_g7's sized
+stage (``build/compact_125/size``), with its constraints read at the 8.000 ns
+core period. Every reader check passed on all five, and revision B's LEF
+equals revision A's. The largest differences of the models from the full
+designs, in ns, were:
+
+===========  =====  ======  ==========  ==========  ==========
+Design       Mode   OCV     Slow        Typical     Fast
+===========  =====  ======  ==========  ==========  ==========
+frozen       func   no      0.096       0.061       0.039
+post-ECO     func   no      0.005       0.003       0.003
+A, B         func   no      0.007       0.006       0.004
+A, B         func   yes     0.274       0.194       0.124
+grade        func   no      0.016       0.002       0.002
+grade        func   yes     0.235       0.146       0.096
+grade        shift  no      0.016       none        0.002
+grade        shift  yes     0.146       none        0.059
+===========  =====  ======  ==========  ==========  ==========
+
+The grade's slow models, in both modes, give ``tx_data[0]`` an early
+clock-to-output of 3.806 ns against the full design's 3.822 ns, 0.016 ns
+earlier, which is on the safe side for the chip's hold check.
+``COMPACT_125_ARC_ALLOW`` lets that one arc stand up to 0.020 ns in that
+direction; its cause was not traced. Every other arc of the grade is within
+0.010 ns without derates.
+
+``make views-check-grade`` compares the grade's LEF with revision A's. The
+outline, the pins and the obstructions are equal line for line; 3,585 of the
+pins' antenna lines differ (2,737 in revision A's LEF, 2,816 in the grade's),
+because they give the metal, cut and gate area that each layout's own wiring
+puts behind a pin. The check fails on them, and the item stands open in
+``signoff/pending``. Fed the frozen design's LEF in place of the grade's,
+the check failed at the geometry step, as it must.
+
+A first run of the views stopped at the abstract of revision A: ``env``
+took the ``-u`` that unsets the period after an assignment for a command.
+The unset variables now come first (commit "Put the views' unset variables
+ahead of the set ones, so that env reads them as options").

@@ -153,11 +153,23 @@ views-check-revisions: views-compact views-compact_b
 	    echo "views-check-revisions: FAIL revision B's LEF differs from revision A's"; exit 1; }
 	@echo "views-check-revisions: revision B's LEF equals revision A's"
 
-# The grade takes the same die slot: its abstract must be revision A's.
+# The grade takes the same die slot: its abstract must be revision A's. The
+# outline, pins and obstructions are compared first, then the pins' antenna
+# figures, which follow each layout's own wiring behind the pins.
+views_grade_lefs := $(VIEWS_BUILD)/compact/$(VIEWS_DESIGN).lef $(VIEWS_BUILD)/compact_125/$(VIEWS_DESIGN).lef
+
 views-check-grade: views-compact views-compact_125
-	@cmp $(VIEWS_BUILD)/compact/$(VIEWS_DESIGN).lef $(VIEWS_BUILD)/compact_125/$(VIEWS_DESIGN).lef || { \
-	    diff $(VIEWS_BUILD)/compact/$(VIEWS_DESIGN).lef $(VIEWS_BUILD)/compact_125/$(VIEWS_DESIGN).lef | head -n 20; \
-	    echo "views-check-grade: FAIL the 125 MHz grade's LEF differs from revision A's"; exit 1; }
+	@mkdir -p $(VIEWS_BUILD)/compact_125/check
+	@grep -v ANTENNA $(word 1,$(views_grade_lefs)) > $(VIEWS_BUILD)/compact_125/check/lef_a_geometry.txt
+	@grep -v ANTENNA $(word 2,$(views_grade_lefs)) > $(VIEWS_BUILD)/compact_125/check/lef_geometry.txt
+	@diff $(VIEWS_BUILD)/compact_125/check/lef_a_geometry.txt $(VIEWS_BUILD)/compact_125/check/lef_geometry.txt | head -n 20; \
+	cmp -s $(VIEWS_BUILD)/compact_125/check/lef_a_geometry.txt $(VIEWS_BUILD)/compact_125/check/lef_geometry.txt || { \
+	    echo "views-check-grade: FAIL the outline, pins or obstructions differ from revision A's"; exit 1; }
+	@echo "views-check-grade: outline, pins and obstructions equal revision A's"
+	@grep ANTENNA $(word 1,$(views_grade_lefs)) > $(VIEWS_BUILD)/compact_125/check/lef_a_antenna.txt
+	@grep ANTENNA $(word 2,$(views_grade_lefs)) > $(VIEWS_BUILD)/compact_125/check/lef_antenna.txt
+	@cmp -s $(views_grade_lefs) || { echo "views-check-grade: FAIL $$(diff $(VIEWS_BUILD)/compact_125/check/lef_a_antenna.txt \
+	    $(VIEWS_BUILD)/compact_125/check/lef_antenna.txt | grep -c '^[<>]') antenna lines of the pins differ"; exit 1; }
 	@echo "views-check-grade: the 125 MHz grade's LEF equals revision A's"
 
 FORCE:

@@ -29,8 +29,10 @@ that it uses:
 Release 1.4 adds a faster grade of the compact derivative,
 `mpcp_dba_compact_125` (specification, section 18; runs/grade-125.rst):
 revision A's RTL synthesized for a 125 MHz core clock (8.000 ns) and laid out
-in revision A's die slot, with its outline, pins and macro places and a LEF
-equal to revision A's, so that one die slot takes either grade. Its measures
+in revision A's die slot, with its outline, pins and macro places, so that
+one die slot takes either grade. Its LEF equals revision A's in the outline,
+pins and obstructions, but not in the pins' antenna figures, which follow
+each layout's own wiring; that target stays open in `signoff/pending`. Its measures
 are partial placement blockages at five corners of the middle pair, the
 roots' cluster moved east and spread, the capture rows clocked 0.5 ns ahead
 of the registers, a register tree of 0.15 ns slew with sg13g2_buf_8, and
@@ -95,12 +97,13 @@ columns are those of the release 1.3 run.
 | Hold buffers | under 8% of cell area | 0.12% (81 cells) | 0.18% (129 cells) | 1.08% (778 cells) | 1.08% (778 cells) | 1.62% (1,195 cells) | `make check-eco`, `make compact-check-cells`, `make compact-b-check-cells`, `make compact-125-check-cells` |
 | Equivalence of the layout netlist with the RTL | proved | placed netlist | -- | placed and final (sized) netlist | final netlist against revision B's RTL, the new flip-flops clocked from the `cfg_regs` gate on the proof's copy, its spare gates checked as twins of that gate | placed and final (sized) netlist | `make equiv`, `make compact-equiv`, `make compact-equiv-final`, `make compact-b-equiv` (with `revb-gate-twins`), `make compact-125-equiv`, `make compact-125-equiv-final` |
 | Worst setup slack through revision B's touched nets, slow corner | room for a metal-only fix (DR-27) | -- | -- | -- | +1.713 ns | -- | `make compact-b-touched-slack` |
-| Outline, pins and macros through the ECO | unchanged | -- | unchanged | -- | unchanged | revision A's; LEF equal to revision A's | sign-off `frozen`, `make check-eco`, `make views-check-grade` |
+| Outline, pins and macros through the ECO | unchanged | -- | unchanged | -- | unchanged | revision A's; LEF equal in outline, pins and obstructions, 3,585 antenna lines of the pins differ (open, `signoff/pending`) | sign-off `frozen`, `make check-eco`, `make views-check-grade` |
 
 The IR drop is fed at the block's own supply pins on TopMetal2 and is the
 block's share of the chip's drop. Every power target of the derivative is
-met on both revisions, every target and goal of the 125 MHz grade is met,
-and nothing is open: signoff/pending is not needed.
+met on both revisions, and every target and goal of the 125 MHz grade is
+met but one: its LEF cannot equal revision A's in the pins' antenna figures,
+the one row of `signoff/pending`.
 
 The kit's extra DRC rules (862 rules) were run once on each GDS with no
 marker, for the derivative on those of release 1.3 too (runs/extra-drc.rst).
@@ -112,7 +115,9 @@ section 8.4). Both have the same outline, pins and abstract view (`make
 views-check-revisions` finds the LEFs equal). The 125 MHz grade has revision
 A's function and registers, so its `ID` also reads 0x4D50_0100: software
 cannot tell the grades apart, and the chip must record which grade it
-carries. Its LEF equals revision A's (`make views-check-grade`).
+carries. Its LEF has revision A's outline, pins and obstructions (`make
+views-check-grade`); the antenna figures of its pins are its own, and the
+chip's antenna check must read the LEF of the grade that it carries.
 
 Weaknesses found and kept: the north-east corner of the compact derivative's
 middle pair is its most crowded place, with 7 gcell edges above their
