@@ -39,7 +39,15 @@ of the registers, a register tree of 0.15 ns slew with sg13g2_buf_8, and
 scan chains that end off the capture rows; no unit clock gate had to move.
 Both constraint files take the core period from `CORE_PERIOD_NS`, which only
 the grade sets. Release 1.4 is the commit "Record release 1.4 from one
-clean-checkout make release" (section Releases below). The designs are:
+clean-checkout make release" (section Releases below). Each of its five
+designs gives **SIGNOFF PASS** with the release bars of the sign-off
+command, with the `record` check and every own check passing, in one `make
+release` (`make -k signoff` with the release bars) from a clean checkout of
+commit "Give release 1.4 in the README: the grade's column, its weaknesses,
+the tools and the CI time" with an empty build folder, in 95 min 6 s
+(runs/release-1.4.rst). Between that commit and the release the views'
+command line and the grade's LEF check changed, with the one open row of
+`signoff/pending`, and documents. The designs are:
 
 - the frozen design of release 1.0 (`signoff/mpcp_dba.toml`),
 - the same design after the ECO for the late kit update
@@ -162,8 +170,8 @@ record commit, and checked out by that title:
     git checkout ':/^Record release 1.2 from'
 
 `:/` takes the newest commit whose message matches, so each title below is
-unique in the history. This was run in a fresh clone for releases 1.0 to 1.2
-(runs/release-1.3.rst).
+unique in the history. This was run in a fresh clone for releases 1.0 to 1.3
+before the record commit of release 1.4 (runs/release-1.4.rst).
 
 | Release | Commit title | Designs | Record |
 |---|---|---|---|---|
