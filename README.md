@@ -238,8 +238,10 @@ self-tests of the floorplan, constraint, clock (with the capture lead),
 document, ECO and kit update checks run on bad inputs. A clean clone of
 commit "Specify the 125 MHz grade and review it (DR-29 to DR-33), with its
 run record" ran the CI entry point (`.ci/run`, which calls it) in 12 min
-55 s while the grade's view checks shared the machine, under the 20 minutes
-that CI aims at, so nothing moved out of it. Revision B's layout, which
+55 s while the grade's view checks shared the machine, and one of commit
+"Record release 1.4 from one clean-checkout make release" in 8 min 43 s on
+an otherwise idle machine, under the 20 minutes that CI aims at, so nothing
+moved out of it. Revision B's layout, which
 needs revision A's routed layout, and the grade's layout run in `make
 signoff`.
 
