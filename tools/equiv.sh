@@ -37,9 +37,8 @@ view() {
 }
 libraries=
 liberty=
-for name in sg13g2_stdcell_slow_1p08V_125C.lib \
-            RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-            RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib; do
+macros=${FLOW_MACROS:-RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+for name in sg13g2_stdcell_slow_1p08V_125C.lib $(printf '%s_slow_1p08V_125C.lib ' $macros); do
     file=$(view $name) || { echo "equiv: no view $name"; exit 5; }
     libraries="$libraries --lib $file"
     liberty="$liberty${liberty:+, }'$file'"

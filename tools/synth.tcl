@@ -10,6 +10,9 @@ set threads   [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros   {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+if {[info exists ::env(FLOW_MACROS)] && $::env(FLOW_MACROS) ne ""} {
+    set macros $::env(FLOW_MACROS)
+}
 
 # A design on the updated kit names its folder in FLOW_KIT, whose Liberty
 # marks the banned cells dont_use and whose technology LEF has the new
