@@ -209,20 +209,30 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_guarded $hold_margin
 
 # The scan paths are timed in shift mode alone, so their hold is repaired
 # under its constraints, and the functional ones are read back.
 read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_guarded $hold_margin
 
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 detailed_placement
 check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Clock nets
+# -----------------------------------------------------------------------------
+# Nets that the tree builder did not make, such as the roots' own nets, are
+# marked as clock nets too where the settings ask for it, so that routing
+# rules, extraction and the power split treat the whole network alike.
+if {[info exists clock_mark_every_net] && $clock_mark_every_net} {
+    mark_clock_network
+}
 
 # -----------------------------------------------------------------------------
 # Reports

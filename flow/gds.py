@@ -12,7 +12,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-MACROS = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
+MACROS = (os.environ.get("FLOW_MACROS", "").split()
+          or ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"])
 
 
 def kit_view(kind, name):

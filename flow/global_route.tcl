@@ -61,7 +61,7 @@ puts [format "global_route: setup %.3f ns, hold %.3f ns on the routes" $setup_sl
 if {$setup_slack < 0 || $hold_slack < 0} {
     repair_design
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold_guarded $hold_margin
     detailed_placement
     route_globally
 }

@@ -42,11 +42,11 @@ if {[info exists route_setup_margin]} {
 # Each mode is repaired under its own constraints, with cells neither moved
 # nor rebuilt, so that only the new buffers and their nets change.
 
-repair_timing -hold -hold_margin $route_hold_margin -skip_cell_moves -skip_placing_again -skip_remap -skip_pin_swap
+repair_hold_guarded $route_hold_margin -skip_cell_moves -skip_placing_again -skip_remap -skip_pin_swap
 
 read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $route_hold_margin -skip_cell_moves -skip_placing_again -skip_remap -skip_pin_swap
+repair_hold_guarded $route_hold_margin -skip_cell_moves -skip_placing_again -skip_remap -skip_pin_swap
 
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

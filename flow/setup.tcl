@@ -9,6 +9,9 @@ set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set stdcell   $pdk/sg13g2_stdcell
 set sram      $pdk/sg13g2_sram
 set macros    {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+if {[info exists ::env(FLOW_MACROS)] && $::env(FLOW_MACROS) ne ""} {
+    set macros $::env(FLOW_MACROS)
+}
 
 set_thread_count $::env(FLOW_THREADS)
 
@@ -76,6 +79,54 @@ proc read_technology {} {
     foreach macro $::macros {
         read_lef [kit_view lef $macro.lef]
     }
+}
+
+# Hold repair. Where the settings give a setup bound, a first pass keeps
+# hold buffers off paths with less setup slack than that, and a second pass
+# repairs only what the first could not reach.
+proc repair_hold_guarded {margin args} {
+    if {[info exists ::hold_setup_guard]} {
+        repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_guard {*}$args
+    }
+    repair_timing -hold -hold_margin $margin {*}$args
+}
+
+# Every net from the clock ports through buffers, inverters and the clock
+# pins of clock gates
+proc mark_clock_network {} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach port {core_clk fabric_clk} {
+        set bterm [$block findBTerm $port]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            lappend queue [$bterm getNet]
+        }
+    }
+    set marked 0
+    set seen [dict create]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {[$net getSigType] ne "CLOCK"} {
+            $net setSigType CLOCK
+            incr marked
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            set name   [$master getName]
+            set pin    [[$iterm getMTerm] getName]
+            if {!([regexp {^sg13g2_(buf|inv)_[0-9]+$} $name] || ([string match *gcp* $name] && $pin eq "CLK"))} continue
+            foreach other [[$iterm getInst] getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                    lappend queue [$other getNet]
+                }
+            }
+        }
+    }
+    puts "clock network: [dict size $seen] nets, $marked marked as clock nets"
 }
 
 proc load_stage {stage} {

@@ -30,9 +30,9 @@ CHECKS_PERIOD        := $(call checks_design,design['clocks'][0]['period_ns'])
 CHECKS_KIT_CELLS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CHECKS_KIT_SRAMS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CHECKS_TYPICAL_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CHECKS_MACROS        ?= RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 CHECKS_SRAM_MODELS   := $(CHECKS_KIT_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                        $(CHECKS_KIT_SRAMS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-                        $(CHECKS_KIT_SRAMS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+                        $(foreach macro,$(CHECKS_MACROS),$(CHECKS_KIT_SRAMS)/$(macro).v)
 
 # The clock gate cell has no Liberty function, so the testbench's own model
 # stands in for it.

@@ -43,7 +43,11 @@ proc typical_view {name} {
 # Design at the typical corner
 # -----------------------------------------------------------------------------
 read_liberty [typical_view sg13g2_stdcell_typ_1p20V_25C.lib]
-foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+if {[info exists ::env(FLOW_MACROS)] && $::env(FLOW_MACROS) ne ""} {
+    set macros $::env(FLOW_MACROS)
+}
+foreach macro $macros {
     read_liberty [typical_view ${macro}_typ_1p20V_25C.lib]
 }
 read_verilog $netlist
