@@ -57,9 +57,6 @@ foreach bterm [$block getBTerms] {
 }
 
 # -----------------------------------------------------------------------------
-# Global placement
-# -----------------------------------------------------------------------------
-# -----------------------------------------------------------------------------
 # Partial blockages at macro corners
 # -----------------------------------------------------------------------------
 # Where wires from both sides of a macro row turn round its corners, the
@@ -99,6 +96,38 @@ if {[info exists corner_density_boxes]} {
     }
 }
 
+# -----------------------------------------------------------------------------
+# Passage beside a macro row
+# -----------------------------------------------------------------------------
+# Where the only vertical passage between two logic bands runs beside a
+# macro row, its cells are held to a share of the area, so that the wires
+# crossing it keep their tracks. The entry gives the macro, the passage's
+# width east of its halo in um, and the percentage that cells may fill.
+if {[info exists passage_density_box]} {
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $passage_density_box name width percent
+    set macro ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $name.* [$inst getName]]} {
+            set macro $inst
+        }
+    }
+    if {$macro eq ""} {
+        error "global_place: no macro in $name for the passage"
+    }
+    set box  [$macro getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    set x0   [expr {[$box xMax] + $halo}]
+    set area [list $x0 [expr {[$box yMin] - $halo}] [expr {$x0 + round($width * $dbu)}] [expr {[$box yMax] + $halo}]]
+    set blockage [odb::dbBlockage_create $block {*}$area]
+    $blockage setMaxDensity $percent
+    puts [format "global_place: passage east of %s held to %.0f%% over %.1f x %.1f um" $name $percent \
+        [expr {([lindex $area 2] - [lindex $area 0]) / double($dbu)}] [expr {([lindex $area 3] - [lindex $area 1]) / double($dbu)}]]
+}
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
 
 # Timing-driven placement sizes the design as it goes, and on the compact

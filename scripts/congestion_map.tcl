@@ -122,6 +122,12 @@ set regions [list \
     channel_south $end_x0   $end_x1   $south_y0  $band_y0 \
     east          $sla_x1   $east_x1  $band_y0   $band_y1]
 
+# A design with a held passage east of the pair counts it too.
+if {[info exists passage_density_box]} {
+    set passage_x1 [expr {$east_x1 + [lindex $passage_density_box 1]}]
+    lappend regions passage $east_x1 $passage_x1 $south_y0 $north_y1
+}
+
 set routed_usage [dict create]
 foreach {region x0 x1 y0 y1} $regions {
     dict set columns $region [gcell_span $grid_x $die_x1 $x0 $x1]
@@ -179,6 +185,26 @@ foreach {region x0 x1 y0 y1} $regions {
         set share [expr {$tracks > 0 ? 100.0 * $wires / $tracks : 0.0}]
         puts $table [format "%-14s %-7s %6d %7.0f %7.0f %6.1f %6.1f %5d %5d" \
             $region $name $gcells $tracks $wires $share [expr {100.0 * $peak}] $full $over]
+    }
+}
+# Vertical tracks and wires across the passage at the middle of the band
+if {[info exists passage_density_box]} {
+    set middle_y [expr {($band_y0 + $band_y1) / 2.0}]
+    set middle_row [lindex [gcell_span $grid_y $die_y1 $middle_y $middle_y] 0]
+    puts $table ""
+    puts $table [format "Passage crossing at y = %.1f um, %.1f um wide:" $middle_y [expr {$passage_x1 - $east_x1}]]
+    foreach layer $layers {
+        set name [$layer getName]
+        if {$name ni {Metal2 Metal4}} continue
+        set tracks 0
+        set wires  0
+        foreach x [dict get $columns passage] {
+            set reserved [$grid getUsage $layer $x $middle_row]
+            set tracks [expr {$tracks + max(0, [$grid getCapacity $layer $x $middle_row] - $reserved)}]
+            set wires  [expr {$wires + max(0.0, [dict get $routed_usage $name,$x,$middle_row] - $reserved)}]
+        }
+        puts $table [format "  %-7s %5.0f tracks %5.0f wires %5.1f%%" $name $tracks $wires \
+            [expr {$tracks > 0 ? 100.0 * $wires / $tracks : 0.0}]]
     }
 }
 close $table
