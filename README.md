@@ -174,7 +174,7 @@ unique in the history. This was run in a fresh clone for releases 1.0 to 1.3
 before the record commit of release 1.4 (runs/release-1.4.rst).
 
 | Release | Commit title | Designs | Record |
-|---|---|---|---|---|
+|---|---|---|---|
 | 1.0 | Record release 1.0: release bars and a clean-checkout make signoff pass on both designs | frozen, post-ECO | runs/release.rst |
 | 1.1 | Record release 1.1 from one clean-checkout make release | frozen, post-ECO, compact derivative without spares | runs/release-1.1.rst |
 | 1.2 | Record release 1.2 from one clean-checkout make release | frozen, post-ECO, compact revisions A and B with spare cells | runs/release-1.2.rst |
@@ -248,7 +248,7 @@ signoff`.
 ## Layout of the repository
 
 | Path | Content |
-|---|---|---|
+|---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model, self-checking testbench and probes |
 | `model/` | Murphi models of registration and of the frame pipeline (`make model`) |
