@@ -154,6 +154,10 @@ the block's edge. One that does not places an antenna diode
 (``sg13g2_antennanp``) beside each block input and beside each gate that a
 block output drives.
 
+The 125 MHz grade of the compact derivative has revision A's outline, pins
+and obstructions, but the antenna figures of its pins follow its own wiring,
+so the chip's antenna check reads the LEF of the grade that it carries.
+
 5 Power
 =======
 

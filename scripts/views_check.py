@@ -4,6 +4,8 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import collections
+import difflib
 import re
 import sys
 
@@ -176,7 +178,77 @@ def check_netlist(path, design, supplies, fill):
            f"{path}: {fills} fill cells, supply ports {' '.join(sorted(ports)) or 'none'}")
 
 
+# -----------------------------------------------------------------------------
+# LEF of another layout in the same die slot
+# -----------------------------------------------------------------------------
+def antenna_lines(lines):
+    """ANTENNA lines of each pin, as a multiset of stripped lines."""
+    found = collections.defaultdict(collections.Counter)
+    pin = None
+    for line in lines:
+        fields = line.split()
+        if fields[:1] == ["PIN"] and len(fields) > 1:
+            pin = fields[1]
+        elif fields[:1] == ["END"] and fields[1:2] == [pin]:
+            pin = None
+        elif "ANTENNA" in line:
+            found[pin][line.strip()] += 1
+    return found
+
+
+def compare_lef(reference_path, path):
+    """The outline, pins and obstructions must equal the reference's. The
+    pins' antenna figures follow each layout's own wiring behind the pins, so
+    their difference is only counted. Comment lines, which name the writer,
+    are not compared."""
+    with open(reference_path) as stream:
+        reference = stream.read().splitlines()
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+
+    reference_geometry = [line for line in reference if "ANTENNA" not in line and not line.startswith("#")]
+    geometry = [line for line in lines if "ANTENNA" not in line and not line.startswith("#")]
+    equal = reference_geometry == geometry
+    if equal:
+        report("lef_geometry", True, f"outline, pins and obstructions equal {reference_path}, "
+               f"{len(geometry)} lines")
+    else:
+        changes = [line for line in difflib.unified_diff(reference_geometry, geometry, lineterm="", n=0)
+                   if line[:1] in "+-" and line[:3] not in ("+++", "---")]
+        report("lef_geometry", False, f"outline, pins or obstructions differ from {reference_path}, "
+               f"{len(changes)} lines changed")
+        for line in changes[:10]:
+            print(f"      {line}")
+
+    reference_antenna = antenna_lines(reference)
+    antenna = antenna_lines(lines)
+    pins = sorted(set(reference_antenna) | set(antenna), key=str)
+    differing = 0
+    differing_pins = 0
+    for pin in pins:
+        count = sum(((reference_antenna[pin] - antenna[pin]) + (antenna[pin] - reference_antenna[pin])).values())
+        differing += count
+        differing_pins += count > 0
+    print(f"INFO  {'lef_antenna':<16} {differing:,} antenna lines differ at {differing_pins} of {len(pins)} pins "
+          f"({sum(sum(c.values()) for c in reference_antenna.values()):,} in the reference, "
+          f"{sum(sum(c.values()) for c in antenna.values()):,} here), information only")
+
+
+def compare_main(arguments):
+    parser = argparse.ArgumentParser(prog="views_check.py lef-compare")
+    parser.add_argument("--reference", required=True, help="LEF whose outline, pins and obstructions must be kept")
+    parser.add_argument("--lef", required=True)
+    arguments = parser.parse_args(arguments)
+
+    compare_lef(arguments.reference, arguments.lef)
+    print(f"views_check: {'FAIL' if failures else 'PASS'}" + (f" at {failures} items" if failures else ""))
+    sys.exit(1 if failures else 0)
+
+
 def main():
+    if sys.argv[1:2] == ["lef-compare"]:
+        compare_main(sys.argv[2:])
+
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
     parser.add_argument("--die", required=True, help="die line written with the abstract")
