@@ -102,7 +102,11 @@ if {[info exists corner_density_boxes]} {
 # Where the only vertical passage between two logic bands runs beside a
 # macro row, its cells are held to a share of the area, so that the wires
 # crossing it keep their tracks. The entry gives the macro, the passage's
-# width east of its halo in um, and the percentage that cells may fill.
+# width east of its halo in um, and the percentage that cells may fill. The
+# blockage serves global placement alone: the detailed placer refuses the
+# spare cluster that the grid puts there under any blockage, and the
+# floorplan check measures the placed density against the same share.
+set passage_blockage ""
 if {[info exists passage_density_box]} {
     set dbu [$block getDbUnitsPerMicron]
     lassign $passage_density_box name width percent
@@ -119,8 +123,8 @@ if {[info exists passage_density_box]} {
     set halo [expr {round($macro_halo * $dbu)}]
     set x0   [expr {[$box xMax] + $halo}]
     set area [list $x0 [expr {[$box yMin] - $halo}] [expr {$x0 + round($width * $dbu)}] [expr {[$box yMax] + $halo}]]
-    set blockage [odb::dbBlockage_create $block {*}$area]
-    $blockage setMaxDensity $percent
+    set passage_blockage [odb::dbBlockage_create $block {*}$area]
+    $passage_blockage setMaxDensity $percent
     puts [format "global_place: passage east of %s held to %.0f%% over %.1f x %.1f um" $name $percent \
         [expr {([lindex $area 2] - [lindex $area 0]) / double($dbu)}] [expr {([lindex $area 3] - [lindex $area 1]) / double($dbu)}]]
 }
@@ -129,6 +133,10 @@ if {[info exists passage_density_box]} {
 # Global placement
 # -----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
+
+if {$passage_blockage ne ""} {
+    odb::dbBlockage_destroy $passage_blockage
+}
 
 # Timing-driven placement sizes the design as it goes, and on the compact
 # derivative it took out the buffer of tx_ready. A switching input that no

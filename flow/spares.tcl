@@ -31,7 +31,10 @@ foreach inst [$block getInsts] {
     lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
                            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
+# A partial blockage still takes cells up to its share, so it keeps no
+# cluster out.
 foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} continue
     set box [$blockage getBBox]
     lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -122,8 +125,20 @@ proc cluster_site {x y} {
 set core [$block getCoreArea]
 lassign $spare_grid_origin origin_x origin_y
 lassign $spare_grid_pitch pitch_x pitch_y
+
+# A design whose bands differ in height lists the grid's rows instead of
+# their pitch.
+set grid_rows {}
+if {[info exists spare_grid_rows]} {
+    set grid_rows $spare_grid_rows
+} else {
+    for {set y $origin_y} {[to_dbu $y] < [$core yMax]} {set y [expr {$y + $pitch_y}]} {
+        lappend grid_rows $y
+    }
+}
+
 set points {}
-for {set y $origin_y} {[to_dbu $y] < [$core yMax]} {set y [expr {$y + $pitch_y}]} {
+foreach y $grid_rows {
     for {set x $origin_x} {[to_dbu $x] < [$core xMax]} {set x [expr {$x + $pitch_x}]} {
         set site [cluster_site [to_dbu $x] [to_dbu $y]]
         if {[llength $site]} {

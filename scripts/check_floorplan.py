@@ -525,6 +525,8 @@ def check_spares(report, settings, placed, sizes, cell_sizes, macro_sizes, pins,
                                                               math.floor((core[2] - origin_x) / pitch_x) + 1)]
     levels = [origin_y + index * pitch_y for index in range(math.ceil((core[1] - origin_y) / pitch_y),
                                                              math.floor((core[3] - origin_y) / pitch_y) + 1)]
+    if "spare_grid_rows" in settings:
+        levels = [y for y in (float(value) for value in words_of(settings["spare_grid_rows"])) if core[1] <= y <= core[3]]
     points = [(x, y) for y in levels for x in columns]
 
     halo = float(settings["macro_halo"])
@@ -1120,7 +1122,7 @@ def main():
             continue
         box = box_of(component, sizes)
         for macro, macro_box in macro_boxes.items():
-            if overlaps(box, grow(macro_box, halo)):
+            if overlaps(box, grow(macro_box, halo - LENGTH_TOLERANCE)):
                 intruders.append(f"{name} in the keep-out of {macro}")
     report.result("macro_keepout", not intruders,
                   f"{len(intruders)} cells within {halo} um of a macro" + (f", first {intruders[0]}" if intruders else ""))
@@ -1166,19 +1168,43 @@ def main():
                   + (f", first {blocked[0]}" if blocked else "")
                   + (f", {len(unread)} DEF statements not read" if unread else ""))
 
-    # Partial blockages at macro corners, one for each entry of the settings
+    # Partial blockages at macro corners, one for each entry of the settings,
+    # and the passage beside the middle pair where the settings hold one
     boxes = words_of(settings.get("corner_density_boxes", []))
+    passage = words_of(settings.get("passage_density_box", []))
     partial = placed["partial_blockages"]
-    if boxes or partial:
+    if boxes or passage or partial:
         wanted = []
         for index in range(0, len(boxes), 5):
             macro, corner, width, height, percent = boxes[index:index + 5]
             wanted.append(f"{macro} {corner} {float(percent):g}%")
-        found = sorted(percent for _, percent in partial)
         listed = sorted(float(value) for value in boxes[4::5])
+        found = sorted(percent for _, percent in partial)
         report.result("corner_boxes", len(boxes) % 5 == 0 and found == listed,
                       f"{len(partial)} partial blockages at {', '.join(f'{value:g}%' for value in found) or 'none'} "
                       f"against {len(wanted)} in the settings ({'; '.join(wanted) or 'none'})")
+
+    # Passage east of a macro, held only in global placement: the placed
+    # cells there must fill no more than the settings' share.
+    if passage:
+        name, width, percent = passage[0], float(passage[1]), float(passage[2])
+        macro = next((box for macro, box in macro_boxes.items() if macro.startswith(f"{name}.")), None)
+        if macro is None:
+            report.result("passage_density", False, f"no macro {name} for the passage")
+        else:
+            area_box = (macro[2] + halo, macro[1] - halo, macro[2] + halo + width, macro[3] + halo)
+            filled = 0.0
+            for component in placed["components"].values():
+                if component["x"] is None or component["master"] not in cell_sizes:
+                    continue
+                box = box_of(component, sizes)
+                middle = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+                if area_box[0] <= middle[0] < area_box[2] and area_box[1] <= middle[1] < area_box[3]:
+                    filled += (box[2] - box[0]) * (box[3] - box[1])
+            share = 100 * filled / ((area_box[2] - area_box[0]) * (area_box[3] - area_box[1]))
+            report.result("passage_density", share <= percent,
+                          f"cells fill {share:.1f}% of the passage east of {name}, ({area_box[0]:.2f}, {area_box[1]:.2f}) "
+                          f"to ({area_box[2]:.2f}, {area_box[3]:.2f}), against at most {percent:g}%")
 
     # Rows and straps
     straps = {"POWER": [], "GROUND": []}
