@@ -88,23 +88,17 @@ to_ns    = "sustained_end_ns"
 # Structure
 # -----------------------------------------------------------------------------
 # Bits of the receive descriptor that the block does not need: the flags other
-# than the acknowledge flag, and the upper halves of the arrival time and the
-# ONU timestamp, since the round-trip time and the stored arrival are 16 bits.
-# BUSY is taken as IDLE and SEQ as NONSEQ, so htrans[0] is not read.
+# than the acknowledge flag. BUSY is taken as IDLE and SEQ as NONSEQ, so
+# htrans[0] is not read. The 512-LLID designs leave more bits unread
+# (signoff/mpcp_dba.times16.toml).
 [[allow]]
 what   = "unread_input"
 names  = [
     "cfg_htrans[0]", "rx_data[145]", "rx_data[146]", "rx_data[147]", "rx_data[148]",
     "rx_data[149]", "rx_data[150]", "rx_data[151]", "rx_data[152]", "rx_data[153]",
-    "rx_data[154]", "rx_data[155]", "rx_data[112]", "rx_data[113]", "rx_data[114]",
-    "rx_data[115]", "rx_data[116]", "rx_data[117]", "rx_data[118]", "rx_data[119]",
-    "rx_data[120]", "rx_data[121]", "rx_data[122]", "rx_data[123]", "rx_data[124]",
-    "rx_data[125]", "rx_data[126]", "rx_data[127]", "rx_data[80]", "rx_data[81]",
-    "rx_data[82]", "rx_data[83]", "rx_data[84]", "rx_data[85]", "rx_data[86]",
-    "rx_data[87]", "rx_data[88]", "rx_data[89]", "rx_data[90]", "rx_data[91]",
-    "rx_data[92]", "rx_data[93]", "rx_data[94]", "rx_data[95]"
+    "rx_data[154]", "rx_data[155]"
 ]
-reason = "descriptor fields and AHB transfer type bits that the interface specification leaves unused"
+reason = "descriptor flags and AHB transfer type bits that the interface specification leaves unused"
 
 # Transmit descriptor bits that are zero for every descriptor type: the top bit
 # of the type (GATE 2, REGISTER 5), bit 15 of the LLID (at most 7FFE) and the

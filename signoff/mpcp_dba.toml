@@ -2,7 +2,7 @@
 # mpcp_dba.toml : sign-off configuration of the frozen mpcp_dba block
 # -----------------------------------------------------------------------------
 
-include = ["signoff/mpcp_dba.limits.toml", "signoff/mpcp_dba.common.toml", "signoff/mpcp_dba.modes.toml"]
+include = ["signoff/mpcp_dba.limits.toml", "signoff/mpcp_dba.common.toml", "signoff/mpcp_dba.times16.toml", "signoff/mpcp_dba.modes.toml"]
 name    = "mpcp_dba"
 design  = "design.json"
 

@@ -2,7 +2,7 @@
 # mpcp_dba_compact.toml : sign-off configuration of the compact derivative
 # -----------------------------------------------------------------------------
 
-include = ["signoff/mpcp_dba.limits.toml", "signoff/mpcp_dba.common.toml", "signoff/mpcp_dba.modes.toml"]
+include = ["signoff/mpcp_dba.limits.toml", "signoff/mpcp_dba.common.toml", "signoff/mpcp_dba.times16.toml", "signoff/mpcp_dba.modes.toml"]
 name    = "mpcp_dba_compact"
 design  = "design.json"
 

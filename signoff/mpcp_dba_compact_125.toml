@@ -2,7 +2,7 @@
 # mpcp_dba_compact_125.toml : sign-off configuration of the 125 MHz grade
 # -----------------------------------------------------------------------------
 
-include = ["signoff/mpcp_dba.limits.toml", "signoff/mpcp_dba.common.toml"]
+include = ["signoff/mpcp_dba.limits.toml", "signoff/mpcp_dba.common.toml", "signoff/mpcp_dba.times16.toml"]
 name    = "mpcp_dba_compact_125"
 design  = "designs/mpcp_dba_compact_125.json"
 

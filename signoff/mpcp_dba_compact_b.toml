@@ -2,7 +2,7 @@
 # mpcp_dba_compact_b.toml : sign-off configuration of revision B
 # -----------------------------------------------------------------------------
 
-include = ["signoff/mpcp_dba.limits.toml", "signoff/mpcp_dba.common.toml", "signoff/mpcp_dba.modes.toml"]
+include = ["signoff/mpcp_dba.limits.toml", "signoff/mpcp_dba.common.toml", "signoff/mpcp_dba.times16.toml", "signoff/mpcp_dba.modes.toml"]
 name    = "mpcp_dba_compact_b"
 design  = "eco/revb/design.json"
 
