@@ -2,9 +2,13 @@
 # probes.mk : mutants that the bench's probes must catch
 # -----------------------------------------------------------------------------
 
-PROBES_DIR  := build/probes
-PROBES_JOBS := 4
-PROBES_RTL  := $(sort $(wildcard rtl/*.sv))
+PROBES_DIR    ?= build/probes
+PROBES_JOBS   := 4
+
+# A design made from patched sources names the folder that holds its rtl/
+# and its RTL files within it.
+PROBES_SOURCE ?= .
+PROBES_RTL    ?= $(sort $(wildcard rtl/*.sv))
 
 # The model is compiled without optimization, which halves each build, and the
 # runs below take seconds even so. The setting reaches the make file that
@@ -27,16 +31,16 @@ PROBES_CASES := \
 
 # The cases run one after another, each with its own Verilator build of
 # PROBES_JOBS jobs, so the target stays within that many threads under make -j.
-probes-selftest: $(PROBES_RTL) tb/mpcp_dba_probes.sv tests/bench.mk
+probes-selftest: $(addprefix $(PROBES_SOURCE)/,$(PROBES_RTL)) tb/mpcp_dba_probes.sv tests/bench.mk
 	@failed=0; set -- $(PROBES_CASES); \
 	while [ $$# -ge 4 ]; do \
 	    case=$$1; file=rtl/$$2.sv; run=$$3; assertion=$$4; shift 4; \
 	    dir=$(PROBES_DIR)/$$case; \
-	    rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/; \
+	    rm -rf $$dir && mkdir -p $$dir && cp -r $(PROBES_SOURCE)/rtl $$dir/; \
 	    \
-	    sed -f tests/cases/$$case.sed $$file > $$dir/$$file || { \
+	    sed -f tests/cases/$$case.sed $(PROBES_SOURCE)/$$file > $$dir/$$file || { \
 	        echo "$$case: the edit could not be applied"; failed=$$((failed + 1)); continue; }; \
-	    if cmp -s $$file $$dir/$$file; then \
+	    if cmp -s $(PROBES_SOURCE)/$$file $$dir/$$file; then \
 	        echo "$$case: the edit changes nothing in $$file"; failed=$$((failed + 1)); continue; fi; \
 	    \
 	    if $(MAKE) --no-print-directory -f tests/bench.mk bench BENCH_DIR=$$dir \
