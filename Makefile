@@ -40,6 +40,13 @@ ifneq ($(CORE_PERIOD_NS),)
 export CORE_PERIOD_NS
 endif
 
+# A design on other SRAMs names their masters. Empty keeps the 512-word
+# macros.
+FLOW_MACROS ?=
+ifneq ($(FLOW_MACROS),)
+export FLOW_MACROS
+endif
+
 export FLOW_RESULTS  := $(BUILD)
 export FLOW_THREADS  := $(THREADS)
 export FLOW_SDC      := $(FUNC_SDC)
@@ -72,7 +79,7 @@ FINAL       := $(BUILD)/$(FINAL_STAGE)/$(DESIGN).def
 FINAL_RC    := $(BUILD)/$(FINAL_STAGE)/parasitics/fast.spef
 
 .PHONY: function release probes probes-selftest drc-extra-frozen drc-extra-eco signoff signoff-frozen signoff-eco signoff-eco-block check-eco-floorplan check-eco-clocks signoff-block check-clocks check-clocks-selftest all synth floorplan scan pdn global stitch place cts global_route route repair gds equiv equiv-selftest \
-        size equiv-final check-floorplan check-floorplan-selftest check-spares-selftest check-constraints-selftest early ci model clean FORCE
+        size equiv-final run-hold-setup run-sram-arcs check-floorplan check-floorplan-selftest check-spares-selftest check-constraints-selftest early ci model clean FORCE
 
 all: gds check-floorplan
 
@@ -90,7 +97,7 @@ all: gds check-floorplan
 define stamp
 $(BUILD)/stamps/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ cat $(2); echo '$(3)'; echo '$$(TOOL_VERSIONS)'; $(if $(CORE_PERIOD_NS),echo 'period $(CORE_PERIOD_NS)';) } | sha256sum > $$@.new
+	@{ cat $(2); echo '$(3)'; echo '$$(TOOL_VERSIONS)'; $(if $(CORE_PERIOD_NS),echo 'period $(CORE_PERIOD_NS)';) $(if $(FLOW_MACROS),echo 'macros $(FLOW_MACROS)';) } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -329,6 +336,25 @@ equiv-final: $(FINAL_RC)
 	    --hints $(EQUIV_HINTS) $(RTL))
 	@tail -n 1 $(BUILD)/logs/equiv_final.log
 
+# Hold buffers of the last stage on paths under the sizing stage's setup stop
+HOLD_SETUP_BOUND ?= 0.30
+
+run-hold-setup: $(FINAL_RC) scripts/hold_setup.tcl
+	$(call run,hold_setup,env FLOW_STAGE=$(FINAL_STAGE) HOLD_SETUP_BOUND=$(HOLD_SETUP_BOUND) \
+	    HOLD_SETUP_REPORT=$(BUILD)/$(FINAL_STAGE)/hold_setup.rpt $(LAYOUT) scripts/hold_setup.tcl)
+	@cat $(BUILD)/$(FINAL_STAGE)/hold_setup.rpt
+
+# SRAM read arcs of the last stage: each capture flip-flop within reach of
+# its macro pin, with wire and buffers under the bound and no setup miss
+SRAM_ARCS_WIRE_NS   ?= 0.30
+SRAM_ARCS_LENGTH_UM ?= 150
+
+run-sram-arcs: $(FINAL_RC) scripts/sram_arcs.tcl
+	@mkdir -p $(BUILD)/logs
+	env FLOW_STAGE=$(FINAL_STAGE) SRAM_ARCS_WIRE_NS=$(SRAM_ARCS_WIRE_NS) SRAM_ARCS_LENGTH_UM=$(SRAM_ARCS_LENGTH_UM) \
+	    SRAM_ARCS_REPORT=$(BUILD)/$(FINAL_STAGE)/sram_arcs.rpt $(LAYOUT) scripts/sram_arcs.tcl > $(BUILD)/logs/sram_arcs.log 2>&1; \
+	    status=$$?; cat $(BUILD)/$(FINAL_STAGE)/sram_arcs.rpt; tail -n 1 $(BUILD)/logs/sram_arcs.log; exit $$status
+
 # The check must find two swapped outputs. It is not part of ci, because
 # the search for a difference takes about two minutes.
 equiv-selftest: $(PLACE)
@@ -349,6 +375,9 @@ include flow/compact.mk
 include flow/compact_125.mk
 include eco/revb/revb.mk
 include eco/revb/layout.mk
+include llid1024/llid1024.mk
+include flow/llid1024.mk
+include scripts/refusal.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -361,7 +390,7 @@ function:
 # The five designs, each with the whole sign-off of its routed layout and the
 # project's own checks of what the sign-off command does not measure. make -k
 # runs them all.
-signoff: signoff-frozen signoff-eco signoff-compact signoff-compact-b signoff-compact-125
+signoff: signoff-frozen signoff-eco signoff-compact signoff-compact-b signoff-compact-125 signoff-llid1024
 
 signoff-frozen: signoff-block check-floorplan check-clocks scan-sim xsim idle-power
 
@@ -423,6 +452,8 @@ ci: function probes probes-selftest place early check-floorplan check-floorplan-
     compact-place compact-early compact-check-floorplan compact-check-floorplan-selftest compact-equiv \
     compact-b-ci compact-125-place compact-125-early compact-125-check-floorplan compact-125-check-floorplan-selftest \
     compact-125-equiv \
+    llid1024-function llid1024-bench-selftest llid1024-probes-selftest llid1024-place llid1024-equiv \
+    llid1024-check-floorplan llid1024-check-floorplan-selftest refusal-rate-selftest \
     check-docs check-docs-selftest
 
 # -----------------------------------------------------------------------------

@@ -125,9 +125,13 @@ XSIM_SELFTEST_CASE  := tests/cases/tx_valid_no_reset.sed
 # Runs one view and prints its findings. The run passes when the simulator
 # ends without error and the testbench's verdict is XSIM PASS.
 # $(call xsim_run,VIEW,FOLDER,FILES)
+# A design whose table clear takes longer than half the run gives a longer
+# run here.
+CHECKS_XSIM_DEFINES ?=
+
 define xsim_run
 	@mkdir -p $(2)
-	@printf '%s\n' +define+FUNCTIONAL $(3) scripts/xsim_tb.sv > $(2)/$(1).f
+	@printf '%s\n' +define+FUNCTIONAL $(CHECKS_XSIM_DEFINES) $(3) scripts/xsim_tb.sv > $(2)/$(1).f
 	@$(call four_state_run,$(2)/$(1).f,xsim_tb,$(XSIM_DIR)/cache) > $(2)/$(1).log 2>&1; \
 	echo "simulator exit $$?" >> $(2)/$(1).log
 	@grep '^XSIM [a-z]' $(2)/$(1).log | sed 's/^/$(1): /'; \

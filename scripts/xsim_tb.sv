@@ -9,7 +9,11 @@ module xsim_tb;
     localparam real CORE_PERIOD   = 8.695;
     localparam real FABRIC_PERIOD = 20.0;
     localparam int  SETTLE_CYCLES = 4;
+`ifdef XSIM_CORE_CYCLES
+    localparam int  CORE_CYCLES   = `XSIM_CORE_CYCLES;
+`else
     localparam int  CORE_CYCLES   = 1500;
+`endif
     localparam int  OUTPUTS       = 7;
 
     // -------------------------------------------------------------------------
