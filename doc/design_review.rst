@@ -561,3 +561,80 @@ layout runs.
        the proof on a copy whose registers take the first clone's output).
      - The grade's final-netlist equivalence proof (``make
        compact-125-equiv-final``)
+
+The 1,024-LLID derivative (specification, section 19) was reviewed in the
+same way before its RTL and layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-34
+     - A parameter ``LLID_COUNT`` in ``rtl/`` that chose the SRAM wrappers
+       by a generate branch would put each SRAM under a new scope
+       (``u_queue_rpt`` becomes ``g_512.u_queue_rpt``). The 512-LLID
+       netlists of the five released designs would change their names, so
+       the constraints of the SRAM lead and the capture rows and the flow's
+       macro queries would match nothing, the equivalence proof would pair
+       no macros, and the frozen design's RTL, which must rebuild its
+       database, would change.
+     - serious
+     - ``rtl/`` and ``tb/`` stay as released and the testbench stays
+       locked. The derivative's RTL and testbench changes are patches that
+       make applies to copies, as for revision B, and the 1,024-word
+       wrappers are files of their own.
+     - The lock check, the ``record`` check of the five released designs
+       and the byte comparison of their layouts in one clean-checkout
+       ``make release``, and CI applying the derivative's patches before its
+       function checks
+   * - DR-35
+     - Revision B's patch changes ``ID`` from 0x4D50_0100 to 0x4D50_0101. A
+       derivative that rewrote that line in ``rtl/`` (0x4D50_0200) would
+       leave the hunk without its old line, ``patch`` would reject it and
+       revision B would fail in ``make signoff``.
+     - medium
+     - Each patch applies to its own copy of the released sources, so
+       revision B's and the derivative's never meet.
+     - CI applying revision B's patches with its ``design`` and ``bench``
+       checks, and revision B's sign-off in the release run
+   * - DR-36
+     - The pin gaps open only onto the north and south edges, so every wire
+       between the receive channel and the logic band passes the 1,035 um
+       by 336 um east of the middle pair. Placing ``grant_merge``,
+       ``grant_alloc``, ``resv_windows`` and ``gate_build`` (about 14,000
+       cells, 235,000 um2) there fills 68% of it before any passing wire,
+       where revision A already had 7 to 11 gcell edges over capacity and
+       the roots' cluster stands.
+     - medium
+     - Units are placed from the first netlist's areas, the allocator group
+       spreads over the east parts of the three bands, and the first 250 um
+       east of the middle pair is held to 45% of cells, with its Metal2 and
+       Metal4 tracks counted against the wires crossing it. The grade's
+       corner blockages and root placement are available, and a split
+       middle pair is allowed if the trial needs it.
+     - The trial's global route (congestion map, the passage's tracks
+       against its crossing wires, gcell edges over capacity) and the unit
+       picture
+   * - DR-37
+     - A die of 1,908 x 1,468 um is 2,800,944 um2, over the goal of
+       2,800,000 um2.
+     - minor
+     - A core of 3,931 sites by 382 rows (1,886.88 x 1,443.96 um) gives a
+       die of 1,907.04 x 1,466.64 um, 2,796,941 um2 at 1.3003:1.
+     - The sign-off's ``die_area_um2`` goal and the floorplan check's aspect
+       ratio and utilization
+   * - DR-38
+     - Three macro bands of 336.46 um, a channel of 170 um, a logic band of
+       190 um and four halos of 20 um make 1,449.4 um against a core of
+       1,445 um.
+     - minor
+     - The channel and the logic band share what the macro bands leave:
+       207.9 um and 223.0 um between the macros, 167.9 um and 183.0 um of
+       rows inside the halos.
+     - The floorplan check (macros, halos and rows inside the core) and the
+       trial placement

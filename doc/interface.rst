@@ -622,6 +622,56 @@ follows bit 6 with the same delay as the other bits, no later than five
 registration without polling the counter. The ports, their timing and every
 other register are the same in both revisions.
 
+8.5 The 1,024-LLID derivative
+-----------------------------
+
+The 1,024-LLID derivative is the same block with every LLID-indexed table
+1,024 words deep, for ports that carry more LLIDs than ONUs. Its tables are
+two 1024x32 SRAMs (``u_reg_state``, ``u_sla``) and four 1024x64 SRAMs
+(``u_queue_rpt``, ``u_grant_hist``, ``u_addr_way0``, ``u_addr_way1``). It
+differs from the 512-LLID designs only as listed below.
+
+========================================  ==============================  =====================================
+Item                                      512 LLIDs                       1,024 LLIDs
+========================================  ==============================  =====================================
+valid LLIDs                               0 to 511                        0 to 1,023
+``ID``                                    0x4D50_0100 (0x4D50_0101 on     0x4D50_0200
+                                          revision B)
+``IND_SELECT`` index                      bits 8:0                        bits 9:0
+``DISC_RTT``                              bits 15:0                       bits 14:0, bits 31:15 read 0
+``u_reg_state`` round-trip time           bits 25:10, 16 bits             bits 25:11, 15 bits
+``u_reg_state`` address table way         bit 9                           bit 10
+``u_reg_state`` address table index       bits 8:0                        bits 9:0
+address table LLID field                  bits 56:48                      bits 57:48
+address table hashes                      9 bits (section 6.3)            10 bits, below
+``SWEEP_FRAMES`` reset value              0x0400                          0x0200
+round-trip time that does not fit         kept as its low 16 bits         message dropped, below
+table clear after a core reset            512 cycles, 4.45 us             1,024 cycles, 8.90 us
+silent sweep round at reset values        512 x 1,024 frames, 18.2 ms     1,024 x 512 frames, 18.2 ms
+poll round                                1,024 frames, 35.6 us           2,048 frames, 71.2 us
+========================================  ==============================  =====================================
+
+With the 10-bit chunks c_k = M[10k+9:10k] for k = 0 to 3 and
+c_4 = {2'b0, M[47:40]}, h0 is the XOR of all c_k and h1 is the XOR of
+rotl10(c_k, k), where rotl10 rotates a 10-bit value left by k places. The
+order of places, the bound of 16 moves and the search before any move are
+those of section 6.3.
+
+A REPORT or REGISTER_REQ whose round-trip time, ``arrival - timestamp``
+modulo 2^32, is 32,768 TQ or more is dropped and counted in ``RX_DROPPED``.
+It changes no table, takes no LLID or registration queue entry and sends
+nothing. A REPORT so dropped is still an accepted REPORT of its LLID, so it
+cancels a poll of that LLID in flight (section 6.5). A wrapped time would
+place the ONU's burst over another's. The largest time kept, 32,767 TQ
+(524 us), is 2.6 times the 12,500 TQ of 20 km that ``DISC_RTT`` holds after
+reset. The GATE's start is the placed start less the 15-bit time.
+
+The silent sweep and the quarantine keep their times at the reset values,
+since ``SWEEP_FRAMES`` is halved where the round is twice as long. The
+quarantine lasts ``SILENT_LIMIT`` x 1,024 x ``SWEEP_FRAMES`` frames. The poll
+round and the free-LLID search visit twice as many words. Every other port,
+register, field, timing and rule is the same in both designs.
+
 9 Ordering rules
 ================
 

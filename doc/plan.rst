@@ -1629,3 +1629,256 @@ gates), no earlier than the unit gates beside them (1.11 to 1.56 ns). A later fi
 spare gate a unit's enable therefore meets that unit's check at the root or
 a better one, less the enable's new branch of a few tens of micrometres
 inside the cluster (design review, DR-32).
+
+19 Derivative with 1,024 LLIDs
+==============================
+
+19.1 Purpose and targets
+------------------------
+
+The 1,024-LLID derivative ``mpcp_dba_1024`` is the block with every
+LLID-indexed table 1,024 words deep, for line cards whose ports carry several
+LLIDs per ONU. ``u_reg_state`` and ``u_sla`` are
+``RM_IHPSG13_1P_1024x32_c2_bm_bist``, and ``u_queue_rpt``,
+``u_grant_hist``, ``u_addr_way0`` and ``u_addr_way1`` are
+``RM_IHPSG13_1P_1024x64_c2_bm_bist``. Function, pipeline, clocks, modes,
+port names and budgets are those of release 1.0 except as section 8.5 of the
+interface specification lists. It is laid out on the updated kit with
+revision A's spare rules, spare gates and power measures, in
+``build/llid1024/flow`` (``flow/llid1024.mk``), and signs off with
+``signoff/mpcp_dba_1024.toml`` on limits of its own: a ceiling of 64,000
+cells and a die of at most 2,800,000 um2.
+
+The targets of the derivative are listed below against revision A.
+
+==========================================  =============================  ==================================
+Figure                                      Revision A (run compact_a7)    1,024-LLID derivative
+==========================================  =============================  ==================================
+LLIDs                                       512, 0 to 511                  1,024, 0 to 1,023
+SRAM read access, slow corner               6.42 ns                        7.27 ns, input timing unchanged
+core clock, port budgets, modes             8.695 ns, specification        unchanged
+REPORT and GATE interval, latency           4, 4 and 8 cycles              at most 4, 4 and 10 (8 expected)
+outline                                     2,112,092 um2, 1.3:1           at most 2,800,000 um2, 1.3:1
+starting utilization, counting macros       65.4%                          about 68% planned
+logic cells at ``RESERVED_WINDOWS`` = 12    31,179                         about 31,500
+spares                                      28 clusters, 1.55%, 161 um     about 1.5%, within about 180 um,
+                                                                           one spare gate per grid row
+sign-off ``power_mw`` at the workload       24.37 mW                       at most 28.5 mW
+idle share, static drop                     met                            at most 15%, 3% per rail
+banned cells, hold buffers                  met                            none, under 8% of cell area
+``ID``                                      0x4D50_0100                    0x4D50_0200
+gcell edges over capacity                   7                              fewer than 10, each named
+==========================================  =============================  ==================================
+
+19.2 RTL of the derivative
+--------------------------
+
+The released ``rtl/`` is shared by the five released designs and stays as
+it is. The derivative's RTL is ``llid1024/rtl.patch``, which make applies to
+a copy of ``rtl/`` in ``build/llid1024/src``, with the wrappers
+``llid1024/sram_1024x32.sv`` and ``llid1024/sram_1024x64.sv`` beside it
+(design review, DR-34). Revision B's patch applies to a copy of its own
+(DR-35). The patch changes what follows from the number of LLIDs, as listed
+below, and nothing else. Instance and register names are unchanged, so the
+constraints of the SRAM lead and the capture rows match both RTLs.
+
+===========================================  ================  ================
+Item                                         512 LLIDs         1,024 LLIDs
+===========================================  ================  ================
+LLID index in every unit and SRAM address    9 bits            10 bits
+LLID check of a receive descriptor           bits 143:137 = 0  bits 143:138 = 0
+hashes h0 and h1                             9 bits            10 bits
+address table LLID field                     bits 56:48        bits 57:48
+``IND_SELECT`` index                         bits 8:0          bits 9:0
+free-LLID hint, group flags of 32 LLIDs      10 bits, 16       11 bits, 32
+silent sweep and poll positions              9 bits            10 bits
+table clear counter                          9 bits            10 bits
+round-trip time, state word and descriptors  16 bits           15 bits
+arrival and timestamp held at acceptance     16 bits each      32 bits each
+``DISC_RTT``                                 16 bits           15 bits
+``SWEEP_FRAMES`` reset value                 0x0400            0x0200
+``ID``                                       0x4D50_0100       0x4D50_0200
+===========================================  ================  ================
+
+19.3 State word and round-trip time
+-----------------------------------
+
+The state word of ``u_reg_state`` is full at 512 LLIDs: registered,
+pending, rate class, a 3-bit silent count, a 16-bit round-trip time, the
+address table way and a 9-bit index make 32 bits. The 10-bit index takes one
+bit from the round-trip time, which is kept in bits 25:11 as 15 bits, up to
+32,767 TQ (524 us). That is 2.6 times the 12,500 TQ of 20 km that
+``DISC_RTT`` holds after reset, so no ONU within the PON's reach is lost.
+``rx_ingest`` now holds the whole 32-bit arrival and timestamp and subtracts
+them. A REPORT or REGISTER_REQ whose time is 32,768 TQ or more is dropped and
+counted in ``RX_DROPPED``, since a wrapped time would place that ONU's burst
+over another's. A REGISTER_REQ so dropped takes no queue entry. A REPORT so
+dropped still makes its phase-1 reads and cancels a poll of its LLID in
+flight, like any accepted REPORT (specification, section 6.5), which keeps
+the 32-bit subtraction off the phase-1 paths to the SRAM pins. A 1024x64
+macro for ``u_reg_state`` would keep 16 bits at about 124,000 um2 more of
+die and is not used.
+
+19.4 Sweeps, clear and search
+-----------------------------
+
+Every sweep and search over the LLIDs visits twice as many words. The figures
+at the reset values are listed below for both counts, with a frame of four
+core cycles (34.78 ns).
+
+=================================  =============================  =============================
+Sweep                              512 LLIDs                      1,024 LLIDs
+=================================  =============================  =============================
+table clear after a core reset     512 cycles, 4.45 us            1,024 cycles, 8.90 us
+silent sweep round                 512 x 1,024 frames, 18.2 ms    1,024 x 512 frames, 18.2 ms
+quarantine, ``SILENT_LIMIT`` = 7   7 rounds, 127.7 ms             7 rounds, 127.7 ms
+poll round                         1,024 frames, 35.6 us          2,048 frames, 71.2 us
+free-LLID search, worst case       512 words read                 1,024 words read
+=================================  =============================  =============================
+
+The halved ``SWEEP_FRAMES`` keeps the silent time and the quarantine as
+they are. The search reads ``u_reg_state`` upward from the hint below which
+every LLID is taken, and skips each group of 32 LLIDs that it has found full
+in one step.
+
+19.5 Hashes and refusal rate
+----------------------------
+
+h0 and h1 are 10 bits wide (specification, section 8.5), so 1,024 ONUs have
+2,048 places, the same load as 512 ONUs in 1,024. ``make refusal-rate`` fills
+a model of the table with ONUs of random MAC addresses, 1,000 fills of each
+size from seed 1, checks the model's hashes against 512 vectors from the
+simulator on the released and the patched ``mac_hash``, and checks every
+entry of every fill (``scripts/refusal_rate.py``). Its self-test fails it on a
+wrong hash vector and on a bad table. The refusals up to each load are
+listed below.
+
+=====  ======  =====  ==========================  ====================
+LLIDs  Load    ONUs   ONUs refused                Fills with a refusal
+=====  ======  =====  ==========================  ====================
+512    50%     256    1 of 256,000                1 of 1,000
+512    100%    512    27 of 512,000 (0.0053%)     26 of 1,000
+1,024  50%     512    0 of 512,000                0 of 1,000
+1,024  75%     768    2 of 768,000                2 of 1,000
+1,024  90%     922    11 of 922,000               11 of 1,000
+1,024  100%    1,024  21 of 1,024,000 (0.0021%)   20 of 1,000
+=====  ======  =====  ==========================  ====================
+
+No search reached the 16-move bound, and the longest relocation took 12
+moves. Every refusal ended at a mover whose four places were all on the path,
+14 of the 21 at 1,024 LLIDs at a MAC whose h0 equals its h1 and so has two
+places only. A refused ONU is refused again on a retry until a retirement
+changes the table, although a free place lay within one or two moves of
+each. The rule of section 6.3 is kept as released, and the rate is given to
+software as a property of both designs.
+
+The Murphi models of ``model/`` do not depend on the LLID count: they are
+written at the smallest sizes at which requests collide (two ONUs, four MACs,
+three LLIDs and two indexes by two ways with two moves; two LLIDs or one LLID
+and two windows). They cover the registration messages, relocation,
+quarantine and the ordering of grants, polls and sweeps for both designs, and
+not the derivative's index width, sweep lengths or 15-bit round-trip time,
+which its testbench covers.
+
+19.6 Area and floorplan
+-----------------------
+
+The first synthesis of the patched RTL at 8.695 ns gave 33,287 cells, 31,884
+of them logic cells, 4,690 flip-flops and 521,147 um2 of standard cells,
+against revision A's 32,702 cells and 512,886 um2 (1.6% more area). The
+area as laid out is listed below.
+
+=================================================  =============
+Item                                               Area, um2
+=================================================  =============
+four 1024x64 SRAMs, 784.48 x 336.46 um             1,055,785
+two 1024x32 SRAMs, 416.64 x 336.46 um              280,365
+standard cells at the floorplan, with scan cells   589,364
+cells and macros                                   1,925,514
+core, 1,886.88 x 1,443.96 um                       2,724,579
+die, 1,907.04 x 1,466.64 um (1.3003:1)             2,796,941
+rows for standard cells                            1,221,376
+standard cells after routing and sizing            661,430
+=================================================  =============
+
+The cells and macros fill 70.7% of the core at the floorplan, above the 68%
+planned, because the plan's estimate left out the scan flip-flops. The local
+density is 48.3% at the start of placement and 54.2% after routing, against
+56% in revision A.
+
+The bands keep revision A's order and orientations. The south pair stands
+at the core's south corners and the north pair at its north corners, 784 um
+wide with a pin gap of 317.9 um between them that holds rows and takes no
+blockage. The middle pair stands against the west edge 555.66 um up, with a
+spacing of 40.32 um. Between the macros the receive channel is 207.9 um and
+the logic band 223.0 um, 167.9 um and 183.0 um of rows inside the halos
+(DR-38). East of the middle pair 993 um of the middle band is the only
+passage between the two logic bands (DR-36). Global placement holds its
+first 250 um, from the halo of ``u_sla`` eastward over the band and its
+halos, to 45% of cells. The placer then puts the allocator group east of it:
+``resv_windows`` and ``grant_alloc`` in the east of the middle and logic
+bands, ``gate_build`` in the east of the receive channel by the transmit
+pins (``doc/units_1024.png``). The placed cells fill 43.3% of the passage.
+At the middle of the band its vertical tracks and the wires crossing them
+at the final global route are listed below (``make congestion-map-1024``).
+
+=========  ======  =====  =====
+Layer      Tracks  Wires  Use
+=========  ======  =====  =====
+Metal2     412     280    68.0%
+Metal4     443     207    46.7%
+=========  ======  =====  =====
+
+No gcell edge is over capacity at the trial's global route or at the
+final one. The grade's corner blockages were tried at the north-east and
+south-east corners of ``u_sla``, the two hot spots of the trial's map, and
+left out, since the map had no edge over capacity without them
+(runs/derivative-1024.rst). The middle pair is not split.
+
+Spare clusters stand on nine columns at 209.25 um, one of them in the middle
+of the pin gaps and the last 107 um from the east edge, and on seven grid
+rows (``spare_grid_rows``): two in each 336 um tall pin gap, and one in the
+receive channel, the middle band and the logic band. The 27 clusters hold
+567 cells and 9,504 um2, 1.47% of the standard-cell area, and no placed cell
+is more than 169.6 um from one. Each grid row has its spare clock gate at the
+roots, eight gates with the fabric clock's. The roots stand at (1267, 720)
+um, east of the passage and midway between two spare columns.
+
+19.7 Read arcs and clocks
+-------------------------
+
+The 1,024-word macros have the 512-word macros' input timing and a read
+access 0.85 ns longer at the slow corner. With the SRAM lead of 1.0 ns the
+arc from a macro to its capture row has about 8.695 - 0.26 - 1.05 x 7.27 -
+0.10 + 1.0 = 1.70 ns for wire and skew, against about 2.6 ns with the
+512-word macros, so the capture rows stand at the macro pins. The
+specification bounds each arc: the capture flip-flop of every data output
+stands within 150 um of its pin, the wire and buffers between them take at
+most 0.30 ns at the slow corner, and the arc meets setup
+(``scripts/sram_arcs.tcl``, ``make llid1024-sram-arcs``, whose self-test
+fails it at 0.05 ns). No capture lead is used at 115 MHz.
+
+The register tree is the grade's: a slew of 0.15 ns at the slow corner with
+``sg13g2_buf_8`` among its cells. With revision A's tree the receive
+ingest's leaves at the west end of the channel, about 1,000 um from the
+roots, came 0.36 ns after the earliest registers once routed, over the
+0.30 ns that the clock check allows. Every net of the clock network is
+marked as a clock net (``clock_mark_every_net``), the roots' own nets
+included. Hold repair first keeps its buffers off paths with less than
+0.30 ns of setup slack and then repairs what is left (``hold_setup_guard``);
+``make llid1024-hold-setup`` lists the hold buffers on such paths.
+
+19.8 Power goal
+---------------
+
+The sign-off ``power_mw`` holds the SRAMs and the standard cells. Run
+compact_a7's 24.37 mW is about 5.51 mW of SRAMs and 18.86 mW of standard
+cells. The 1,024-word macros' typical Liberty gives about 35% more energy an
+access (a 64-bit read 91.8 pJ against 68.9 pJ, a write 110.9 pJ against
+80.0 pJ, and the 32-bit macros alike) and twice the leakage, which stays
+under 1 uW a macro, so the SRAMs take about 7.44 mW at the same workload. The
+standard cells take about 5% more on the longer clock and signal wires of a
+die 33% larger, about 19.80 mW, so the derivative is expected at about
+27.2 mW. The goal of 28.5 mW leaves about 5% for the tree and the sizes that
+timing asks on the larger die. The idle share stays at most 15%, from the
+project's power run at the derivative's workload and idle windows.
