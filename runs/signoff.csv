@@ -19,6 +19,26 @@ mpcp_dba,setup_slack_ns,0.785897
 mpcp_dba,synth_cells,32367
 mpcp_dba,timed_endpoints,21741
 mpcp_dba,wire_length_um,2.9195e+06
+mpcp_dba_1024,bench_gate_interval_cycles,4
+mpcp_dba_1024,bench_idle_end_ns,357697
+mpcp_dba_1024,bench_idle_start_ns,9860
+mpcp_dba_1024,bench_report_interval_cycles,4
+mpcp_dba_1024,bench_report_to_gate_cycles,8
+mpcp_dba_1024,bench_sustained_end_ns,253041
+mpcp_dba_1024,bench_sustained_start_ns,148700
+mpcp_dba_1024,cell_area_um2,661430
+mpcp_dba_1024,core_area_um2,2.72458e+06
+mpcp_dba_1024,die_area_um2,2.79694e+06
+mpcp_dba_1024,excepted_endpoints,2610
+mpcp_dba_1024,exceptions,20
+mpcp_dba_1024,hold_slack_ns,0.103986
+mpcp_dba_1024,max_delays_ns,37.695
+mpcp_dba_1024,period_ns,8.695
+mpcp_dba_1024,power_mw,26.9726
+mpcp_dba_1024,setup_slack_ns,0.269566
+mpcp_dba_1024,synth_cells,33281
+mpcp_dba_1024,timed_endpoints,22237
+mpcp_dba_1024,wire_length_um,2.86635e+06
 mpcp_dba_compact,bench_gate_interval_cycles,4
 mpcp_dba_compact,bench_idle_end_ns,353132
 mpcp_dba_compact,bench_idle_start_ns,5300
