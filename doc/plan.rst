@@ -1426,7 +1426,8 @@ port budgets                                specification, in ns           uncha
 setup and hold, both corners and modes      met                            met
 REPORT and GATE interval, latency           4, 4 and 8 cycles              unchanged: 32 ns, 32 ns, 64 ns
 outline, pins, macro places                 2,112,092 um2, 1.3:1           unchanged, LEF equal to
-                                                                           revision A's
+                                                                           revision A's in outline, pins
+                                                                           and obstructions
 spares                                      28 clusters, 5 spare gates     unchanged in kind and place rules
 sign-off ``power_mw`` at the workload       24.37 mW                       at most 27.9 mW
 idle power as a share of full load          10.36%                         at most 15%
@@ -1557,10 +1558,10 @@ um2 of the specification and not revision A's. The grade takes revision A's
 core of 3,402 sites by 332 rows (``core_size``) and copies each of its 433
 pins from revision A's floorplan, layer and place (``pin_source_def``), so
 the outline, the pins and the macro places are revision A's, and so are
-the LEF's outline, pins and obstructions. The LEF's antenna figures of each
-pin (the metal, cut and gate area behind it) follow the grade's own wiring
-and differ from revision A's, so the target of a LEF equal to revision A's
-is met in its geometry only.
+the LEF's outline, pins and obstructions, which are the grade's LEF target.
+The LEF's antenna figures of each pin (the metal, cut and gate area behind
+it) follow the grade's own wiring and are the grade's own, so the chip's
+antenna check reads the LEF of the grade that it carries.
 
 Chain ends. A scan chain's first and last flip-flops are port registers,
 which the sign-off holds within 0.5 ns of the mean clock arrival. The

@@ -136,6 +136,67 @@ Mutants caught, control        14 of 20        14 of 20
 The surviving mutants are the nine of section 2.1, in the same units and
 lines; no mutant of the new logic survived.
 
+1.6 The 1,024-LLID derivative
+-----------------------------
+
+The derivative's RTL and bench are the copies that ``llid1024/rtl.patch``
+and ``llid1024/tb.patch`` make of ``rtl/`` and ``tb/`` (specification,
+section 19). The patched reference model follows the 1,024 LLIDs, the 10-bit
+hashes, the state word with its 15-bit round-trip time and the 1,024-word
+clear, and the waits of the released runs follow the longer poll and sweep
+rounds. The runs that only 1,024 LLIDs reach are added within the twelve
+runs, as listed below.
+
+================  ===============================================================
+Run               Added cases
+================  ===============================================================
+``latency``       four pairs of LLIDs L and L + 512, registered one, the other or
+                  both with different settings, each table word read back after
+                  REPORTs to all eight; LLIDs 1,024 and above dropped; round-trip
+                  times of 32,767 TQ kept and of 32,768 TQ, 65,636 TQ and a
+                  negative time dropped, for a REPORT and a REGISTER_REQ
+``sizing``        polls of LLIDs 700 and 1,023 in two rounds, their twins 512
+                  lower not polled
+``races``         the silent sweep retiring LLIDs 1,000 and 1,023 while their
+                  twins keep reporting
+``registers``     indirect access at 0, 1, 511, 512, 513, 1,022 and 1,023 in all
+                  six tables, ``IND_SELECT`` and ``DISC_RTT`` widths
+``registration``  the refusal when all 1,024 LLIDs are taken
+``reset_core``    520 ONUs registered, the clear of all 1,024 words after a core
+                  reset in traffic, core accesses at the last and the first
+                  fabric edge around the end of the clear
+``reset_fabric``  a quarter of the traffic from LLID 1,023
+================  ===============================================================
+
+``make llid1024-bench-selftest`` builds 22 mutants of the patched RTL and
+each must fail the runs named for it: index bit 9 held at 0 in the memory
+scheduler's clear and SRAM addresses, the registration controller's free,
+sweep, bucket, clear and table indexes, the poll sweep, the indirect access,
+the receive LLID, the sizer, slot B, the allocator's history and the GATE's
+LLID field, the round-trip bound off by one either way, and a hash chunk of
+nine bits. All 22 fail as they must. ``make llid1024-probes-selftest`` runs
+the eight probe cases of section 2.1 on the patched RTL and probes, and each
+ends on its assertion.
+
+The sign-off of run llid_t6 (runs/derivative-1024.rst) ran the patched bench
+on its RTL, its synthesized netlist and its sized netlist:
+
+=============================  ==============  ==============
+Figure                         Result          Bar
+=============================  ==============  ==============
+Runs passing                   12 of 12        all
+Line coverage                  99.85%          90%
+Branch coverage                99.27%          90%
+Mutants caught, all            27 of 30        26 of 30
+Mutants caught, control        15 of 20        14 of 20
+=============================  ==============  ==============
+
+The surviving mutants are those of section 2.1 in the same units, and no
+mutant of the widened logic survived. The bench accepts either response to a
+core access at the first fabric edge after the clear ends, because the
+specification lets the fabric side see the end through the status
+synchronizer, and requires OKAY once ``STATUS.core_ready`` reads 1.
+
 2 Weaknesses
 ============
 

@@ -527,6 +527,76 @@ fix and the figures before and after.
      - 0
      - 608,058 / 641,810 / 652,092 / 652,092 / 667,260
      - release-1.4.rst
+   * - llid_p0
+     - 1,024-LLID floorplan, released RTL on 1,024-word macros, global route
+     - 0.000 (+0.427)
+     - 0.000
+     - +0.133
+     - +0.030
+     - 0
+     - --
+     - 647,509
+     - derivative-1024.rst
+   * - llid_t1
+     - patched RTL, passage held to 45%, sized, register skew 0.364 ns
+     - 0.000 (+0.275)
+     - 0.000
+     - +0.311
+     - +0.107
+     - 2
+     - --
+     - 661,661
+     - derivative-1024.rst
+   * - llid_t2
+     - llid_t1 with corner blockages at u_sla, global route, 4 threads
+     - 0.000 (+0.112)
+     - 0.000
+     - +0.202
+     - +0.037
+     - 1
+     - --
+     - 659,770
+     - derivative-1024.rst
+   * - llid_t3
+     - 0.15 ns tree, roots (1248, 720) um, sized, floorplan check FAIL
+     - 0.000 (+0.295)
+     - 0.000
+     - +0.302
+     - +0.107
+     - 2
+     - --
+     - 660,418
+     - derivative-1024.rst
+   * - llid_t4
+     - passage held in global placement only, sized, spare distance FAIL
+     - 0.000 (+0.231)
+     - 0.000
+     - +0.305
+     - +0.112
+     - 1
+     - --
+     - 661,220
+     - derivative-1024.rst
+   * - llid_t5
+     - spare columns moved east, sized, spare distance FAIL
+     - 0.000 (+0.548)
+     - 0.000
+     - +0.316
+     - +0.104
+     - 0
+     - --
+     - 658,925
+     - derivative-1024.rst
+   * - llid_t6
+     - spare rows listed, roots (1267, 720) um, GDS and sign-off, PASS
+     - 0.000 (+0.270)
+     - 0.000
+     - +0.318
+     - +0.104
+     - 0
+     - 0
+     - 661,430
+     - derivative-1024.rst
 
 WNS is the worst negative slack, 0.000 when every path meets timing. The
 worst slack itself is given in parentheses. The place-repair row was entered
@@ -549,3 +619,10 @@ Their overflow is that of the last global route of the stage. Runs
 compact_g1x to compact_g5r ran with 7 or 8 threads in folders of their own,
 and compact_g6 with 5; compact_g1 and compact_g7 ran in the grade's folder
 with 8. Run compact_g7 is the grade of release 1.4.
+
+The llid rows are the 1,024-LLID derivative's. Their overflow is that of the
+flow's last global route; the congestion map of llid_t6's routed layout has
+none either. Runs llid_p0 and llid_t2 ran in folders of their own, llid_t2
+with 4 threads; every other llid run used 8 threads in the derivative's
+folder. Run llid_t6 is the
+derivative of release 1.5.

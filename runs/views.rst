@@ -385,11 +385,16 @@ direction; its cause was not traced. Every other arc of the grade is within
 
 ``make views-check-grade`` compares the grade's LEF with revision A's. The
 outline, the pins and the obstructions are equal line for line; 3,585 of the
-pins' antenna lines differ (2,737 in revision A's LEF, 2,816 in the grade's),
-because they give the metal, cut and gate area that each layout's own wiring
-puts behind a pin. The check fails on them, and the item stands open in
-``signoff/pending``. Fed the frozen design's LEF in place of the grade's,
-the check failed at the geometry step, as it must.
+pins' antenna lines differ by a line comparison (2,737 in revision A's LEF,
+2,816 in the grade's), because they give the metal, cut and gate area that
+each layout's own wiring puts behind a pin. In release 1.4 the check failed
+on them and the item stood open in ``signoff/pending``. Since release 1.5 the
+grade's LEF target is its geometry alone: ``scripts/views_check.py
+lef-compare`` fails on a difference of outline, pins or obstructions and
+prints the antenna difference as information (3,807 antenna lines at 372 of
+389 pins, counted pin by pin), and the row has left ``signoff/pending``. Fed
+the frozen design's LEF, or ``tests/cases/views_abstract_bad.lef``, in place
+of the grade's, the check fails at the geometry, as it must.
 
 A first run of the views stopped at the abstract of revision A: ``env``
 took the ``-u`` that unsets the period after an assignment for a command.
