@@ -88,6 +88,12 @@ COMPACT_125_GDS        ?= build/compact_125/gds/$(VIEWS_DESIGN).gds
 COMPACT_125_ARC_ALLOW  ?= func/tx_data[0]:early:0.020 shift/tx_data[0]:early:0.020
 COMPACT_125_PERIOD_NS  ?= 8.000
 
+# The 1,024-LLID derivative: its own layout on the 1,024-word SRAMs
+LLID1024_FLOW_STAGE ?= build/llid1024/flow/size
+LLID1024_GDS        ?= build/llid1024/flow/gds/$(VIEWS_DESIGN).gds
+LLID1024_ARC_ALLOW  ?=
+LLID1024_VIEWS_MACROS := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+
 # Revision B of the derivative: revision A's layout with the metal-only
 # change, read from its final stage (eco/revb/layout.mk).
 COMPACT_B_FLOW_STAGE ?= build/compact_b/final
@@ -103,6 +109,7 @@ ECO_TARGETS       ?= $(if $(ECO_REPAIR),$(ECO_REPAIR) $(ECO_GDS))
 COMPACT_TARGETS   ?= compact-gds
 COMPACT_B_TARGETS ?= compact-b-layout
 COMPACT_125_TARGETS ?= compact-125-gds
+LLID1024_TARGETS_VIEWS ?= llid1024-gds
 
 # -----------------------------------------------------------------------------
 # Kit views
@@ -117,33 +124,35 @@ VIEWS_KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 views_kit_file = $(or $(firstword $(wildcard $(VIEWS_PLATFORM)/$(1)/$(2) $(VIEWS_KIT)/sg13g2_stdcell/$(1)/$(2) \
     $(VIEWS_KIT)/sg13g2_sram/$(1)/$(2))),missing-kit-view/$(1)/$(2))
 
-# $(call views_libs,CORNER,CELL_FOLDER)
+# A design on other SRAMs names their masters in MACROS; empty takes
+# VIEWS_MACROS.
+# $(call views_libs,CORNER,CELL_FOLDER,MACROS)
 views_libs = $(if $(strip $(2)),$(strip $(2))/sg13g2_stdcell_$(1).lib,\
     $(call views_kit_file,lib,sg13g2_stdcell_$(1).lib)) \
-    $(foreach macro,$(VIEWS_MACROS),$(call views_kit_file,lib,$(macro)_$(views_sram_corner_$(1)).lib))
+    $(foreach macro,$(or $(strip $(3)),$(VIEWS_MACROS)),$(call views_kit_file,lib,$(macro)_$(views_sram_corner_$(1)).lib))
 
-# $(call views_lefs,TECH_LEF)
+# $(call views_lefs,TECH_LEF,MACROS)
 views_lefs = $(1) $(call views_kit_file,lef,sg13g2_stdcell.lef) \
-    $(foreach macro,$(VIEWS_MACROS),$(call views_kit_file,lef,$(macro).lef))
+    $(foreach macro,$(or $(strip $(2)),$(VIEWS_MACROS)),$(call views_kit_file,lef,$(macro).lef))
 
-# $(call views_all_libs,CELL_FOLDER)
-views_all_libs = $(foreach corner,$(VIEWS_CORNERS),$(call views_libs,$(corner),$(1)))
+# $(call views_all_libs,CELL_FOLDER,MACROS)
+views_all_libs = $(foreach corner,$(VIEWS_CORNERS),$(call views_libs,$(corner),$(1),$(2)))
 
 # Libraries of every corner for the reader, as a Tcl dictionary
-# $(call views_libraries,CELL_FOLDER)
-views_libraries = $(foreach corner,$(VIEWS_CORNERS),$(corner) {$(call views_libs,$(corner),$(1))})
+# $(call views_libraries,CELL_FOLDER,MACROS)
+views_libraries = $(foreach corner,$(VIEWS_CORNERS),$(corner) {$(call views_libs,$(corner),$(1),$(2))})
 
 .PHONY: views views-check views-check-selftest FORCE
 
 # Each step runs on VIEWS_THREADS threads, so the steps run one at a time.
 .NOTPARALLEL: views views-check views-frozen views-eco views-check-frozen views-check-eco \
     views-compact views-check-compact views-compact_b views-check-compact_b views-check-revisions \
-    views-compact_125 views-check-compact_125 views-check-grade
+    views-compact_125 views-check-compact_125 views-check-grade views-llid1024 views-check-llid1024
 
-views: views-frozen views-eco views-compact views-compact_b views-compact_125
+views: views-frozen views-eco views-compact views-compact_b views-compact_125 views-llid1024
 
 views-check: views-check-frozen views-check-eco views-check-compact views-check-compact_b views-check-revisions \
-    views-check-compact_125 views-check-grade
+    views-check-compact_125 views-check-grade views-check-llid1024
 
 # A metal-only change leaves the block's outline, pins and blockages as
 # they were: revision B's abstract must be revision A's, byte for byte.
@@ -198,19 +207,21 @@ VIEWS_SUPPLY_WARNING := port \(VDD\|VSS\|VDD!\|VSS!\|VDDARRAY!\) not found
 # A missing input stops the design's views with its name.
 # ABSTRACT is "blocked" for a design whose revisions share one abstract
 # (flow/views.tcl), else empty. PERIOD is the core period in ns of a faster
-# grade, else empty.
-# $(call views_design,DESIGN,STAGE,GDS,RULES,TECH_LEF,CELL_FOLDER,TARGETS,SETTINGS,ALLOW,ABSTRACT,PERIOD)
+# grade, else empty. MACROS names the SRAM masters of a design on other
+# SRAMs, else empty.
+# $(call views_design,DESIGN,STAGE,GDS,RULES,TECH_LEF,CELL_FOLDER,TARGETS,SETTINGS,ALLOW,ABSTRACT,PERIOD,MACROS)
 define views_design
 views_$(1)_cells  := $(6)
+views_$(1)_macros := $(12)
 views_$(1)_allow  := $(9)
 views_$(1)_out    := $(VIEWS_BUILD)/$(1)
 views_$(1)_view   := $(VIEWS_BUILD)/$(1)/$(VIEWS_DESIGN)
 views_$(1)_odb    := $(2)/$(VIEWS_DESIGN).odb
 views_$(1)_def    := $(2)/$(VIEWS_DESIGN).def
-views_$(1)_lefs    = $$(call views_lefs,$(5))
-views_$(1)_libs    = $$(call views_libraries,$$(views_$(1)_cells))
+views_$(1)_lefs    = $$(call views_lefs,$(5),$(12))
+views_$(1)_libs    = $$(call views_libraries,$$(views_$(1)_cells),$(12))
 views_$(1)_inputs  = $$(views_$(1)_odb) $$(views_$(1)_def) $(3) $(4) $$(views_$(1)_lefs) \
-    $$(call views_all_libs,$$(views_$(1)_cells)) flow/views.tcl $(or $(8),flow/settings.tcl) \
+    $$(call views_all_libs,$$(views_$(1)_cells),$(12)) flow/views.tcl $(or $(8),flow/settings.tcl) \
     $$(foreach mode,$$(VIEWS_MODES),constraints/$$(VIEWS_DESIGN).$$(mode).sdc)
 views_$(1)_env     = $(if $(8),,-u FLOW_SETTINGS) $(if $(strip $(11)),,-u CORE_PERIOD_NS) \
     $(if $(8),FLOW_SETTINGS=$(8)) $(if $(strip $(11)),CORE_PERIOD_NS=$(strip $(11))) VIEWS_OUT=$$(views_$(1)_out) \
@@ -283,7 +294,7 @@ views-check-$(1): views-$(1)
 	    VIEWS_FOLDER=$$(views_$(1)_out) VIEWS_CORNER=$$(VIEWS_SDC_CORNER) VIEWS_LIBRARIES="$$(views_$(1)_libs)" \
 	    $$(VIEWS_STA) scripts/views_read.tcl,$$(VIEWS_SUPPLY_WARNING))
 	@$$(foreach mode,$$(VIEWS_MODES),$$(foreach corner,$$(VIEWS_CORNERS),\
-	    ( $$(call views_timing,$$(views_$(1)_out),$$(mode),$$(corner),$$(views_$(1)_cells)) ) &&)) true
+	    ( $$(call views_timing,$$(views_$(1)_out),$$(mode),$$(corner),$$(views_$(1)_cells),$$(views_$(1)_macros)) ) &&)) true
 	@$$(foreach mode,$$(VIEWS_MODES),( $$(call views_reader,$$(views_$(1)_out)/check/models_$$(mode).log,\
 	    env VIEWS_READ=models VIEWS_FOLDER=$$(views_$(1)_out) VIEWS_MODELS="$$(foreach corner,\
 	    $$(VIEWS_MODEL_CORNERS_$$(mode)),$$(call views_model_name,$$(mode),$$(corner)))" \
@@ -300,7 +311,7 @@ $$(views_$(1)_out)/$$(VIEWS_DESIGN).$(2).sdc $$(views_$(1)_out)/work/$$(VIEWS_DE
         $$(views_$(1)_out)/$$(VIEWS_DESIGN)_$$(VIEWS_SDC_CORNER).spef
 	$$(call views_run,$(1),constraints_$(2),env $$(views_$(1)_env) VIEWS_STEP=constraints VIEWS_MODE=$(2) \
 	    VIEWS_CORNER=$$(VIEWS_SDC_CORNER) VIEWS_SDC=constraints/$$(VIEWS_DESIGN).$(2).sdc \
-	    VIEWS_LIBS="$$(call views_libs,$$(VIEWS_SDC_CORNER),$$(views_$(1)_cells))" VIEWS_LEFS="$$(views_$(1)_lefs)" \
+	    VIEWS_LIBS="$$(call views_libs,$$(VIEWS_SDC_CORNER),$$(views_$(1)_cells),$$(views_$(1)_macros))" VIEWS_LEFS="$$(views_$(1)_lefs)" \
 	    VIEWS_DEF=$$(views_$(1)_def) $$(VIEWS_OPENROAD) flow/views.tcl)
 endef
 
@@ -309,17 +320,17 @@ define views_model
 $$(views_$(1)_out)/$$(call views_model_name,$(2),$(3)).lib: $$(views_$(1)_out)/work/$$(VIEWS_DESIGN).$(2).model.sdc \
         $$(views_$(1)_out)/$$(VIEWS_DESIGN)_$(3).spef
 	$$(call views_run,$(1),model_$(2)_$(3),env $$(views_$(1)_env) VIEWS_STEP=model VIEWS_MODE=$(2) VIEWS_CORNER=$(3) \
-	    VIEWS_LIBS="$$(call views_libs,$(3),$$(views_$(1)_cells))" VIEWS_DB=$$(views_$(1)_odb) $$(LAYOUT) flow/views.tcl)
+	    VIEWS_LIBS="$$(call views_libs,$(3),$$(views_$(1)_cells),$$(views_$(1)_macros))" VIEWS_DB=$$(views_$(1)_odb) $$(LAYOUT) flow/views.tcl)
 endef
 
 # One mode at one corner in the timer. The SDCs hold the spare clock gates'
 # tied-low enables at 1 (their reason is in the SDC), which the timer notes
 # against the tie cells' value; that note alone is allowed.
-VIEWS_SPARE_ENABLE_WARNING := propagated logic value 0 differs from constraint value of 1 on pin spare_cg_[a-z]*/GATE\.$$
+VIEWS_SPARE_ENABLE_WARNING := propagated logic value 0 differs from constraint value of 1 on pin spare_cg_[a-z_]*/GATE\.$$
 
-# $(call views_timing,FOLDER,MODE,CORNER,CELL_FOLDER)
+# $(call views_timing,FOLDER,MODE,CORNER,CELL_FOLDER,MACROS)
 views_timing = $(call views_reader,$(1)/check/timing_$(2)_$(3).log,env VIEWS_READ=timing VIEWS_FOLDER=$(1) \
-    VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_LIBRARIES="$(call views_libraries,$(4))" \
+    VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_LIBRARIES="$(call views_libraries,$(4),$(5))" \
     $(VIEWS_STA) scripts/views_read.tcl,$(VIEWS_SPARE_ENABLE_WARNING))
 
 # The full design's ports, then the model's in its wrapper, each in a session
@@ -352,6 +363,9 @@ $(eval $(call views_design,compact_b,$(COMPACT_B_FLOW_STAGE),$(COMPACT_B_GDS),$(
 $(eval $(call views_design,compact_125,$(COMPACT_125_FLOW_STAGE),$(COMPACT_125_GDS),$(COMPACT_RULES),$(COMPACT_TECH_LEF),\
     $(COMPACT_CELL_LIBS),$(COMPACT_125_TARGETS),flow/settings_compact_125.tcl,$(COMPACT_125_ARC_ALLOW),blocked,\
     $(COMPACT_125_PERIOD_NS)))
+$(eval $(call views_design,llid1024,$(LLID1024_FLOW_STAGE),$(LLID1024_GDS),$(COMPACT_RULES),$(COMPACT_TECH_LEF),\
+    $(COMPACT_CELL_LIBS),$(LLID1024_TARGETS_VIEWS),flow/settings_1024.tcl,$(LLID1024_ARC_ALLOW),blocked,,\
+    $(LLID1024_VIEWS_MACROS)))
 
 # -----------------------------------------------------------------------------
 # Self-test

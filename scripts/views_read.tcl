@@ -114,7 +114,7 @@ if {$step eq "timing"} {
     set held {}
     set others {}
     foreach line [split $unchecked \n] {
-        if {[regexp {^Warning 1521: propagated logic value 0 differs from constraint value of 1 on pin spare_cg_[a-z]+/GATE\.$} $line]} {
+        if {[regexp {^Warning 1521: propagated logic value 0 differs from constraint value of 1 on pin spare_cg_[a-z_]+/GATE\.$} $line]} {
             lappend held $line
         } elseif {[string trim $line] ne ""} {
             lappend others $line
