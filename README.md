@@ -24,30 +24,25 @@ that it uses:
 
 ![Changed nets of revision B](doc/revb_changes.png)
 
-## Status: Release 1.4
+## Status: Release 1.5
 
-Release 1.4 adds a faster grade of the compact derivative,
-`mpcp_dba_compact_125` (specification, section 18; runs/grade-125.rst):
-revision A's RTL synthesized for a 125 MHz core clock (8.000 ns) and laid out
-in revision A's die slot, with its outline, pins and macro places, so that
-one die slot takes either grade. Its LEF equals revision A's in the outline,
-pins and obstructions, but not in the pins' antenna figures, which follow
-each layout's own wiring; that target stays open in `signoff/pending`. Its measures
-are partial placement blockages at five corners of the middle pair, the
-roots' cluster moved east and spread, the capture rows clocked 0.5 ns ahead
-of the registers, a register tree of 0.15 ns slew with sg13g2_buf_8, and
-scan chains that end off the capture rows; no unit clock gate had to move.
-Both constraint files take the core period from `CORE_PERIOD_NS`, which only
-the grade sets. Release 1.4 is the commit "Record release 1.4 from one
-clean-checkout make release" (section Releases below). Each of its five
-designs gives **SIGNOFF PASS** with the release bars of the sign-off
-command, with the `record` check and every own check passing, in one `make
-release` (`make -k signoff` with the release bars) from a clean checkout of
-commit "Give release 1.4 in the README: the grade's column, its weaknesses,
-the tools and the CI time" with an empty build folder, in 95 min 6 s
-(runs/release-1.4.rst). Between that commit and the release the views'
-command line and the grade's LEF check changed, with the one open row of
-`signoff/pending`, and documents. The designs are:
+Release 1.5 adds a derivative with 1,024 LLIDs per port, `mpcp_dba_1024`
+(specification, section 19; runs/derivative-1024.rst): every LLID-indexed
+table on a 1,024-word SRAM (two RM_IHPSG13_1P_1024x32_c2_bm_bist, four
+RM_IHPSG13_1P_1024x64_c2_bm_bist), a 10-bit index, 10-bit address table
+hashes, a 15-bit round-trip time in the state word with the drop of a time
+that does not fit, and `ID` 0x4D50_0200, at 115 MHz on the updated kit in a
+die of 1,907.04 x 1,466.64 um. Its RTL and testbench are patches in
+`llid1024/` that make applies to copies of the released `rtl/` and `tb/`,
+which stay as released. Its floorplan keeps revision A's bands with the
+taller macros, holds the passage east of the middle pair to 45% of cells in
+global placement, puts two spare rows in each pin gap and takes the grade's
+register tree; no gcell edge is over capacity. Release 1.5 is the commit
+"Record release 1.5 from one clean-checkout make release" (section Releases
+below). Each of its six designs gives **SIGNOFF PASS** with the release bars
+of the sign-off command, with the `record` check and every own check
+passing, in one `make release` from a clean checkout with an empty build
+folder (runs/release-1.5.rst). The designs are:
 
 - the frozen design of release 1.0 (`signoff/mpcp_dba.toml`),
 - the same design after the ECO for the late kit update
@@ -59,62 +54,78 @@ command line and the grade's LEF check changed, with the one open row of
   patches in `eco/revb` applied to copies,
 - the 125 MHz grade of the compact derivative
   (`signoff/mpcp_dba_compact_125.toml`, design description
-  `designs/mpcp_dba_compact_125.json`).
+  `designs/mpcp_dba_compact_125.json`),
+- the 1,024-LLID derivative (`signoff/mpcp_dba_1024.toml` on its own
+  locked limits, design description `designs/mpcp_dba_1024.json`).
 
-The four designs of release 1.3 build and sign off exactly as released: the
-sign-off's `record` check holds their figures to runs/signoff.csv, and
-revision A rebuilt with the flow of release 1.4 gives a DEF identical to run
-compact_a7's. `rtl/` and `tb/` are those of release 1.0, and
-`eco/revb/rtl.patch` and `eco/revb/tb.patch` those of release 1.2. The
+The five designs of release 1.4 build and sign off exactly as released: the
+sign-off's `record` check holds their figures to runs/signoff.csv, and the
+release run compares their layouts to the byte with those of release 1.4.
+`rtl/` and `tb/` are those of release 1.0, and `eco/revb/rtl.patch` and
+`eco/revb/tb.patch` those of release 1.2. The
 figures of the first two columns come from the runs full_r1 (commit "Time
 routed stages with the sign-off extraction and repair hold after routing")
 and eco_r2 (commit "Close the kit update by ECO on the frozen routed
 database") of release 1.0, those of revision A from run compact_a7 (commit
 "Time the spare flip-flops of the derivative as if their gates were open"),
 those of revision B from run compact_b3 (commit "Make revision B again on
-the sized base, with its spare gates on the cfg_regs enable") and those of
+the sized base, with its spare gates on the cfg_regs enable"), those of
 the grade from run compact_g7 (commit "Add the 125 MHz grade of the compact
-derivative, mpcp_dba_compact_125"); the power run's figures of the first two
-columns are those of the release 1.3 run.
+derivative, mpcp_dba_compact_125") and those of the 1,024-LLID derivative
+from run llid_t6 (commit "Lay out the 1,024-LLID derivative in a 1,907 x
+1,467 um die and sign off its layout (run llid_t6)"); the power run's figures
+of the first two columns are those of the release 1.3 run.
 
-| Target (specification) | Limit | Frozen | Post-ECO | Compact, revision A | Compact, revision B | Compact, 125 MHz grade | Run |
-|---|---|---|---|---|---|---|---|
-| Cells at `RESERVED_WINDOWS` = 12 | about 31,000 | 31,006 logic cells (32,367 in all) | same netlist | 31,179 logic cells (32,696 in all), 588 spare cells and 5 spare clock gates | revision A's cells | 31,900 logic cells (33,315 in all), 588 spare cells and 5 spare clock gates | runs/rtl-freeze.rst, runs/compact-trial.rst, runs/revision-a.rst, runs/grade-125.rst |
-| REPORT acceptance interval | at most 4 cycles | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 (32 ns) | bench `workload` |
-| GATE interval | at most 4 cycles | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 (32 ns) | bench `workload` |
-| REPORT to GATE latency | at most 10 cycles | 8 | 8 | 8 | 8 | 8 (64 ns) | bench `latency` |
-| Setup, slow corner, 115 MHz (grade: 125 MHz), 5% OCV | slack at least 0 | +0.786 ns | +0.365 ns | +0.206 ns | +0.206 ns | +0.278 ns at 125 MHz | sign-off |
-| Hold, fast / slow corner | slack at least 0 | +0.110 / +0.366 ns | +0.113 / +0.365 ns | +0.122 / +0.351 ns | +0.121 / +0.351 ns | +0.108 / +0.339 ns | sign-off |
-| Scan shift, 25 MHz, setup / hold | slack at least 0 | +6.971 / +0.110 ns | +6.957 / +0.113 ns | +6.783 / +0.122 ns | +6.746 / +0.121 ns | +6.065 / +0.108 ns | sign-off |
-| Static IR drop, VDD / VSS | at most 3% | 0.075% / 0.055% | 0.077% / 0.058% | 0.49% / 0.21% | 0.49% / 0.21% | 0.75% / 0.15% | sign-off |
-| DRC (with the kit's extra rules once), LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off, runs/extra-drc.rst |
-| Die area | at most 2,543,200 um2 (compact: 2,120,000) | 2,543,132 um2 | 2,543,132 um2 | 2,112,092 um2 | 2,112,092 um2 | 2,112,092 um2, revision A's outline | sign-off |
-| Starting utilization, aspect ratio | 53% (compact: about 65%), 1.3:1 | 53.0%, 1.30:1 | unchanged outline | 65.4%, 1.30:1 | unchanged outline | 65.7% in revision A's core, 1.30:1 | `make check-floorplan`, `make compact-check-floorplan`, `make compact-125-check-floorplan` |
-| Spare cells | about 1.5% of cell area, every cell within about 180 um | -- | -- | 28 clusters, 9,855.8 um2 (1.55%), 161.0 um; 5 spare clock gates | 19 of 588 used, 2 of 5 spare gates | 28 clusters, 9,855.8 um2 (1.55%), 158.7 um; 5 spare clock gates | `make compact-check-floorplan`, runs/revision-b.rst, `make compact-125-check-floorplan` |
-| Masks changed from revision A | Metal1 to Metal3, Via1, Via2 | -- | -- | -- | 37 nets on Metal1 to Metal3; base layers and Via3 to TopMetal2 unchanged | -- | sign-off `frozen` |
-| Workload standard-cell power (compact: at least 10% below runs compact_a1 and compact_b1, 21.696 and 21.697 mW) | -- | 19.537 mW | 20.042 mW | 19.201 mW (-11.5%) | 19.383 mW (-10.7%) | 21.993 mW at 125 MHz | `make idle-power` |
-| Idle standard-cell power (compact: at least 22% below runs compact_a1 and compact_b1, 3.016 and 3.017 mW) | -- | 1.990 mW | 2.055 mW | 1.989 mW (-34.1%) | 1.990 mW (-34.0%) | 2.363 mW at 125 MHz | `make idle-power` |
-| Idle power as a share of full load | at most 15% | 10.18% | 10.25% | 10.36% | 10.26% | 10.75% | `make idle-power` |
-| Sign-off workload power, goal (compact) | at most 24.80 mW | 24.8 mW | 25.3 mW | 24.37 mW (clock 4.87 mW) | 24.55 mW (clock 4.98 mW) | 27.62 mW (clock 6.43 mW), goal at most 27.9 mW | sign-off `power_mw` |
-| Line and branch coverage | at least 90% | 99.85%, 99.27% | 99.85%, 99.27% | 99.85%, 99.27% | 99.85%, 99.27% | 99.85%, 99.27% | sign-off |
-| Mutants caught, all and control | 85%, 70% | 90%, 70% | 90%, 70% | 90%, 70% | 90%, 70% | 90%, 70% | sign-off |
-| SRAM clock lead, slow / fast | about 1.0 / 0.45 ns | 1.128 / 0.473 ns | 1.144 / 0.478 ns | 1.113 / 0.408 ns | 1.113 / 0.408 ns | 1.077 / 0.417 ns; capture rows 0.536 / 0.223 ns (0.40 to 0.70 / 0.15 to 0.35 ns) | `make check-clocks`, `make compact-125-check-clocks` |
-| Scan chains | 8, shifted bit for bit | 8 pass | 8 pass | 8 pass | 8 pass, with the two used spare flip-flops | 8 pass | `make scan-sim` |
-| No control output unknown after reset | none | pass | pass | pass | pass | pass | `make xsim` |
-| Banned cells | none after the ECO, none in the compact netlist | 13,823 (before the ECO) | 0 | 0 | 0 | 0 | `make check-eco`, `make compact-check-cells`, `make compact-b-check-cells`, `make compact-125-check-cells` |
-| Hold buffers | under 8% of cell area | 0.12% (81 cells) | 0.18% (129 cells) | 1.08% (778 cells) | 1.08% (778 cells) | 1.62% (1,195 cells) | `make check-eco`, `make compact-check-cells`, `make compact-b-check-cells`, `make compact-125-check-cells` |
-| Equivalence of the layout netlist with the RTL | proved | placed netlist | -- | placed and final (sized) netlist | final netlist against revision B's RTL, the new flip-flops clocked from the `cfg_regs` gate on the proof's copy, its spare gates checked as twins of that gate | placed and final (sized) netlist | `make equiv`, `make compact-equiv`, `make compact-equiv-final`, `make compact-b-equiv` (with `revb-gate-twins`), `make compact-125-equiv`, `make compact-125-equiv-final` |
-| Worst setup slack through revision B's touched nets, slow corner | room for a metal-only fix (DR-27) | -- | -- | -- | +1.713 ns | -- | `make compact-b-touched-slack` |
-| Outline, pins and macros through the ECO | unchanged | -- | unchanged | -- | unchanged | revision A's; LEF equal in outline, pins and obstructions, 3,585 antenna lines of the pins differ (open, `signoff/pending`) | sign-off `frozen`, `make check-eco`, `make views-check-grade` |
+| Target (specification) | Limit | Frozen | Post-ECO | Compact, revision A | Compact, revision B | Compact, 125 MHz grade | 1,024 LLIDs | Run |
+|---|---|---|---|---|---|---|---|---|
+| Cells at `RESERVED_WINDOWS` = 12 | about 31,000 | 31,006 logic cells (32,367 in all) | same netlist | 31,179 logic cells (32,696 in all), 588 spare cells and 5 spare clock gates | revision A's cells | 31,900 logic cells (33,315 in all), 588 spare cells and 5 spare clock gates | 31,878 logic cells (33,281 in all), 567 spare cells and 8 spare clock gates; ceiling 64,000 | runs/rtl-freeze.rst, runs/compact-trial.rst, runs/revision-a.rst, runs/grade-125.rst, runs/derivative-1024.rst |
+| REPORT acceptance interval | at most 4 cycles | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 (32 ns) | 4.00 | bench `workload` |
+| GATE interval | at most 4 cycles | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 (32 ns) | 4.00 | bench `workload` |
+| REPORT to GATE latency | at most 10 cycles | 8 | 8 | 8 | 8 | 8 (64 ns) | 8 | bench `latency` |
+| Setup, slow corner, 115 MHz (grade: 125 MHz), 5% OCV | slack at least 0 | +0.786 ns | +0.365 ns | +0.206 ns | +0.206 ns | +0.278 ns at 125 MHz | +0.270 ns | sign-off |
+| Hold, fast / slow corner | slack at least 0 | +0.110 / +0.366 ns | +0.113 / +0.365 ns | +0.122 / +0.351 ns | +0.121 / +0.351 ns | +0.108 / +0.339 ns | +0.104 / +0.318 ns | sign-off |
+| Scan shift, 25 MHz, setup / hold | slack at least 0 | +6.971 / +0.110 ns | +6.957 / +0.113 ns | +6.783 / +0.122 ns | +6.746 / +0.121 ns | +6.065 / +0.108 ns | +7.076 / +0.104 ns | sign-off |
+| Static IR drop, VDD / VSS | at most 3% | 0.075% / 0.055% | 0.077% / 0.058% | 0.49% / 0.21% | 0.49% / 0.21% | 0.75% / 0.15% | 0.16% / 0.11% | sign-off |
+| DRC (with the kit's extra rules once), LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off, runs/extra-drc.rst |
+| Die area | at most 2,543,200 um2 (compact: 2,120,000; 1,024 LLIDs: 2,800,000) | 2,543,132 um2 | 2,543,132 um2 | 2,112,092 um2 | 2,112,092 um2 | 2,112,092 um2, revision A's outline | 2,796,941 um2 (goal at most 2,800,000) | sign-off |
+| Starting utilization, aspect ratio | 53% (compact: about 65%), 1.3:1 | 53.0%, 1.30:1 | unchanged outline | 65.4%, 1.30:1 | unchanged outline | 65.7% in revision A's core, 1.30:1 | 70.7% (about 68% planned), 1.30:1 | `make check-floorplan`, `make compact-check-floorplan`, `make compact-125-check-floorplan`, `make llid1024-check-floorplan` |
+| Spare cells | about 1.5% of cell area, every cell within about 180 um | -- | -- | 28 clusters, 9,855.8 um2 (1.55%), 161.0 um; 5 spare clock gates | 19 of 588 used, 2 of 5 spare gates | 28 clusters, 9,855.8 um2 (1.55%), 158.7 um; 5 spare clock gates | 27 clusters, 9,503.8 um2 (1.47%), 169.6 um; 8 spare clock gates | `make compact-check-floorplan`, runs/revision-b.rst, `make compact-125-check-floorplan`, `make llid1024-check-floorplan` |
+| Masks changed from revision A | Metal1 to Metal3, Via1, Via2 | -- | -- | -- | 37 nets on Metal1 to Metal3; base layers and Via3 to TopMetal2 unchanged | -- | -- | sign-off `frozen` |
+| Workload standard-cell power (compact: at least 10% below runs compact_a1 and compact_b1, 21.696 and 21.697 mW) | -- | 19.537 mW | 20.042 mW | 19.201 mW (-11.5%) | 19.383 mW (-10.7%) | 21.993 mW at 125 MHz | 20.139 mW | `make idle-power` |
+| Idle standard-cell power (compact: at least 22% below runs compact_a1 and compact_b1, 3.016 and 3.017 mW) | -- | 1.990 mW | 2.055 mW | 1.989 mW (-34.1%) | 1.990 mW (-34.0%) | 2.363 mW at 125 MHz | 2.280 mW | `make idle-power` |
+| Idle power as a share of full load | at most 15% | 10.18% | 10.25% | 10.36% | 10.26% | 10.75% | 11.32% | `make idle-power` |
+| Sign-off workload power, goal (compact) | at most 24.80 mW | 24.8 mW | 25.3 mW | 24.37 mW (clock 4.87 mW) | 24.55 mW (clock 4.98 mW) | 27.62 mW (clock 6.43 mW), goal at most 27.9 mW | 26.97 mW (clock 5.63 mW, SRAMs 7.39 mW), goal at most 28.5 mW | sign-off `power_mw` |
+| Line and branch coverage | at least 90% | 99.85%, 99.27% | 99.85%, 99.27% | 99.85%, 99.27% | 99.85%, 99.27% | 99.85%, 99.27% | 99.85%, 99.27% | sign-off |
+| Mutants caught, all and control | 85%, 70% | 90%, 70% | 90%, 70% | 90%, 70% | 90%, 70% | 90%, 70% | 90%, 75% | sign-off |
+| SRAM clock lead, slow / fast | about 1.0 / 0.45 ns | 1.128 / 0.473 ns | 1.144 / 0.478 ns | 1.113 / 0.408 ns | 1.113 / 0.408 ns | 1.077 / 0.417 ns; capture rows 0.536 / 0.223 ns (0.40 to 0.70 / 0.15 to 0.35 ns) | 1.090 / 0.418 ns; read arcs within 0.152 ns and 136.1 um | `make check-clocks`, `make compact-125-check-clocks`, `make llid1024-check-clocks`, `make llid1024-sram-arcs` |
+| Scan chains | 8, shifted bit for bit | 8 pass | 8 pass | 8 pass | 8 pass, with the two used spare flip-flops | 8 pass | 8 pass | `make scan-sim` |
+| No control output unknown after reset | none | pass | pass | pass | pass | pass | pass | `make xsim` |
+| Banned cells | none after the ECO, none in the compact netlist | 13,823 (before the ECO) | 0 | 0 | 0 | 0 | 0 | `make check-eco`, `make compact-check-cells`, `make compact-b-check-cells`, `make compact-125-check-cells`, `make llid1024-check-cells` |
+| Hold buffers | under 8% of cell area | 0.12% (81 cells) | 0.18% (129 cells) | 1.08% (778 cells) | 1.08% (778 cells) | 1.62% (1,195 cells) | 0.46% (335 cells), none on a path under 0.30 ns of setup | `make check-eco`, `make compact-check-cells`, `make compact-b-check-cells`, `make compact-125-check-cells`, `make llid1024-check-cells` |
+| Equivalence of the layout netlist with the RTL | proved | placed netlist | -- | placed and final (sized) netlist | final netlist against revision B's RTL, the new flip-flops clocked from the `cfg_regs` gate on the proof's copy, its spare gates checked as twins of that gate | placed and final (sized) netlist | placed and final (sized) netlist against the patched RTL | `make equiv`, `make compact-equiv`, `make compact-equiv-final`, `make compact-b-equiv` (with `revb-gate-twins`), `make compact-125-equiv`, `make compact-125-equiv-final`, `make llid1024-equiv`, `make llid1024-equiv-final` |
+| Worst setup slack through revision B's touched nets, slow corner | room for a metal-only fix (DR-27) | -- | -- | -- | +1.713 ns | -- | -- | `make compact-b-touched-slack` |
+| Outline, pins and macros through the ECO | unchanged | -- | unchanged | -- | unchanged | revision A's; LEF equal in outline, pins and obstructions, its target; the pins' antenna figures are its own | own outline; LEF read back | sign-off `frozen`, `make check-eco`, `make views-check-grade` |
 
 The IR drop is fed at the block's own supply pins on TopMetal2 and is the
-block's share of the chip's drop. Every power target of the derivative is
-met on both revisions, and every target and goal of the 125 MHz grade is
-met but one: its LEF cannot equal revision A's in the pins' antenna figures,
-the one row of `signoff/pending`.
+block's share of the chip's drop. Every power target of the compact
+derivative is met on both revisions, and every target and goal of the
+125 MHz grade and of the 1,024-LLID derivative is met. `signoff/pending` is
+empty: the grade's LEF target is its outline, pins and obstructions, which
+equal revision A's (specification, section 18.4).
 
 The kit's extra DRC rules (862 rules) were run once on each GDS with no
 marker, for the derivative on those of release 1.3 too (runs/extra-drc.rst).
+
+What differs for software on the 1,024-LLID derivative (interface
+specification, section 8.5): `ID` reads 0x4D50_0200; LLIDs 0 to 1,023 are
+valid; `IND_SELECT` takes a 10-bit index; `DISC_RTT` holds 15 bits; the
+state word keeps the round-trip time in bits 25:11, the address table way in
+bit 10 and the index in bits 9:0; the address table's LLID field is bits
+57:48 and its hashes are 10 bits; a REPORT or REGISTER_REQ whose round-trip
+time is 32,768 TQ or more is dropped and counted in `RX_DROPPED`;
+`SWEEP_FRAMES` resets to 0x0200, which keeps the silent time and the
+quarantine; the table clear after a core reset takes 1,024 cycles and the
+poll round twice as long. Every other port and register is the same.
 
 What differs between the revisions, for the chip: `ID` reads 0x4D50_0100 on
 revision A and 0x4D50_0101 on revision B, and only revision B has bit 6
@@ -160,7 +171,20 @@ the grade's 5 hold for its own layout; the capture lead costs 417 hold
 buffers more than revision A, and the grade's worst path, from a capture row
 into the sizer, carries one; the sharper register tree takes about 0.2 mW
 more than the power goal allowed for it; its static drop on VDD, 0.75%, is
-the derivative's highest, at the north-west corner of `u_reg_state`.
+the derivative's highest, at the north-west corner of `u_reg_state`. Of the
+1,024-LLID derivative (runs/derivative-1024.rst): the address table refuses
+about 2 ONUs in 100,000 at full load at both sizes, at a mover whose four
+places are all on the search path (most often a MAC whose two hashes are
+equal), though a free place lies within two moves, and the refused ONU is
+refused again until a retirement changes the table; the passage east of the
+middle pair is held only in global placement, so its placed share (43.3%) is
+checked and its routed one is not; the cells and macros fill 70.7% of the
+core against the 68% planned, since the plan's estimate left out the scan
+flip-flops; the first route of each run missed setup by up to 0.47 ns
+before the repair. The released layouts hold one clock net (two on the
+grade) from a root buffer to a clock gate without `USE CLOCK`; the
+derivative marks every clock net, and the released layouts are not made
+again for it.
 
 ## Releases
 
@@ -180,6 +204,7 @@ before the record commit of release 1.4 (runs/release-1.4.rst).
 | 1.2 | Record release 1.2 from one clean-checkout make release | frozen, post-ECO, compact revisions A and B with spare cells | runs/release-1.2.rst |
 | 1.3 | Record release 1.3 from one clean-checkout make release | frozen, post-ECO, compact revisions A and B with power recovery | runs/release-1.3.rst |
 | 1.4 | Record release 1.4 from one clean-checkout make release | frozen, post-ECO, compact revisions A and B, 125 MHz grade of the compact derivative | runs/release-1.4.rst |
+| 1.5 | Record release 1.5 from one clean-checkout make release | the five designs of release 1.4 and the 1,024-LLID derivative | runs/release-1.5.rst |
 
 ## Tools
 
@@ -187,25 +212,28 @@ The sign-off command `signoff` of this machine is a required tool: only its
 verdict SIGNOFF PASS signs the block off. `signoff/mpcp_dba.toml` configures
 it for the frozen design, `signoff/mpcp_dba_eco.toml` for the post-ECO
 design, `signoff/mpcp_dba_compact.toml` for revision A of the compact
-derivative, `signoff/mpcp_dba_compact_b.toml` for its revision B and
-`signoff/mpcp_dba_compact_125.toml` for its 125 MHz grade, all on the locked
+derivative, `signoff/mpcp_dba_compact_b.toml` for its revision B,
+`signoff/mpcp_dba_compact_125.toml` for its 125 MHz grade and
+`signoff/mpcp_dba_1024.toml` for the 1,024-LLID derivative, all on the locked
 limits. Synthesis, place and route, simulation and equivalence use the
 tools named in `tools/README.rst`, which also gives their versions and which
 tool runs each step. Yosys, OpenROAD (extraction of the routed stages, views,
 congestion maps), OpenSTA, Verilator and KLayout serve the rest, and
 ImageMagick writes the congestion and unit pictures.
 
-`make signoff` rebuilds the five designs from synthesis and runs their
+`make signoff` rebuilds the six designs from synthesis and runs their
 sign-off configurations, then the project's own checks of what the command
 does not measure: the floorplan and scan plan, clock insertion and skew by
 group, the scan shift simulation, a four-state simulation with no unknown
 control output after reset, the idle power ratio and, for the ECO and the
 compact derivative and its grade, the banned cells and the hold-buffer
-share, for the grade the capture lead, and for the ECO and revision B the
-macros' places. For revision B it also proves the
+share, for the grade the capture lead, for the 1,024-LLID derivative the
+read arcs from the macro pins to the capture rows and the hold buffers on
+paths short of setup slack, and for the ECO and revision B the macros'
+places. For revision B it also proves the
 final netlist equal to revision B's RTL and runs the self-tests of the
 change stages. `make -k signoff` runs them all, and `make release` runs it
-with the release bars. `make views` writes the hand-off views of the five
+with the release bars. `make views` writes the hand-off views of the six
 designs (GDS, LEF, Liberty of both modes, netlists, SPEF, SDC) and `make
 views-check` reads them back, compares the models with the full designs and
 compares revision B's LEF and the grade's with revision A's.
@@ -253,7 +281,8 @@ signoff`.
 | `tb/` | reference model, self-checking testbench and probes |
 | `model/` | Murphi models of registration and of the frame pipeline (`make model`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `designs/` | design description of the 125 MHz grade |
+| `designs/` | design descriptions of the 125 MHz grade and the 1,024-LLID derivative |
+| `llid1024/` | the 1,024-LLID derivative's RTL and testbench patches, its 1,024-word SRAM wrappers and function checks |
 | `flow/` | Tcl flow, one script per stage, and the settings of each design |
 | `eco/` | kit update script and ECO stages (`make kit-update`, `make eco`); `eco/revb/` revision B's patches, change list and stages (`make compact-b-layout`) |
 | `tools/` | tool commands, synthesis script and versions |
@@ -267,5 +296,7 @@ signoff`.
 `make eco` the post-ECO design from it, `make compact-gds` revision A of the
 compact derivative in `build/compact`, `make compact-b-layout` revision B
 from revision A's routed layout in `build/compact_b`, and `make
-compact-125-gds` the 125 MHz grade in `build/compact_125`; each stage is redone when the content of its
-inputs changes. Run one make at a time on a build folder.
+compact-125-gds` the 125 MHz grade in `build/compact_125`, and `make
+llid1024-gds` the 1,024-LLID derivative in `build/llid1024/flow` from its
+patched sources in `build/llid1024/src`; each stage is redone when the
+content of its inputs changes. Run one make at a time on a build folder.
