@@ -1882,4 +1882,6 @@ standard cells take about 5% more on the longer clock and signal wires of a
 die 33% larger, about 19.80 mW, so the derivative is expected at about
 27.2 mW. The goal of 28.5 mW leaves about 5% for the tree and the sizes that
 timing asks on the larger die. The idle share stays at most 15%, from the
-project's power run at the derivative's workload and idle windows.
+project's power run at the derivative's workload and idle windows. Run
+llid_t6 gave 26.97 mW at sign-off, 7.39 mW of SRAMs and 19.58 mW of standard
+cells, and an idle share of 11.32% (runs/derivative-1024.rst).

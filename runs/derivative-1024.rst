@@ -149,7 +149,8 @@ register skew, slow / fast                   0.176 / 0.079 ns
 read arcs, wire and buffers (worst)          0.152 ns, ``u_queue_rpt``, 100.1 um
 read arcs, longest reach                     136.1 um, ``u_sla``
 read arcs, worst setup slack                 +1.252 ns, ``u_grant_hist``
-sign-off ``power_mw``                        26.973 mW (goal at most 28.5)
+sign-off ``power_mw``                        26.973 mW (goal at most 28.5): SRAMs 7.39,
+                                             clock 5.63 mW
 workload, standard cells / SRAMs             20.139 / 7.566 mW
 clock network at the workload                5.740 mW, 28.5% of the standard cells
 idle, standard cells / SRAMs                 2.280 / 0.006 mW
