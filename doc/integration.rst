@@ -17,6 +17,12 @@ The compact derivative is the same block in a smaller outline,
 instances take about 8.4 mm2. Its ports, function and timing budgets are
 those of the block. Where it differs, this document says so.
 
+The 1,024-LLID derivative serves 1,024 LLIDs a port on 1,024-word SRAMs, in
+an outline of 1,907.04 x 1,466.64 um (2.80 mm2), so four instances take about
+11.2 mm2. Its ports, clocks and timing budgets are those of the block, and
+the registers that differ are listed in section 8.5 of the interface
+specification.
+
 The ports, registers and ordering rules are given in the mpcp_dba Interface
 Specification, and the internal design in the mpcp_dba Design
 Specification.
@@ -153,6 +159,10 @@ inputs carry a gate area). A chip flow that reads them checks the nets across
 the block's edge. One that does not places an antenna diode
 (``sg13g2_antennanp``) beside each block input and beside each gate that a
 block output drives.
+
+In the 1,024-LLID derivative the receive pins take the 207.9 um channel from
+347.80 to 555.66 um, and the north and south pins the 317.60 um gaps between
+the corner SRAMs. Its LEF comes from its own views (``make views-llid1024``).
 
 The 125 MHz grade of the compact derivative has revision A's outline, pins
 and obstructions, but the antenna figures of its pins follow its own wiring,
@@ -403,7 +413,9 @@ Step  Action
 ====  ==================================================================================
 
 LLIDs are assigned lowest first, so the SLA words of all 512 LLIDs are
-normally written. That takes three AHB writes per LLID, 1,536 in all. The
+normally written. That takes three AHB writes per LLID, 1,536 in all. On the
+1,024-LLID derivative ``core_ready`` rises about 8.9 us after the core reset
+ends, and its 1,024 SLA words take 3,072 writes. The
 write to ``IND_CMD`` completes only when the table access has been made.
 
 Discovery must stay off until step 5, because an ONU that registers earlier

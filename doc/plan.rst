@@ -1809,7 +1809,7 @@ density is 48.3% at the start of placement and 54.2% after routing, against
 
 The bands keep revision A's order and orientations. The south pair stands
 at the core's south corners and the north pair at its north corners, 784 um
-wide with a pin gap of 317.9 um between them that holds rows and takes no
+wide with a pin gap of 317.6 um between them that holds rows and takes no
 blockage. The middle pair stands against the west edge 555.66 um up, with a
 spacing of 40.32 um. Between the macros the receive channel is 207.9 um and
 the logic band 223.0 um, 167.9 um and 183.0 um of rows inside the halos

@@ -260,18 +260,23 @@ early sign-off run on the placed design, the floorplan and scan check with
 the spare-cell items, the grade's corner blockages and their self-tests,
 and the equivalence proof of the placed netlist against the RTL. For
 revision B it applies the patches and runs the sign-off's `design` and
-`bench` checks on its configuration. Every document under `doc/` and
-`runs/` must build with docutils without a warning (`make check-docs`). The
-self-tests of the floorplan, constraint, clock (with the capture lead),
-document, ECO and kit update checks run on bad inputs. A clean clone of
-commit "Specify the 125 MHz grade and review it (DR-29 to DR-33), with its
-run record" ran the CI entry point (`.ci/run`, which calls it) in 12 min
-55 s while the grade's view checks shared the machine, and one of commit
-"Record release 1.4 from one clean-checkout make release" in 8 min 43 s on
-an otherwise idle machine, under the 20 minutes that CI aims at, so nothing
-moved out of it. Revision B's layout, which
-needs revision A's routed layout, and the grade's layout run in `make
-signoff`.
+`bench` checks on its configuration. For the 1,024-LLID derivative it
+applies the patches, runs the sign-off's function checks on its
+configuration (design, bench, coverage, mutants), the bench's self-test on
+22 mutants of the patched RTL and the probe cases on it, and the flow
+through placement with the floorplan check and its self-test (the held
+passage) and the equivalence of the placed netlist with the patched RTL.
+Every document under `doc/` and `runs/` must build with docutils without a
+warning and every Markdown table of the README must have as many cells in
+each row as in its header (`make check-docs`). The self-tests of the
+floorplan, constraint, clock (with the capture lead), document, ECO, kit
+update and refusal-rate checks run on bad inputs. A clean clone of commit
+"Specify the 1,024-LLID derivative and review it (DR-34 to DR-38)" ran the
+CI entry point (`.ci/run`, which calls it) in 17 min 22 s while the
+derivative's sign-off and views shared the machine, under the 20 minutes
+that CI aims at, so the derivative's placement stays in it. Revision B's
+layout, which needs revision A's routed layout, and the layouts of the grade
+and the 1,024-LLID derivative run in `make signoff`.
 
 ## Layout of the repository
 
