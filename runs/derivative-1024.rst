@@ -208,6 +208,9 @@ What failed or went unchecked
 
 - The first route of each run missed setup by up to 0.47 ns (llid_t1) before
   the repair, on the wider die's longer paths; llid_t6 routed with +0.268 ns.
+  The listing by class needs extracted routes, so it was made on llid_t6's
+  first route and end; llid_t1's route was not listed by class, and its
+  layout was not kept.
 - The passage's blockage serves global placement only, so later repairs
   may add cells there; the placed share is checked (43.3%), the routed one
   is not.
