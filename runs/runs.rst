@@ -597,6 +597,16 @@ fix and the figures before and after.
      - 0
      - 661,430
      - derivative-1024.rst
+   * - release-1.5
+     - six designs, release bars from a clean checkout, PASS
+     - 0.000 (+0.786 / +0.365 / +0.206 / +0.206 / +0.278 / +0.270)
+     - 0.000
+     - +0.366 / +0.365 / +0.351 / +0.351 / +0.339 / +0.318
+     - +0.110 / +0.113 / +0.122 / +0.121 / +0.108 / +0.104
+     - 5 / -- / 7 / -- / 5 / 0
+     - 0
+     - 608,058 / 641,810 / 652,092 / 652,092 / 667,260 / 661,430
+     - release-1.5.rst
 
 WNS is the worst negative slack, 0.000 when every path meets timing. The
 worst slack itself is given in parentheses. The place-repair row was entered

@@ -400,3 +400,30 @@ A first run of the views stopped at the abstract of revision A: ``env``
 took the ``-u`` that unsets the period after an assignment for a command.
 The unset variables now come first (commit "Put the views' unset variables
 ahead of the set ones, so that env reads them as options").
+
+Release 1.5
+===========
+
+``make views-llid1024`` and ``make views-check-llid1024`` (8 threads) wrote
+and read the views of the 1,024-LLID derivative from run llid_t6's sized
+stage (``build/llid1024/flow/size``), with the 1,024-word SRAMs' views. The
+first check stopped at the timer's notes on four spare gate enables: their
+names (``spare_cg_north_high`` and the like) hold an underscore, which the
+allowed note did not match. The allowed note now takes one, in
+``scripts/views.mk`` and ``scripts/views_read.tcl``, and the second check
+passed every reader check. The largest differences of the derivative's
+models from the full design, in ns, were:
+
+===========  =====  ======  ==========  ==========  ==========
+Design       Mode   OCV     Slow        Typical     Fast
+===========  =====  ======  ==========  ==========  ==========
+1,024 LLIDs  func   no      0.007       0.002       0.002
+1,024 LLIDs  func   yes     0.250       0.155       0.100
+1,024 LLIDs  shift  no      0.007       none        0.001
+1,024 LLIDs  shift  yes     0.157       none        0.062
+===========  =====  ======  ==========  ==========  ==========
+
+Its abstract has 433 signal pins, VDD and VSS on TopMetal2 and obstructions
+on Metal1 to TopMetal2, from its own outline of 1,907.04 x 1,466.64 um. The
+views of the five released designs were not written again in release 1.5;
+their layouts are those of release 1.4 (runs/release-1.5.rst).

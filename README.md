@@ -41,8 +41,13 @@ register tree; no gcell edge is over capacity. Release 1.5 is the commit
 "Record release 1.5 from one clean-checkout make release" (section Releases
 below). Each of its six designs gives **SIGNOFF PASS** with the release bars
 of the sign-off command, with the `record` check and every own check
-passing, in one `make release` from a clean checkout with an empty build
-folder (runs/release-1.5.rst). The designs are:
+passing, in one `make release` (`make -k signoff` with the release bars)
+from a clean checkout of commit "Give release 1.5 in the README: the
+1,024-LLID derivative's column, what differs for software, its weaknesses
+and the empty pending list" with an empty build folder, in 90 min 1 s, and
+its six layouts are the same to the byte as the working build's
+(runs/release-1.5.rst). Between that commit and the release only documents
+changed. The designs are:
 
 - the frozen design of release 1.0 (`signoff/mpcp_dba.toml`),
 - the same design after the ECO for the late kit update
