@@ -278,8 +278,10 @@ floorplan, constraint, clock (with the capture lead), document, ECO, kit
 update and refusal-rate checks run on bad inputs. A clean clone of commit
 "Specify the 1,024-LLID derivative and review it (DR-34 to DR-38)" ran the
 CI entry point (`.ci/run`, which calls it) in 17 min 22 s while the
-derivative's sign-off and views shared the machine, under the 20 minutes
-that CI aims at, so the derivative's placement stays in it. Revision B's
+derivative's sign-off and views shared the machine, and one of commit
+"Record release 1.5 from one clean-checkout make release" in 18 min 9 s on
+an otherwise idle machine, under the 20 minutes that CI aims at, so the
+derivative's placement stays in it. Revision B's
 layout, which needs revision A's routed layout, and the layouts of the grade
 and the 1,024-LLID derivative run in `make signoff`.
 
