@@ -19,7 +19,8 @@ VVP             ?= vvp
 # Hash vectors and fills
 # -----------------------------------------------------------------------------
 # The RTL gives the hash vectors that the model's hashes must match: the
-# released mac_hash for 512 LLIDs, the derivative's patched copy for 1,024.
+# released mac_hash for 512 LLIDs, the derivative's patched copy for 1,024,
+# which revision B keeps.
 # $(call refusal_vectors,LLIDS,HASH_BITS,MAC_HASH)
 refusal_vectors = $(IVERILOG) -g2012 -P mac_hash_vectors.HASH_BITS=$(2) -P mac_hash_vectors.COUNT=$(REFUSAL_VECTORS) \
     -o $(REFUSAL_BUILD)/hash_$(1).vvp scripts/mac_hash_vectors.sv $(3) && \
@@ -47,8 +48,9 @@ refusal-rate:
 # -----------------------------------------------------------------------------
 # Self-test
 # -----------------------------------------------------------------------------
-# The hash check must fail on a wrong h1, and the table check on an entry
-# away from its places, a MAC held twice and a wrong entry count.
+# The hash check must fail on a wrong h1, the table check on an entry away
+# from its places, a MAC held twice and a wrong entry count, and the fills on
+# a rule that places a new MAC away from its places.
 # $(call refusal_expect_failure,CASE,COMMAND,PATTERNS)
 define refusal_expect_failure
 	@if $(2) > $(REFUSAL_BUILD)/$(1).log 2>&1; then \
@@ -68,5 +70,8 @@ refusal-rate-selftest:
 	$(call refusal_expect_failure,refusal_table,$(PYTHON) scripts/refusal_rate.py table --llids 512 \
 	    tests/cases/refusal_bad_table.txt,"FAIL  table_512" "index 300 not one of its places" \
 	    "index 458 and at way 1" "5 entries for 4 accepted ONUs")
+	$(call refusal_expect_failure,refusal_misplace,$(PYTHON) scripts/refusal_rate.py run --fills 1024:misplace \
+	    --trials 3 --seed $(REFUSAL_SEED) --report $(REFUSAL_BUILD)/misplace.rst,"FAIL  fills_1024_misplace" \
+	    "not one of its places")
 
 .DEFAULT_GOAL := $(refusal_default_goal)

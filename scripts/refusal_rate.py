@@ -9,7 +9,19 @@ import sys
 import textwrap
 
 RELOCATE_LIMIT = 16
+SEARCH_DEPTH = 16
 LOADS = (0.50, 0.75, 0.90, 1.00)
+
+# Search rules: distinct hashes, and a second search in the reverse order.
+# The misplacing rule exists only for the self-test.
+RULES = {
+    "released": (False, False),
+    "distinct": (True, False),
+    "second":   (False, True),
+    "both":     (True, True),
+    "misplace": (False, False),
+}
+CANDIDATES = ("distinct", "second", "both")
 
 # LLID count and hash width of each design
 HASH_BITS = {512: 9, 1024: 10}
@@ -41,8 +53,12 @@ def mac_hash(mac, bits):
     return h0, h1
 
 
-def places_of(mac, bits):
+def places_of(mac, bits, distinct=False):
+    """The four places in the search order; with distinct hashes an h1 equal
+    to h0 is taken as h0 XOR 1."""
     h0, h1 = mac_hash(mac, bits)
+    if distinct and h1 == h0:
+        h1 = h0 ^ 1
     return ((0, h0), (1, h0), (0, h1), (1, h1))
 
 
@@ -50,57 +66,99 @@ def places_of(mac, bits):
 # Address table
 # -----------------------------------------------------------------------------
 class AddressTable:
-    def __init__(self, llids):
+    def __init__(self, llids, rule="released"):
         self.bits = HASH_BITS[llids]
+        self.rule = rule
+        self.distinct, self.second = RULES[rule]
         self.ways = ([None] * (1 << self.bits), [None] * (1 << self.bits))
         self.places = {}
         self.accepted = 0
         self.longest = 0
+        self.second_placed = 0
         self.refusal = None
         self.closing = None
 
     def occupant(self, place):
         return self.ways[place[0]][place[1]]
 
+    def search(self, mac, reverse):
+        """The path of places whose occupants move, ending at a free place,
+        or None with the cause in self.refusal. Each mover's places are taken
+        in the search order, or in the reverse order."""
+        path = []
+        mover = mac
+        while True:
+            candidates = self.places[mover][::-1] if reverse else self.places[mover]
+            free = next((place for place in candidates if self.occupant(place) is None), None)
+            if free is not None:
+                return path, free
+            if len(path) == RELOCATE_LIMIT:
+                self.refusal = "limit"
+                return None
+            victim = next((place for place in candidates if place not in path), None)
+            if victim is None:
+                self.refusal = "closed"
+                self.closing = mover
+                return None
+            path.append(victim)
+            mover = self.occupant(victim)
+
     def insert(self, mac):
         """Places a new MAC, relocating at most RELOCATE_LIMIT occupants.
         The whole path is found before anything moves, so a refusal changes
         nothing. Returns False on a refusal."""
-        mine = places_of(mac, self.bits)
+        mine = places_of(mac, self.bits, self.distinct)
         for place in mine:
             if self.occupant(place) == mac:
                 return True
         self.places[mac] = mine
 
-        path = []
-        mover = mac
-        while True:
-            candidates = self.places[mover]
-            free = next((place for place in candidates if self.occupant(place) is None), None)
-            if free is not None:
-                break
-            if len(path) == RELOCATE_LIMIT:
-                del self.places[mac]
-                self.refusal = "limit"
-                return False
-            victim = next((place for place in candidates if place not in path), None)
-            if victim is None:
-                del self.places[mac]
-                self.refusal = "closed"
-                self.closing = mover
-                return False
-            path.append(victim)
-            mover = self.occupant(victim)
+        found = self.search(mac, reverse=False)
+        if found is None and self.second:
+            first_refusal, first_closing = self.refusal, self.closing
+            found = self.search(mac, reverse=True)
+            if found is None:
+                self.refusal, self.closing = first_refusal, first_closing
+            else:
+                self.second_placed += 1
+        if found is None:
+            del self.places[mac]
+            return False
+        path, free = found
 
         # Moves from the free end of the path
         target = free
         for place in reversed(path):
             self.ways[target[0]][target[1]] = self.occupant(place)
             target = place
+        if self.rule == "misplace" and not path:
+            target = (target[0], target[1] ^ 2)
         self.ways[target[0]][target[1]] = mac
         self.accepted += 1
         self.longest = max(self.longest, len(path))
         return True
+
+    def nearest_free(self, mac):
+        """Moves to the nearest free place for a MAC that is not in the table,
+        by a breadth-first search over places of at most SEARCH_DEPTH moves,
+        or None if none lies within them."""
+        start = places_of(mac, self.bits, self.distinct)
+        if any(self.occupant(place) is None for place in start):
+            return 0
+        seen = set(start)
+        level = list(dict.fromkeys(start))
+        for moves in range(1, SEARCH_DEPTH + 1):
+            following = []
+            for place in level:
+                for other in self.places[self.occupant(place)]:
+                    if other in seen:
+                        continue
+                    if self.occupant(other) is None:
+                        return moves
+                    seen.add(other)
+                    following.append(other)
+            level = following
+        return None
 
     def entries(self):
         for way, column in enumerate(self.ways):
@@ -112,7 +170,7 @@ class AddressTable:
         return (tuple(self.ways[0]), tuple(self.ways[1]))
 
 
-def table_faults(entries, bits, accepted):
+def table_faults(entries, bits, accepted, distinct=False):
     """Faults of a table: an entry away from its own four places, a MAC held
     twice, or an entry count other than the accepted ONUs'."""
     faults = []
@@ -120,7 +178,7 @@ def table_faults(entries, bits, accepted):
     count = 0
     for way, index, mac in entries:
         count += 1
-        if (way, index) not in places_of(mac, bits):
+        if (way, index) not in places_of(mac, bits, distinct):
             faults.append(f"MAC {mac:012x} at way {way}, index {index} not one of its places")
         if mac in seen:
             faults.append(f"MAC {mac:012x} at way {way}, index {index} and at way {seen[mac][0]}, "
@@ -176,21 +234,25 @@ def check_vectors(path, llids):
 # -----------------------------------------------------------------------------
 # Fills
 # -----------------------------------------------------------------------------
-def fill(llids, trials, seed):
+def fill(llids, trials, seed, rule="released"):
     """Offers llids ONUs of distinct random MACs to an empty table in each
-    trial, with no deregistration, and counts the refusals up to each load."""
+    trial, with no deregistration, and counts the refusals up to each load.
+    Every refusal is followed by a breadth-first search for a free place."""
     bits = HASH_BITS[llids]
+    distinct = RULES[rule][0]
     checkpoints = [round(load * llids) for load in LOADS]
     refused = {point: 0 for point in checkpoints}
     failed_fills = {point: 0 for point in checkpoints}
     longest = 0
-    causes = {"limit": 0, "closed": 0, "one index": 0, "retry": 0}
+    causes = {"limit": 0, "closed": 0, "one index": 0, "retry": 0, "second": 0, "unreachable": 0,
+              "nearest": {}, "refused": []}
     faults = []
     generator = random.Random(seed)
 
     for trial in range(trials):
-        table = AddressTable(llids)
+        table = AddressTable(llids, rule)
         offered = set()
+        order = []
         waiting = []
         count = 0
         for onu in range(1, llids + 1):
@@ -198,8 +260,9 @@ def fill(llids, trials, seed):
             while mac in offered:
                 mac = generator.getrandbits(48)
             offered.add(mac)
+            order.append(mac)
 
-            crowded = all(table.occupant(place) is not None for place in places_of(mac, bits))
+            crowded = all(table.occupant(place) is not None for place in places_of(mac, bits, distinct))
             before = table.snapshot() if crowded else None
             if not table.insert(mac):
                 count += 1
@@ -208,6 +271,12 @@ def fill(llids, trials, seed):
                 if table.refusal == "closed":
                     h0, h1 = mac_hash(table.closing, bits)
                     causes["one index"] += h0 == h1
+                moves = table.nearest_free(mac)
+                if moves is None:
+                    causes["unreachable"] += 1
+                else:
+                    causes["nearest"][moves] = causes["nearest"].get(moves, 0) + 1
+                causes["refused"].append((trial, onu, mac, moves))
                 if before is None:
                     faults.append(f"trial {trial}: MAC {mac:012x} refused with a free place")
                 elif table.snapshot() != before:
@@ -221,11 +290,14 @@ def fill(llids, trials, seed):
 
         # Refused ONUs retry once, in order, on the full table.
         causes["retry"] += sum(table.insert(mac) for mac in waiting)
-        faults += [f"trial {trial}: {fault}" for fault in table_faults(table.entries(), bits, table.accepted)]
+        causes["second"] += table.second_placed
+        faults += [f"trial {trial}: {fault}"
+                   for fault in table_faults(table.entries(), bits, table.accepted, distinct)]
         longest = max(longest, table.longest)
 
-    report(f"fills_{llids}", not faults, f"{trials:,} fills of {llids:,} ONUs, every entry at one of its "
-           f"places, no MAC twice, entries equal to accepted ONUs, refusals change nothing")
+    report(f"fills_{llids}_{rule}", not faults, f"{trials:,} fills of {llids:,} ONUs under the {rule} rule, "
+           f"every entry at one of its places, no MAC twice, entries equal to accepted ONUs, refusals "
+           f"change nothing")
     for fault in faults[:5]:
         print(f"      {fault}")
     return [(point, refused[point], failed_fills[point]) for point in checkpoints], longest, causes
@@ -237,6 +309,14 @@ def format_rate(count, total):
     return f"{count:,} of {total:,} ({100.0 * count / total:.3g}%)"
 
 
+def nearest_text(causes):
+    """The refusals by the moves to the nearest free place."""
+    parts = [f"{count} within {moves}" for moves, count in sorted(causes["nearest"].items())]
+    if causes["unreachable"]:
+        parts.append(f"{causes['unreachable']} with none within {SEARCH_DEPTH}")
+    return ", ".join(parts) if parts else "none"
+
+
 def write_report(path, results, trials, seed, checked):
     text = [
         "Refusal rate of the address table",
@@ -246,28 +326,42 @@ def write_report(path, results, trials, seed, checked):
                       f"random MAC addresses (seed {seed}), as many ONUs as LLIDs, with no deregistration "
                       f"and at most {RELOCATE_LIMIT} moves a search. The load is the share of the LLIDs "
                       f"offered, so at full load the table holds one entry for every two places. The "
-                      f"refusals up to each load are listed below.", 78),
+                      f"refusals up to each load are listed below for the released search rule and for "
+                      f"the candidates of the derivative's revision B: distinct hashes (an h1 equal to "
+                      f"h0 taken as h0 XOR 1), a second search in the reverse order after a failed "
+                      f"one, and both.", 78),
         "",
     ]
 
-    rows = [("LLIDs", "Places", "Load", "ONUs", "ONUs refused", "Fills with a refusal")]
-    for llids, (points, longest, causes) in results.items():
+    rows = [("LLIDs", "Rule", "Load", "ONUs", "ONUs refused", "Fills with a refusal")]
+    for (llids, rule), (points, longest, causes) in results.items():
         for point, refused, failed in points:
-            rows.append((f"{llids:,}", f"{2 * llids:,}", f"{100 * point // llids}%", f"{point:,}",
+            rows.append((f"{llids:,}", rule, f"{100 * point // llids}%", f"{point:,}",
                          format_rate(refused, point * trials), format_rate(failed, trials)))
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
-    rule = "  ".join("=" * width for width in widths)
+    rule_line = "  ".join("=" * width for width in widths)
     table = ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
-    text += [rule, table[0], rule] + table[1:] + [rule, ""]
+    text += [rule_line, table[0], rule_line] + table[1:] + [rule_line, ""]
 
-    for llids, (points, longest, causes) in results.items():
-        vectors = f"{checked[llids]} vectors of the RTL" if checked.get(llids) else "no vectors of the RTL"
+    text.append(textwrap.fill(f"After every refusal a breadth-first search of at most {SEARCH_DEPTH} moves "
+                              f"looked for a free place that the rule missed. The refusals by the moves "
+                              f"to the nearest free place:", 78))
+    text.append("")
+    for (llids, rule), (points, longest, causes) in results.items():
+        text.append(f"- {llids:,} LLIDs, {rule}: {nearest_text(causes)}")
+    text.append("")
+
+    for (llids, rule), (points, longest, causes) in results.items():
+        vectors = f"{checked[(llids, rule)]} vectors of the RTL" if checked.get((llids, rule)) \
+            else "no vectors of the RTL"
+        second = f" The second search placed {causes['second']} ONUs that the first refused." \
+            if RULES[rule][1] else ""
         text.append(textwrap.fill(
-            f"At {llids:,} LLIDs the longest relocation took {longest} moves. Of the "
-            f"{causes['limit'] + causes['closed']} refusals, {causes['limit']} ended at the limit of "
-            f"{RELOCATE_LIMIT} moves and {causes['closed']} at a mover whose four places were all on the "
-            f"path, {causes['one index']} of them at a MAC whose h0 equals its h1, which has two places "
-            f"only. Retried once on the full table, {causes['retry']} of them were placed. The "
+            f"At {llids:,} LLIDs under the {rule} rule the longest relocation took {longest} moves."
+            f"{second} Of the {causes['limit'] + causes['closed']} refusals, {causes['limit']} ended at "
+            f"the limit of {RELOCATE_LIMIT} moves and {causes['closed']} at a mover whose four places "
+            f"were all on the path, {causes['one index']} of them at a MAC whose hashes are equal. "
+            f"Retried once on the full table, {causes['retry']} of them were placed. The "
             f"{HASH_BITS[llids]}-bit hashes were checked against {vectors}.", 78))
         text.append("")
 
@@ -278,6 +372,43 @@ def write_report(path, results, trials, seed, checked):
 # -----------------------------------------------------------------------------
 # Commands
 # -----------------------------------------------------------------------------
+# The fills of the report. Distinct hashes are derived from the hashes that
+# the RTL's vectors confirm.
+DEFAULT_FILLS = ["512:released", "1024:released"] + [f"1024:{rule}" for rule in CANDIDATES]
+
+
+def trace_fill(llids, rule, seed):
+    """Replays fills of 1,000 trials from the seed until the second search
+    places an ONU, and prints that fill's MACs up to it, with the place
+    taken and the MACs with equal hashes among them."""
+    bits = HASH_BITS[llids]
+    distinct = RULES[rule][0]
+    generator = random.Random(seed)
+    for trial in range(1000):
+        table = AddressTable(llids, rule)
+        offered = set()
+        order = []
+        for onu in range(1, llids + 1):
+            mac = generator.getrandbits(48)
+            while mac in offered:
+                mac = generator.getrandbits(48)
+            offered.add(mac)
+            order.append(mac)
+            placed_before = table.second_placed
+            table.insert(mac)
+            if table.second_placed > placed_before:
+                place = next((way, index) for way, index, entry in table.entries() if entry == mac)
+                print(f"# fill {trial} of seed {seed}, {llids} LLIDs, {rule} rule: ONU {onu} is placed by "
+                      f"the second search at way {place[0]}, index {place[1]}")
+                for number, entry in enumerate(order, 1):
+                    h0, h1 = mac_hash(entry, bits)
+                    note = "  # equal hashes" if h0 == h1 else ""
+                    print(f"{entry:012x}{note}")
+                return 0
+    print(f"refusal_rate: no second-search placement in 1,000 fills of seed {seed}")
+    return 1
+
+
 def llid_count(text):
     value = int(text)
     if value not in HASH_BITS:
@@ -304,9 +435,16 @@ def main():
 
     run = commands.add_parser("run", help="check the vectors, fill both sizes and write the report")
     run.add_argument("--vectors", nargs="+", default=[], metavar="LLIDS=FILE")
+    run.add_argument("--fills", nargs="+", default=DEFAULT_FILLS, metavar="LLIDS:RULE")
     run.add_argument("--trials", type=int, default=200)
     run.add_argument("--seed", type=int, required=True)
     run.add_argument("--report", required=True)
+
+    trace = commands.add_parser("trace", help="the MACs of the first fill in which the second search "
+                                "places an ONU, and the MACs with equal hashes in it")
+    trace.add_argument("--llids", type=llid_count, default=1024)
+    trace.add_argument("--rule", choices=sorted(RULES), default="second")
+    trace.add_argument("--seed", type=int, required=True)
     arguments = parser.parse_args()
 
     if arguments.command == "macs":
@@ -316,6 +454,9 @@ def main():
 
     if arguments.command == "vectors":
         check_vectors(arguments.file, arguments.llids)
+
+    elif arguments.command == "trace":
+        return trace_fill(arguments.llids, arguments.rule, arguments.seed)
 
     elif arguments.command == "table":
         entries = []
@@ -334,18 +475,25 @@ def main():
             print(f"      {fault}")
 
     else:
-        # Every size is filled, and one whose hashes no RTL has confirmed fails.
+        # Every fill's hashes must be confirmed by vectors of the RTL.
         files = {}
         for value in arguments.vectors:
             llids, _, path = value.partition("=")
             files[llid_count(llids)] = path
-        checked = {}
-        for llids in sorted(HASH_BITS):
+        fills = []
+        for value in arguments.fills:
+            llids, _, rule = value.partition(":")
+            if rule not in RULES:
+                parser.error(f"unknown rule {rule}")
+            fills.append((llid_count(llids), rule))
+        confirmed = {}
+        for llids in sorted({llids for llids, rule in fills}):
             if llids in files:
-                checked[llids] = check_vectors(files[llids], llids)
+                confirmed[llids] = check_vectors(files[llids], llids)
             else:
                 report(f"hash_{llids}", False, "no vectors of the RTL given")
-        results = {llids: fill(llids, arguments.trials, arguments.seed) for llids in sorted(HASH_BITS)}
+        checked = {(llids, rule): confirmed.get(llids) for llids, rule in fills}
+        results = {(llids, rule): fill(llids, arguments.trials, arguments.seed, rule) for llids, rule in fills}
         write_report(arguments.report, results, arguments.trials, arguments.seed, checked)
         print(f"refusal_rate: report in {arguments.report}")
 
