@@ -21,7 +21,7 @@ The 1,024-LLID derivative serves 1,024 LLIDs a port on 1,024-word SRAMs, in
 an outline of 1,907.04 x 1,466.64 um (2.80 mm2), so four instances take about
 11.2 mm2. Its ports, clocks and timing budgets are those of the block, and
 the registers that differ are listed in section 8.5 of the interface
-specification.
+specification and in section 9.3 below.
 
 The ports, registers and ordering rules are given in the mpcp_dba Interface
 Specification, and the internal design in the mpcp_dba Design
@@ -183,24 +183,42 @@ a total of 5%, for example, the chip may lose 2% up to each instance. At the
 workload's power the block's own static drop is 0.075% on VDD and 0.055% on
 VSS in the frozen design (run full_r1), and 0.077% and 0.058% after the ECO
 (run eco_r2), with the supply held ideal at its TopMetal2 pins. The compact
-derivative's grid has half as many straps, and its drop is 1.15% on VDD and
-0.20% on VSS (run compact_r6). A chip total of 3% then leaves the chip 1.85%
-on VDD up to each instance.
+derivative's grid has half as many straps. Its drop was 1.15% on VDD and
+0.20% on VSS in release 1.1 (run compact_r6), and a chip total of 3% then left
+the chip 1.85% on VDD up to each instance. The drops of the later designs are
+listed below, with what a chip total of 3% leaves the chip on VDD.
+
+=======================  ===========  ======  ======  ==================
+Design                   Run          VDD     VSS     Left to the chip
+=======================  ===========  ======  ======  ==================
+Compact, revision A      compact_a7   0.49%   0.21%   2.51%
+Compact, revision B      compact_b3   0.49%   0.21%   2.51%
+Compact, 125 MHz grade   compact_g7   0.75%   0.15%   2.25%
+1,024 LLIDs              llid_t6      0.16%   0.11%   2.84%
+=======================  ===========  ======  ======  ==================
+
+The compact derivative's drop leaves the chip less of a shared budget than
+the frozen design's. The grade's highest drop on VDD lies at the north-west
+corner of ``u_reg_state``.
 
 6 Hand-off views
 ================
 
-The block is handed over as the views below, once for the frozen design,
-once for the design after the ECO that applies the late kit update, and once
-for the compact derivative. ``make views`` writes them from the last layout
-stage of each design into ``build/views/frozen``, ``build/views/eco`` and
-``build/views/compact``, and ``make views-check`` reads
-each view back with the tool that integration uses: the timer for the
-Liberty, SPEF, netlist and SDC files, OpenROAD for the LEF and KLayout for
-the GDS. The views of the ECO design are made with the updated kit, so their
-parasitics carry the raised Metal1 to Metal5 capacitance and their netlist
-holds no banned cell. The views of the compact derivative are made with the
-updated kit too.
+The block is handed over as the views below for each of its six designs:
+the frozen design, the design after the ECO that applies the late kit
+update, revisions A and B of the compact derivative, its 125 MHz grade and
+the 1,024-LLID derivative. ``make views`` writes them (GDS, LEF, Liberty of
+both modes, netlists, SPEF, SDC) from the last layout stage of each design
+into ``build/views/frozen``, ``build/views/eco``, ``build/views/compact``,
+``build/views/compact_b``, ``build/views/compact_125`` and
+``build/views/llid1024``. ``make views-check`` reads each view back with the
+tool that integration uses: the timer for the Liberty, SPEF, netlist and SDC
+files, OpenROAD for the LEF and KLayout for the GDS. It also compares the
+timing models with the full designs (section 6.5), and the LEFs of revision
+B and of the grade with revision A's (section 9). The views of the ECO design
+are made with the updated kit, so their parasitics carry the raised Metal1 to
+Metal5 capacitance and their netlist holds no banned cell. The views of the
+derivatives are made with the updated kit too.
 
 6.1 Files
 ---------
@@ -424,3 +442,89 @@ return to their reset values and all LLIDs are free, so software repeats the
 sequence from step 1. It sees the reset as ``STATUS.core_ready`` at 0 or as
 ERROR responses from core registers. A fabric reset alone leaves the core and
 its settings as they were, and software only resumes its accesses.
+
+9 Derivatives, revisions and grade
+==================================
+
+9.1 Revisions of the compact derivative
+---------------------------------------
+
+The compact derivative is the block in a 17% smaller outline on the updated
+kit, with 28 spare-cell clusters in its base (revision A, specification,
+sections 15 and 16). Its routed layout is shown below.
+
+.. figure:: layout_compact.png
+   :alt: Routed layout of the compact derivative, revision A
+
+   Routed layout of the compact derivative, revision A
+
+Revision B adds interrupt bit 6 REG_COMPLETED and raises the revision in
+``ID``, by a change of Metal1, Via1, Metal2, Via2 and Metal3 alone on
+revision A's routed layout. Its RTL and testbench are patches in
+``eco/revb`` that make applies to copies of the released sources. Its
+changed nets, with the spare cells that it uses, are shown below.
+
+.. figure:: revb_changes.png
+   :alt: Changed nets of revision B
+
+   Changed nets of revision B
+
+The two revisions differ for the chip as listed below (interface
+specification, section 8.4).
+
+=============================  ===========  ======================================
+Item                           Revision A   Revision B
+=============================  ===========  ======================================
+``ID``                         0x4D50_0100  0x4D50_0101
+Interrupt bit 6 REG_COMPLETED  absent       in ``IRQ_STATUS`` and ``IRQ_ENABLE``
+=============================  ===========  ======================================
+
+Both revisions have the same outline, pins and abstract view, and ``make
+views-check-revisions`` finds their LEFs equal.
+
+9.2 The 125 MHz grade
+---------------------
+
+The 125 MHz grade is the compact derivative laid out for an 8.000 ns core
+clock in revision A's outline (specification, section 18). It has revision
+A's function and registers, so its ``ID`` also reads 0x4D50_0100. Software
+cannot tell the grades apart, and the chip must record which grade it
+carries. Its LEF has revision A's outline, pins and obstructions (``make
+views-check-grade``). The antenna figures of its pins are its own, so the
+chip's antenna check must read the LEF of the grade that it carries.
+
+9.3 The 1,024-LLID derivative
+-----------------------------
+
+The 1,024-LLID derivative, ``mpcp_dba_1024`` (specification, section 19),
+keeps every LLID-indexed table on a 1,024-word SRAM (two
+RM_IHPSG13_1P_1024x32_c2_bm_bist, four RM_IHPSG13_1P_1024x64_c2_bm_bist).
+It has a 10-bit index, 10-bit address table hashes, and a 15-bit round-trip
+time in the state word, and it drops a time that does not fit. It runs at
+115 MHz on the updated kit in a die of 1,907.04 x 1,466.64 um. Its RTL and
+testbench are patches in ``llid1024/`` that make applies to copies of the
+released ``rtl/`` and ``tb/``, which stay as released. Its floorplan keeps
+revision A's bands with the taller macros, holds the passage east of the
+middle pair to 45% of cells in global placement, puts two spare rows in each
+pin gap and takes the grade's register tree. No gcell edge is over capacity.
+
+What differs for software is listed below (interface specification, section
+8.5). Every other port and register is the same as on the block.
+
+==========================================  ==================================================
+Register or behaviour                       1,024-LLID derivative
+==========================================  ==================================================
+``ID``                                      reads 0x4D50_0200
+Valid LLIDs                                 0 to 1,023
+``IND_SELECT``                              takes a 10-bit index
+``DISC_RTT``                                holds 15 bits
+State word                                  round-trip time in bits 25:11, address table way
+                                            in bit 10, index in bits 9:0
+Address table                               LLID field in bits 57:48, 10-bit hashes
+Round-trip time of 32,768 TQ or more        the REPORT or REGISTER_REQ is dropped and counted
+                                            in ``RX_DROPPED``
+``SWEEP_FRAMES``                            resets to 0x0200, which keeps the silent time and
+                                            the quarantine
+Table clear after a core reset              1,024 cycles
+Poll round                                  twice as long as on the block
+==========================================  ==================================================

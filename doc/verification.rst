@@ -8,8 +8,10 @@ mpcp_dba Verification
 
 The block is verified by a self-checking top-level testbench written from the
 interface specification, by two Murphi models of its protocols, and by the
-checks of the sign-off command on the RTL and the netlists. This document
-gives what each covers, what was run and what is still weak.
+checks of the sign-off command on the RTL and the netlists. The layouts are
+signed off by that command and by the project's own checks of the targets
+that it does not measure. This document gives what each covers, what was run,
+the results of each design and what is still weak.
 
 1 Testbench
 ===========
@@ -197,8 +199,8 @@ core access at the first fabric edge after the clear ends, because the
 specification lets the fabric side see the end through the status
 synchronizer, and requires OKAY once ``STATUS.core_ready`` reads 1.
 
-2 Weaknesses
-============
+2 Weaknesses of the testbench
+=============================
 
 2.1 Surviving mutants
 ---------------------
@@ -308,3 +310,486 @@ sweep's timing can move it out of the window where the rule matters.
 
 The registration and pipeline models, their sizes, rules and results are
 described in the protocol models document. ``make model`` runs them outside CI.
+
+4 Sign-off
+==========
+
+4.1 Sign-off runs and own checks
+--------------------------------
+
+``make signoff`` rebuilds the six designs from synthesis and runs the sign-off
+command on the configuration of each, all on the locked limits. It then runs
+the project's own checks of what the command does not measure. On every
+design these are the floorplan and scan plan, clock insertion and skew by
+group, the scan shift simulation, a four-state simulation in which no control
+output may be unknown after reset, and the idle power ratio. The other own
+checks run on the designs listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Own check
+     - Designs
+   * - Banned cells and hold-buffer share
+     - post-ECO, revisions A and B, 125 MHz grade, 1,024 LLIDs
+   * - Capture lead
+     - 125 MHz grade
+   * - Read arcs from the macro pins to the capture rows, hold buffers on
+       paths short of setup slack
+     - 1,024 LLIDs
+   * - Macros' places
+     - post-ECO, revision B
+   * - Final netlist proved equal to revision B's RTL, self-tests of the
+       change stages
+     - revision B
+
+``make -k signoff`` runs every check even after one has failed, and ``make
+release`` runs it with the release bars of the sign-off command. The hand-off
+views are written and read back by their own targets (integration notes,
+section 6), which ``make release`` does not run.
+
+4.2 Continuous integration
+--------------------------
+
+``make ci``, which the CI entry point ``.ci/run`` calls, runs the checks
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Design
+     - Checks
+   * - all
+     - the sign-off function checks on the sources (locked limits, design
+       description, all testbench runs, coverage, mutants), the testbench
+       with the probes bound into the RTL and their mutant self-test
+   * - frozen, revision A, 125 MHz grade
+     - the flow through placement with its constraint, macro and supply
+       checks (revision A with its spare cells, the grade with its 8.000 ns
+       clock), the early sign-off run on the placed design, the floorplan and
+       scan check with the spare-cell items and the grade's corner blockages,
+       their self-tests, and the equivalence proof of the placed netlist
+       against the RTL
+   * - revision B
+     - the patches applied, and the sign-off's ``design`` and ``bench``
+       checks on its configuration
+   * - 1,024 LLIDs
+     - the patches applied, the sign-off's function checks on its
+       configuration (design, bench, coverage, mutants), the bench's
+       self-test on 22 mutants of the patched RTL, the probe cases on it, the
+       flow through placement with the floorplan check and its self-test (the
+       held passage), and the equivalence of the placed netlist with the
+       patched RTL
+   * - documents
+     - every document under ``doc/`` and ``runs/`` built with docutils without
+       a warning, and every Markdown table of the README with as many cells in
+       each row as in its header (``make check-docs``)
+
+The self-tests of the floorplan, constraint, clock (with the capture lead),
+document, ECO, kit update and refusal-rate checks run on bad inputs.
+
+A clean clone of commit "Specify the 1,024-LLID derivative and review it
+(DR-34 to DR-38)" ran the CI entry point in 17 min 22 s while the
+derivative's sign-off and views shared the machine. One of commit "Record
+release 1.5 from one clean-checkout make release" ran it in 18 min 9 s on an
+otherwise idle machine. Both are under the 20 minutes that CI aims at, so the
+derivative's placement stays in CI. Revision B's layout, which needs revision
+A's routed layout, and the layouts of the grade and the 1,024-LLID derivative
+run in ``make signoff``.
+
+4.3 Results by design
+---------------------
+
+The figures of each design come from the runs listed below. The clean
+checkout of release 1.5 gave them again, and its ``record`` check held them to
+the recorded figures (runs/release-1.5.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Design
+     - Run
+     - Commit of the run
+   * - frozen
+     - full_r1
+     - "Time routed stages with the sign-off extraction and repair hold after
+       routing"
+   * - post-ECO
+     - eco_r2
+     - "Close the kit update by ECO on the frozen routed database"
+   * - compact, revision A
+     - compact_a7
+     - "Time the spare flip-flops of the derivative as if their gates were
+       open"
+   * - compact, revision B
+     - compact_b3
+     - "Make revision B again on the sized base, with its spare gates on the
+       cfg_regs enable"
+   * - compact, 125 MHz grade
+     - compact_g7
+     - "Add the 125 MHz grade of the compact derivative, mpcp_dba_compact_125"
+   * - 1,024 LLIDs
+     - llid_t6
+     - "Lay out the 1,024-LLID derivative in a 1,907 x 1,467 um die and sign
+       off its layout (run llid_t6)"
+
+The power run's figures of the frozen and post-ECO designs are those of the
+release 1.3 run (runs/release-1.3.rst). The frozen and post-ECO designs are
+those of release 1.0 (runs/release.rst). Each target, its limit, the figure
+of each design and the check or record that gives it are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 10 10 10 10 10 16
+
+   * - Target (specification)
+     - Limit
+     - Frozen
+     - Post-ECO
+     - Compact, revision A
+     - Compact, revision B
+     - Compact, 125 MHz grade
+     - 1,024 LLIDs
+     - Check or record
+   * - Cells at ``RESERVED_WINDOWS`` = 12
+     - about 31,000
+     - 31,006 logic cells (32,367 in all)
+     - same netlist
+     - 31,179 logic cells (32,696 in all), 588 spare cells and 5 spare clock gates
+     - revision A's cells
+     - 31,900 logic cells (33,315 in all), 588 spare cells and 5 spare clock gates
+     - 31,878 logic cells (33,281 in all), 567 spare cells and 8 spare clock gates; ceiling 64,000
+     - runs/rtl-freeze.rst, runs/compact-trial.rst, runs/revision-a.rst, runs/grade-125.rst, runs/derivative-1024.rst
+   * - REPORT acceptance interval
+     - at most 4 cycles
+     - 4.00
+     - 4.00
+     - 4.00
+     - 4.00
+     - 4.00 (32 ns)
+     - 4.00
+     - bench ``workload``
+   * - GATE interval
+     - at most 4 cycles
+     - 4.00
+     - 4.00
+     - 4.00
+     - 4.00
+     - 4.00 (32 ns)
+     - 4.00
+     - bench ``workload``
+   * - REPORT to GATE latency
+     - at most 10 cycles
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8 (64 ns)
+     - 8
+     - bench ``latency``
+   * - Setup, slow corner, 115 MHz (grade: 125 MHz), 5% OCV
+     - slack at least 0
+     - +0.786 ns
+     - +0.365 ns
+     - +0.206 ns
+     - +0.206 ns
+     - +0.278 ns at 125 MHz
+     - +0.270 ns
+     - sign-off
+   * - Hold, fast / slow corner
+     - slack at least 0
+     - +0.110 / +0.366 ns
+     - +0.113 / +0.365 ns
+     - +0.122 / +0.351 ns
+     - +0.121 / +0.351 ns
+     - +0.108 / +0.339 ns
+     - +0.104 / +0.318 ns
+     - sign-off
+   * - Scan shift, 25 MHz, setup / hold
+     - slack at least 0
+     - +6.971 / +0.110 ns
+     - +6.957 / +0.113 ns
+     - +6.783 / +0.122 ns
+     - +6.746 / +0.121 ns
+     - +6.065 / +0.108 ns
+     - +7.076 / +0.104 ns
+     - sign-off
+   * - Static IR drop, VDD / VSS
+     - at most 3%
+     - 0.075% / 0.055%
+     - 0.077% / 0.058%
+     - 0.49% / 0.21%
+     - 0.49% / 0.21%
+     - 0.75% / 0.15%
+     - 0.16% / 0.11%
+     - sign-off
+   * - DRC (with the kit's extra rules once), LVS, router violations
+     - none
+     - 0, clean, 0
+     - 0, clean, 0
+     - 0, clean, 0
+     - 0, clean, 0
+     - 0, clean, 0
+     - 0, clean, 0
+     - sign-off, runs/extra-drc.rst
+   * - Die area
+     - at most 2,543,200 um2 (compact: 2,120,000; 1,024 LLIDs: 2,800,000)
+     - 2,543,132 um2
+     - 2,543,132 um2
+     - 2,112,092 um2
+     - 2,112,092 um2
+     - 2,112,092 um2, revision A's outline
+     - 2,796,941 um2 (goal at most 2,800,000)
+     - sign-off
+   * - Starting utilization, aspect ratio
+     - 53% (compact: about 65%), 1.3:1
+     - 53.0%, 1.30:1
+     - unchanged outline
+     - 65.4%, 1.30:1
+     - unchanged outline
+     - 65.7% in revision A's core, 1.30:1
+     - 70.7% (about 68% planned), 1.30:1
+     - ``make check-floorplan``, ``make compact-check-floorplan``, ``make compact-125-check-floorplan``, ``make llid1024-check-floorplan``
+   * - Spare cells
+     - about 1.5% of cell area, every cell within about 180 um
+     - --
+     - --
+     - 28 clusters, 9,855.8 um2 (1.55%), 161.0 um; 5 spare clock gates
+     - 19 of 588 used, 2 of 5 spare gates
+     - 28 clusters, 9,855.8 um2 (1.55%), 158.7 um; 5 spare clock gates
+     - 27 clusters, 9,503.8 um2 (1.47%), 169.6 um; 8 spare clock gates
+     - ``make compact-check-floorplan``, runs/revision-b.rst, ``make compact-125-check-floorplan``, ``make llid1024-check-floorplan``
+   * - Masks changed from revision A
+     - Metal1 to Metal3, Via1, Via2
+     - --
+     - --
+     - --
+     - 37 nets on Metal1 to Metal3; base layers and Via3 to TopMetal2 unchanged
+     - --
+     - --
+     - sign-off ``frozen``
+   * - Workload standard-cell power (compact: at least 10% below runs compact_a1 and compact_b1, 21.696 and 21.697 mW)
+     - --
+     - 19.537 mW
+     - 20.042 mW
+     - 19.201 mW (-11.5%)
+     - 19.383 mW (-10.7%)
+     - 21.993 mW at 125 MHz
+     - 20.139 mW
+     - ``make idle-power``
+   * - Idle standard-cell power (compact: at least 22% below runs compact_a1 and compact_b1, 3.016 and 3.017 mW)
+     - --
+     - 1.990 mW
+     - 2.055 mW
+     - 1.989 mW (-34.1%)
+     - 1.990 mW (-34.0%)
+     - 2.363 mW at 125 MHz
+     - 2.280 mW
+     - ``make idle-power``
+   * - Idle power as a share of full load
+     - at most 15%
+     - 10.18%
+     - 10.25%
+     - 10.36%
+     - 10.26%
+     - 10.75%
+     - 11.32%
+     - ``make idle-power``
+   * - Sign-off workload power, goal (compact)
+     - at most 24.80 mW
+     - 24.8 mW
+     - 25.3 mW
+     - 24.37 mW (clock 4.87 mW)
+     - 24.55 mW (clock 4.98 mW)
+     - 27.62 mW (clock 6.43 mW), goal at most 27.9 mW
+     - 26.97 mW (clock 5.63 mW, SRAMs 7.39 mW), goal at most 28.5 mW
+     - sign-off ``power_mw``
+   * - Line and branch coverage
+     - at least 90%
+     - 99.85%, 99.27%
+     - 99.85%, 99.27%
+     - 99.85%, 99.27%
+     - 99.85%, 99.27%
+     - 99.85%, 99.27%
+     - 99.85%, 99.27%
+     - sign-off
+   * - Mutants caught, all and control
+     - 85%, 70%
+     - 90%, 70%
+     - 90%, 70%
+     - 90%, 70%
+     - 90%, 70%
+     - 90%, 70%
+     - 90%, 75%
+     - sign-off
+   * - SRAM clock lead, slow / fast
+     - about 1.0 / 0.45 ns
+     - 1.128 / 0.473 ns
+     - 1.144 / 0.478 ns
+     - 1.113 / 0.408 ns
+     - 1.113 / 0.408 ns
+     - 1.077 / 0.417 ns; capture rows 0.536 / 0.223 ns (0.40 to 0.70 / 0.15 to 0.35 ns)
+     - 1.090 / 0.418 ns; read arcs within 0.152 ns and 136.1 um
+     - ``make check-clocks``, ``make compact-125-check-clocks``, ``make llid1024-check-clocks``, ``make llid1024-sram-arcs``
+   * - Scan chains
+     - 8, shifted bit for bit
+     - 8 pass
+     - 8 pass
+     - 8 pass
+     - 8 pass, with the two used spare flip-flops
+     - 8 pass
+     - 8 pass
+     - ``make scan-sim``
+   * - No control output unknown after reset
+     - none
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - ``make xsim``
+   * - Banned cells
+     - none after the ECO, none in the compact netlist
+     - 13,823 (before the ECO)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - ``make check-eco``, ``make compact-check-cells``, ``make compact-b-check-cells``, ``make compact-125-check-cells``, ``make llid1024-check-cells``
+   * - Hold buffers
+     - under 8% of cell area
+     - 0.12% (81 cells)
+     - 0.18% (129 cells)
+     - 1.08% (778 cells)
+     - 1.08% (778 cells)
+     - 1.62% (1,195 cells)
+     - 0.46% (335 cells), none on a path under 0.30 ns of setup
+     - ``make check-eco``, ``make compact-check-cells``, ``make compact-b-check-cells``, ``make compact-125-check-cells``, ``make llid1024-check-cells``
+   * - Equivalence of the layout netlist with the RTL
+     - proved
+     - placed netlist
+     - --
+     - placed and final (sized) netlist
+     - final netlist against revision B's RTL, the new flip-flops clocked from the ``cfg_regs`` gate on the proof's copy, its spare gates checked as twins of that gate
+     - placed and final (sized) netlist
+     - placed and final (sized) netlist against the patched RTL
+     - ``make equiv``, ``make compact-equiv``, ``make compact-equiv-final``, ``make compact-b-equiv`` (with ``revb-gate-twins``), ``make compact-125-equiv``, ``make compact-125-equiv-final``, ``make llid1024-equiv``, ``make llid1024-equiv-final``
+   * - Worst setup slack through revision B's touched nets, slow corner
+     - room for a metal-only fix (DR-27)
+     - --
+     - --
+     - --
+     - +1.713 ns
+     - --
+     - --
+     - ``make compact-b-touched-slack``
+   * - Outline, pins and macros through the ECO
+     - unchanged
+     - --
+     - unchanged
+     - --
+     - unchanged
+     - revision A's; LEF equal in outline, pins and obstructions, its target; the pins' antenna figures are its own
+     - own outline; LEF read back
+     - sign-off ``frozen``, ``make check-eco``, ``make views-check-grade``
+
+The IR drop is fed at the block's own supply pins on TopMetal2 and is the
+block's share of the chip's drop (integration notes, section 5). Every power
+target of the compact derivative is met on both revisions, and every target
+and goal of the 125 MHz grade and of the 1,024-LLID derivative is met.
+``signoff/pending`` is empty. The grade's LEF target is its outline, pins and
+obstructions, which equal revision A's (specification, section 18.4).
+
+The kit's extra DRC rules (862 rules) were run once on each GDS with no
+marker, and for the compact derivative's revisions on those of release 1.3
+too (runs/extra-drc.rst).
+
+5 Known weaknesses of the designs
+=================================
+
+The weaknesses below were found and kept. Each gives the record that
+describes it, where there is one.
+
+5.1 Every design
+----------------
+
+- The idle run uses a discovery period of 0x1000 TQ, so the idle power ratio
+  of each design is an upper bound.
+- The window table costs about 660 cells a window.
+- The released layouts hold one clock net (two on the 125 MHz grade) from a
+  root buffer to a clock gate without ``USE CLOCK``. The 1,024-LLID
+  derivative marks every clock net, and the released layouts are not made
+  again for it.
+
+5.2 Frozen and post-ECO designs
+-------------------------------
+
+- The vertical passages beside the frozen design's middle-band SRAMs carry
+  Metal2 at 96 to 98% of their tracks (runs/global-route.rst).
+- The frozen slow model makes the setup check of ``tx_ready`` 0.096 ns longer
+  than the full design. This is an error of the layout tool's model writer,
+  and it is on the safe side (integration notes, section 6.5).
+
+5.3 Compact derivative
+----------------------
+
+- The north-east corner of the middle pair is the most crowded place, with 7
+  gcell edges above their adjusted capacity at global routing of revision A
+  against the flow's limit of 10 (runs/power-recovery.rst). A small change of
+  the cells at the clock roots moved it to 11 in one run.
+- Its static drop leaves the chip less of a shared 3% budget than the frozen
+  design's (integration notes, section 5).
+- The worst setup slack, 0.206 ns, is under the 0.30 ns that the sizing stage
+  keeps, on paths that the repair left there and that sizes could not lift.
+  The smaller tree buffers lengthen the register clock by about 0.3 ns at the
+  slow corner, which every clock gating check pays (runs/power-recovery.rst).
+- The timer takes a clock gate's output as constant when its enable is,
+  whatever its test enable. Both SDCs therefore set the spare gates' tied-low
+  enables to 1 and time the spare flip-flops as if their gates were open. In
+  functional mode this times paths that do not switch, and it cost 300 hold
+  buffers.
+- A detour of one clock net after the tree stage can move the SRAM clock
+  spread by 0.1 ns, which only the routed report shows
+  (runs/revision-a.rst).
+- In revision B the other spare flip-flops of the two bands run with the
+  ``cfg_regs`` clock, which costs 0.18 mW at the workload against revision A.
+
+5.4 125 MHz grade
+-----------------
+
+The weaknesses of the grade are described in runs/grade-125.rst.
+
+- Revision A's worst path is a write path into ``u_queue_rpt`` through the
+  sizer's overhead sum that sizes could not lift. Only a new synthesis for a
+  shorter clock shortens it.
+- The gcell edges above capacity moved between 4 and 19 with small changes of
+  the layout, so the grade's 5 hold for its own layout only.
+- The capture lead costs 417 hold buffers more than revision A, and the
+  grade's worst path, from a capture row into the sizer, carries one.
+- The sharper register tree takes about 0.2 mW more than the power goal
+  allowed for it.
+- Its static drop on VDD, 0.75%, is the highest of the compact derivative, at
+  the north-west corner of ``u_reg_state``.
+
+5.5 1,024-LLID derivative
+-------------------------
+
+The weaknesses of the 1,024-LLID derivative are described in
+runs/derivative-1024.rst.
+
+- The address table refuses about 2 ONUs in 100,000 at full load at both
+  sizes, at a mover whose four places are all on the search path (most often
+  a MAC whose two hashes are equal), though a free place lies within two
+  moves. The refused ONU is refused again until a retirement changes the
+  table.
+- The passage east of the middle pair is held only in global placement, so
+  its placed share (43.3%) is checked and its routed one is not.
+- The cells and macros fill 70.7% of the core against the 68% planned, since
+  the plan's estimate left out the scan flip-flops.
+- The first route of each run missed setup by up to 0.47 ns before the
+  repair.

@@ -16,17 +16,17 @@ Clean checkout
 
 A fresh clone of commit "List the sizing stage, the final-netlist proof, the
 power split and the touched-net slack in the tools' steps" was made beside
-the project (``/work/release-1.3``), with its build folder a link to an
-empty folder, and ran ``make release`` (``make -k signoff`` with
-``--release``, 8 threads). It rebuilt the frozen design from synthesis, the
-kit update and the ECO, revision A from synthesis, and revision B from its
-patched sources and revision A's routed and sized layout, ran the four
-sign-off configurations and every own check, and ended with exit 0 in 92 min 41 s of wall time.
-The views of the four designs and the kit's extra DRC rules on revisions A
-and B ran in the project's working build at the same time
-(runs/views.rst, runs/extra-drc.rst). The layouts of the clean checkout are
-the same to the byte as those of the working build (the frozen routed DEF,
-revision A's sized DEF and revision B's final DEF compared).
+the project, with its build folder a link to an empty folder, and ran ``make
+release`` (``make -k signoff`` with ``--release``, 8 threads). It rebuilt the
+frozen design from synthesis, the kit update and the ECO, revision A from
+synthesis, and revision B from its patched sources and revision A's routed
+and sized layout, ran the four sign-off configurations and every own check,
+and ended with exit 0 in 92 min 41 s of wall time. The views of the four
+designs and the kit's extra DRC rules on revisions A and B ran in the
+project's working build at the same time (runs/views.rst,
+runs/extra-drc.rst). The layouts of the clean checkout are the same to the
+byte as those of the working build (the frozen routed DEF, revision A's sized
+DEF and revision B's final DEF compared).
 
 Every sign-off ran with ``--release``, so nothing could be open, and the
 ``lock`` check compared the locked limits. The verdict lines:

@@ -14,21 +14,20 @@ Clean checkout
 ==============
 
 A fresh clone of commit "Give release 1.4 in the README: the grade's column,
-its weaknesses, the tools and the CI time" was made beside the project
-(``/work/release-1.4``), with an empty build folder, and ran ``make release``
-(``make -k signoff`` with ``--release``, 8 threads). It rebuilt the frozen
-design from synthesis, the kit update and the ECO, revision A from
-synthesis, revision B from its patched sources and revision A's sized
-layout, and the grade from synthesis with revision A's floorplan for its
-pins, ran the five sign-off configurations and every own check, and ended
-with exit 0 in 95 min 6 s of wall time. The views of the five designs and
-the kit's extra DRC rules on the grade ran in the project's working build
-while it ran (runs/views.rst, runs/extra-drc.rst). The five layouts of the
-clean checkout are the same to the byte as those of the working build (the
-frozen and post-ECO routed DEFs, revision A's and the grade's sized DEFs and
-revision B's final DEF compared), and the sign-off figures of the four
-designs of release 1.3 below equal those of its record to every digit given
-there.
+its weaknesses, the tools and the CI time" was made beside the project, with
+an empty build folder, and ran ``make release`` (``make -k signoff`` with
+``--release``, 8 threads). It rebuilt the frozen design from synthesis, the
+kit update and the ECO, revision A from synthesis, revision B from its
+patched sources and revision A's sized layout, and the grade from synthesis
+with revision A's floorplan for its pins, ran the five sign-off
+configurations and every own check, and ended with exit 0 in 95 min 6 s of
+wall time. The views of the five designs and the kit's extra DRC rules on the
+grade ran in the project's working build while it ran (runs/views.rst,
+runs/extra-drc.rst). The five layouts of the clean checkout are the same to
+the byte as those of the working build (the frozen and post-ECO routed DEFs,
+revision A's and the grade's sized DEFs and revision B's final DEF compared),
+and the sign-off figures of the four designs of release 1.3 below equal those
+of its record to every digit given there.
 
 Every sign-off ran with ``--release``, so nothing could be open, and the
 ``lock`` check compared the locked limits. The verdict lines:

@@ -15,16 +15,15 @@ Clean checkout
 
 A fresh clone of commit "Give release 1.5 in the README: the 1,024-LLID
 derivative's column, what differs for software, its weaknesses and the empty
-pending list" was made beside the project (``/work/release-1.5``), with no
-build folder, and ran ``make release`` (``make -k signoff`` with
-``--release``, 8 threads). It rebuilt the frozen design from synthesis, the
-kit update and the ECO, revision A from synthesis, revision B from its
-patched sources and revision A's sized layout, the grade from synthesis with
-revision A's floorplan for its pins, and the derivative from its patched
-sources, ran the six sign-off configurations and every own check, and ended
-with exit 0 in 90 min 1 s of wall time. The kit's extra DRC rules on the
-derivative ran in the project's working build while it started
-(runs/extra-drc.rst).
+pending list" was made beside the project, with no build folder, and ran
+``make release`` (``make -k signoff`` with ``--release``, 8 threads). It
+rebuilt the frozen design from synthesis, the kit update and the ECO,
+revision A from synthesis, revision B from its patched sources and revision
+A's sized layout, the grade from synthesis with revision A's floorplan for
+its pins, and the derivative from its patched sources, ran the six sign-off
+configurations and every own check, and ended with exit 0 in 90 min 1 s of
+wall time. The kit's extra DRC rules on the derivative ran in the project's
+working build while it started (runs/extra-drc.rst).
 
 The six routed layouts of the clean checkout are the same to the byte as
 those of the working build: the frozen and post-ECO repaired DEFs, revision

@@ -1,5 +1,5 @@
 .. -----------------------------------------------------------------------------
-.. release.rst : release 1.0 sign-off runs
+.. release.rst : release 1.0 sign-off runs and older releases
 .. -----------------------------------------------------------------------------
 
 =========================
@@ -7,10 +7,11 @@ Run record: release 1.0
 =========================
 
 Release 1.0 holds the frozen design and the post-ECO design. Two kinds of run
-were made on it.
+were made on it. Sections 3 and 4 give how this and the later releases are
+checked out and rebuilt.
 
-Release bars
-============
+1 Release bars
+==============
 
 ``make release`` ran the sign-off command with ``--release`` on both
 configurations, in the project's working build folder at commit "Record the
@@ -26,8 +27,8 @@ at this size, and they were run separately (runs/extra-drc.rst).
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS mpcp_dba_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-Clean checkout
-==============
+2 Clean checkout
+================
 
 A fresh clone of the same commit, with an empty build folder, ran ``make -k
 signoff THREADS=8``. It rebuilt the frozen design from synthesis, the kit
@@ -66,3 +67,32 @@ Idle power ratio               10.19%                10.29%
 =============================  ====================  ====================
 
 The same commit passed CI (``.ci/run`` from a fresh clone) in 13 min 50 s.
+
+3 Releases by title
+===================
+
+A fresh clone has no tags, so each release is named by the title of its
+record commit and checked out by that title, for example with ``git checkout
+':/^Record release 1.2 from'``. ``:/`` takes the newest commit whose message
+matches, so each record title is unique in the history. In a fresh clone
+made before the record commit of release 1.4, this checked out the record
+commits of releases 1.0 to 1.3 (runs/release-1.4.rst).
+
+4 Older releases rebuilt
+========================
+
+The released sources stay as they were. ``rtl/`` and ``tb/`` are those of
+release 1.0, and ``eco/revb/rtl.patch`` and ``eco/revb/tb.patch`` those of
+release 1.2. The five designs of release 1.4 build and sign off exactly as
+released: the sign-off's ``record`` check holds their figures to
+runs/signoff.csv, and the release run of release 1.5 compared their layouts
+to the byte with those of release 1.4 (runs/release-1.5.rst).
+
+The compact derivative of release 1.1, without spare cells, and release 1.2's
+revisions A and B are built from their release commits. The release is
+checked out by its title (``git checkout ':/^Record release 1.1 from'``), and
+``make compact-gds`` and ``make signoff-compact`` build and sign off the
+derivative. A clone of release 1.1 rebuilt its layout with the figures of
+its run compact_r6 (runs/release-1.2.rst). A work tree of release 1.2 rebuilt
+run compact_a1 for the base figures of release 1.3 (runs/power-recovery.rst),
+with ``make compact-gds`` and ``make compact-b-layout`` (runs/release-1.3.rst).
