@@ -80,6 +80,34 @@ pipe-poll-after-retire.set     := SIZE=1 BUG=6
 pipe-poll-after-retire.expect  := poll grant for an LLID that is not registered
 
 # -----------------------------------------------------------------------------
+# Revision B of the 1,024-LLID derivative: the second search
+# -----------------------------------------------------------------------------
+
+RUNS   += registration-b
+FAULTS += regb-restart-queue-head regb-move-during-walk
+
+registration-b.model            := registration_b.m
+registration-b.set              :=
+
+regb-restart-queue-head.model   := registration_b.m
+regb-restart-queue-head.set     := BUG=1
+regb-restart-queue-head.expect  := a MAC's next REGISTER_REQ finds it with its LLID
+regb-move-during-walk.model     := registration_b.m
+regb-move-during-walk.set       := BUG=4
+regb-move-during-walk.expect    := table place and LLID point at each other
+
+# These two faults break no property: the ONU is refused and later registers.
+# Each must instead lose the first cover point named here.
+MISSES := regb-restart-same-order regb-no-second-search
+
+regb-restart-same-order.model   := registration_b.m
+regb-restart-same-order.set     := BUG=2
+regb-restart-same-order.expect  := first search ends at the move bound, second places the ONU
+regb-no-second-search.model     := registration_b.m
+regb-no-second-search.set       := BUG=3
+regb-no-second-search.expect    := second search after a dead end
+
+# -----------------------------------------------------------------------------
 # Recipes
 # -----------------------------------------------------------------------------
 
@@ -131,11 +159,23 @@ define expect_failure
 	esac
 endef
 
+define expect_missed
+	$(call build,$(1))
+	$(call run,$(1))
+	@IFS='|' read status seconds states error missed < $(BUILD)/$(1).result; \
+	cover=$$(sed -n 's/^[[:space:]]*cover "\(.*\)" not hit$$/\1/p' $(BUILD)/$(1).log | head -n 1); \
+	if [ -z "$$error" ] && [ "$$cover" = "$($(1).expect)" ]; then \
+	  printf '%-26s fails as planted: %s, not hit\n' $(1) "$$cover"; \
+	else \
+	  printf '%-26s SELFTEST FAIL: expected "%s" not hit, got exit %s "%s" "%s"\n' $(1) "$($(1).expect)" "$$status" "$$error" "$$cover"; exit 1; \
+	fi
+endef
+
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: all selftest tool clean $(RUNS) $(FAULTS)
+.PHONY: all selftest tool clean $(RUNS) $(FAULTS) $(MISSES)
 
 all: $(RUNS)
 
@@ -150,6 +190,11 @@ $(RUNS): | tool
 
 $(FAULTS): | tool
 	$(call expect_failure,$@)
+
+selftest: $(MISSES)
+
+$(MISSES): | tool
+	$(call expect_missed,$@)
 
 clean:
 	rm -rf $(BUILD)
