@@ -378,7 +378,7 @@ include eco/revb/layout.mk
 include llid1024/llid1024.mk
 include flow/llid1024.mk
 include eco/revb1024/sources.mk
--include eco/revb1024/bench.mk
+include eco/revb1024/bench.mk
 -include eco/revb1024/layout.mk
 include scripts/refusal.mk
 

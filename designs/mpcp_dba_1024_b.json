@@ -59,7 +59,9 @@
     "inc": [
       "build/revb1024/src/tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases/revb1024_fill_seed1.txt"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -6,7 +6,7 @@ revb1024_sources_default_goal := $(.DEFAULT_GOAL)
 
 REVB1024          ?= build/revb1024
 REVB1024_SOURCES  := $(REVB1024)/src
-REVB1024_PATCHES  := eco/revb1024/rtl.patch eco/revb1024/tb.patch
+REVB1024_PATCHES  := eco/revb1024/rtl.patch eco/revb1024/window.patch eco/revb1024/tb.patch
 REVB1024_INPUTS   := $(LLID1024_INPUTS) $(REVB1024_PATCHES)
 REVB1024_STAMP    := $(REVB1024)/stamps/sources.sha
 REVB1024_LOG      := $(REVB1024)/patch.log
