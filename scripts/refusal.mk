@@ -13,7 +13,7 @@ REFUSAL_PATCH   := llid1024/rtl.patch
 IVERILOG        ?= iverilog
 VVP             ?= vvp
 
-.PHONY: refusal-rate refusal-rate-selftest
+.PHONY: refusal-rate refusal-rate-selftest refusal-fill-check
 
 # -----------------------------------------------------------------------------
 # Hash vectors and fills
@@ -46,11 +46,28 @@ refusal-rate:
 	@cat $(REFUSAL_REPORT)
 
 # -----------------------------------------------------------------------------
+# Model fill of revision B's bench
+# -----------------------------------------------------------------------------
+# The bench replays a fill that the model traced. Its file must hold the
+# model's trace line for line, from the trace's own first line.
+REFUSAL_FILL ?= tests/cases/revb1024_fill_seed1.txt
+
+refusal-fill-check:
+	@mkdir -p $(REFUSAL_BUILD)
+	$(PYTHON) scripts/refusal_rate.py trace --seed $(REFUSAL_SEED) > $(REFUSAL_BUILD)/trace.txt
+	@sed -n '/^# fill /,$$p' $(REFUSAL_FILL) > $(REFUSAL_BUILD)/fill.txt
+	@cmp -s $(REFUSAL_BUILD)/trace.txt $(REFUSAL_BUILD)/fill.txt || { \
+	    diff $(REFUSAL_BUILD)/trace.txt $(REFUSAL_BUILD)/fill.txt | head -n 5; \
+	    echo "FAIL  fill           $(REFUSAL_FILL) is not the model's trace"; exit 1; }
+	@echo "refusal-fill-check: $(REFUSAL_FILL) is the model's trace, $$(grep -c '^[0-9a-f]' $(REFUSAL_BUILD)/fill.txt) MACs"
+
+# -----------------------------------------------------------------------------
 # Self-test
 # -----------------------------------------------------------------------------
 # The hash check must fail on a wrong h1, the table check on an entry away
 # from its places, a MAC held twice and a wrong entry count, and the fills on
-# a rule that places a new MAC away from its places.
+# a rule that places a new MAC away from its places, and the fill check on a
+# fill with one MAC changed.
 # $(call refusal_expect_failure,CASE,COMMAND,PATTERNS)
 define refusal_expect_failure
 	@if $(2) > $(REFUSAL_BUILD)/$(1).log 2>&1; then \
@@ -70,6 +87,9 @@ refusal-rate-selftest:
 	$(call refusal_expect_failure,refusal_table,$(PYTHON) scripts/refusal_rate.py table --llids 512 \
 	    tests/cases/refusal_bad_table.txt,"FAIL  table_512" "index 300 not one of its places" \
 	    "index 458 and at way 1" "5 entries for 4 accepted ONUs")
+	@sed '0,/^[0-9a-f]/s/^\([0-9a-f]\{11\}\)./\1f/' $(REFUSAL_FILL) > $(REFUSAL_BUILD)/fill_bad.txt
+	$(call refusal_expect_failure,refusal_fill,$(MAKE) --no-print-directory refusal-fill-check \
+	    REFUSAL_FILL=$(REFUSAL_BUILD)/fill_bad.txt,"FAIL  fill" "fill_bad.txt is not the model's trace")
 	$(call refusal_expect_failure,refusal_misplace,$(PYTHON) scripts/refusal_rate.py run --fills 1024:misplace \
 	    --trials 3 --seed $(REFUSAL_SEED) --report $(REFUSAL_BUILD)/misplace.rst,"FAIL  fills_1024_misplace" \
 	    "not one of its places")
