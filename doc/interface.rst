@@ -451,6 +451,27 @@ Configuration registers return to their reset values. Until the clear has
 finished, every AHB access to a core register ends with an ERROR response.
 The fabric side keeps running. After the clear ``STATUS.core_ready`` reads 1.
 
+The clear ends at the ``core_clk`` edge that writes its last word, the
+514th edge after the release with 512 LLIDs (4.47 us) and the 1,026th with
+1,024 LLIDs (8.92 us). The end reaches the AHB side through a core register
+and a two-stage ``fabric_clk`` synchronizer. The response to a core access
+is therefore set by the rising ``fabric_clk`` edge at which its address
+phase is sampled, counted from the end of the clear, as listed below. The
+window is the same for both LLID counts.
+
+======================  ==========================================
+Address phase at edge   Response
+======================  ==========================================
+before the end, 1, 2    ERROR
+3 or 4                  ERROR or OKAY, set by the phase of the two
+                        clocks and by the synchronizer
+5 and later             OKAY, with the usual wait states
+======================  ==========================================
+
+Edge 5 lies more than 80 ns after the end of the clear. ``STATUS.core_ready``
+is taken from the same synchronized bit, so it reads 1 at exactly the edges
+at which a core access ends with OKAY, and stays 1 until the next core reset.
+
 7.2 Fabric reset
 ----------------
 
@@ -671,6 +692,54 @@ since ``SWEEP_FRAMES`` is halved where the round is twice as long. The
 quarantine lasts ``SILENT_LIMIT`` x 1,024 x ``SWEEP_FRAMES`` frames. The poll
 round and the free-LLID search visit twice as many words. Every other port,
 register, field, timing and rule is the same in both designs.
+
+8.6 Revision B of the 1,024-LLID derivative
+-------------------------------------------
+
+Revision B of the derivative changes the address table's search (section
+6.3), so that an ONU whose first search ends at a mover with all its places
+on the path, while a free place lies one or two moves away, is placed. A
+search that fails, after 16 moves or at a mover whose four places
+are all on the path, is made once more from the new MAC's places, with every
+mover's places taken in the reverse order, (way 1, h1), (way 0, h1),
+(way 1, h0), (way 0, h0), both for the first free place and for the first
+place not already on the path. Only if the second search fails too is the
+ONU refused as in step 3 of section 6.3. A failed search moves nothing and
+takes no LLID, so the second search starts from the same table and takes
+the same free LLID. The revisions differ only as listed below.
+
+==================================  ==================================  ==================================
+Item                                Revision A (``mpcp_dba_1024``)      Revision B (``mpcp_dba_1024_b``)
+==================================  ==================================  ==================================
+``ID``                              0x4D50_0200                         0x4D50_0201
+hashes h0 and h1                    section 8.5                         the same, h1 may equal h0
+search order of every mover         (way 0, h0), (way 1, h0),           the same in the first search,
+                                    (way 0, h1), (way 1, h1)            reversed in the second
+search after a failed search        none, the ONU is refused            one more, from the new MAC's
+                                                                        places
+``REG_REFUSED`` counts              a failed search                     a failed second search
+longest registration job            149 cycles (1.30 us)                225 cycles (1.96 us)
+longest ``rx_ready`` gap, full      152 cycles                          228 cycles (1.98 us)
+registration queue
+acceptance to REGISTER, queue full  761 cycles (6.6 us)                 1,141 cycles (9.9 us)
+refusals, 1,000 random fills of     21 of 1,024,000 (0.0021%)           none
+1,024 ONUs (plan, section 20.2)
+==================================  ==================================  ==================================
+
+A registration job is timed from its pop off the registration queue to the
+pop of the next job, with the free-LLID search ending at its first read, the
+transmit queue ready and no sweep visit between the jobs. Its longest case
+is a search of 16 moves that places the ONU after 16 moves on revision A,
+and on revision B a first search that fails after 16 moves followed by a
+second that places the ONU after 16 moves. The second search adds 17 search
+steps of four cycles, the restart cycle and one read at the free-LLID hint,
+76 cycles in all. Each further word that the free-LLID search reads adds 8
+cycles. With the four-entry registration queue full, ``rx_ready`` stays low
+for at most one job rounded up to the next phase-0 cycle, and a
+REGISTER_REQ accepted behind four queued ones is answered within five jobs
+and 16 cycles. The table's contents differ from revision A's only after a
+failed first search. Every other port, register, field, timing and rule is
+the same in both revisions.
 
 9 Ordering rules
 ================
