@@ -638,3 +638,73 @@ same way before its RTL and layout.
        rows inside the halos.
      - The floorplan check (macros, halos and rows inside the core) and the
        trial placement
+
+Revision B of the 1,024-LLID derivative (specification, section 20) was
+reviewed in the same way before its RTL and layout. The review assumed both
+candidate changes of section 20.2. The model then chose the second search
+alone, and the entries below are given for that choice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-39
+     - At the pop the mover's registers take the queue head's hashes and the
+       head moves on. The first step overwrites both with the first
+       occupant's hashes, and the path store keeps only the new MAC's places
+       that are on the path. A restart that reloads the mover as the idle
+       state does takes the next queued MAC's hashes. If a place of that MAC
+       is free, MAC A is written there with a new LLID, sits at none of its
+       own places, and its next REGISTER_REQ takes a second LLID, so the
+       table holds A twice.
+     - serious
+     - The new MAC's two hashes are held at the pop (``held_h0`` and
+       ``held_h1``, 20 flip-flops) and reload the mover in the restart
+       state. The second search adds at most 17 search steps and one hint
+       read.
+     - The testbench's fill whose first search dead-ends and whose second
+       places the ONU, followed by a second REGISTER_REQ of that MAC, which
+       must be found with its LLID, and revision B's registration model
+       with its planted restart fault
+   * - DR-40
+     - Synthesis maps plain flip-flops, and the flow swaps in scan cells
+       after the floorplan and stitches them after global placement. The
+       search flag and the held hashes therefore arrive as plain
+       flip-flops: the floorplan check's scan-cell item fails on them, and a
+       scan cell left unstitched fails the scan shift simulation's count
+       against the chain list.
+     - medium
+     - Every added flip-flop is swapped for its scan cell and stitched into
+       a ``core_clk`` chain with the chain lengths within one. The chain
+       list is written again and the scan shift simulation runs on the final
+       netlist.
+     - Revision B's floorplan check and the scan shift simulation on its
+       final netlist
+   * - DR-41
+     - The released registration model gives its MACs one index for both
+       hashes and bounds the walk at two moves. It has no second search, so
+       it cannot reach a first search that dead-ends and a second that
+       places the ONU, and its covers say nothing of the restart.
+     - medium
+     - The released model stays as revision A's. Revision B gets a model of
+       its own at the smallest size at which the first search dead-ends and
+       the second succeeds, with planted faults of its own, and its run time
+       and any cut are recorded.
+     - ``make model`` with both models and their planted faults
+   * - DR-42
+     - CI took 8 min 43 s at release 1.4 and 18 min 9 s at release 1.5, so
+       the derivative's items cost about 9 min 26 s and about 1 min 51 s was
+       left under 20 minutes. Revision B's bench, coverage and mutants need
+       several minutes more.
+     - medium
+     - Revision B's function checks take the place of the released
+       derivative's in CI. The derivative's patches and bench are released,
+       and its function checks and bench self-tests move to ``make
+       signoff``. CI still applies the derivative's patch, on which revision
+       B's applies.
+     - The CI time from a clean checkout in the README

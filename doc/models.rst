@@ -409,6 +409,14 @@ Fault                        Setting                  Error found
 ``pipe-poll-after-retire``   ``SIZE`` 1, ``BUG`` 6    poll grant for an LLID that is not registered
 ===========================  =======================  ========================================================
 
+``pipe-lead-below-guard`` does not always stop on its listed error. In two of
+three self-test runs on one or two threads made with revision B's model, it
+stopped on a write of an out-of-range value into ``last_finish`` (rule
+"phase 3 edge") before the state search reached the listed invariant, so
+``make -C model selftest`` failed on it. Both errors come from the planted
+guard. The expected error is left as it is and the self-test's failure is
+a known miss.
+
 5 Counterexamples
 =================
 
@@ -678,3 +686,202 @@ both hashes equal to 5, and D = 0x0000_0000_0204 has hashes 5 and 6.
      - Accept a REPORT of LLID 2 and, one frame later, have a REGISTER_REQ from
        LLID 2's MAC processed.
      - The REPORT's GATE is sent, then the REGISTER for LLID 2.
+
+7 Revision B registration model
+===============================
+
+7.1 Structure
+-------------
+
+Revision B of the 1,024-LLID derivative has its own registration model,
+``model/registration_b.m``. The released model stays as revision A's model.
+The new model is the released registration model with revision B's address
+table search. A search that ends at the move bound, or at a mover whose places
+are all on the path, is made once more from the new MAC. The second search
+takes every mover's places in the reverse order, (way 1, h1), (way 0, h1),
+(way 1, h0), (way 0, h0), both for the first free place and for the first
+place not on the path. It starts from the new MAC's own hashes, which are held
+for the restart. Each search finds its whole path before anything moves. A
+failed search therefore leaves the table and the LLIDs as they were, and only
+the search that succeeds moves occupants, from the free end of its path. The
+ONU is refused when both searches fail. The lookup, the first search, the
+channels, the ONUs, the registration queue, the silent sweep and the
+quarantine are those of the released model. Both searches together are one
+step of ``reg_ctrl``, as the single search is in the released model.
+
+7.2 Size and hashes
+-------------------
+
+The model is run at the smallest size at which the first search ends without
+a place and the second search places the ONU. A new MAC with four distinct
+places reaches a dead end only when four other MACs hold them, which gives
+five MACs and five LLIDs. A new MAC with h0 = h1 has two places, but with four
+MACs in all its second search fails whenever its first does. The free place
+that the second search reaches must lie at an index that no mover of the
+first search has, so three indexes are needed, and five MACs on two indexes
+do not reach the case. A bound of one or two moves reaches only the dead end at the
+bound. Three moves is the smallest bound at which the first search also ends
+at a closed mover, which is where every refusal of the refusal-rate run ended.
+The model is therefore run with a bound of three. The sizes are listed below
+beside those of the design.
+
+==========================  =====================  ===========================
+Item                        Model                  Design
+==========================  =====================  ===========================
+ONUs                        2 (MACs 0 and 4)       up to 1,024
+MAC addresses in the table  5                      --
+LLIDs                       5                      1,024
+Address table               2 ways x 3 indexes     2 ways x 1,024 indexes
+Relocation moves            3 in each search       16 in each search
+Registration queue          1 entry                4 entries
+Frames in flight            2 down, 1 up per ONU   --
+Silent limit                2 epochs               ``SILENT_LIMIT``
+Quarantine                  2 epochs               ``SILENT_LIMIT`` rounds
+ONU grant timeout           2 epochs               set by the ONU
+==========================  =====================  ===========================
+
+The hashes are fixed indexes, listed below. MAC 1 has h0 = h1 and so has two
+places only. No MAC other than MAC 4 reaches index 2, so a search that reaches
+MAC 4 always finds a free place there.
+
+=====  ====  ====  ==================================================
+MAC    h0    h1    Role
+=====  ====  ====  ==================================================
+0      0     1     ONU on port 0, the new MAC of the dead end
+1      0     0     departed ONU
+2      0     1     departed ONU
+3      1     0     departed ONU
+4      1     2     ONU on port 1, with an entry from an earlier
+                   registration that its ONU has dropped
+=====  ====  ====  ==================================================
+
+The model has three start states. Each fills the four places of MAC 0 with
+MACs 1 to 4, whose LLIDs are quarantined in their last epoch. The places and
+the two searches of MAC 0's first REGISTER_REQ are listed below, with the LLID
+of each entry in parentheses.
+
+=====  ===========  ===========  ===========  ===========  ==========================  ==========================
+Start  Way 0,       Way 1,       Way 0,       Way 1,       First search                Second search
+       index 0      index 0      index 1      index 1
+=====  ===========  ===========  ===========  ===========  ==========================  ==========================
+1      MAC 1 (2)    MAC 3 (4)    MAC 2 (3)    MAC 4 (1)    move bound, after MACs 1,   MAC 4 moved to way 1,
+                                                           3 and 2                     index 2, MAC 0 placed at
+                                                                                       way 1, index 1
+2      MAC 2 (3)    MAC 1 (2)    MAC 3 (4)    MAC 4 (1)    closed mover, MAC 1 with    as in start 1
+                                                           both places on the path
+3      MAC 2 (3)    MAC 1 (2)    MAC 4 (1)    MAC 3 (4)    closed mover, MAC 1         move bound, after MACs 3,
+                                                                                       1 and 2, ONU refused
+=====  ===========  ===========  ===========  ===========  ==========================  ==========================
+
+The entries are released at the first epoch, and MAC 4's entry holds LLID 1,
+the LLID that its ONU takes again after a release. A first version, with the
+entries registered one epoch before retirement and MAC 4 on LLID 4, reached
+21,074,181 states in 692 s on two threads. A dead end arises only while the
+start entries fill MAC 0's places, and a longer stay brings back only the same
+tables, so the shorter start loses no search.
+
+7.3 Properties
+--------------
+
+The model holds every invariant and the liveness property of the released
+registration model, among them that a table place and its LLID point at each
+other, that a registered ONU holds its own LLID at the OLT, and that no MAC is
+held in two places. It adds the checks below. The cover points must be
+reached, or the run fails.
+
+============================================================  =========  ========================================
+Check                                                         Kind       Meaning
+============================================================  =========  ========================================
+a MAC's next REGISTER_REQ finds it with its LLID              assert     at every REGISTER_REQ whose MAC is held
+                                                                         anywhere in the table, the lookup of its
+                                                                         four places finds that entry
+second search after a dead end                                cover      a first search ends without a place
+first search ends at the move bound, second places the ONU    cover      start 1
+first search ends at a closed mover, second places the ONU    cover      start 2
+REGISTER_REQ finds a MAC placed by the second search          cover      the lookup after a second-search
+                                                                         placement
+refused for lack of a place                                   cover      both searches fail (start 3)
+============================================================  =========  ========================================
+
+The invariant on the table place and its LLID is checked ahead of the one on
+a MAC held twice, so that a fault that breaks both is always named by the
+first.
+
+7.4 Run
+-------
+
+The run below was made by ``make -C model`` with Rumur v2025.02.02-1 on two
+threads (``THREADS=2``), with the released checks in the same run for
+comparison. The Makefile runs four threads. Run times are wall times on a
+shared machine.
+
+======================  ===========  ============  ==========  ========
+Check                   States       Rules fired   Time, s     Result
+======================  ===========  ============  ==========  ========
+``registration``        5,804,014    22,808,779    147         pass
+``registration-b``      4,943,551    19,434,934    153         pass
+``pipeline-llids``      2,644,232    20,218,520    70          pass
+``pipeline-windows``    2,527,822    15,975,306    72          pass
+======================  ===========  ============  ==========  ========
+
+About 45 s of the 153 s of ``registration-b`` are the liveness check after
+the state search. Every cover point was reached. The run is well inside the
+five-minute limit, so nothing is cut.
+
+7.5 Planted faults
+------------------
+
+Each fault is set by ``BUG`` in a copy of the model. Two of them break no
+property, because the refused ONU registers once the entries are released, so
+their runs must instead end with a named cover point not reached. ``make -C
+model selftest`` requires each run to stop as listed below.
+
+===========================  ==========  =====================================================================
+Fault                        Setting     Error found
+===========================  ==========  =====================================================================
+``regb-restart-queue-head``  ``BUG`` 1   a MAC's next REGISTER_REQ finds it with its LLID
+``regb-restart-same-order``  ``BUG`` 2   cover "first search ends at the move bound, second places the ONU"
+                                         not hit
+``regb-no-second-search``    ``BUG`` 3   cover "second search after a dead end" not hit
+``regb-move-during-walk``    ``BUG`` 4   table place and LLID point at each other
+===========================  ==========  =====================================================================
+
+**regb-restart-queue-head.** The second search reloads its mover from the
+queue head. In start 2 both ONUs answer a discovery GATE. ``reg_ctrl`` takes
+MAC 0's REGISTER_REQ, and MAC 4's is queued behind it. The first search ends
+at the closed MAC 1, and the second starts from MAC 4's hashes, finds way 1,
+index 2 free and writes MAC 0 there with LLID 0. MAC 0's ONU takes the
+REGISTER, its GATE is lost, and the ONU times out. Its next REGISTER_REQ looks
+in its own four places and misses the entry, so it would take a second LLID.
+The run stopped after 63,387 states.
+
+**regb-restart-same-order.** The second search takes the places in the first
+search's order and ends at the same dead end. MAC 0 is refused in starts 1
+and 2 until the entries are released, and then registers. The run completes
+with 2,301,123 states, and neither placement by a second search is reached.
+
+**regb-no-second-search.** A dead end refuses the ONU at once, as in revision
+A. The run completes with the same 2,301,123 states, since a second search in
+the same order finds nothing new. It differs from the previous fault by the
+cover point of the second search itself.
+
+**regb-move-during-walk.** The first search moves each occupant as it goes.
+In start 2 it puts MAC 0 at way 0, index 0 and MAC 2 at way 1, index 0, and
+then ends at the closed MAC 1, which has lost its place while LLID 2 still
+names it. The run stopped after 81 states.
+
+7.6 Left out
+------------
+
+Both searches are one step of ``reg_ctrl``, so the model leaves out the
+search's cycles (up to 17 more search steps, about 68 cycles), the registers
+that hold the hashes, ``rx_ready`` through the four-entry queue, and a reset
+during a second search. The bench covers these. The free-LLID search is made
+once. Its second pass in the design reads a hint that nothing can change
+between the two searches. Distinct hashes, which revision B does not take, are
+not modelled. The first search never moves an occupant in this model, and
+every placement by a second search moves one occupant (MAC 4). The released
+model covers the first search's moves, which revision B keeps. With five LLIDs
+for five MACs, no ONU is refused for want of an LLID, a case that the released
+model covers. Paths are at most three moves long against 16 in the design, and
+the hashes are replaced by the fixed indexes above.

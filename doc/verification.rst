@@ -199,6 +199,79 @@ core access at the first fabric edge after the clear ends, because the
 specification lets the fabric side see the end through the status
 synchronizer, and requires OKAY once ``STATUS.core_ready`` reads 1.
 
+1.7 Revision B of the 1,024-LLID derivative
+-------------------------------------------
+
+Revision B's bench is the derivative's, patched by
+``eco/revb1024/window.patch`` and ``eco/revb1024/tb.patch`` after the
+derivative's patches (specification, section 20). The reference model takes
+revision B's search, and the cases below are added within the twelve runs.
+
+================  ===============================================================
+Run               Added cases
+================  ===============================================================
+``registration``  the released chain of nine buckets, with the MAC of 12 moves
+                  placed by its first walk and the MAC of 18 moves refused after
+                  both walks; the first 840 MACs of a model fill
+                  (``tests/cases/revb1024_fill_seed1.txt``) and ONU 841, which
+                  only the second walk places (way 1, index 573), with every
+                  changed place read back; ONU 841's second REGISTER_REQ behind
+                  a queued renewal of another MAC, found with its LLID (design
+                  review, DR-39); the fill's two MACs with h0 = h1 found again;
+                  four MACs on one pair of indexes and a fifth, refused after
+                  both walks with ``REG_REFUSED`` raised by one and the table
+                  unchanged, and its retry; a second walk whose mover finds only
+                  way 1 at its h0 free, after a quarantine and a sweep round
+``backpressure``  six REGISTER_REQs at the longest walks (a first walk that fails
+                  after 16 steps and a second that places after 16 moves) among
+                  REPORTs: each job within 225 cycles, the ``rx_ready`` gap
+                  within 228 cycles, each answer within 1,141 cycles
+``reset_core``    a core reset in the middle of a second walk, an access at the
+                  first fabric edge after the release, the empty table, no
+                  REGISTER, then the same fill and placement again; the
+                  first-access window after the clear (specification, section
+                  7.1): ERROR at fabric edges 1 and 2, either at 3 and 4, OKAY
+                  from edge 5
+``reset_fabric``  a fabric reset cutting an address table read held in the core
+                  during a second walk, and the same read after the release
+================  ===============================================================
+
+``make refusal-fill-check`` holds the fill's file to the model's trace. ``make
+revb1024-window-a`` runs the derivative's bench with the window patch alone
+on the derivative's RTL, so both revisions are held to the window; the
+512-LLID designs' locked bench does not check it. ``make
+revb1024-bench-selftest`` fails the bench on 12 cases: revision A's RTL at
+the ID, revision A with only the ID raised (registration, backpressure,
+reset_core, reset_fabric), the reverse order dropped, the victim order or
+the free order alone reversed, the restart dropped, a restart that keeps the
+old path, a restart from the queue head's hashes, the refusal counted after
+the first walk, the second-walk flag kept into the next job, and the window
+one edge early or eight core cycles late. All 12 fail as they must.
+
+``make revb1024-function`` ran the sign-off's function checks on revision
+B's configuration:
+
+=============================  ==============  ==============
+Figure                         Result          Bar
+=============================  ==============  ==============
+Runs passing                   12 of 12        all
+Line coverage                  99.86%          90%
+Branch coverage                99.29%          90%
+Mutants caught, all            27 of 30        26 of 30
+Mutants caught, control        15 of 20        14 of 20
+Longest ``rx_ready`` gap       224 cycles      228 cycles
+Acceptance to REGISTER         1,122 cycles    1,141 cycles
+=============================  ==============  ==============
+
+The surviving mutants are those of section 2.1. The one mutant drawn in the
+new logic, the restart case of the state machine, was caught by the
+registration run. The two resets in the middle of a second walk are timed
+from the acceptance of the request (110 and 90 cycles), so a change of the
+walk's timing could move them out of the walk without a run failing. The
+free-order mutant is caught by the backpressure and reset runs only.
+Revision B's protocol model is described in the protocol models document,
+section 7.
+
 2 Weaknesses of the testbench
 =============================
 
@@ -309,7 +382,10 @@ sweep's timing can move it out of the window where the rule matters.
 =================
 
 The registration and pipeline models, their sizes, rules and results are
-described in the protocol models document. ``make model`` runs them outside CI.
+described in the protocol models document, and revision B's registration
+model in its section 7. ``make model`` runs the four checks outside CI, and
+``make -C model selftest`` runs the planted faults of both registration
+models and of the pipeline model.
 
 4 Sign-off
 ==========
