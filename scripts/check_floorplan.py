@@ -468,7 +468,8 @@ def words_of(value):
     return value.split() if isinstance(value, str) else value
 
 
-def check_spares(report, settings, placed, sizes, cell_sizes, macro_sizes, pins, core, sites, row_height, pin_net):
+def check_spares(report, settings, placed, sizes, cell_sizes, macro_sizes, pins, core, sites, row_height, pin_net,
+                 routed=False):
     components = placed["components"]
     nets = placed["nets"]
     missing = [name for name in SPARE_SETTINGS if name not in settings]
@@ -685,6 +686,9 @@ def check_spares(report, settings, placed, sizes, cell_sizes, macro_sizes, pins,
             flops += 1
             net = pin_net.get((name, "CLK"))
             gate = gate_of_net.get(net)
+            if gate is None and routed:
+                source, inverted = buffered_source(net, placed, pin_net)
+                gate = None if inverted else gate_of_net.get(source)
             if gate:
                 served[gate["name"]] += 1
                 clocks.append(gate["clock"])
@@ -712,7 +716,8 @@ def check_spares(report, settings, placed, sizes, cell_sizes, macro_sizes, pins,
 
     # Nothing but spare flip-flops behind a spare gate
     for net, gate in sorted(gate_of_net.items()):
-        others = [f"{instance} {pin}" for instance, pin in nets.get(net, [])
+        reached = tree_pins(net, placed, pin_net) if routed else nets.get(net, [])
+        others = [f"{instance} {pin}" for instance, pin in reached
                   if (instance in components or instance == "PIN") and (instance, pin) != (gate["name"], "GCLK")
                   and not (SPARE.match(instance) and REGISTER.match(components[instance]["master"]) and pin == "CLK")]
         if others:
@@ -777,7 +782,7 @@ def check_spares(report, settings, placed, sizes, cell_sizes, macro_sizes, pins,
                      " on their cluster's tie nets, no output connected but the flip-flops' Q" if members
                      else ", no cluster"))
 
-    check_spare_gates(report, settings, placed, sizes, pins, pin_net, gates, problem, served, row_height)
+    check_spare_gates(report, settings, placed, sizes, pins, pin_net, gates, problem, served, row_height, routed)
 
 
 # -----------------------------------------------------------------------------
@@ -843,7 +848,30 @@ def buffered_source(net, placed, pin_net):
     return net, inverted
 
 
-def check_spare_gates(report, settings, placed, sizes, pins, pin_net, gates, problem, served, row_height):
+def tree_pins(net, placed, pin_net):
+    """Pins that a net reaches through the buffers and inverters of a clock
+    tree, the repeaters' own input pins left out."""
+    components = placed["components"]
+    reached = []
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current is None or current in seen:
+            continue
+        seen.add(current)
+        for instance, pin in placed["nets"].get(current, []):
+            stage = REPEATER.match(components.get(instance, {}).get("master", ""))
+            if stage and pin == "A":
+                output = "X" if stage.group(1) == "buf" else "Y"
+                pending.append(pin_net.get((instance, output)))
+            elif not (stage and pin in ("X", "Y")):
+                reached.append((instance, pin))
+    return reached
+
+
+def check_spare_gates(report, settings, placed, sizes, pins, pin_net, gates, problem, served, row_height,
+                      routed=False):
     components = placed["components"]
     nets = placed["nets"]
     present = sorted(name for name in components if name.startswith(GATE_PREFIX))
@@ -963,6 +991,9 @@ def check_spare_gates(report, settings, placed, sizes, pins, pin_net, gates, pro
         if unit_source is None or source != unit_source:
             wrong.append(f"{name} SCE from {named(source)}, not as at the unit clock gates")
         net = pin_net.get((name, "CLK"))
+        if routed and net is not None:
+            source, inverted = buffered_source(net, placed, pin_net)
+            net = net if inverted else source
         if net is None or net != port_nets.get(gate["clock"]):
             wrong.append(f"{name} CLK on {net or 'no net'}, not on the net of port {gate['clock']}")
         for cell in gate["logic"]:
@@ -994,6 +1025,9 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF of the scan netlist before placement")
     parser.add_argument("--placed", required=True, help="placed DEF")
+    parser.add_argument("--routed", action="store_true",
+                        help="the placed DEF is routed: clocks are traced through the tree, and the passage "
+                             "density, held only in global placement, is not judged")
     arguments = parser.parse_args()
 
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
@@ -1186,7 +1220,9 @@ def main():
 
     # Passage east of a macro, held only in global placement: the placed
     # cells there must fill no more than the settings' share.
-    if passage:
+    if passage and arguments.routed:
+        report.absent("passage_density", "held only in global placement, so judged on the placed layout only")
+    elif passage:
         name, width, percent = passage[0], float(passage[1]), float(passage[2])
         macro = next((box for macro, box in macro_boxes.items() if macro.startswith(f"{name}.")), None)
         if macro is None:
@@ -1310,7 +1346,8 @@ def main():
 
     if "spare_cluster_rows" in settings:
         pins = read_lef_pins(os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"))
-        check_spares(report, settings, placed, sizes, cell_sizes, macro_sizes, pins, core, sites, row_height, pin_net)
+        check_spares(report, settings, placed, sizes, cell_sizes, macro_sizes, pins, core, sites, row_height, pin_net,
+                     arguments.routed)
 
     print(f"{'FAIL' if report.failures else 'PASS'}: {report.failures} failed"
           + (f", {report.not_applicable} not applicable" if report.not_applicable else ""))
