@@ -379,7 +379,7 @@ include llid1024/llid1024.mk
 include flow/llid1024.mk
 include eco/revb1024/sources.mk
 include eco/revb1024/bench.mk
--include eco/revb1024/layout.mk
+include eco/revb1024/layout.mk
 include scripts/refusal.mk
 
 # -----------------------------------------------------------------------------
@@ -390,10 +390,11 @@ include scripts/refusal.mk
 function:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The five designs, each with the whole sign-off of its routed layout and the
-# project's own checks of what the sign-off command does not measure. make -k
-# runs them all.
-signoff: signoff-frozen signoff-eco signoff-compact signoff-compact-b signoff-compact-125 signoff-llid1024
+# The seven designs, each with the whole sign-off of its routed layout and
+# the project's own checks of what the sign-off command does not measure.
+# make -k runs them all.
+signoff: signoff-frozen signoff-eco signoff-compact signoff-compact-b signoff-compact-125 signoff-llid1024 \
+    signoff-revb1024
 
 signoff-frozen: signoff-block check-floorplan check-clocks scan-sim xsim idle-power
 
@@ -419,7 +420,7 @@ check-eco-clocks: $(ECO_REPAIR_RC)
 	$(PYTHON) scripts/check_clocks.py $(ECO)/repair/clock_groups.rpt
 
 # The whole sign-off with the release bars of the sign-off command on the
-# five designs, where nothing may be open, and every own check.
+# seven designs, where nothing may be open, and every own check.
 release:
 	$(MAKE) -k signoff SIGNOFF_FLAGS=--release
 
@@ -455,8 +456,8 @@ ci: function probes probes-selftest place early check-floorplan check-floorplan-
     compact-place compact-early compact-check-floorplan compact-check-floorplan-selftest compact-equiv \
     compact-b-ci compact-125-place compact-125-early compact-125-check-floorplan compact-125-check-floorplan-selftest \
     compact-125-equiv \
-    llid1024-function llid1024-bench-selftest llid1024-probes-selftest llid1024-place llid1024-equiv \
-    llid1024-check-floorplan llid1024-check-floorplan-selftest refusal-rate-selftest \
+    revb1024-function revb1024-bench-selftest revb1024-window-a llid1024-place llid1024-early llid1024-equiv \
+    llid1024-check-floorplan llid1024-check-floorplan-selftest refusal-rate-selftest refusal-fill-check \
     check-docs check-docs-selftest
 
 # -----------------------------------------------------------------------------

@@ -104,11 +104,13 @@ signoff-llid1024-block: $(LLID1024_LOG) $(KIT_MAP)
 	$(LLID1024_MAKE) signoff-block
 
 # The sign-off and checks run in sequence in the derivative's folder, each
-# whether or not the one before it passed.
+# whether or not the one before it passed. The bench and probe self-tests
+# run here rather than in CI, which runs revision B's function checks.
 signoff-llid1024: $(LLID1024_LOG) $(KIT_MAP)
 	@status=0; \
 	$(LLID1024_MAKE) -k signoff-block check-floorplan check-clocks equiv-final run-sram-arcs || status=1; \
 	$(MAKE) llid1024-check-cells llid1024-hold-setup || status=1; \
+	$(MAKE) llid1024-bench-selftest llid1024-probes-selftest || status=1; \
 	$(MAKE) -k scan-sim xsim idle-power $(LLID1024_CHECKS) || status=1; \
 	exit $$status
 

@@ -94,6 +94,12 @@ LLID1024_GDS        ?= build/llid1024/flow/gds/$(VIEWS_DESIGN).gds
 LLID1024_ARC_ALLOW  ?=
 LLID1024_VIEWS_MACROS := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 
+# Revision B of the 1,024-LLID derivative: the derivative's layout with the
+# functional ECO, read from its final stage (eco/revb1024/layout.mk)
+REVB1024_FLOW_STAGE ?= build/revb1024/flow/final
+REVB1024_VIEWS_GDS  ?= build/revb1024/flow/final/$(VIEWS_DESIGN).gds
+REVB1024_ARC_ALLOW  ?=
+
 # Revision B of the derivative: revision A's layout with the metal-only
 # change, read from its final stage (eco/revb/layout.mk).
 COMPACT_B_FLOW_STAGE ?= build/compact_b/final
@@ -110,6 +116,7 @@ COMPACT_TARGETS   ?= compact-gds
 COMPACT_B_TARGETS ?= compact-b-layout
 COMPACT_125_TARGETS ?= compact-125-gds
 LLID1024_TARGETS_VIEWS ?= llid1024-gds
+REVB1024_TARGETS_VIEWS ?= revb1024-layout
 
 # -----------------------------------------------------------------------------
 # Kit views
@@ -147,12 +154,13 @@ views_libraries = $(foreach corner,$(VIEWS_CORNERS),$(corner) {$(call views_libs
 # Each step runs on VIEWS_THREADS threads, so the steps run one at a time.
 .NOTPARALLEL: views views-check views-frozen views-eco views-check-frozen views-check-eco \
     views-compact views-check-compact views-compact_b views-check-compact_b views-check-revisions \
-    views-compact_125 views-check-compact_125 views-check-grade views-llid1024 views-check-llid1024
+    views-compact_125 views-check-compact_125 views-check-grade views-llid1024 views-check-llid1024 \
+    views-revb1024 views-check-revb1024 views-check-revisions-1024
 
-views: views-frozen views-eco views-compact views-compact_b views-compact_125 views-llid1024
+views: views-frozen views-eco views-compact views-compact_b views-compact_125 views-llid1024 views-revb1024
 
 views-check: views-check-frozen views-check-eco views-check-compact views-check-compact_b views-check-revisions \
-    views-check-compact_125 views-check-grade views-check-llid1024
+    views-check-compact_125 views-check-grade views-check-llid1024 views-check-revb1024 views-check-revisions-1024
 
 # A metal-only change leaves the block's outline, pins and blockages as
 # they were: revision B's abstract must be revision A's, byte for byte.
@@ -161,6 +169,13 @@ views-check-revisions: views-compact views-compact_b
 	    diff $(VIEWS_BUILD)/compact/$(VIEWS_DESIGN).lef $(VIEWS_BUILD)/compact_b/$(VIEWS_DESIGN).lef | head -n 20; \
 	    echo "views-check-revisions: FAIL revision B's LEF differs from revision A's"; exit 1; }
 	@echo "views-check-revisions: revision B's LEF equals revision A's"
+
+# The derivative's revision B keeps revision A's outline, pins and
+# obstructions. The pins' antenna figures follow the wiring behind them,
+# which the ECO changes, so their difference is printed and not held.
+views-check-revisions-1024: views-llid1024 views-revb1024
+	$(VIEWS_PYTHON) scripts/views_check.py lef-compare --reference $(VIEWS_BUILD)/llid1024/$(VIEWS_DESIGN).lef \
+	    --lef $(VIEWS_BUILD)/revb1024/$(VIEWS_DESIGN).lef
 
 # The grade takes the same die slot: its outline, pins and obstructions must
 # be revision A's. The pins' antenna figures follow each layout's own wiring
@@ -365,6 +380,9 @@ $(eval $(call views_design,compact_125,$(COMPACT_125_FLOW_STAGE),$(COMPACT_125_G
     $(COMPACT_125_PERIOD_NS)))
 $(eval $(call views_design,llid1024,$(LLID1024_FLOW_STAGE),$(LLID1024_GDS),$(COMPACT_RULES),$(COMPACT_TECH_LEF),\
     $(COMPACT_CELL_LIBS),$(LLID1024_TARGETS_VIEWS),flow/settings_1024.tcl,$(LLID1024_ARC_ALLOW),blocked,,\
+    $(LLID1024_VIEWS_MACROS)))
+$(eval $(call views_design,revb1024,$(REVB1024_FLOW_STAGE),$(REVB1024_VIEWS_GDS),$(COMPACT_RULES),$(COMPACT_TECH_LEF),\
+    $(COMPACT_CELL_LIBS),$(REVB1024_TARGETS_VIEWS),flow/settings_1024.tcl,$(REVB1024_ARC_ALLOW),blocked,,\
     $(LLID1024_VIEWS_MACROS)))
 
 # -----------------------------------------------------------------------------
