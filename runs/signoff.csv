@@ -39,6 +39,28 @@ mpcp_dba_1024,setup_slack_ns,0.269566
 mpcp_dba_1024,synth_cells,33281
 mpcp_dba_1024,timed_endpoints,22237
 mpcp_dba_1024,wire_length_um,2.86635e+06
+mpcp_dba_1024_b,bench_gate_interval_cycles,4
+mpcp_dba_1024_b,bench_idle_end_ns,357697
+mpcp_dba_1024_b,bench_idle_start_ns,9860
+mpcp_dba_1024_b,bench_registration_answer_cycles,1122
+mpcp_dba_1024_b,bench_registration_ready_gap_cycles,224
+mpcp_dba_1024_b,bench_report_interval_cycles,4
+mpcp_dba_1024_b,bench_report_to_gate_cycles,8
+mpcp_dba_1024_b,bench_sustained_end_ns,253041
+mpcp_dba_1024_b,bench_sustained_start_ns,148700
+mpcp_dba_1024_b,cell_area_um2,671722
+mpcp_dba_1024_b,core_area_um2,2.72458e+06
+mpcp_dba_1024_b,die_area_um2,2.79694e+06
+mpcp_dba_1024_b,excepted_endpoints,2610
+mpcp_dba_1024_b,exceptions,20
+mpcp_dba_1024_b,hold_slack_ns,0.092849
+mpcp_dba_1024_b,max_delays_ns,37.695
+mpcp_dba_1024_b,period_ns,8.695
+mpcp_dba_1024_b,power_mw,27.0339
+mpcp_dba_1024_b,setup_slack_ns,0.178727
+mpcp_dba_1024_b,synth_cells,33721
+mpcp_dba_1024_b,timed_endpoints,22321
+mpcp_dba_1024_b,wire_length_um,3.11874e+06
 mpcp_dba_compact,bench_gate_interval_cycles,4
 mpcp_dba_compact,bench_idle_end_ns,353132
 mpcp_dba_compact,bench_idle_start_ns,5300
