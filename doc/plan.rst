@@ -1885,3 +1885,146 @@ timing asks on the larger die. The idle share stays at most 15%, from the
 project's power run at the derivative's workload and idle windows. Run
 llid_t6 gave 26.97 mW at sign-off, 7.39 mW of SRAMs and 19.58 mW of standard
 cells, and an idle share of 11.32% (runs/derivative-1024.rst).
+
+20 Revision B of the 1,024-LLID derivative
+==========================================
+
+20.1 Purpose
+------------
+
+The refusal-rate run of the released derivative (section 19.5) refuses 21 of
+1,024,000 ONUs at full load. Each refusal ends at a mover whose four places
+are all on the search path, 14 of the 21 at a MAC whose h0 equals its h1,
+while a free place lies within one or two moves. The search is
+deterministic, so a refused ONU is refused again on every retry until a
+retirement changes the table, and in the field an ONU cannot join a full
+PON. Revision B of the derivative, ``mpcp_dba_1024_b`` with ``ID``
+0x4D50_0201, removes these refusals by a functional ECO on the released
+derivative's routed database (run llid_t6), which keeps its closure,
+outline, pins, macros, power grid, clock tree and spare cells. It signs off
+with ``signoff/mpcp_dba_1024_b.toml`` on the derivative's locked limits. The
+derivative's revision A and the five other designs stay as released, and the
+512-LLID designs keep the released rule, whose rate stays a documented
+property (section 19.5).
+
+20.2 Search rule chosen in the model
+------------------------------------
+
+Two changes were candidates. With distinct hashes, an h1 equal to h0 is
+taken as h0 XOR 1, so that every MAC has four distinct places. With a second
+search, a search that fails is made once more from the start with every
+mover's places taken in the reverse order, (way 1, h1), (way 0, h1),
+(way 1, h0), (way 0, h0), both for the first free place and for the first
+place not on the path, and only a second failure refuses the ONU.
+``make refusal-rate`` measured each alone and both together, 1,000 fills of
+1,024 ONUs from seed 1, and after every refusal a breadth-first search of at
+most 16 moves looked for a free place that the rule missed. The refusals are
+listed below.
+
+=========================  ====================  =========================  ==========================
+Rule at 1,024 LLIDs        ONUs refused at 90%   ONUs refused at full load  nearest free place
+=========================  ====================  =========================  ==========================
+released (revision A)      11 of 922,000         21 of 1,024,000            1 move (16), 2 moves (5)
+distinct hashes            3 of 922,000          7 of 1,024,000             1 move (6), 2 moves (1)
+second search              0                     0                          none refused
+both                       0                     0                          none refused
+=========================  ====================  =========================  ==========================
+
+No load up to full refused an ONU under the second search, which placed all
+21 ONUs that the first search refused. Distinct hashes alone left 7
+refusals, each at a mover with four distinct places all on the path and a
+free place within one or two moves, which is a failure of the rule and not
+of the table. Revision B therefore takes the second search alone, the
+smallest set that gives no refusal, and ``mac_hash`` is unchanged. The
+hash compare, and its four gate levels on the victim hash's path into the
+mover's registers, are not built.
+
+The second search starts in a restart state that loads the mover's
+registers from the new MAC's two hashes, held at the pop (``held_h0``,
+``held_h1``), since the first step overwrites the mover's hashes and the
+queue head has moved on (design review, DR-39). A flag (``second_walk``)
+reverses the priority of the four places in the choice of the free place
+and of the victim, so the mover's registers, the path store and the
+addresses keep their order and the victim hash's path is unchanged. A
+failed search changes neither the table nor the free-LLID hint, so the
+second search passes the free-LLID search again with one read at the hint.
+Everything else is revision A's: an insert with a free place among its four
+takes the first in the released order, and the table differs from revision
+A's only after a failed first search. The new state is the last of the
+state enumeration, so the codes of the others are kept.
+
+20.3 Registration time
+----------------------
+
+A registration job is timed from its pop off the registration queue to the
+pop of the next job, with the free-LLID search ending at its first read, the
+transmit queue ready and no sweep visit between the jobs. On revision A the
+longest job is a search that places the ONU after 16 moves, 149 cycles. On
+revision B it is a first search that fails after 16 moves and a second that
+places the ONU after 16 moves. The second search adds the restart cycle, 17
+search steps of four cycles and one read at the free-LLID hint, 76 cycles,
+so the longest job takes 225 cycles (1.96 us). Each further word that the
+free-LLID search reads adds 8 cycles, on both revisions.
+
+``rx_ready`` counts the registration queue's entries, so a full queue holds
+it low for at most one job, rounded up to the next phase-0 cycle: 228 cycles
+(1.98 us) against 152 on revision A. A REGISTER_REQ accepted behind four
+queued ones is answered within five jobs and 16 cycles, 1,141 cycles
+(9.9 us). Refusals that need the second search are rare (21 in 1,024,000
+ONUs at full load), so a burst of such searches is a worst case for
+``rx_ready`` and not a load that discovery meets. Revision B's testbench
+measured 224 and 1,122 cycles in a burst of six REGISTER_REQs at the longest
+walks (verification, section 1.7).
+
+20.4 ECO
+--------
+
+No tool computes a functional patch. Revision B's RTL is synthesized on the
+updated kit as the derivative's is, and ``eco/revb1024/cones.py`` compares
+the two synthesized netlists by function, compare point by compare point,
+since synthesis restructures the logic throughout. The changed registers'
+fan-in cones are copied into the released routed database, the old cones'
+dead gates are swept, and the new cells are placed in free sites next to
+their connections with every start cell locked. The new flip-flops are
+swapped for scan cells and stitched into the ``core_clk`` chains with the
+lengths within one, and the chain list is written again. Only the nets whose
+pins changed are rerouted, and timing and hold are then repaired on the
+changed cells and nets, with the start cells held and no delay cells. The
+spare cells and spare clock gates are neither used nor moved. The sign-off
+holds the result to its start with ``[frozen]`` (placement, with the removed
+cells listed, ports, pins, pin order, outline and the clock tree, with the
+new flip-flops listed), proves it equal to revision B's synthesized netlist,
+and the project's own proof shows it equal to revision B's RTL. Run llid_b1
+(runs/eco-1024.rst) changed 251 registers and added 21, added 1,453 cells,
+removed 627, moved none and rewired 3,965 nets, and signed off with setup
++0.179 ns and hold +0.093 ns.
+
+20.5 Targets
+------------
+
+The targets of revision B are listed below with run llid_b1's figures.
+
+================================  =====================================  ==============================
+Item                              Target                                 Run llid_b1
+================================  =====================================  ==============================
+refusals at 1,024 ONUs, 1,000     none at any load up to full, or the    none (section 20.2)
+fills per load                    rate left with its cause
+sign-off                          SIGNOFF PASS in both modes on the      PASS
+                                  derivative's locked limits, with
+                                  ``[frozen]``
+layout                            no start cell moved; outline, pins,    none moved, 627 removed
+                                  macros, grid, clock tree and spares    and listed
+                                  as released
+setup and hold, both corners      at least 0                             +0.179 ns, +0.093 ns
+and modes
+``power_mw``                      at most 28.5 mW                        27.03 mW
+idle share                        at most 15%                            11.44%
+banned cells, hold buffers        none, under 8% of cell area            none, 0.45%
+floorplan, clock and read-arc     pass                                   pass
+checks
+equivalence                       final netlist equal to revision B's    equivalent
+                                  RTL
+throughput, latency               one REPORT and one GATE every four     4.00, 4.00 and 8 cycles
+                                  cycles, at most 10 cycles
+CI                                at most about 20 minutes               README
+================================  =====================================  ==============================

@@ -144,11 +144,13 @@ revb1024-mover-path: $(NETLIST) eco/revb1024/synth_path.tcl
 	@cat $(BUILD)/synth/mover_path_derivative.rpt $(BUILD)/synth/mover_path.rpt
 
 # Setup endpoints of the final stage by path class, as the derivative's
-# listing gives them
+# listing gives them; REVB1024_CLASSES_STAGE=eco gives them before repair.
+REVB1024_CLASSES_STAGE ?= final
+
 revb1024-final-classes: $(REVB1024_FINAL_RC) scripts/path_classes.tcl
-	$(call run,path_classes,env FLOW_STAGE=final CLASSES_REPORT=$(BUILD)/final/path_classes.rpt \
-	    $(LAYOUT) scripts/path_classes.tcl)
-	@sed -n '1,/^all /p' $(BUILD)/final/path_classes.rpt
+	$(call run,path_classes,env FLOW_STAGE=$(REVB1024_CLASSES_STAGE) \
+	    CLASSES_REPORT=$(BUILD)/$(REVB1024_CLASSES_STAGE)/path_classes.rpt $(LAYOUT) scripts/path_classes.tcl)
+	@sed -n '1,/^all /p' $(BUILD)/$(REVB1024_CLASSES_STAGE)/path_classes.rpt
 
 revb1024-equiv-derivative: $(NETLIST)
 	$(call run,equiv_derivative,$(EQUIV) --folder $(BUILD)/equiv/derivative \
