@@ -708,3 +708,14 @@ alone, and the entries below are given for that choice.
        signoff``. CI still applies the derivative's patch, on which revision
        B's applies.
      - The CI time from a clean checkout in the README
+
+One risk was left to the trial. The hash compare of distinct hashes would add
+about four gate levels to h1's bit 0 on the path from the address table's
+capture rows through the victim hash into the mover's registers, a class at
++0.341 ns after sizing in run llid_t6. The model chose the second search
+alone (specification, section 20.2), so the compare is not built and
+``mac_hash`` is unchanged. The path was timed on both synthesized netlists
+without wires (``make revb1024-synth-path``): 4.42 ns of slack on the
+derivative and 4.96 ns on revision B. After the ECO the capture-read class
+is at +0.338 ns and the class that holds the mover's registers at +0.309 ns
+(run llid_b1, runs/eco-1024.rst).

@@ -204,18 +204,20 @@ corner of ``u_reg_state``.
 6 Hand-off views
 ================
 
-The block is handed over as the views below for each of its six designs:
+The block is handed over as the views below for each of its seven designs:
 the frozen design, the design after the ECO that applies the late kit
-update, revisions A and B of the compact derivative, its 125 MHz grade and
-the 1,024-LLID derivative. ``make views`` writes them (GDS, LEF, Liberty of
-both modes, netlists, SPEF, SDC) from the last layout stage of each design
-into ``build/views/frozen``, ``build/views/eco``, ``build/views/compact``,
-``build/views/compact_b``, ``build/views/compact_125`` and
-``build/views/llid1024``. ``make views-check`` reads each view back with the
+update, revisions A and B of the compact derivative, its 125 MHz grade, and
+revisions A and B of the 1,024-LLID derivative. ``make views`` writes them
+(GDS, LEF, Liberty of both modes, netlists, SPEF, SDC) from the last layout
+stage of each design into ``build/views/frozen``, ``build/views/eco``,
+``build/views/compact``, ``build/views/compact_b``,
+``build/views/compact_125``, ``build/views/llid1024`` and
+``build/views/revb1024``. ``make views-check`` reads each view back with the
 tool that integration uses: the timer for the Liberty, SPEF, netlist and SDC
 files, OpenROAD for the LEF and KLayout for the GDS. It also compares the
-timing models with the full designs (section 6.5), and the LEFs of revision
-B and of the grade with revision A's (section 9). The views of the ECO design
+timing models with the full designs (section 6.5), the LEFs of the compact
+derivative's revision B and of the grade with its revision A's, and the LEF
+of the 1,024-LLID derivative's revision B with its revision A's (section 9). The views of the ECO design
 are made with the updated kit, so their parasitics carry the raised Metal1 to
 Metal5 capacitance and their netlist holds no banned cell. The views of the
 derivatives are made with the updated kit too.
@@ -528,3 +530,38 @@ Round-trip time of 32,768 TQ or more        the REPORT or REGISTER_REQ is droppe
 Table clear after a core reset              1,024 cycles
 Poll round                                  twice as long as on the block
 ==========================================  ==================================================
+
+9.4 Revision B of the 1,024-LLID derivative
+-------------------------------------------
+
+Revision B of the derivative, ``mpcp_dba_1024_b`` (specification, section
+20), makes a second search of the address table in the reverse order when
+the first fails, so that an ONU that the released rule refuses with a free
+place one or two moves away is placed. It is made from the derivative's
+routed layout by a functional ECO that keeps its outline, pins, macros,
+power grid, clock tree and spare cells. Its LEF equals the derivative's in
+outline, pins and obstructions (``make views-check-revisions-1024``), so the
+chip places either revision in the same slot. The pins' antenna figures
+follow the rerouted wiring behind them and are taken from revision B's own
+LEF. Its RTL and testbench are patches in ``eco/revb1024/`` that make applies
+after the derivative's patches. What differs for software is listed below
+(interface specification, section 8.6). Every other port and register is
+the same as on the derivative.
+
+==========================================  ==================================================
+Register or behaviour                       Revision B of the derivative
+==========================================  ==================================================
+``ID``                                      reads 0x4D50_0201
+Address table search                        a failed search is made again from the new MAC's
+                                            places with every mover's places in the reverse
+                                            order, and only a second failure refuses the ONU
+``REG_REFUSED`` and its interrupt bit       count a failed second search
+Longest registration job                    225 cycles (1.96 us) against 149
+``rx_ready`` low behind a full              at most 228 cycles against 152
+registration queue
+Refusals at full load, 1,000 random fills   none, against 21 of 1,024,000 ONUs
+==========================================  ==================================================
+
+Software that retried a refused ONU needs no change. A refusal on revision B
+means that neither search found a place, which the refusal-rate model did
+not meet in 1,000 fills at any load.
