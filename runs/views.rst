@@ -427,3 +427,27 @@ Its abstract has 433 signal pins, VDD and VSS on TopMetal2 and obstructions
 on Metal1 to TopMetal2, from its own outline of 1,907.04 x 1,466.64 um. The
 views of the five released designs were not written again in release 1.5;
 their layouts are those of release 1.4 (runs/release-1.5.rst).
+
+Release 1.6
+===========
+
+``make views-revb1024``, ``make views-check-revb1024`` and ``make
+views-check-revisions-1024`` wrote and read the views of the derivative's
+revision B from run llid_b1's final stage (``build/revb1024/flow/final``) in
+4 min 14 s, and passed every reader check. Each corner's timing model is
+written in a run of its own, as for every design. The largest differences
+of revision B's models from the full design, in ns, were:
+
+=============  =====  ======  ==========  ==========  ==========
+Design         Mode   OCV     Slow        Typical     Fast
+=============  =====  ======  ==========  ==========  ==========
+1,024 LLIDs B  func   no      0.008       0.002       0.002
+1,024 LLIDs B  func   yes     0.251       0.155       0.100
+1,024 LLIDs B  shift  no      0.008       none        0.001
+1,024 LLIDs B  shift  yes     0.158       none        0.063
+=============  =====  ======  ==========  ==========  ==========
+
+``scripts/views_check.py lef-compare`` found revision B's LEF equal to the
+derivative's in outline, pins and obstructions (3,536 lines). The views of
+the six designs of release 1.5 were not written again; their layouts are
+those of release 1.5.
