@@ -393,8 +393,8 @@ models and of the pipeline model.
 4.1 Sign-off runs and own checks
 --------------------------------
 
-``make signoff`` rebuilds the six designs from synthesis and runs the sign-off
-command on the configuration of each, all on the locked limits. It then runs
+``make signoff`` rebuilds the seven designs from synthesis and runs the
+sign-off command on the configuration of each, all on the locked limits. It then runs
 the project's own checks of what the command does not measure. On every
 design these are the floorplan and scan plan, clock insertion and skew by
 group, the scan shift simulation, a four-state simulation in which no control
@@ -408,17 +408,21 @@ checks run on the designs listed below.
    * - Own check
      - Designs
    * - Banned cells and hold-buffer share
-     - post-ECO, revisions A and B, 125 MHz grade, 1,024 LLIDs
+     - post-ECO, revisions A and B, 125 MHz grade, 1,024 LLIDs and its
+       revision B
    * - Capture lead
      - 125 MHz grade
    * - Read arcs from the macro pins to the capture rows, hold buffers on
        paths short of setup slack
-     - 1,024 LLIDs
+     - 1,024 LLIDs and its revision B
    * - Macros' places
      - post-ECO, revision B
    * - Final netlist proved equal to revision B's RTL, self-tests of the
        change stages
-     - revision B
+     - revision B, and the 1,024-LLID derivative's revision B (with the
+       frozen table against the ECO's lists)
+   * - The testbench's self-test on mutants and the probe cases
+     - 1,024 LLIDs (moved from CI)
 
 ``make -k signoff`` runs every check even after one has failed, and ``make
 release`` runs it with the release bars of the sign-off command. The hand-off
@@ -452,12 +456,15 @@ listed below.
      - the patches applied, and the sign-off's ``design`` and ``bench``
        checks on its configuration
    * - 1,024 LLIDs
-     - the patches applied, the sign-off's function checks on its
-       configuration (design, bench, coverage, mutants), the bench's
-       self-test on 22 mutants of the patched RTL, the probe cases on it, the
-       flow through placement with the floorplan check and its self-test (the
-       held passage), and the equivalence of the placed netlist with the
-       patched RTL
+     - the patches applied, the flow through placement with the early
+       sign-off, the floorplan check and its self-test (the held passage),
+       and the equivalence of the placed netlist with the patched RTL
+   * - 1,024 LLIDs, revision B
+     - revision B's patches applied after the derivative's, the sign-off's
+       function checks on its configuration (locked limits, design, bench,
+       coverage, mutants), the bench's self-test on 12 cases, the
+       derivative's bench held to the first-access window, and the model
+       fill of the bench held to the model's trace
    * - documents
      - every document under ``doc/`` and ``runs/`` built with docutils without
        a warning, and every Markdown table of the README with as many cells in
@@ -519,7 +526,7 @@ of each design and the check or record that gives it are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 10 10 10 10 10 10 16
+   :widths: 13 9 9 9 9 9 9 9 9 15
 
    * - Target (specification)
      - Limit
@@ -529,6 +536,7 @@ of each design and the check or record that gives it are listed below.
      - Compact, revision B
      - Compact, 125 MHz grade
      - 1,024 LLIDs
+     - 1,024 LLIDs, revision B
      - Check or record
    * - Cells at ``RESERVED_WINDOWS`` = 12
      - about 31,000
@@ -538,6 +546,8 @@ of each design and the check or record that gives it are listed below.
      - revision A's cells
      - 31,900 logic cells (33,315 in all), 588 spare cells and 5 spare clock gates
      - 31,878 logic cells (33,281 in all), 567 spare cells and 8 spare clock gates; ceiling 64,000
+     - 32,278 logic cells, 1,453 added and 627 removed by the ECO; spares as
+       revision A's
      - runs/rtl-freeze.rst, runs/compact-trial.rst, runs/revision-a.rst, runs/grade-125.rst, runs/derivative-1024.rst
    * - REPORT acceptance interval
      - at most 4 cycles
@@ -546,6 +556,7 @@ of each design and the check or record that gives it are listed below.
      - 4.00
      - 4.00
      - 4.00 (32 ns)
+     - 4.00
      - 4.00
      - bench ``workload``
    * - GATE interval
@@ -556,6 +567,7 @@ of each design and the check or record that gives it are listed below.
      - 4.00
      - 4.00 (32 ns)
      - 4.00
+     - 4.00
      - bench ``workload``
    * - REPORT to GATE latency
      - at most 10 cycles
@@ -564,6 +576,7 @@ of each design and the check or record that gives it are listed below.
      - 8
      - 8
      - 8 (64 ns)
+     - 8
      - 8
      - bench ``latency``
    * - Setup, slow corner, 115 MHz (grade: 125 MHz), 5% OCV
@@ -574,6 +587,7 @@ of each design and the check or record that gives it are listed below.
      - +0.206 ns
      - +0.278 ns at 125 MHz
      - +0.270 ns
+     - +0.179 ns
      - sign-off
    * - Hold, fast / slow corner
      - slack at least 0
@@ -583,6 +597,7 @@ of each design and the check or record that gives it are listed below.
      - +0.121 / +0.351 ns
      - +0.108 / +0.339 ns
      - +0.104 / +0.318 ns
+     - +0.093 / +0.256 ns
      - sign-off
    * - Scan shift, 25 MHz, setup / hold
      - slack at least 0
@@ -592,6 +607,7 @@ of each design and the check or record that gives it are listed below.
      - +6.746 / +0.121 ns
      - +6.065 / +0.108 ns
      - +7.076 / +0.104 ns
+     - +7.042 / +0.093 ns
      - sign-off
    * - Static IR drop, VDD / VSS
      - at most 3%
@@ -601,9 +617,11 @@ of each design and the check or record that gives it are listed below.
      - 0.49% / 0.21%
      - 0.75% / 0.15%
      - 0.16% / 0.11%
+     - 0.16% / 0.11%
      - sign-off
    * - DRC (with the kit's extra rules once), LVS, router violations
      - none
+     - 0, clean, 0
      - 0, clean, 0
      - 0, clean, 0
      - 0, clean, 0
@@ -619,6 +637,7 @@ of each design and the check or record that gives it are listed below.
      - 2,112,092 um2
      - 2,112,092 um2, revision A's outline
      - 2,796,941 um2 (goal at most 2,800,000)
+     - revision A's outline
      - sign-off
    * - Starting utilization, aspect ratio
      - 53% (compact: about 65%), 1.3:1
@@ -628,6 +647,7 @@ of each design and the check or record that gives it are listed below.
      - unchanged outline
      - 65.7% in revision A's core, 1.30:1
      - 70.7% (about 68% planned), 1.30:1
+     - revision A's
      - ``make check-floorplan``, ``make compact-check-floorplan``, ``make compact-125-check-floorplan``, ``make llid1024-check-floorplan``
    * - Spare cells
      - about 1.5% of cell area, every cell within about 180 um
@@ -637,6 +657,7 @@ of each design and the check or record that gives it are listed below.
      - 19 of 588 used, 2 of 5 spare gates
      - 28 clusters, 9,855.8 um2 (1.55%), 158.7 um; 5 spare clock gates
      - 27 clusters, 9,503.8 um2 (1.47%), 169.6 um; 8 spare clock gates
+     - revision A's, none used or moved
      - ``make compact-check-floorplan``, runs/revision-b.rst, ``make compact-125-check-floorplan``, ``make llid1024-check-floorplan``
    * - Masks changed from revision A
      - Metal1 to Metal3, Via1, Via2
@@ -646,6 +667,7 @@ of each design and the check or record that gives it are listed below.
      - 37 nets on Metal1 to Metal3; base layers and Via3 to TopMetal2 unchanged
      - --
      - --
+     - functional ECO on all layers, base layers included
      - sign-off ``frozen``
    * - Workload standard-cell power (compact: at least 10% below runs compact_a1 and compact_b1, 21.696 and 21.697 mW)
      - --
@@ -655,6 +677,7 @@ of each design and the check or record that gives it are listed below.
      - 19.383 mW (-10.7%)
      - 21.993 mW at 125 MHz
      - 20.139 mW
+     - 20.197 mW
      - ``make idle-power``
    * - Idle standard-cell power (compact: at least 22% below runs compact_a1 and compact_b1, 3.016 and 3.017 mW)
      - --
@@ -664,6 +687,7 @@ of each design and the check or record that gives it are listed below.
      - 1.990 mW (-34.0%)
      - 2.363 mW at 125 MHz
      - 2.280 mW
+     - 2.311 mW
      - ``make idle-power``
    * - Idle power as a share of full load
      - at most 15%
@@ -673,6 +697,7 @@ of each design and the check or record that gives it are listed below.
      - 10.26%
      - 10.75%
      - 11.32%
+     - 11.44%
      - ``make idle-power``
    * - Sign-off workload power, goal (compact)
      - at most 24.80 mW
@@ -682,6 +707,7 @@ of each design and the check or record that gives it are listed below.
      - 24.55 mW (clock 4.98 mW)
      - 27.62 mW (clock 6.43 mW), goal at most 27.9 mW
      - 26.97 mW (clock 5.63 mW, SRAMs 7.39 mW), goal at most 28.5 mW
+     - 27.03 mW (clock 5.66 mW, SRAMs 7.39 mW), goal at most 28.5 mW
      - sign-off ``power_mw``
    * - Line and branch coverage
      - at least 90%
@@ -691,6 +717,7 @@ of each design and the check or record that gives it are listed below.
      - 99.85%, 99.27%
      - 99.85%, 99.27%
      - 99.85%, 99.27%
+     - 99.86%, 99.29%
      - sign-off
    * - Mutants caught, all and control
      - 85%, 70%
@@ -699,6 +726,7 @@ of each design and the check or record that gives it are listed below.
      - 90%, 70%
      - 90%, 70%
      - 90%, 70%
+     - 90%, 75%
      - 90%, 75%
      - sign-off
    * - SRAM clock lead, slow / fast
@@ -709,6 +737,7 @@ of each design and the check or record that gives it are listed below.
      - 1.113 / 0.408 ns
      - 1.077 / 0.417 ns; capture rows 0.536 / 0.223 ns (0.40 to 0.70 / 0.15 to 0.35 ns)
      - 1.090 / 0.418 ns; read arcs within 0.152 ns and 136.1 um
+     - 1.093 / 0.418 ns; read arcs within 0.152 ns and 136.1 um
      - ``make check-clocks``, ``make compact-125-check-clocks``, ``make llid1024-check-clocks``, ``make llid1024-sram-arcs``
    * - Scan chains
      - 8, shifted bit for bit
@@ -718,9 +747,11 @@ of each design and the check or record that gives it are listed below.
      - 8 pass, with the two used spare flip-flops
      - 8 pass
      - 8 pass
+     - 8 pass
      - ``make scan-sim``
    * - No control output unknown after reset
      - none
+     - pass
      - pass
      - pass
      - pass
@@ -736,6 +767,7 @@ of each design and the check or record that gives it are listed below.
      - 0
      - 0
      - 0
+     - 0
      - ``make check-eco``, ``make compact-check-cells``, ``make compact-b-check-cells``, ``make compact-125-check-cells``, ``make llid1024-check-cells``
    * - Hold buffers
      - under 8% of cell area
@@ -745,6 +777,7 @@ of each design and the check or record that gives it are listed below.
      - 1.08% (778 cells)
      - 1.62% (1,195 cells)
      - 0.46% (335 cells), none on a path under 0.30 ns of setup
+     - 0.45% (335 cells), none on a path under 0.30 ns of setup
      - ``make check-eco``, ``make compact-check-cells``, ``make compact-b-check-cells``, ``make compact-125-check-cells``, ``make llid1024-check-cells``
    * - Equivalence of the layout netlist with the RTL
      - proved
@@ -754,6 +787,7 @@ of each design and the check or record that gives it are listed below.
      - final netlist against revision B's RTL, the new flip-flops clocked from the ``cfg_regs`` gate on the proof's copy, its spare gates checked as twins of that gate
      - placed and final (sized) netlist
      - placed and final (sized) netlist against the patched RTL
+     - final netlist against revision B's synthesized netlist and RTL
      - ``make equiv``, ``make compact-equiv``, ``make compact-equiv-final``, ``make compact-b-equiv`` (with ``revb-gate-twins``), ``make compact-125-equiv``, ``make compact-125-equiv-final``, ``make llid1024-equiv``, ``make llid1024-equiv-final``
    * - Worst setup slack through revision B's touched nets, slow corner
      - room for a metal-only fix (DR-27)
@@ -761,6 +795,7 @@ of each design and the check or record that gives it are listed below.
      - --
      - --
      - +1.713 ns
+     - --
      - --
      - --
      - ``make compact-b-touched-slack``
@@ -772,6 +807,8 @@ of each design and the check or record that gives it are listed below.
      - unchanged
      - revision A's; LEF equal in outline, pins and obstructions, its target; the pins' antenna figures are its own
      - own outline; LEF read back
+     - revision A's, ``[frozen]`` placement, pins, pin order, outline and
+       clock tree; LEF equal to revision A's
      - sign-off ``frozen``, ``make check-eco``, ``make views-check-grade``
 
 The IR drop is fed at the block's own supply pins on TopMetal2 and is the
@@ -862,10 +899,34 @@ runs/derivative-1024.rst.
   sizes, at a mover whose four places are all on the search path (most often
   a MAC whose two hashes are equal), though a free place lies within two
   moves. The refused ONU is refused again until a retirement changes the
-  table.
+  table. Revision B of the derivative removes these refusals (section 5.6),
+  and the 512-LLID designs keep the rule.
 - The passage east of the middle pair is held only in global placement, so
   its placed share (43.3%) is checked and its routed one is not.
 - The cells and macros fill 70.7% of the core against the 68% planned, since
   the plan's estimate left out the scan flip-flops.
 - The first route of each run missed setup by up to 0.47 ns before the
   repair.
+
+5.6 Revision B of the 1,024-LLID derivative
+-------------------------------------------
+
+The weaknesses of revision B are described in runs/eco-1024.rst.
+
+- The refusal rate of the second search is zero in 1,000 fills of one seed
+  at every load. A refusal after both searches remains possible, and the
+  bench makes one with five MACs on one pair of indexes.
+- The ECO copied whole cones, since synthesis restructured the changed
+  logic: 1,453 cells were added and 627 removed, and 3,965 nets were rewired,
+  where the plan expected a few hundred cells. The sram_write class lost
+  0.09 ns on a path beside the rerouted wiring and still meets.
+- The 21 new flip-flops hang on existing ``reg_ctrl`` clock leaves, so the
+  register skew rose from 0.176 to 0.258 ns at the slow corner, under the
+  clock check's 0.30 ns.
+- Three core chains carry 1.0 to 1.4 mm of extra scan wire to the new
+  flip-flops.
+- The two resets in the middle of a second walk are timed from the
+  acceptance of the request, and a change of the walk's timing could move
+  them out of the walk without a run failing.
+- The 512-LLID designs' locked bench does not check the first-access window
+  of the interface specification, section 7.1.

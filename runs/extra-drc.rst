@@ -33,13 +33,16 @@ drc_extra_compact_b         revision B of the derivative          862          0
 drc_extra_compact_125       125 MHz grade of the derivative       862          0         23.5 min
                             (run compact_g7)
 drc_extra_llid1024          1,024-LLID derivative (run llid_t6)   862          0         14.3 min
+drc_extra_revb1024          the derivative's revision B           862          0         18.0 min
+                            (run llid_b1)
 ==========================  ====================================  ===========  ========  ==========
 
 The rows of revisions A and B come from ``make drc-extra-compact`` and ``make
 drc-extra-compact-b`` of releases 1.2 (runs compact_a1 and compact_b1) and
 1.3 (runs compact_a7 and compact_b3), and the grade's from ``make
-drc-extra-compact-125`` of release 1.4 and the 1,024-LLID derivative's from
-``make drc-extra-llid1024`` of release 1.5, each run while a sign-off or the
+drc-extra-compact-125`` of release 1.4, the 1,024-LLID derivative's from
+``make drc-extra-llid1024`` of release 1.5 and its revision B's from ``make
+drc-extra-revb1024`` of release 1.6, each run while a sign-off or the
 release run shared the machine. The routine runs check 590 rules, so the
 extra rules add 272. Their six parts
 took 10 to 45 minutes each, in parallel, while other runs shared the machine.

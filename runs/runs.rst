@@ -597,6 +597,17 @@ fix and the figures before and after.
      - 0
      - 661,430
      - derivative-1024.rst
+   * - llid_b1
+     - functional ECO on llid_t6 (revision B), final stage, GDS and sign-off,
+       PASS
+     - 0.000 (+0.179)
+     - 0.000
+     - +0.256
+     - +0.093
+     - --
+     - 0
+     - 671,722
+     - eco-1024.rst
    * - release-1.5
      - six designs, release bars from a clean checkout, PASS
      - 0.000 (+0.786 / +0.365 / +0.206 / +0.206 / +0.278 / +0.270)
@@ -635,4 +646,9 @@ flow's last global route; the congestion map of llid_t6's routed layout has
 none either. Runs llid_p0 and llid_t2 ran in folders of their own, llid_t2
 with 4 threads; every other llid run used 8 threads in the derivative's
 folder. Run llid_t6 is the
-derivative of release 1.5.
+derivative of release 1.5. Run llid_b1 is the derivative's revision B, made
+by a functional ECO on llid_t6's sized layout with 8 threads in
+``build/revb1024/flow``. Its overflow is not listed, since its changed
+nets were routed incrementally on the routed layout, where the router
+reported no violation. Its eco stage had -3.309 ns of setup slack before the
+repair (runs/eco-1024.rst).
