@@ -518,6 +518,10 @@ the recorded figures (runs/release-1.5.rst).
      - llid_t6
      - "Lay out the 1,024-LLID derivative in a 1,907 x 1,467 um die and sign
        off its layout (run llid_t6)"
+   * - 1,024 LLIDs, revision B
+     - llid_b1
+     - "Make revision B of the 1,024-LLID derivative by a functional ECO on
+       run llid_t6's routed database"
 
 The power run's figures of the frozen and post-ECO designs are those of the
 release 1.3 run (runs/release-1.3.rst). The frozen and post-ECO designs are
