@@ -477,17 +477,22 @@ A clean clone of commit "Specify the 1,024-LLID derivative and review it
 (DR-34 to DR-38)" ran the CI entry point in 17 min 22 s while the
 derivative's sign-off and views shared the machine. One of commit "Record
 release 1.5 from one clean-checkout make release" ran it in 18 min 9 s on an
-otherwise idle machine. Both are under the 20 minutes that CI aims at, so the
-derivative's placement stays in CI. Revision B's layout, which needs revision
-A's routed layout, and the layouts of the grade and the 1,024-LLID derivative
-run in ``make signoff``.
+otherwise idle machine. With revision B of the derivative's function checks
+in place of the derivative's, a clean clone of commit "Name run llid_b1 and
+its commit among the runs of the verification document's results" ran it in
+19 min 50 s on an otherwise idle machine, and clean clones of earlier
+commits of release 1.6 in 21 min 4 s and 21 min 26 s while the release run
+shared the machine. The idle time is under the 20 minutes that CI aims at,
+so the derivative's placement and placed equivalence stay in CI. The
+layouts of both revisions B, the grade and the 1,024-LLID derivative, and
+the derivative's bench self-tests, run in ``make signoff``.
 
 4.3 Results by design
 ---------------------
 
 The figures of each design come from the runs listed below. The clean
-checkout of release 1.5 gave them again, and its ``record`` check held them to
-the recorded figures (runs/release-1.5.rst).
+checkout of release 1.6 gave them again, and its ``record`` check held them to
+the recorded figures (runs/release-1.6.rst).
 
 .. list-table::
    :header-rows: 1

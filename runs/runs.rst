@@ -618,6 +618,16 @@ fix and the figures before and after.
      - 0
      - 608,058 / 641,810 / 652,092 / 652,092 / 667,260 / 661,430
      - release-1.5.rst
+   * - release-1.6
+     - seven designs, release bars from a clean checkout, PASS
+     - 0.000 (+0.786 / +0.365 / +0.206 / +0.206 / +0.278 / +0.270 / +0.179)
+     - 0.000
+     - +0.366 / +0.365 / +0.351 / +0.351 / +0.339 / +0.318 / +0.256
+     - +0.110 / +0.113 / +0.122 / +0.121 / +0.108 / +0.104 / +0.093
+     - 5 / -- / 7 / -- / 5 / 0 / --
+     - 0
+     - 608,058 / 641,810 / 652,092 / 652,092 / 667,260 / 661,430 / 671,722
+     - release-1.6.rst
 
 WNS is the worst negative slack, 0.000 when every path meets timing. The
 worst slack itself is given in parentheses. The place-repair row was entered
