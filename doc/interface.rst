@@ -89,9 +89,10 @@ type       Message         Payload and flags
 =========  ==============  ================================================
 4'h3       REPORT          bits 63:48, 47:32, 31:16, 15:0: queue reports 0
                            to 3 in TQ. ``llid`` is the reporting LLID.
-4'h4       REGISTER_REQ    bits 63:16: the ONU's MAC address. Bit 1: the
-                           ONU can transmit at 10 Gb/s (rate class 10G),
-                           otherwise rate class 1G. ``llid`` is ignored.
+4'h4       REGISTER_REQ    bits 63:16: the ONU's MAC address. Payload bit
+                           1: the ONU can transmit at 10 Gb/s (rate class
+                           10G), otherwise rate class 1G. ``llid`` is
+                           ignored.
 4'h6       REGISTER_ACK    bits 63:16: the ONU's MAC address (echo, not
                            checked). Flag bit 0: 1 acknowledges, 0 refuses.
                            ``llid`` is the LLID being acknowledged.
@@ -263,10 +264,10 @@ is refused: nothing is sent, NF is unchanged,
 ``GRANTS_REFUSED`` counts it and the interrupt bit GRANT_REFUSED is set.
 This holds for every placed request, discovery windows included.
 
-Every slot B, whether or not it holds a request, raises NF to at least the
-current time + ``LEAD`` and removes the earliest window if its end has
-passed. A core
-reset loads NF from the time register. Together these keep every stored time
+Every slot B, whether or not it holds a request, ends at a phase-0 edge E.
+At that edge NF is raised to at least t(E - 2) + ``LEAD``, and the earliest
+window is removed if t(E - 1) is at or after its end. A core reset loads NF
+from the time register. Together these keep every stored time
 within 2^31 TQ of the current time.
 
 4.3 Reserved windows
@@ -349,7 +350,8 @@ hash h1(M). With the 9-bit chunks c_k = M[9k+8:9k] for k = 0 to 4 and
 c_5 = {6'b0, M[47:45]}, h0 is the XOR of all c_k and h1 is the XOR of
 rotl9(c_k, k), where rotl9 rotates a 9-bit value left by k places.
 
-A REGISTER_REQ is processed in order from the four-entry registration queue:
+A REGISTER_REQ is processed whether or not discovery is enabled. The
+requests are taken in order from the four-entry registration queue:
 
 1. If M is found in any of its places, the REGISTER is sent again with the
    LLID that M already holds, and no new LLID is taken. That LLID's state
@@ -371,7 +373,8 @@ A REGISTER_REQ is processed in order from the four-entry registration queue:
 4. Otherwise the lowest-numbered free LLID is taken and becomes pending, its
    residual and grant history words are cleared, and a Registration
    descriptor is sent with a grant of ``REG_LENGTH`` TQ plus the overhead of
-   the ONU's rate class.
+   the ONU's rate class. Software must keep ``REG_LENGTH`` plus the overhead
+   of either rate class at or below 65535.
 
 When no LLID is free the ONU is refused as in step 3.
 
@@ -390,12 +393,16 @@ A REGISTER_ACK for an LLID that is not pending is dropped and counted in
 While ``CTRL.sweep_enable`` is 1, the sweep visits one LLID every
 ``SWEEP_FRAMES`` frames, in index order over all 512 LLIDs. At each visit of
 a pending or registered LLID its silent count rises by one. A REPORT clears
-it. The visit that would raise the count to ``SILENT_LIMIT`` retires the
-LLID: it leaves the registered and pending states, a Deregistration
+it. The visit that would raise the count to ``SILENT_LIMIT`` or above
+retires the LLID: it leaves the registered and pending states, a Deregistration
 descriptor is sent, ``LLIDS_RETIRED`` counts it and the interrupt bit
 LLID_RETIRED is set. A ``SILENT_LIMIT`` of 0 acts as 1, and a
 ``SWEEP_FRAMES`` below 2 acts as 2. A visit that is cancelled (section 9)
-waits for the next round.
+waits for the next round. A visit that falls due during a registration job
+waits for it, and visits that fall due meanwhile are merged into it, so under
+registration load the round and the quarantine last longer. Cleared and set
+again, the sweep goes on at the next LLID, and a visit already under way may
+still be made.
 
 A retired LLID is not free at once. It stays quarantined, bound to its MAC
 address and address table place, for ``SILENT_LIMIT`` further visits of the
@@ -408,24 +415,28 @@ non-zero silent count, so a word written so by software is quarantined too.
 Retirement leaves a count of 1, and the visit that finds the count at or
 above ``SILENT_LIMIT`` releases the LLID. A REGISTER_ACK for a quarantined
 LLID is dropped and counted in ``RX_DROPPED``. A release sends nothing and
-counts nothing. The quarantine lasts ``SILENT_LIMIT`` x 512 x
+counts nothing. The quarantine lasts at least ``SILENT_LIMIT`` x 512 x
 ``SWEEP_FRAMES`` frames (about 128 ms with the reset values), and software
 must keep it longer than the ONUs' own grant timeout plus the time by which
 a GATE is placed ahead, so that no ONU still holds a grant for the LLID when
 it is freed.
 
 A released LLID has its state word zeroed. Its address table place is cleared
-if it still names the LLID. The Deregistration carries the MAC of that place.
+if it still names the LLID. The Deregistration carries the MAC held at the
+place that the state word names, or zero if that place does not name the
+LLID.
 
 6.5 Polling
 -----------
 
 While ``CTRL.poll_enable`` is 1, the poll sweep visits the LLIDs in index
-order, one per two frames. A registered LLID with a non-zero poll interval is
-polled when its last grant started at least 64 x interval TQ ago. A last
-start more than 2^26 TQ ahead of the current time counts as old. A poll is
-not made while NF lies more than 2^26 TQ ahead, nor while the LLID has a
-REPORT between acceptance and its residual write.
+order, one per two frames. Cleared and set again, the poll sweep goes on at
+the next LLID, and a visit already under way may still be made. A registered
+LLID with a non-zero poll interval is polled when its last grant started at
+least 64 x interval TQ ago. A last start more than 2^26 TQ ahead of the
+current time counts as old. A poll is not made while NF lies more than 2^26 TQ
+ahead, nor while the LLID has a REPORT between acceptance and its residual
+write.
 
 A poll is sized from the stored residuals exactly as a REPORT is from its
 queue reports (section 3.2), writes the new residuals back, and is sent as a
@@ -501,8 +512,10 @@ waits up to three cycles.
 Every other address, listed or not, is in the core. Its access waits for the
 bridge, about five wait states alone and seven or eight back to back. It ends
 with ERROR when the core is seen in reset or clearing its tables before the
-access is passed to it, or when the core is reset while the access waits. An
-unlisted core address reads 0 and ignores writes.
+access is passed to it, or when the core is reset while the access waits,
+unless the core has already made the access. Such an access may end OKAY, a
+read with the word as it was before the reset, and the reset then clears what
+it wrote. An unlisted core address reads 0 and ignores writes.
 
 ``cfg_hrdata`` is zero except in the last cycle of the data phase of a read
 that ends with OKAY.
@@ -515,7 +528,8 @@ are cleared by a write of any value; a counter written in the cycle of an
 event reads that event. Interrupt status bits are cleared by writing 1; an
 event in the same cycle wins. ``BOOK_START`` and ``BOOK_END`` may be written
 while a booking is busy, and the order is then free. A new booking clears the
-accepted and refused bits of ``BOOK_STATUS``.
+accepted and refused bits of ``BOOK_STATUS``. Bits outside a register's
+fields read 0 and ignore writes. Write-only registers read 0.
 
 =======  ================  ====  ============  =========================================
 Offset   Name              Acc.  Reset         Fields
@@ -579,7 +593,9 @@ Bit    Name             Set by the event counted in
 =====  ===============  =============================
 
 ``cfg_irq`` is high while any enabled status bit is set. It rises no later
-than five ``fabric_clk`` cycles after the core cycle of the event.
+than five ``fabric_clk`` cycles after the core cycle of the event. After a
+write that leaves no enabled bit set, ``cfg_irq`` is low in the last cycle of
+that write.
 
 8.3 Indirect table access
 -------------------------
@@ -588,8 +604,10 @@ than five ``fabric_clk`` cycles after the core cycle of the event.
 3 ``u_grant_hist``, 4 ``u_addr_way0``, 5 ``u_addr_way1``) and an index. A write
 of 1 to ``IND_CMD`` reads the word into ``IND_DATA_HI`` and ``IND_DATA_LO``.
 A write of 2 writes them to the word, whole. A 32-bit table uses
-``IND_DATA_LO`` alone. A write of 3 acts as a read, and a write of 0 does
-nothing. A command with table 6 or 7 ends with ERROR. The AHB write to ``IND_CMD``
+``IND_DATA_LO`` alone, and a read of it leaves ``IND_DATA_HI`` unchanged. A
+write of 3 acts as a read. A write of 0 does nothing and ends OKAY with any
+table. A read, a write or a 3 with table 6 or 7 ends with ERROR. The AHB
+write to ``IND_CMD``
 completes only when the access has been made. The address table is read only:
 a write command to it ends with ERROR. Reads of the address table are made
 between two jobs of the registration controller (section 9).
@@ -777,6 +795,9 @@ Software read of the address table        Made between two jobs of the registrat
 against registration                      controller: it waits for the end of the job
                                           in progress, and is made before the next
                                           queued job starts.
+Silent sweep visit against a              Made one after the other by the
+registration job (request, acknowledge    registration controller, never
+or relocation) of the same LLID           interleaved.
 REPORT against a REGISTER_REQ from the    A REPORT that read the LLID as registered
 same MAC                                  at E1 is granted, even if the REGISTER_REQ
                                           makes the LLID pending before the GATE is
