@@ -13,7 +13,6 @@ module grant_alloc
     // settings
     input  logic [15:0] guard,
     input  logic [15:0] lead,
-    input  logic [15:0] disc_length,
     input  logic [31:0] book_start,
     input  logic [31:0] book_end,
 
@@ -99,9 +98,13 @@ module grant_alloc
     logic [31:0] grant_candidate;
     logic        move_next_free;
     logic [31:0] placed_next_free;
+    logic [15:0] lead_last;
 
+    // The NF raise that ends a slot B takes the LEAD of its stage A, one edge
+    // earlier, so that a write between the two cannot mix two values.
     always_ff @(posedge clk_free) begin
-        now_plus_lead <= now + {16'd0, lead};
+        lead_last     <= lead;
+        now_plus_lead <= now + {16'd0, (phase == 2'd3) ? lead_last : lead};
     end
 
     assign horizon         = now + HORIZON;
@@ -219,6 +222,7 @@ module grant_alloc
     logic [31:0] lookup_candidate;
     logic [31:0] lookup_candidate_end;
     logic [31:0] lookup_next_free;
+    logic [15:0] lookup_guard;
     logic [17:0] lookup_length_guard;
     logic [17:0] lookup_gap_need;
     logic [31:0] lookup_gap_horizon;
@@ -243,6 +247,7 @@ module grant_alloc
         lookup_candidate     <= candidate;
         lookup_candidate_end <= candidate_end;
         lookup_next_free     <= grant_room_bound;
+        lookup_guard         <= guard;
         lookup_length_guard  <= length_guard;
         lookup_gap_need      <= win_gap_need;
         lookup_gap_horizon   <= gap_horizon;
@@ -275,7 +280,9 @@ module grant_alloc
     assign is_booking    = lookup_kind == KIND_BOOKING;
     assign is_deregister = lookup_kind == KIND_DEREGISTER;
 
-    assign gap_start     = win_end + guard_time;
+    // GUARD is taken from stage A with the other sums, so that a write between
+    // the two stages cannot place the start and NF with different values.
+    assign gap_start     = win_end + {16'd0, lookup_guard};
     assign gap_stop      = win_end + {14'd0, lookup_length_guard};
     assign gap_next_free = win_end + {14'd0, lookup_gap_need};
     assign gap_beyond    = earlier(lookup_gap_horizon, win_end);
@@ -343,7 +350,7 @@ module grant_alloc
         place_kind     <= lookup_kind;
         place_llid     <= lookup_llid;
         place_start    <= is_deregister ? 32'd0 : placed_start;
-        place_length   <= is_discovery ? disc_length : (is_deregister ? 16'd0 : lookup_length);
+        place_length   <= is_discovery ? lookup_length - lookup_rtt : (is_deregister ? 16'd0 : lookup_length);
         place_rtt      <= (is_discovery | is_deregister) ? 16'd0 : lookup_rtt;
         place_rate_10g <= lookup_rate_10g;
         place_arrival  <= lookup_arrival;

@@ -146,10 +146,12 @@ module grant_merge
             sb_rtt      <= rg_req_rtt;
             sb_rate_10g <= rg_req_rate_10g;
         end else if (take_disc) begin
+            // A discovery request carries DISC_RTT in its RTT field, so that
+            // the GATE announces the placed length less DISC_RTT.
             sb_kind     <= KIND_DISCOVERY;
             sb_llid     <= '0;
             sb_len      <= {1'b0, disc_length} + {1'b0, disc_rtt};
-            sb_rtt      <= '0;
+            sb_rtt      <= disc_rtt;
             sb_rate_10g <= 1'b0;
         end else if (take_book) begin
             sb_kind     <= KIND_BOOKING;

@@ -679,7 +679,6 @@ module mpcp_dba #(
         .clk_en            (en_grant_alloc),
         .guard             (guard),
         .lead              (lead),
-        .disc_length       (disc_length),
         .book_start        (book_start),
         .book_end          (book_end),
         .sa_valid          (sa_valid),

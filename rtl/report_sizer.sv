@@ -46,6 +46,7 @@ module report_sizer
     // With lim = 65535 - O - R and a(k) = lim - (c0 + .. + c(k-1)), queue i gets
     // all of ci while a(i+1) is not negative, else what is left of lim, a(i),
     // or nothing. A negative a4 is the saturation of the capped sum.
+    logic [15:0] base_len;
     logic [15:0] limit;
     logic [15:0] queue [4];
     logic [15:0] capped [4];
@@ -54,7 +55,8 @@ module report_sizer
     logic [15:0] grant_part [4];
     logic [15:0] grant_sum;
 
-    assign limit = rs_rate_10g ? ~base_len_10g : ~base_len_1g;
+    assign base_len = rs_rate_10g ? base_len_10g : base_len_1g;
+    assign limit    = ~base_len;
 
     assign queue[0] = report_queues[63:48];
     assign queue[1] = report_queues[47:32];
@@ -91,6 +93,7 @@ module report_sizer
 
     logic        s1_valid;
     logic        s1_rate_10g;
+    logic [15:0] s1_base_len;
     logic [15:0] s1_grant_sum;
     logic [15:0] s1_grant_part [4];
 
@@ -105,6 +108,7 @@ module report_sizer
     always_ff @(posedge clk) begin
         if (report_ok) begin
             s1_rate_10g   <= rs_rate_10g;
+            s1_base_len   <= base_len;
             s1_grant_sum  <= grant_sum;
             s1_grant_part <= grant_part;
         end
@@ -131,7 +135,7 @@ module report_sizer
     always_ff @(posedge clk) begin
         if (s1_valid) begin
             sa_llid     <= report_llid;
-            sa_len      <= s1_grant_sum + (s1_rate_10g ? base_len_10g : base_len_1g);
+            sa_len      <= s1_grant_sum + s1_base_len;
             sa_rtt      <= report_rtt;
             sa_rate_10g <= s1_rate_10g;
             sa_arrival  <= report_arrival;

@@ -270,7 +270,9 @@ module resv_windows #(
         assign end_offset   = window_end[i] - now + 32'h0800_0000;
         assign start_offset = window_start[i] - now[28:0] + 29'h0800_0000;
 
-        window_order: assert property (@(posedge clk) !valid[i] || (length != '0 && !length[ORDER_BITS-1]));
+        // A discovery window may be empty, since DISC_LENGTH and DISC_RTT
+        // may both be 0.
+        window_order: assert property (@(posedge clk) !valid[i] || !length[ORDER_BITS-1]);
 
         // range on which the 29-bit compares rely
         window_range: assert property (@(posedge clk) !valid[i] || (end_offset < 32'h1000_0000 && start_offset < 29'h1000_0000));
