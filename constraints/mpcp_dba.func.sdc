@@ -122,24 +122,20 @@ set_output_delay {*}$fabric_side -min 0.0                                   $fab
 # -----------------------------------------------------------------------------
 # Resets
 # -----------------------------------------------------------------------------
-# The zero input delays only name each reset's clock domain, and the bounds
-# below replace the checks that they would give.
-set_input_delay -clock core_clk   0.0 [get_ports core_rst_n]
-set_input_delay -clock fabric_clk 0.0 [get_ports fabric_rst_n]
-
 # core_rst_n is asserted asynchronously and released through reset_sync, so
-# it has no clock edge to meet. Its wire is held to one core period, so that a
-# release reaches both synchronizer stages within one cycle, and it gets no
-# hold check.
+# it has no clock edge to meet. Its zero input delay only names its clock
+# domain. Its wire is held to one core period, so that a release reaches both
+# synchronizer stages within one cycle, and it gets no hold check.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
-# fabric_rst_n is released by the fabric with the timing of its AHB outputs,
-# so it must reach the AHB slave in what the 11 ns input budget leaves of the
-# fabric period. The core side copy passes a reset_sync under the same bound.
-# Assertion is asynchronous and has no hold check.
-set_max_delay -ignore_clock_latency [expr {$fabric_period - 11.0}] -from [get_ports fabric_rst_n]
-set_false_path -hold -from [get_ports fabric_rst_n]
+# fabric_rst_n is released by the fabric synchronously to fabric_clk, as AHB
+# requires, and reaches cfg_ahb and the fabric half of cfg_cdc without a
+# synchronizer. Its release is timed like the other AHB inputs, so recovery
+# gets the 11 ns input budget and removal a minimum delay of zero.
+set_input_delay {*}$fabric_side -max 11.0 [get_ports fabric_rst_n]
+set_input_delay {*}$fabric_side -min  0.0 [get_ports fabric_rst_n]
 
 # -----------------------------------------------------------------------------
 # Crossings between fabric_clk and core_clk

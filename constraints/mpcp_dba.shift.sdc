@@ -110,16 +110,17 @@ set_output_delay {*}$fabric_side -min  0.0 $cfg_outputs
 # -----------------------------------------------------------------------------
 # Resets
 # -----------------------------------------------------------------------------
-# The zero input delays only name each reset's clock domain, and the bounds
-# below replace the checks that they would give.
-set_input_delay -clock core_clk   0.0 [get_ports core_rst_n]
-set_input_delay -clock fabric_clk 0.0 [get_ports fabric_rst_n]
+# The tester holds core_rst_n released for the whole shift, and with the
+# synchronizers bypassed it reaches every core flip-flop. Its zero input delay
+# only names its clock domain. Its tree is bounded by half the shift period and
+# has no hold check.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency [expr {0.5 * $shift_period}] -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
 
-# The tester holds both resets released for the whole shift, and with the
-# synchronizers bypassed each reset pin reaches every flip-flop of its domain.
-# Its tree is bounded by half the shift period and has no hold check.
-set_max_delay -ignore_clock_latency [expr {0.5 * $shift_period}] -from [get_ports {core_rst_n fabric_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+# fabric_rst_n is timed like the other AHB inputs, as in functional mode.
+set_input_delay {*}$fabric_side -max 11.0 [get_ports fabric_rst_n]
+set_input_delay {*}$fabric_side -min  0.0 [get_ports fabric_rst_n]
 
 # -----------------------------------------------------------------------------
 # Crossings between fabric_clk and core_clk

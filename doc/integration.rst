@@ -94,9 +94,9 @@ synchronizer and the table clear, about 514 core cycles (4.5 us) after the
 release.
 
 ``fabric_rst_n`` is the AHB reset and must be released synchronously to
-``fabric_clk``, like the other AHB inputs. The block uses it directly in the
-AHB slave and allows it the 9 ns that the 11 ns input budget leaves of the
-20 ns period. The slave answers a transfer in the first cycle after the
+``fabric_clk``, like the other AHB inputs. It reaches only the AHB slave and
+the fabric half of the bridge, with no synchronizer, and its release is timed
+with the budgets of the AHB inputs (section 3). The slave answers a transfer in the first cycle after the
 release. If an access from before the reset is still open in the core half of
 the bridge, the first new access is held with ``cfg_hreadyout`` low until
 that access has ended.
@@ -120,7 +120,7 @@ MAC receive        ``rx_valid``, ``rx_data`` in,           core_clk    3.5      
 MAC transmit       ``tx_ready`` in, ``tx_valid``,          core_clk    3.9        3.9         4.8
                    ``tx_data`` out
 MPCP time          ``mpcp_time`` in                        core_clk    4.3        none        4.4
-Configuration      ``cfg_*``                               fabric_clk  11         9           9.0 in, 11.0 out
+Configuration      ``cfg_*``, ``fabric_rst_n`` release     fabric_clk  11         9           9.0 in, 11.0 out
 =================  ======================================  ==========  =========  ==========  ====================
 
 The minimum delays are zero on every port. Each input is timed with a

@@ -484,8 +484,9 @@ spent on the difference between them.
 Each reset is asserted asynchronously. ``core_rst_n`` is released through a
 ``reset_sync`` in the core domain. ``fabric_rst_n`` is the AHB reset, which
 the fabric releases synchronously to ``fabric_clk``, so ``cfg_ahb`` uses it
-directly and answers a transfer in the first cycle after its release. Its
-copy for the core side passes a ``reset_sync``. Control flip-flops (valids,
+directly and answers a transfer in the first cycle after its release. It
+reaches only ``cfg_ahb`` and the fabric half of ``cfg_cdc``, and its release
+is timed like the other AHB inputs. Control flip-flops (valids,
 states, counters) have a reset, and wide data registers have none.
 
 A core reset alone clears the core and its tables, holds ``rx_ready`` and

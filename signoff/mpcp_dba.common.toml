@@ -139,7 +139,7 @@ reason = "asserted asynchronously and released through the two-flop reset_sync o
 scheme = "other"
 modes  = ["func"]
 from   = ["fabric_rst_n"]
-reason = "the AHB reset is released synchronously to fabric_clk by the fabric, as AHB requires, and its wire is bounded by set_max_delay within the fabric cycle"
+reason = "the AHB reset is released synchronously to fabric_clk by the fabric, as AHB requires, and its release is timed like the other AHB inputs, with the 11 ns input budget and a minimum delay of zero"
 
 # -----------------------------------------------------------------------------
 # Decks
