@@ -789,8 +789,9 @@ Window insert against expiry              Passed windows are removed first, then
                                           insert is made.
 Two slot B requests at once               Fixed priority (section 4.1).
 Configuration write of a setting          Takes effect for work that starts after the
-(GUARD, LEAD, SLA word) against work      write has completed. For work already in
-in flight                                 flight the order is free.
+(GUARD, LEAD, SLA word) against work      write has completed. Work already in flight
+in flight                                 takes the old or the new value of each
+                                          setting, never both.
 Software read of the address table        Made between two jobs of the registration
 against registration                      controller: it waits for the end of the job
                                           in progress, and is made before the next
