@@ -71,8 +71,15 @@ name   = "*_clk"
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
-name   = "*_rst_n"
+name   = "core_rst_n"
 driver = "sg13g2_buf_2"
+
+# The AHB reset is released synchronously to fabric_clk, so its release has
+# the AHB input budget in both modes.
+[[timing.port]]
+name     = "fabric_rst_n"
+input_ns = [0.0, 11.0]
+driver   = "sg13g2_buf_2"
 
 # -----------------------------------------------------------------------------
 # Power
