@@ -72,6 +72,10 @@ set clock_tree_cells     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # them.
 set passage_density_box {u_sla 250.0 45}
 
+# The passage takes the wires that turn round the compact derivative's
+# corners, so its corner boxes are not used.
+set corner_density_boxes {}
+
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------

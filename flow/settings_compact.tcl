@@ -143,6 +143,18 @@ set dont_use_cells {sg13g2_inv_1 sg13g2_buf_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g
 # -----------------------------------------------------------------------------
 set place_density       0.62
 
+# Wires from both sides of the middle pair turn round its north corners. There
+# the placement left 11 gcell edges above their adjusted capacity: the north
+# mouth of the channel between the pair, the north-east corner of u_sla and
+# the north-west corner of u_reg_state. Cells there are held to 40% of the
+# area (macro, corner, width and height in um, percent).
+set corner_density_boxes {
+    u_sla       north_east  60.0 60.0 40
+    u_sla       north_west  40.0 40.0 40
+    u_reg_state north_east  40.0 40.0 40
+    u_reg_state north_west  40.0 40.0 40
+}
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
