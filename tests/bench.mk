@@ -12,7 +12,8 @@ BENCH_TOP     := mpcp_dba_tb
 BENCH_PERIOD  := 8.695
 BENCH_JOBS    ?= 3
 BENCH_RUNS    ?= workload latency registration windows sizing wrap backpressure \
-                 reset_core reset_fabric idle races registers
+                 reset_core reset_fabric idle races registers guard_write sizing_write \
+                 disc_write empty_window
 
 BENCH_SOURCES := tb/mpcp_dba_ref.sv tb/mpcp_dba_sb.sv tb/mpcp_dba_if.sv \
                  tb/mpcp_dba_bench.sv tb/mpcp_dba_runs.sv tb/mpcp_dba_tb.sv
