@@ -74,7 +74,11 @@
       "+test=reset_fabric",
       "+test=idle",
       "+test=races",
-      "+test=registers"
+      "+test=registers",
+      "+test=guard_write",
+      "+test=sizing_write",
+      "+test=disc_write",
+      "+test=empty_window"
     ]
   },
   "spec": "doc/interface.rst",
