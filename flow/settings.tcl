@@ -8,6 +8,12 @@
 # -----------------------------------------------------------------------------
 set core_utilization    0.53
 set core_aspect         1.3
+
+# The core of the outline fixed at RTL freeze, 3736 sites by 365 rows
+# (1,793.28 x 1,379.70 um), which 53% at 1.3:1 gave. It holds the outline
+# and pins of the hand-off when the netlist's area moves a little.
+set core_size           {3736 365}
+set die_area_limit_um2  2543200
 set core_margin_sites   21
 set core_margin_rows    3
 set macro_halo          40.0

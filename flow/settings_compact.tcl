@@ -14,6 +14,10 @@ set core_aspect         1.3
 set core_margin_sites   21
 set core_margin_rows    3
 set die_area_limit_um2  2120000
+
+# That core, 3402 sites by 332 rows (1,632.96 x 1,254.96 um), is held as the
+# die slot of revision A, which revision B and the 125 MHz grade share.
+set core_size           {3402 332}
 set macro_halo          20.0
 set receive_channel     200.0
 set middle_pair_spacing 40.0
