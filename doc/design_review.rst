@@ -719,3 +719,68 @@ without wires (``make revb1024-synth-path``): 4.42 ns of slack on the
 derivative and 4.96 ns on revision B. After the ECO the capture-read class
 is at +0.338 ns and the class that holds the mover's registers at +0.309 ns
 (run llid_b1, runs/eco-1024.rst).
+
+Six faults of the released RTL and constraints were later shown by concrete
+cases against the interface specification (sections 3.2, 4.2, 4.3 and 9,
+integration notes section 2.2). They hold for every design built from the
+RTL, and each was mended in the RTL, the derivatives' patches or the
+constraints, and every design laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-43
+     - A REPORT pushed past a window while GUARD is written from 0x20 to
+       0x80 between its stages A and B starts at the window's end + 0x80,
+       but NF becomes the end + 0x20 + L + 0x20, so the next grant starts
+       64 TQ before the burst ends. A slot B request overlaps the next grant
+       the same way.
+     - serious
+     - Stage B takes GUARD from stage A's registers, with the other sums
+       that hold it.
+     - ``guard_write``, slot A and slot B sweeps
+   * - DR-44
+     - A limited 1G grant with ``OVERHEAD_1G`` written between the sizer's
+       stage 1 and the slot A load is sent as 53,215 or 12,319 TQ, and as
+       253 TQ with ``REPORT_TIME`` written from 1 to 255, not 65,535.
+     - serious
+     - O + R is registered with the stage 1 results and added from there.
+     - ``sizing_write``
+   * - DR-45
+     - A discovery request held for a credit while ``DISC_LENGTH`` is
+       written from 0x40 to 0x1000 announces 0x1000 TQ and reserves 0x80, or
+       announces 0x40 and reserves 0x1040. The next grant starts inside the
+       announced window.
+     - serious
+     - The request carries ``DISC_RTT`` in its RTT field, and the GATE
+       announces the placed length less it. The derivative's 15-bit RTT
+       holds it too.
+     - ``disc_write``
+   * - DR-46
+     - ``LEAD`` written from 0x4000 to 0x400 between the stage A of a
+       discovery request and the NF raise that ends its slot B places the
+       window at t + 0x4000 and raises NF to t + 0x400. The next REPORT
+       goes out ahead of the window, which neither value alone gives.
+     - medium
+     - The raise takes the ``LEAD`` of the slot's stage A.
+     - ``lead_write``
+   * - DR-47
+     - ``DISC_LENGTH`` and ``DISC_RTT`` of 0 insert an empty discovery
+       window, and the order assertion of the window table fails on it.
+     - minor
+     - The assertion keeps its order part and allows an empty window.
+     - ``empty_window``
+   * - DR-48
+     - A false path removed the hold check from ``fabric_rst_n``, and with
+       it the removal check of its synchronous release, in the constraints
+       that the hand-off SDC is written from.
+     - medium
+     - The release is timed like the other AHB inputs, 11 ns for recovery
+       and a minimum delay of zero for removal, in both modes.
+     - Sign-off slack (recovery and removal) of every design
