@@ -80,7 +80,8 @@
       "+test=guard_write",
       "+test=sizing_write",
       "+test=disc_write",
-      "+test=empty_window"
+      "+test=empty_window",
+      "+test=lead_write"
     ]
   },
   "spec": "doc/interface.rst",

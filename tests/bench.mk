@@ -1,8 +1,10 @@
 # -----------------------------------------------------------------------------
 # bench.mk : testbench build and runs in Verilator and the simulator
 # -----------------------------------------------------------------------------
-# make -f tests/bench.mk bench        Verilator, every run
-# make -f tests/bench.mk bench-sim    the simulator of tools/, every run
+# make -f tests/bench.mk bench           Verilator, every run
+# make -f tests/bench.mk bench-sim       the simulator of tools/, every run
+# make -f tests/bench.mk bench-selftest  the write runs, which must fail on
+#                                        tests/cases/settings_unmended.patch
 # BENCH_RUNS="latency wrap" narrows either to some runs.
 
 include tools/sim.mk
@@ -13,7 +15,7 @@ BENCH_PERIOD  := 8.695
 BENCH_JOBS    ?= 3
 BENCH_RUNS    ?= workload latency registration windows sizing wrap backpressure \
                  reset_core reset_fabric idle races registers guard_write sizing_write \
-                 disc_write empty_window
+                 disc_write empty_window lead_write
 
 BENCH_SOURCES := tb/mpcp_dba_ref.sv tb/mpcp_dba_sb.sv tb/mpcp_dba_if.sv \
                  tb/mpcp_dba_bench.sv tb/mpcp_dba_runs.sv tb/mpcp_dba_tb.sv
@@ -36,7 +38,7 @@ BENCH_MODELS  := tb/kit_cells.sv \
 BENCH_LIST    := $(BENCH_DIR)/files.f
 BENCH_BINARY  := $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
-.PHONY: bench bench-sim
+.PHONY: bench bench-sim bench-selftest
 
 # -----------------------------------------------------------------------------
 # File list, the same for both simulators
@@ -86,3 +88,46 @@ bench-sim: $(BENCH_LIST)
 	    printf 'sim    %-13s %s  %5.2f s\n' $$run $$verdict $$seconds; \
 	done; \
 	[ $$failed -eq 0 ] || { echo "bench-sim: $$failed runs failed, logs in $(BENCH_DIR)/sim_logs"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Self-test of the runs that write settings against work in flight
+# -----------------------------------------------------------------------------
+# Each run must fail on the RTL from before settings were held per request,
+# and its first error must be the one given here.
+SELFTEST_DIR   := $(BENCH_DIR)/selftest
+SELFTEST_PATCH ?= tests/cases/settings_unmended.patch
+SELFTEST_RUNS  := guard_write sizing_write disc_write empty_window lead_write
+
+SELFTEST_FIRST_guard_write  ?= ERROR at [0-9.]* ns: REPORT grant accepted at cycle
+SELFTEST_FIRST_sizing_write ?= ERROR at [0-9.]* ns: REPORT grant accepted at cycle
+SELFTEST_FIRST_disc_write   ?= ERROR at [0-9.]* ns: REPORT grant accepted at cycle
+SELFTEST_FIRST_empty_window ?= %Error: resv_windows.sv:[0-9]*: Assertion failed in [^ ]*\.window_order:
+SELFTEST_FIRST_lead_write   ?= ERROR at [0-9.]* ns: REPORT grant accepted at cycle
+
+# The model's fast path is built at -O1 and the rest without optimization,
+# which keeps the build and the five runs to about half a minute.
+SELFTEST_OPT   := -O1
+
+bench-selftest: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_PROBES) $(SELFTEST_PATCH) tests/bench.mk
+	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR) && cp -r rtl $(SELFTEST_DIR)/
+	@patch -d $(SELFTEST_DIR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
+	    < $(SELFTEST_PATCH) > $(SELFTEST_DIR)/patch.log 2>&1 || { \
+	    cat $(SELFTEST_DIR)/patch.log; echo "bench-selftest: $(SELFTEST_PATCH) does not apply to rtl/"; exit 1; }
+
+	@$(MAKE) --no-print-directory -f tests/bench.mk bench BENCH_DIR=$(SELFTEST_DIR) \
+	    BENCH_RUNS="$(SELFTEST_RUNS)" BENCH_RTL="$(addprefix $(SELFTEST_DIR)/,$(BENCH_RTL))" \
+	    OPT_FAST=$(SELFTEST_OPT) OPT_GLOBAL=-O0 > $(SELFTEST_DIR)/bench.log 2>&1; \
+	grep '^bench ' $(SELFTEST_DIR)/bench.log; \
+	failed=0; \
+	$(foreach run,$(SELFTEST_RUNS),\
+	first="$$(grep -m 1 'ERROR at\|%Error' $(SELFTEST_DIR)/logs/$(run).log 2>/dev/null)"; \
+	if [ ! -s $(SELFTEST_DIR)/logs/$(run).log ]; then \
+	    echo "$(run): no log, the build or the run did not start"; failed=$$((failed + 1)); \
+	elif ! grep -q '^bench  $(run) .* FAIL' $(SELFTEST_DIR)/bench.log; then \
+	    echo "$(run): did not fail"; failed=$$((failed + 1)); \
+	elif ! echo "$$first" | grep -q '$(SELFTEST_FIRST_$(run))'; then \
+	    echo "$(run): first error is not the expected one: $${first:-none}"; failed=$$((failed + 1)); \
+	else \
+	    echo "$(run): failed as it must"; \
+	fi;) \
+	[ $$failed -eq 0 ] || { echo "bench-selftest: $$failed runs did not fail as they must, see $(SELFTEST_DIR)"; exit 1; }
