@@ -763,11 +763,13 @@ constraints, and every design laid out again.
        holds it too.
      - ``disc_write``
    * - DR-46
-     - ``LEAD`` written from 0x4000 to 0x400 between the stage A of a
-       discovery request and the NF raise that ends its slot B places the
-       window at t + 0x4000 and raises NF to t + 0x400. The next REPORT
-       goes out ahead of the window, which neither value alone gives.
-     - medium
+     - ``LEAD`` lowered by a write between the stage A of a discovery
+       request and the NF raise that ends its slot B places the window with
+       the old value and raises NF with the new one. NF then stays up to
+       3 TQ short of the window's start, so a REPORT grant with L +
+       ``GUARD`` of at most 3 TQ goes out ahead of the window, which neither
+       value alone gives.
+     - minor
      - The raise takes the ``LEAD`` of the slot's stage A.
      - ``lead_write``
    * - DR-47

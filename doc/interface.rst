@@ -279,7 +279,8 @@ entry.
 
 A discovery window is placed like a grant of length ``DISC_LENGTH`` +
 ``DISC_RTT`` and inserted into the table with that length, without moving NF.
-The discovery GATE announces only ``DISC_LENGTH``. The extra ``DISC_RTT``
+The discovery GATE announces only ``DISC_LENGTH``. With both settings at 0
+the window is empty, and it is placed, stored and removed like any other. The extra ``DISC_RTT``
 covers the spread of arrival times of ONUs whose round-trip time is not yet
 known. When the table is full the discovery window is skipped and counted in
 ``DISC_SKIPPED``.
