@@ -26,6 +26,32 @@ remove_fillers
 global_route -start_incremental
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+# Setup repair in placement may hang logic on an input's own net, and no later
+# stage gives the input its buffer back: on the compact derivative it drove
+# the core reset synchronizer straight from core_rst_n. Such an input gets a
+# buffer of its own here, while buffers and antenna diodes may share the net.
+# The scan inputs keep the gates that stitching hangs on them, since case
+# analysis holds them in each mode.
+set clock_ports [lmap clock [all_clocks] { get_name [get_property $clock sources] }]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set net  [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $name in $clock_ports || [string match scan_* $name]} continue
+    set logic [lmap iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || $master eq $antenna_cell} continue
+        set master
+    }]
+    if {[llength $logic] == 0} continue
+    puts "repair: $name has lost its port buffer"
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] \
+        -buffer_name ${name}_repair_input_buffer -net_name ${name}_repair_input]
+    set_dont_touch $buffer
+}
+
+# -----------------------------------------------------------------------------
 # Setup repair
 # -----------------------------------------------------------------------------
 # Where the settings give a setup margin, the load and slew misses and then
