@@ -22,7 +22,9 @@ def tap_square(pieces, focus, technology, widths):
     comes nearest to the focus, or None where they have none. The square's
     centre lies on the wire's centre line, between its end points, since the
     router ends the branch there, and a joint on a wire's end extension
-    alone is no joint to the wiring check."""
+    alone is no joint to the wiring check. The centre is also held on the
+    manufacturing grid, or the router ends the branch a grid step beside the
+    centre line."""
     best = None
     for piece in pieces:
         if piece.kind != "wire" or piece.layer not in ("Metal2", "Metal3"):
@@ -35,6 +37,7 @@ def tap_square(pieces, focus, technology, widths):
         for box in focus:
             x = min(max((box[0] + box[2]) // 2, min(x1, x2)), max(x1, x2))
             y = min(max((box[1] + box[3]) // 2, min(y1, y2)), max(y1, y2))
+            x, y = (round(value / technology.grid) * technology.grid for value in (x, y))
             if best is None or gap((x, y, x, y), box) < best[0]:
                 best = (gap((x, y, x, y), box), layer, (x - half, y - half, x + half, y + half))
     return best and best[1:]

@@ -9,30 +9,30 @@
 
 # Both flip-flops take the core reset of cfg_regs from the leaf net of its
 # buffer tree nearest to them that has room under the fanout limit of 8
-# (eco/revb/reset_leaves.py): net14248 (5 loads, the nearest 17 um from
-# spare_15) and net6308 (6 loads, 80 um from spare_23). The two leaves
-# nearest to spare_23, net6309 and net6362, already drive 8.
+# (eco/revb/reset_leaves.py): net6164 (6 loads, the nearest 34 um from
+# spare_15) and net6304 (7 loads, 83 um from spare_23). The two leaves
+# nearest to spare_23, net6219 and net6232, already drive 8.
 
 # The spare clock gates of the two flip-flops' bands, spare_cg_ls (spare_15)
 # and spare_cg_ln (spare_23), take their enable from the enable net of the
-# cfg_regs clock gate, _07771_, beside them at the root, in place of their
+# cfg_regs clock gate, _10035_, beside them at the root, in place of their
 # tie-low cells. The new bits are then clocked when the RTL's gated clock of
 # cfg_regs runs, as revision B's RTL has them.
 disconnect spare_cg_ls GATE
-connect    spare_cg_ls GATE _07771_
+connect    spare_cg_ls GATE _10035_
 disconnect spare_cg_ln GATE
-connect    spare_cg_ln GATE _07771_
+connect    spare_cg_ln GATE _10035_
 
 # irq_status[6] on spare_15's core_clk flip-flop
 #   next = (irq_status[6] & ~(status write & cr_wdata[6])) | ev_reg_completed
 #        = ~(~(irq_status[6] & keep) & ~ev_reg_completed)
-#   _08580_ is the inverted status write of bits 0 to 5. The OR is built of
+#   _13308_ is the inverted status write of bits 0 to 5. The OR is built of
 #   NAND gates and an inverter, not of the cluster's AND-OR-invert gates: on
 #   an earlier base a Metal2 trunk ran over the B1 pin of spare_15_a21oi0,
 #   and the branch router found no way into it, neither for the event nor
 #   for the pin's tie-low once its neighbour spare_15_a21oi1 was taken.
 disconnect spare_15_inv0 A
-connect    spare_15_inv0 A _08580_
+connect    spare_15_inv0 A _13308_
 connect    spare_15_inv0 Y revb_status_write
 disconnect spare_15_nand20 A
 disconnect spare_15_nand20 B
@@ -55,50 +55,50 @@ connect    spare_15_nand22 Y revb_status_next
 disconnect spare_15_sdfrbp0 D
 disconnect spare_15_sdfrbp0 RESET_B
 connect    spare_15_sdfrbp0 D revb_status_next
-connect    spare_15_sdfrbp0 RESET_B net14248
+connect    spare_15_sdfrbp0 RESET_B net6164
 
 # irq_enable[6] on spare_23's core_clk flip-flop
-#   next = enable write ? cr_wdata[6] : irq_enable[6], _11531_ the enable write
+#   next = enable write ? cr_wdata[6] : irq_enable[6], _09905_ the enable write
 disconnect spare_23_mux20 A0
 disconnect spare_23_mux20 A1
 disconnect spare_23_mux20 S
 connect    spare_23_mux20 A0 spare_23_q0
 connect    spare_23_mux20 A1 u_cfg_cdc.cr_wdata_q\[6\]
-connect    spare_23_mux20 S _11531_
+connect    spare_23_mux20 S _09905_
 connect    spare_23_mux20 X revb_enable_next
 disconnect spare_23_sdfrbp0 D
 disconnect spare_23_sdfrbp0 RESET_B
 connect    spare_23_sdfrbp0 D revb_enable_next
-connect    spare_23_sdfrbp0 RESET_B net6308
+connect    spare_23_sdfrbp0 RESET_B net6304
 
-# irq and the clock gate's enable: _07766_ is the OR of bits 0 to 5, which
-# feeds the irq flip-flop and the comparison with irq in the enable
+# irq and the clock gate's enable: _09998_ is the OR of bits 0 to 5, which
+# feeds the irq flip-flop and the comparison with irq in the enable (_37953_)
 disconnect spare_23_a21oi0 A1
 disconnect spare_23_a21oi0 A2
 disconnect spare_23_a21oi0 B1
 connect    spare_23_a21oi0 A1 spare_15_q0
 connect    spare_23_a21oi0 A2 spare_23_q0
-connect    spare_23_a21oi0 B1 _07766_
+connect    spare_23_a21oi0 B1 _09998_
 connect    spare_23_a21oi0 Y revb_irq_next_n
 disconnect spare_23_inv0 A
 connect    spare_23_inv0 A revb_irq_next_n
 connect    spare_23_inv0 Y revb_irq_next
 disconnect u_cfg_regs.irq$_DFF_PP0_ D
 connect    u_cfg_regs.irq$_DFF_PP0_ D revb_irq_next
-disconnect _35821_ B
-connect    _35821_ B revb_irq_next
+disconnect _37953_ B
+connect    _37953_ B revb_irq_next
 
 # Bit 6 of the read data: the status and enable read selects of bits 0 to 5
-# (net4182, net6638) with the new bits, ORed into the first input of the
-# read multiplexer's last stage
+# (net7430, net4311) with the new bits, ORed into input A of the read
+# multiplexer's last stage, the four-input NOR _38940_
 disconnect spare_24_nand20 A
 disconnect spare_24_nand20 B
-connect    spare_24_nand20 A net4182
+connect    spare_24_nand20 A net7430
 connect    spare_24_nand20 B spare_15_q0
 connect    spare_24_nand20 Y revb_read_status_n
 disconnect spare_24_nand21 A
 disconnect spare_24_nand21 B
-connect    spare_24_nand21 A net6638
+connect    spare_24_nand21 A net4311
 connect    spare_24_nand21 B spare_23_q0
 connect    spare_24_nand21 Y revb_read_enable_n
 disconnect spare_24_nand22 A
@@ -108,20 +108,21 @@ connect    spare_24_nand22 B revb_read_enable_n
 connect    spare_24_nand22 Y revb_read_bit
 disconnect spare_24_nor20 A
 disconnect spare_24_nor20 B
-connect    spare_24_nor20 A _08966_
+connect    spare_24_nor20 A _10978_
 connect    spare_24_nor20 B revb_read_bit
 connect    spare_24_nor20 Y revb_read_n
 disconnect spare_24_inv0 A
 connect    spare_24_inv0 A revb_read_n
 connect    spare_24_inv0 Y revb_read
-disconnect _37037_ A1
-connect    _37037_ A1 revb_read
+disconnect _38940_ A
+connect    _38940_ A revb_read
 
-# ID bit 0 in the fabric half: _08464_ selects the ID word, as for bit 8
+# ID bit 0 in the fabric half: _10540_ selects the ID word, as for bit 8,
+# which it reaches through the buffer rebuffer14529 (net13308)
 disconnect spare_23_nor20 A
 disconnect spare_23_nor20 B
-connect    spare_23_nor20 A _28005_
-connect    spare_23_nor20 B _08464_
+connect    spare_23_nor20 A _27918_
+connect    spare_23_nor20 B _10540_
 connect    spare_23_nor20 Y revb_id_bit_n
 disconnect spare_23_inv1 A
 connect    spare_23_inv1 A revb_id_bit_n

@@ -32,7 +32,7 @@ COMPACT_B_CHECKS := CHECKS_FLOW=$(COMPACT_B) CHECKS_STAGE=final CHECKS_CHAINS=$(
                     CHECKS_SYNTH=$(COMPACT_B)/synth/$(DESIGN).v CHECKS_BUILD=build/checks/compact_b \
                     CHECKS_RULES=$(KIT)/IHP_rcx_patterns.rules CHECKS_DESIGN=eco/revb/design.json
 
-.PHONY: drc-extra-compact-b compact-b-layout compact-b-equiv compact-b-check-cells compact-b-check-clocks signoff-compact-b \
+.PHONY: drc-extra-compact-b compact-b-anchors revb-anchors revb-anchors-selftest compact-b-layout compact-b-equiv compact-b-check-cells compact-b-check-clocks signoff-compact-b \
         signoff-compact-b-block compact-b-selftest compact-b-touched-slack compact-b-equiv-selftest revb-layout revb-touched-slack revb-gate-twins revb-gate-twins-selftest revb-equiv revb-equiv-selftest revb-apply-selftest revb-splice-selftest
 
 # Revision A is brought up to date by its own make first.
@@ -136,6 +136,17 @@ revb-equiv: $(REVB_FINAL) $(NETLIST) revb-gate-twins
 	    --hints $(EQUIV_HINTS) --edit eco/revb/equiv_clock.sed $(RTL))
 	@tail -n 1 $(BUILD)/logs/equiv_final.log
 
+# The anchor nets of the change list, each shown by its logic or its
+# connections on revision A's layout
+REVB_ANCHORS := gate_enable=_10035_ gate_clock=_00364_ status_write_n=_13308_ enable_write=_09905_ \
+                irq_next=_09998_ irq_compare=_37953_ status_select=net7430 enable_select=net4311 \
+                read_last_stage=_38940_ id_select=_10540_ id_bit_next=_27918_
+REVB_ANCHOR_CHECK = $(PYTHON) eco/revb/anchors.py --def $(REVB_START) \
+                    --liberty $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(addprefix --anchor ,$(1))
+
+revb-anchors: $(REVB_START) eco/revb/anchors.py
+	$(call REVB_ANCHOR_CHECK,$(REVB_ANCHORS))
+
 # Revision A's routed netlist must differ from revision B's RTL, or the
 # proof above would show nothing of the change.
 revb-equiv-selftest: $(REVB_START) $(NETLIST)
@@ -165,6 +176,17 @@ revb-apply-selftest: $(REVB_START)
 	@test ! -e $(REVB_SELFTEST_DIR)/apply/apply/$(DESIGN).def || { \
 	    echo "revb-apply-selftest: a DEF was written"; exit 1; }
 	@echo "revb-apply-selftest: refused as it must"
+
+# The anchor check must fail when the status and enable read selects are
+# swapped.
+revb-anchors-selftest: $(REVB_START) eco/revb/anchors.py
+	@mkdir -p $(BUILD)/logs
+	@if $(call REVB_ANCHOR_CHECK,$(subst enable_select=net4311,enable_select=net7430,$(subst status_select=net7430,status_select=net4311,$(REVB_ANCHORS)))) \
+	        > $(BUILD)/logs/anchors_selftest.log 2>&1; then \
+	    echo "revb-anchors-selftest: the swapped selects passed"; exit 1; fi
+	@grep -q '^FAIL  status_select' $(BUILD)/logs/anchors_selftest.log || { \
+	    cat $(BUILD)/logs/anchors_selftest.log; echo "revb-anchors-selftest: failed for another reason"; exit 1; }
+	@echo "revb-anchors-selftest: failed as it must"
 
 # The twin check must fail on revision A's layout, where the spare gates'
 # enables are still on their tie-low nets.
@@ -201,7 +223,10 @@ compact-b-touched-slack: compact-b-layout
 	$(COMPACT_B_MAKE) revb-touched-slack
 
 compact-b-selftest: compact-b-layout
-	$(COMPACT_B_MAKE) revb-apply-selftest revb-splice-selftest revb-gate-twins-selftest
+	$(COMPACT_B_MAKE) revb-apply-selftest revb-splice-selftest revb-gate-twins-selftest revb-anchors-selftest
+
+compact-b-anchors: compact-gds
+	$(COMPACT_B_MAKE) revb-anchors
 
 # Not part of ci, because the search for a difference takes minutes.
 compact-b-equiv-selftest: compact-b-layout compact-b-synth
@@ -232,7 +257,8 @@ signoff-compact-b-block: compact-b-layout compact-b-synth
 signoff-compact-b: $(KIT_MAP)
 	@status=0; \
 	$(MAKE) signoff-compact-b-block || status=1; \
-	$(MAKE) -k compact-b-equiv compact-b-check-cells compact-b-check-clocks compact-b-selftest compact-b-touched-slack || status=1; \
+	$(MAKE) -k compact-b-anchors compact-b-equiv compact-b-check-cells compact-b-check-clocks compact-b-selftest \
+	    compact-b-touched-slack || status=1; \
 	$(MAKE) -k scan-sim xsim idle-power $(COMPACT_B_CHECKS) || status=1; \
 	exit $$status
 

@@ -24,6 +24,7 @@ class Technology:
         self.width = {}
         self.vias = {}
         self.via_layers = {}
+        self.grid = 1
         block = None
         via_layer = None
         with open(lef_path) as lef:
@@ -33,7 +34,9 @@ class Technology:
                     continue
                 keyword = words[0].upper()
                 if block is None:
-                    if keyword in BLOCKS and len(words) >= 2:
+                    if keyword == "MANUFACTURINGGRID":
+                        self.grid = round(float(words[1]) * units)
+                    elif keyword in BLOCKS and len(words) >= 2:
                         block = (keyword, words[1])
                         if keyword == "LAYER":
                             self.order.append(words[1])
