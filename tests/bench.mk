@@ -3,8 +3,8 @@
 # -----------------------------------------------------------------------------
 # make -f tests/bench.mk bench           Verilator, every run
 # make -f tests/bench.mk bench-sim       the simulator of tools/, every run
-# make -f tests/bench.mk bench-selftest  the write runs, which must fail on
-#                                        tests/cases/settings_unmended.patch
+# make -f tests/bench.mk bench-selftest  the runs with write sweeps, which must
+#                                        fail on tests/cases/settings_unmended.patch
 # BENCH_RUNS="latency wrap" narrows either to some runs.
 
 include tools/sim.mk
@@ -14,8 +14,7 @@ BENCH_TOP     := mpcp_dba_tb
 BENCH_PERIOD  := 8.695
 BENCH_JOBS    ?= 3
 BENCH_RUNS    ?= workload latency registration windows sizing wrap backpressure \
-                 reset_core reset_fabric idle races registers guard_write sizing_write \
-                 disc_write empty_window lead_write
+                 reset_core reset_fabric idle races registers
 
 BENCH_SOURCES := tb/mpcp_dba_ref.sv tb/mpcp_dba_sb.sv tb/mpcp_dba_if.sv \
                  tb/mpcp_dba_bench.sv tb/mpcp_dba_runs.sv tb/mpcp_dba_tb.sv
@@ -92,20 +91,26 @@ bench-sim: $(BENCH_LIST)
 # -----------------------------------------------------------------------------
 # Self-test of the runs that write settings against work in flight
 # -----------------------------------------------------------------------------
-# Each run must fail on the RTL from before settings were held per request,
-# and its first error must be the one given here.
+# Each run must fail on the RTL from before settings were held per request.
+# Its first error must be the one given here, and it must come after the
+# probe has shown the named sweep reaching its case. windows also holds the
+# empty discovery windows, whose order assertion then stops it.
 SELFTEST_DIR   := $(BENCH_DIR)/selftest
 SELFTEST_PATCH ?= tests/cases/settings_unmended.patch
-SELFTEST_RUNS  := guard_write sizing_write disc_write empty_window lead_write
+SELFTEST_RUNS  := windows sizing races
 
-SELFTEST_FIRST_guard_write  ?= ERROR at [0-9.]* ns: REPORT grant accepted at cycle
-SELFTEST_FIRST_sizing_write ?= ERROR at [0-9.]* ns: REPORT grant accepted at cycle
-SELFTEST_FIRST_disc_write   ?= ERROR at [0-9.]* ns: REPORT grant accepted at cycle
-SELFTEST_FIRST_empty_window ?= %Error: resv_windows.sv:[0-9]*: Assertion failed in [^ ]*\.window_order:
-SELFTEST_FIRST_lead_write   ?= ERROR at [0-9.]* ns: REPORT grant accepted at cycle
+SELFTEST_FIRST_windows ?= ERROR at [0-9.]* ns: REPORT grant accepted at cycle
+SELFTEST_FIRST_sizing  ?= ERROR at [0-9.]* ns: REPORT grant accepted at cycle
+SELFTEST_FIRST_races   ?= ERROR at [0-9.]* ns: REPORT grant accepted at cycle
+
+SELFTEST_SWEEP_windows := GUARD slot A
+SELFTEST_SWEEP_sizing  := OVERHEAD_1G
+SELFTEST_SWEEP_races   := LEAD
+
+SELFTEST_LAST_windows  ?= %Error: resv_windows.sv:[0-9]*: Assertion failed in [^ ]*\.window_order:
 
 # The model's fast path is built at -O1 and the rest without optimization,
-# which keeps the build and the five runs to about half a minute.
+# which keeps the build and the three runs to about half a minute.
 SELFTEST_OPT   := -O1
 
 bench-selftest: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_PROBES) $(SELFTEST_PATCH) tests/bench.mk
@@ -120,14 +125,22 @@ bench-selftest: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_PROBES) $(SELFTEST_PATCH) 
 	grep '^bench ' $(SELFTEST_DIR)/bench.log; \
 	failed=0; \
 	$(foreach run,$(SELFTEST_RUNS),\
-	first="$$(grep -m 1 'ERROR at\|%Error' $(SELFTEST_DIR)/logs/$(run).log 2>/dev/null)"; \
-	if [ ! -s $(SELFTEST_DIR)/logs/$(run).log ]; then \
+	log=$(SELFTEST_DIR)/logs/$(run).log; \
+	first="$$(grep -m 1 'ERROR at\|%Error' $$log 2>/dev/null)"; \
+	reached="$$(grep -n -m 1 '^PROBE $(SELFTEST_SWEEP_$(run)) sweep reached' $$log 2>/dev/null | cut -d: -f1)"; \
+	first_line="$$(grep -n -m 1 'ERROR at\|%Error' $$log 2>/dev/null | cut -d: -f1)"; \
+	if [ ! -s $$log ]; then \
 	    echo "$(run): no log, the build or the run did not start"; failed=$$((failed + 1)); \
 	elif ! grep -q '^bench  $(run) .* FAIL' $(SELFTEST_DIR)/bench.log; then \
 	    echo "$(run): did not fail"; failed=$$((failed + 1)); \
 	elif ! echo "$$first" | grep -q '$(SELFTEST_FIRST_$(run))'; then \
 	    echo "$(run): first error is not the expected one: $${first:-none}"; failed=$$((failed + 1)); \
+	elif [ -z "$$reached" ] || [ "$$reached" -gt "$$first_line" ]; then \
+	    echo "$(run): the first error came before the $(SELFTEST_SWEEP_$(run)) sweep reached its case"; \
+	    failed=$$((failed + 1)); \
+	elif [ -n '$(SELFTEST_LAST_$(run))' ] && ! grep -q '$(SELFTEST_LAST_$(run))' $$log; then \
+	    echo "$(run): no later error of the form $(SELFTEST_LAST_$(run))"; failed=$$((failed + 1)); \
 	else \
-	    echo "$(run): failed as it must"; \
+	    echo "$(run): failed as it must, at the $(SELFTEST_SWEEP_$(run)) sweep: $$first"; \
 	fi;) \
 	[ $$failed -eq 0 ] || { echo "bench-selftest: $$failed runs did not fail as they must, see $(SELFTEST_DIR)"; exit 1; }

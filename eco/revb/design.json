@@ -74,12 +74,7 @@
       "+test=reset_fabric",
       "+test=idle",
       "+test=races",
-      "+test=registers",
-      "+test=guard_write",
-      "+test=sizing_write",
-      "+test=disc_write",
-      "+test=empty_window",
-      "+test=lead_write"
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",
