@@ -744,14 +744,14 @@ constraints, and every design laid out again.
      - serious
      - Stage B takes GUARD from stage A's registers, with the other sums
        that hold it.
-     - ``guard_write``, slot A and slot B sweeps
+     - ``windows``, GUARD sweeps in slots A and B
    * - DR-44
      - A limited 1G grant with ``OVERHEAD_1G`` written between the sizer's
        stage 1 and the slot A load is sent as 53,215 or 12,319 TQ, and as
        253 TQ with ``REPORT_TIME`` written from 1 to 255, not 65,535.
      - serious
      - O + R is registered with the stage 1 results and added from there.
-     - ``sizing_write``
+     - ``sizing``, OVERHEAD_1G and REPORT_TIME sweeps
    * - DR-45
      - A discovery request held for a credit while ``DISC_LENGTH`` is
        written from 0x40 to 0x1000 announces 0x1000 TQ and reserves 0x80, or
@@ -761,7 +761,7 @@ constraints, and every design laid out again.
      - The request carries ``DISC_RTT`` in its RTT field, and the GATE
        announces the placed length less it. The derivative's 15-bit RTT
        holds it too.
-     - ``disc_write``
+     - ``races``, DISC_LENGTH sweep
    * - DR-46
      - ``LEAD`` lowered by a write between the stage A of a discovery
        request and the NF raise that ends its slot B places the window with
@@ -771,13 +771,13 @@ constraints, and every design laid out again.
        value alone gives.
      - minor
      - The raise takes the ``LEAD`` of the slot's stage A.
-     - ``lead_write``
+     - ``races``, LEAD sweep
    * - DR-47
      - ``DISC_LENGTH`` and ``DISC_RTT`` of 0 insert an empty discovery
        window, and the order assertion of the window table fails on it.
      - minor
      - The assertion keeps its order part and allows an empty window.
-     - ``empty_window``
+     - ``windows``, empty discovery windows
    * - DR-48
      - A false path removed the hold check from ``fabric_rst_n``, and with
        it the removal check of its synchronous release, in the constraints
