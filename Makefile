@@ -239,7 +239,7 @@ doc/layout.png: $(GDS)
 # -----------------------------------------------------------------------------
 check-floorplan: $(PLACE)
 	$(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS) \
-	    --floorplan $(SCAN) --placed $(PLACE)
+	    --floorplan $(SCAN) --placed $(PLACE) --decided $(GLOBAL)
 
 # The check must fail on each bad case, at each item named for it.
 # $(call expect_failure,CASE,ARGUMENTS,ITEMS)

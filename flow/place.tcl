@@ -20,8 +20,35 @@ file mkdir $reports
 # Placement after stitching
 # -----------------------------------------------------------------------------
 # The chains and the enable tree are new nets, so the cells are spread once
-# more from where they stand.
+# more from where they stand. A passage that global placement held is held
+# again for this spread, as in global_place.tcl, and freed before
+# legalization.
+set passage_blockage ""
+if {[info exists passage_density_box]} {
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $passage_density_box name width percent
+    set macro ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $name.* [$inst getName]]} {
+            set macro $inst
+        }
+    }
+    if {$macro eq ""} {
+        error "place: no macro in $name for the passage"
+    }
+    set box  [$macro getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    set x0   [expr {[$box xMax] + $halo}]
+    set passage_blockage [odb::dbBlockage_create $block $x0 [expr {[$box yMin] - $halo}] \
+                              [expr {$x0 + round($width * $dbu)}] [expr {[$box yMax] + $halo}]]
+    $passage_blockage setMaxDensity $percent
+}
+
 global_placement -incremental -timing_driven -density $place_density
+
+if {$passage_blockage ne ""} {
+    odb::dbBlockage_destroy $passage_blockage
+}
 
 # -----------------------------------------------------------------------------
 # Repair

@@ -469,7 +469,7 @@ def words_of(value):
 
 
 def check_spares(report, settings, placed, sizes, cell_sizes, macro_sizes, pins, core, sites, row_height, pin_net,
-                 routed=False):
+                 routed=False, decided=None):
     components = placed["components"]
     nets = placed["nets"]
     missing = [name for name in SPARE_SETTINGS if name not in settings]
@@ -637,7 +637,10 @@ def check_spares(report, settings, placed, sizes, cell_sizes, macro_sizes, pins,
     config_clocks = sorted(words_of(settings["spare_config_clocks"]))
     config_units = words_of(settings["spare_config_units"])
     radius = float(settings["spare_config_radius"])
-    registers = [(name, component) for name, component in components.items()
+    # The flow chooses them from the registers of global placement, which
+    # later placement moves, so the rule is judged where it was applied.
+    chosen_from = decided["components"] if decided else components
+    registers = [(name, component) for name, component in chosen_from.items()
                  if REGISTER.match(component["master"]) and component["x"] is not None
                  and not SPARE.match(name) and not name.startswith(GATE_PREFIX)]
     if registers:
@@ -1025,6 +1028,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF of the scan netlist before placement")
     parser.add_argument("--placed", required=True, help="placed DEF")
+    parser.add_argument("--decided", help="DEF on which the flow chose the spare clusters' clocks "
+                                          "(the global stage); the placed DEF if not given")
     parser.add_argument("--routed", action="store_true",
                         help="the placed DEF is routed: clocks are traced through the tree, and the passage "
                              "density, held only in global placement, is not judged")
@@ -1346,8 +1351,9 @@ def main():
 
     if "spare_cluster_rows" in settings:
         pins = read_lef_pins(os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"))
+        decided = read_def(arguments.decided) if arguments.decided else None
         check_spares(report, settings, placed, sizes, cell_sizes, macro_sizes, pins, core, sites, row_height, pin_net,
-                     arguments.routed)
+                     arguments.routed, decided)
 
     print(f"{'FAIL' if report.failures else 'PASS'}: {report.failures} failed"
           + (f", {report.not_applicable} not applicable" if report.not_applicable else ""))

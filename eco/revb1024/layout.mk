@@ -197,7 +197,7 @@ revb1024-equiv-selftest: $(REVB1024_LOG) $(KIT_MAP) llid1024-size
 # traced through the tree. The derivative's scan-swapped floorplan is the
 # floorplan of the change, which moves no macro, pin or row.
 REVB1024_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py --settings $(LLID1024_SETTINGS) \
-                      --floorplan $(LLID1024_FLOW)/scan/$(DESIGN).def --routed
+                      --floorplan $(LLID1024_FLOW)/scan/$(DESIGN).def --decided $(LLID1024_FLOW)/global/$(DESIGN).def --routed
 
 revb1024-check-floorplan: revb1024-layout
 	$(REVB1024_FLOORPLAN) --placed $(REVB1024_FLOW)/final/$(DESIGN).def
