@@ -109,6 +109,11 @@ SELFTEST_SWEEP_races   := LEAD
 
 SELFTEST_LAST_windows  ?= %Error: resv_windows.sv:[0-9]*: Assertion failed in [^ ]*\.window_order:
 
+# Later sweeps of the same run, each of which must also reach its case and
+# be followed by an error before the next probe line
+SELFTEST_LATER_windows := GUARD slot B
+SELFTEST_LATER_races   := DISC_LENGTH
+
 # The model's fast path is built at -O1 and the rest without optimization,
 # which keeps the build and the three runs to about half a minute.
 SELFTEST_OPT   := -O1
@@ -140,7 +145,12 @@ bench-selftest: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_PROBES) $(SELFTEST_PATCH) 
 	    failed=$$((failed + 1)); \
 	elif [ -n '$(SELFTEST_LAST_$(run))' ] && ! grep -q '$(SELFTEST_LAST_$(run))' $$log; then \
 	    echo "$(run): no later error of the form $(SELFTEST_LAST_$(run))"; failed=$$((failed + 1)); \
+	elif [ -n '$(SELFTEST_LATER_$(run))' ] && ! awk -v sweep='$(SELFTEST_LATER_$(run))' \
+	    'index($$0, "PROBE " sweep " sweep reached") == 1 { on = 1; next } /^PROBE / { on = 0 } \
+	     on && /ERROR at|%Error/ { found = 1 } END { exit !found }' $$log; then \
+	    echo "$(run): the $(SELFTEST_LATER_$(run)) sweep did not reach its case or no error followed it"; \
+	    failed=$$((failed + 1)); \
 	else \
-	    echo "$(run): failed as it must, at the $(SELFTEST_SWEEP_$(run)) sweep: $$first"; \
+	    echo "$(run): failed as it must, at the $(SELFTEST_SWEEP_$(run)) sweep$(if $(SELFTEST_LATER_$(run)), and again at the $(SELFTEST_LATER_$(run)) sweep): $$first"; \
 	fi;) \
 	[ $$failed -eq 0 ] || { echo "bench-selftest: $$failed runs did not fail as they must, see $(SELFTEST_DIR)"; exit 1; }
