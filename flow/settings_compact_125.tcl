@@ -21,11 +21,12 @@ set pin_source_def       build/compact/floorplan/mpcp_dba.def
 # adjusted capacity, all at macro corners of the middle pair: the mouth of the
 # channel north-east of u_sla, the north mouth of the channel between the
 # pair and both west corners of u_reg_state. Cells there are held to 30% of
-# the area at the north corners and to 40% at the south-west one (macro,
-# corner, width and height in um, percent).
+# the area at the north corners of u_reg_state, whose edges still come
+# closest to their capacity, and to 40% at the others (macro, corner, width
+# and height in um, percent).
 set corner_density_boxes {
-    u_sla       north_east  60.0 60.0 30
-    u_sla       north_west  40.0 40.0 30
+    u_sla       north_east  60.0 60.0 40
+    u_sla       north_west  40.0 40.0 40
     u_reg_state north_east  40.0 40.0 30
     u_reg_state north_west  40.0 40.0 30
     u_reg_state south_west  40.0 40.0 40
