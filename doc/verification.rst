@@ -47,9 +47,13 @@ registration      discovery, registration, re-registration, MACs that share a
                   first hash, relocation walks, refusals, retirement, quarantine
                   and reuse of an LLID
 windows           software bookings and every refusal, a full table with the
-                  discovery entry kept, the guard after a window end
+                  discovery entry kept, the guard after a window end; GUARD
+                  written against a REPORT grant pushed past a booking and
+                  against a discovery window held in slot B for a credit;
+                  discovery windows of no length (DISC_LENGTH and DISC_RTT 0)
 sizing            saturation of the grant length, residuals queue 0 first, both
-                  rate classes, empty queues
+                  rate classes, empty queues; OVERHEAD_1G and REPORT_TIME
+                  written between the sizer's stages of a limited grant
 wrap              traffic across the 32-bit time wrap, a core reset above 2^31,
                   the horizon refusal
 backpressure      long ``tx_ready`` stalls, credits, late GATEs dropped
@@ -60,7 +64,9 @@ reset_fabric      fabric reset alone in mid-traffic, an old core access left in
 idle              dark PON, no ONU registered, discovery enabled; the window for
                   the idle power figure
 races             read-modify-write races of the sweep, polls and REPORTs on one
-                  LLID, registration descriptors while the controller is busy
+                  LLID, registration descriptors while the controller is busy;
+                  LEAD written against a discovery request's slot B, DISC_LENGTH
+                  written against a discovery request held for a credit
 registers         reset values, access rules and the register map
 ================  ================================================================
 
@@ -68,33 +74,51 @@ Every counterexample of the protocol models (bench cases T-1 to T-18 of the
 protocol models document) and every finding of the design review has a named
 directed case in one of these runs.
 
+The write sweeps step the request, or the rise of ``tx_ready`` in front of a
+request held for a credit, one core cycle at a time against one write of the
+setting, from both halves of the core cycle, so that some steps land the
+write between two stages of the request at 8.695 and at 8.000 ns. The
+scoreboard accepts work in flight placed or sized with the old or the new
+value, never with a mix (interface specification, section 9). A probe line
+(``PROBE ... sweep reached its case``) shows each sweep landing a write
+between the two stages. ``make bench-selftest`` applies
+``tests/cases/settings_unmended.patch``, which gives back the RTL's reading of
+each setting at two stages, to a copy of ``rtl/`` and requires windows,
+sizing and races to fail after their probe lines: windows at the GUARD sweeps
+of slot A and slot B and at the window order assertion of the empty windows,
+sizing at the OVERHEAD_1G sweep, races at the LEAD and DISC_LENGTH sweeps.
+
 1.3 Results
 -----------
 
-The results below are from sign-off runs on the frozen RTL (commit "Cut idle
-power from 32.75% to about 10% of full load") with the testbench of commit
-"Show a refused relocation walk that delays a software read".
+The results below are from the sign-off of run full_r2 on the RTL of commit
+"Take each setting once for each request in the allocator and the sizer"
+with the testbench of commit "Fold the five new cases into the twelve
+released bench runs".
 
 =============================  ==============  ==============
 Figure                         Result          Bar
 =============================  ==============  ==============
 Runs passing                   12 of 12        all
-All runs together              about 12 s      40 s
+All runs together              about 30 s      40 s
 report_interval_cycles         4.00            at most 4
 gate_interval_cycles           4.00            at most 4
 report_to_gate_cycles          8               at most 10
 Line coverage                  99.85%          90%
 Branch coverage                99.27%          90%
 Mutants caught, all            27 of 30        26 of 30
-Mutants caught, control        14 of 20        14 of 20
+Mutants caught, control        15 of 20        14 of 20
 =============================  ==============  ==============
+
+The time of all runs together is the sum of the twelve runs' wall times in
+that sign-off, on a machine shared with another sign-off.
 
 1.4 Netlists
 ------------
 
 The sign-off command runs the twelve runs on the synthesized netlist and on
 the routed netlist of each design (``gatesim``, 24 items), and all passed in
-runs full_r1 (frozen) and eco_r2 (post-ECO). The project's own checks add a
+runs full_r2 (frozen) and eco_r3 (post-ECO). The project's own checks add a
 shift of every scan chain bit for bit (``make scan-sim``) and a four-state
 run of the RTL, the synthesized and the routed netlist in which no control
 output may be unknown after reset (``make xsim``). Both passed on both
@@ -121,7 +145,7 @@ which must fail at ``ID`` in the ``registers`` and ``reset_fabric`` runs,
 and on revision A's ``cfg_regs`` with only ``ID`` raised, which must fail at
 REG_COMPLETED in the runs that check it. Both fail as they must.
 
-The sign-off of revision B (run compact_b1, runs/revision-b.rst) ran the
+The sign-off of revision B (run compact_b4, runs/setting-reads.rst) ran the
 patched bench on its RTL, its synthesized netlist and its final routed
 netlist:
 
@@ -135,8 +159,8 @@ Mutants caught, all            27 of 30        26 of 30
 Mutants caught, control        14 of 20        14 of 20
 =============================  ==============  ==============
 
-The surviving mutants are the nine of section 2.1, in the same units and
-lines; no mutant of the new logic survived.
+The nine surviving mutants are the eight of section 2.1 and number 106, in
+the same units and lines; no mutant of the new logic survived.
 
 1.6 The 1,024-LLID derivative
 -----------------------------
@@ -180,7 +204,7 @@ nine bits. All 22 fail as they must. ``make llid1024-probes-selftest`` runs
 the eight probe cases of section 2.1 on the patched RTL and probes, and each
 ends on its assertion.
 
-The sign-off of run llid_t6 (runs/derivative-1024.rst) ran the patched bench
+The sign-off of run llid_t7 (runs/setting-reads.rst) ran the patched bench
 on its RTL, its synthesized netlist and its sized netlist:
 
 =============================  ==============  ==============
@@ -278,10 +302,10 @@ section 7.
 2.1 Surviving mutants
 ---------------------
 
-Nine mutants survive the draw of the frozen RTL, three of the 30 over all
-modules and six of the 20 in control logic. None of them changes what the runs
-see at the ports. Eight of them change a register, an enable or a clock gate,
-and each of these is caught by an assertion bound into the unit concerned
+Eight mutants survive the draw of the frozen RTL in run full_r2, three of
+the 30 over all modules and five of the 20 in control logic. None of them
+changes what the runs see at the ports. Each changes a register, an enable or
+a clock gate, and each is caught by an assertion bound into the unit concerned
 (``tb/mpcp_dba_probes.sv``). The assertions state the behaviour that the plan
 and the comments of the RTL give, and are listed below.
 
@@ -314,7 +338,7 @@ simulator), where all twelve runs pass with them. They are kept out of the
 bench of the design description, which the sign-off command also runs on the
 netlists and which must not reach inside the design. The sign-off mutant check
 simulates a flattened netlist that keeps none of the probed names, so it still
-counts the nine mutants as survivors, and the figures of section 1.3 stand.
+counts the eight mutants as survivors, and the figures of section 1.3 stand.
 
 Each mutant was first applied by hand to a copy of the RTL, and the twelve runs
 were made on it in Verilator and in the simulator. ``make probes-selftest``
@@ -350,8 +374,11 @@ timer's copy of the enable then holds its old value until the first clock edge
 of the reset, and the request address holds its last value through the whole
 reset.
 
-The ninth mutant (number 106) leaves ``reg_ctrl.rs_cancellable`` unchanged at
-the move write. It stays a survivor, because it is equivalent. The flag is set
+Mutant number 106 leaves ``reg_ctrl.rs_cancellable`` unchanged at the move
+write. It is equivalent, and the sign-off's proof now shows it, so run
+full_r2 counts it with the equivalent mutants and not as a survivor; on
+revision B of the compact derivative, whose RTL is patched, the proof does
+not end and it stays a survivor. The flag is set
 only in the check state of a read-modify-write, and is cleared by the search
 read of a state word when a request looks for a free LLID. Every move write
 follows such a read within the same request, and nothing sets the flag in
@@ -444,7 +471,9 @@ listed below.
    * - all
      - the sign-off function checks on the sources (locked limits, design
        description, all testbench runs, coverage, mutants), the testbench
-       with the probes bound into the RTL and their mutant self-test
+       with the probes bound into the RTL and their mutant self-test, and
+       the bench self-test of the write sweeps on the RTL before the mend
+       (``make bench-selftest``)
    * - frozen, revision A, 125 MHz grade
      - the flow through placement with its constraint, macro and supply
        checks (revision A with its spare cells, the grade with its 8.000 ns
@@ -490,48 +519,44 @@ the derivative's bench self-tests, run in ``make signoff``.
 4.3 Results by design
 ---------------------
 
-The figures of each design come from the runs listed below. The clean
-checkout of release 1.6 gave them again, and its ``record`` check held them to
-the recorded figures (runs/release-1.6.rst).
+The figures of each design come from the runs listed below, laid out in a
+build that started empty, from the sources of commit "Hold the grade's
+u_sla corners to 40% again", and signed off with ``--record``
+(runs/setting-reads.rst). They have not been through a clean-checkout
+``make release``; release 1.6's figures are given in its record
+(runs/release-1.6.rst).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 66
+   :widths: 40 20 40
 
    * - Design
      - Run
-     - Commit of the run
+     - Record
    * - frozen
-     - full_r1
-     - "Time routed stages with the sign-off extraction and repair hold after
-       routing"
+     - full_r2
+     - runs/setting-reads.rst
    * - post-ECO
-     - eco_r2
-     - "Close the kit update by ECO on the frozen routed database"
+     - eco_r3
+     - runs/setting-reads.rst
    * - compact, revision A
-     - compact_a7
-     - "Time the spare flip-flops of the derivative as if their gates were
-       open"
+     - compact_a8
+     - runs/setting-reads.rst
    * - compact, revision B
-     - compact_b3
-     - "Make revision B again on the sized base, with its spare gates on the
-       cfg_regs enable"
+     - compact_b4
+     - runs/setting-reads.rst
    * - compact, 125 MHz grade
-     - compact_g7
-     - "Add the 125 MHz grade of the compact derivative, mpcp_dba_compact_125"
+     - compact_g9
+     - runs/setting-reads.rst
    * - 1,024 LLIDs
-     - llid_t6
-     - "Lay out the 1,024-LLID derivative in a 1,907 x 1,467 um die and sign
-       off its layout (run llid_t6)"
+     - llid_t7
+     - runs/setting-reads.rst
    * - 1,024 LLIDs, revision B
-     - llid_b1
-     - "Make revision B of the 1,024-LLID derivative by a functional ECO on
-       run llid_t6's routed database"
+     - llid_b2
+     - runs/setting-reads.rst
 
-The power run's figures of the frozen and post-ECO designs are those of the
-release 1.3 run (runs/release-1.3.rst). The frozen and post-ECO designs are
-those of release 1.0 (runs/release.rst). Each target, its limit, the figure
-of each design and the check or record that gives it are listed below.
+Each target, its limit, the figure of each design and the check or record
+that gives it are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -549,15 +574,14 @@ of each design and the check or record that gives it are listed below.
      - Check or record
    * - Cells at ``RESERVED_WINDOWS`` = 12
      - about 31,000
-     - 31,006 logic cells (32,367 in all)
+     - 31,163 logic cells (32,490 in all)
      - same netlist
-     - 31,179 logic cells (32,696 in all), 588 spare cells and 5 spare clock gates
+     - 31,235 logic cells (32,646 in all), 588 spare cells and 5 spare clock gates
      - revision A's cells
-     - 31,900 logic cells (33,315 in all), 588 spare cells and 5 spare clock gates
-     - 31,878 logic cells (33,281 in all), 567 spare cells and 8 spare clock gates; ceiling 64,000
-     - 32,278 logic cells, 1,453 added and 627 removed by the ECO; spares as
-       revision A's
-     - runs/rtl-freeze.rst, runs/compact-trial.rst, runs/revision-a.rst, runs/grade-125.rst, runs/derivative-1024.rst
+     - 31,976 logic cells (33,210 in all), 588 spare cells and 5 spare clock gates
+     - 31,819 logic cells (33,177 in all), 567 spare cells and 8 spare clock gates; ceiling 64,000
+     - 32,641 logic cells (34,071 in all) after the ECO, which removed 674 cells and added 21 flip-flops; spares as revision A's
+     - synthesis, sign-off ``synth_cells``
    * - REPORT acceptance interval
      - at most 4 cycles
      - 4.00
@@ -590,45 +614,55 @@ of each design and the check or record that gives it are listed below.
      - bench ``latency``
    * - Setup, slow corner, 115 MHz (grade: 125 MHz), 5% OCV
      - slack at least 0
-     - +0.786 ns
-     - +0.365 ns
-     - +0.206 ns
-     - +0.206 ns
-     - +0.278 ns at 125 MHz
-     - +0.270 ns
-     - +0.179 ns
+     - +0.427 ns
+     - +0.296 ns
+     - +0.276 ns
+     - +0.276 ns
+     - +0.245 ns at 125 MHz
+     - +0.322 ns
+     - +0.324 ns
      - sign-off
    * - Hold, fast / slow corner
      - slack at least 0
-     - +0.110 / +0.366 ns
-     - +0.113 / +0.365 ns
-     - +0.122 / +0.351 ns
-     - +0.121 / +0.351 ns
-     - +0.108 / +0.339 ns
-     - +0.104 / +0.318 ns
-     - +0.093 / +0.256 ns
+     - +0.113 / +0.333 ns
+     - +0.111 / +0.313 ns
+     - +0.107 / +0.333 ns
+     - +0.108 / +0.333 ns
+     - +0.115 / +0.300 ns
+     - +0.099 / +0.321 ns
+     - +0.087 / +0.266 ns
      - sign-off
    * - Scan shift, 25 MHz, setup / hold
      - slack at least 0
-     - +6.971 / +0.110 ns
-     - +6.957 / +0.113 ns
-     - +6.783 / +0.122 ns
-     - +6.746 / +0.121 ns
-     - +6.065 / +0.108 ns
-     - +7.076 / +0.104 ns
-     - +7.042 / +0.093 ns
+     - +6.531 / +0.113 ns
+     - +6.753 / +0.111 ns
+     - +6.969 / +0.107 ns
+     - +6.822 / +0.108 ns
+     - +6.265 / +0.115 ns
+     - +6.877 / +0.099 ns
+     - +6.881 / +0.087 ns
      - sign-off
+   * - Removal of fabric_rst_n's release, fast / slow corner (integration notes, section 2.2)
+     - slack at least 0
+     - +0.158 / +0.473 ns
+     - +0.159 / +0.477 ns
+     - +0.116 / +0.403 ns
+     - +0.116 / +0.403 ns
+     - +0.283 / +0.820 ns
+     - +0.110 / +0.368 ns
+     - +0.110 / +0.367 ns
+     - sign-off, both modes
    * - Static IR drop, VDD / VSS
      - at most 3%
-     - 0.075% / 0.055%
-     - 0.077% / 0.058%
-     - 0.49% / 0.21%
-     - 0.49% / 0.21%
-     - 0.75% / 0.15%
-     - 0.16% / 0.11%
-     - 0.16% / 0.11%
+     - 0.069% / 0.062%
+     - 0.072% / 0.066%
+     - 0.77% / 0.17%
+     - 0.77% / 0.17%
+     - 1.00% / 0.16%
+     - 0.12% / 0.13%
+     - 0.12% / 0.13%
      - sign-off
-   * - DRC (with the kit's extra rules once), LVS, router violations
+   * - DRC, LVS, router violations
      - none
      - 0, clean, 0
      - 0, clean, 0
@@ -637,7 +671,7 @@ of each design and the check or record that gives it are listed below.
      - 0, clean, 0
      - 0, clean, 0
      - 0, clean, 0
-     - sign-off, runs/extra-drc.rst
+     - sign-off
    * - Die area
      - at most 2,543,200 um2 (compact: 2,120,000; 1,024 LLIDs: 2,800,000)
      - 2,543,132 um2
@@ -650,24 +684,24 @@ of each design and the check or record that gives it are listed below.
      - sign-off
    * - Starting utilization, aspect ratio
      - 53% (compact: about 65%), 1.3:1
-     - 53.0%, 1.30:1
+     - 53.1%, 1.30:1
      - unchanged outline
-     - 65.4%, 1.30:1
+     - 65.5%, 1.30:1
      - unchanged outline
      - 65.7% in revision A's core, 1.30:1
-     - 70.7% (about 68% planned), 1.30:1
+     - 70.8% (about 68% planned), 1.30:1
      - revision A's
      - ``make check-floorplan``, ``make compact-check-floorplan``, ``make compact-125-check-floorplan``, ``make llid1024-check-floorplan``
    * - Spare cells
      - about 1.5% of cell area, every cell within about 180 um
      - --
      - --
-     - 28 clusters, 9,855.8 um2 (1.55%), 161.0 um; 5 spare clock gates
+     - 28 clusters, 9,855.8 um2 (1.54%), 158.7 um; 5 spare clock gates
      - 19 of 588 used, 2 of 5 spare gates
-     - 28 clusters, 9,855.8 um2 (1.55%), 158.7 um; 5 spare clock gates
+     - 28 clusters, 9,855.8 um2 (1.53%), 159.5 um; 5 spare clock gates
      - 27 clusters, 9,503.8 um2 (1.47%), 169.6 um; 8 spare clock gates
      - revision A's, none used or moved
-     - ``make compact-check-floorplan``, runs/revision-b.rst, ``make compact-125-check-floorplan``, ``make llid1024-check-floorplan``
+     - ``make compact-check-floorplan``, ``make compact-125-check-floorplan``, ``make llid1024-check-floorplan``
    * - Masks changed from revision A
      - Metal1 to Metal3, Via1, Via2
      - --
@@ -679,44 +713,44 @@ of each design and the check or record that gives it are listed below.
      - functional ECO on all layers, base layers included
      - sign-off ``frozen``
    * - Workload standard-cell power (compact: at least 10% below runs compact_a1 and compact_b1, 21.696 and 21.697 mW)
-     - --
-     - 19.537 mW
-     - 20.042 mW
-     - 19.201 mW (-11.5%)
-     - 19.383 mW (-10.7%)
-     - 21.993 mW at 125 MHz
-     - 20.139 mW
-     - 20.197 mW
+     - compact: at most 19.526 mW
+     - 20.068 mW
+     - 20.601 mW
+     - 19.468 mW (-10.3%)
+     - **19.647 mW (-9.4%), missed** (``signoff/pending``)
+     - G_WORK at 125 MHz
+     - 20.617 mW
+     - 20.694 mW
      - ``make idle-power``
    * - Idle standard-cell power (compact: at least 22% below runs compact_a1 and compact_b1, 3.016 and 3.017 mW)
-     - --
-     - 1.990 mW
-     - 2.055 mW
-     - 1.989 mW (-34.1%)
-     - 1.990 mW (-34.0%)
-     - 2.363 mW at 125 MHz
-     - 2.280 mW
-     - 2.311 mW
+     - compact: at most 2.352 mW
+     - 2.263 mW
+     - 2.343 mW
+     - 2.228 mW (-26.1%)
+     - 2.228 mW (-26.1%)
+     - G_IDLE at 125 MHz
+     - 2.434 mW
+     - 2.494 mW
      - ``make idle-power``
    * - Idle power as a share of full load
      - at most 15%
-     - 10.18%
-     - 10.25%
-     - 10.36%
-     - 10.26%
-     - 10.75%
-     - 11.32%
-     - 11.44%
+     - 11.28%
+     - 11.37%
+     - 11.45%
+     - 11.34%
+     - G_RATIO
+     - 11.80%
+     - 12.05%
      - ``make idle-power``
    * - Sign-off workload power, goal (compact)
      - at most 24.80 mW
-     - 24.8 mW
-     - 25.3 mW
-     - 24.37 mW (clock 4.87 mW)
-     - 24.55 mW (clock 4.98 mW)
-     - 27.62 mW (clock 6.43 mW), goal at most 27.9 mW
-     - 26.97 mW (clock 5.63 mW, SRAMs 7.39 mW), goal at most 28.5 mW
-     - 27.03 mW (clock 5.66 mW, SRAMs 7.39 mW), goal at most 28.5 mW
+     - 25.28 mW
+     - 25.81 mW
+     - 24.57 mW (clock 4.96 mW)
+     - 24.75 mW (clock 5.07 mW)
+     - 27.86 mW (clock 6.26 mW), goal at most 27.9 mW
+     - 27.42 mW (clock 5.83 mW, SRAMs 7.39 mW), goal at most 28.5 mW
+     - 27.50 mW (clock 5.84 mW, SRAMs 7.39 mW), goal at most 28.5 mW
      - sign-off ``power_mw``
    * - Line and branch coverage
      - at least 90%
@@ -726,28 +760,28 @@ of each design and the check or record that gives it are listed below.
      - 99.85%, 99.27%
      - 99.85%, 99.27%
      - 99.85%, 99.27%
-     - 99.86%, 99.29%
+     - 99.86%, 99.28%
      - sign-off
    * - Mutants caught, all and control
      - 85%, 70%
+     - 90%, 75%
+     - 90%, 75%
+     - 90%, 75%
      - 90%, 70%
-     - 90%, 70%
-     - 90%, 70%
-     - 90%, 70%
-     - 90%, 70%
+     - 90%, 75%
      - 90%, 75%
      - 90%, 75%
      - sign-off
    * - SRAM clock lead, slow / fast
      - about 1.0 / 0.45 ns
-     - 1.128 / 0.473 ns
-     - 1.144 / 0.478 ns
-     - 1.113 / 0.408 ns
-     - 1.113 / 0.408 ns
-     - 1.077 / 0.417 ns; capture rows 0.536 / 0.223 ns (0.40 to 0.70 / 0.15 to 0.35 ns)
-     - 1.090 / 0.418 ns; read arcs within 0.152 ns and 136.1 um
-     - 1.093 / 0.418 ns; read arcs within 0.152 ns and 136.1 um
-     - ``make check-clocks``, ``make compact-125-check-clocks``, ``make llid1024-check-clocks``, ``make llid1024-sram-arcs``
+     - 1.036 / 0.425 ns
+     - 1.046 / 0.428 ns
+     - 1.046 / 0.373 ns
+     - 1.046 / 0.373 ns
+     - 1.031 / 0.404 ns; capture rows 0.554 / 0.225 ns (0.40 to 0.70 / 0.15 to 0.35 ns)
+     - 1.066 / 0.408 ns
+     - 1.077 / 0.412 ns
+     - ``make check-clocks``, ``make compact-125-check-clocks``, ``make llid1024-check-clocks``
    * - Scan chains
      - 8, shifted bit for bit
      - 8 pass
@@ -770,7 +804,7 @@ of each design and the check or record that gives it are listed below.
      - ``make xsim``
    * - Banned cells
      - none after the ECO, none in the compact netlist
-     - 13,823 (before the ECO)
+     - 13,603 (before the ECO)
      - 0
      - 0
      - 0
@@ -780,13 +814,13 @@ of each design and the check or record that gives it are listed below.
      - ``make check-eco``, ``make compact-check-cells``, ``make compact-b-check-cells``, ``make compact-125-check-cells``, ``make llid1024-check-cells``
    * - Hold buffers
      - under 8% of cell area
-     - 0.12% (81 cells)
-     - 0.18% (129 cells)
-     - 1.08% (778 cells)
-     - 1.08% (778 cells)
-     - 1.62% (1,195 cells)
-     - 0.46% (335 cells), none on a path under 0.30 ns of setup
-     - 0.45% (335 cells), none on a path under 0.30 ns of setup
+     - 0.13% (87 cells)
+     - 0.21% (150 cells)
+     - 0.66% (476 cells)
+     - 0.66% (476 cells)
+     - 1.95% (1,440 cells)
+     - 0.45% (330 cells)
+     - 0.45% (331 cells)
      - ``make check-eco``, ``make compact-check-cells``, ``make compact-b-check-cells``, ``make compact-125-check-cells``, ``make llid1024-check-cells``
    * - Equivalence of the layout netlist with the RTL
      - proved
@@ -797,13 +831,13 @@ of each design and the check or record that gives it are listed below.
      - placed and final (sized) netlist
      - placed and final (sized) netlist against the patched RTL
      - final netlist against revision B's synthesized netlist and RTL
-     - ``make equiv``, ``make compact-equiv``, ``make compact-equiv-final``, ``make compact-b-equiv`` (with ``revb-gate-twins``), ``make compact-125-equiv``, ``make compact-125-equiv-final``, ``make llid1024-equiv``, ``make llid1024-equiv-final``
+     - ``make equiv``, ``make compact-equiv``, ``make compact-equiv-final``, ``make compact-b-equiv``, ``make compact-125-equiv``, ``make compact-125-equiv-final``, ``make llid1024-equiv``, ``make llid1024-equiv-final``
    * - Worst setup slack through revision B's touched nets, slow corner
      - room for a metal-only fix (DR-27)
      - --
      - --
      - --
-     - +1.713 ns
+     - +0.979 ns
      - --
      - --
      - --
@@ -814,22 +848,19 @@ of each design and the check or record that gives it are listed below.
      - unchanged
      - --
      - unchanged
-     - revision A's; LEF equal in outline, pins and obstructions, its target; the pins' antenna figures are its own
-     - own outline; LEF read back
-     - revision A's, ``[frozen]`` placement, pins, pin order, outline and
-       clock tree; LEF equal to revision A's
-     - sign-off ``frozen``, ``make check-eco``, ``make views-check-grade``
+     - revision A's
+     - own outline
+     - revision A's, ``[frozen]`` placement, pins, pin order, outline and clock tree
+     - sign-off ``frozen``, ``make check-eco``
 
 The IR drop is fed at the block's own supply pins on TopMetal2 and is the
-block's share of the chip's drop (integration notes, section 5). Every power
-target of the compact derivative is met on both revisions, and every target
-and goal of the 125 MHz grade and of the 1,024-LLID derivative is met.
-``signoff/pending`` is empty. The grade's LEF target is its outline, pins and
-obstructions, which equal revision A's (specification, section 18.4).
+block's share of the chip's drop (integration notes, section 5). Every target
+and goal is met except revision B's workload standard-cell power, which
+misses the plan's target by 0.121 mW and is listed in ``signoff/pending``.
 
-The kit's extra DRC rules (862 rules) were run once on each GDS with no
-marker, and for the compact derivative's revisions on those of release 1.3
-too (runs/extra-drc.rst).
+The kit's extra DRC rules (862 rules) were run once on each GDS of release
+1.6 and earlier with no marker (runs/extra-drc.rst); they were not run on
+the layouts of these runs.
 
 5 Known weaknesses of the designs
 =================================
@@ -843,6 +874,10 @@ describes it, where there is one.
 - The idle run uses a discovery period of 0x1000 TQ, so the idle power ratio
   of each design is an upper bound.
 - The window table costs about 660 cells a window.
+- The 48 flip-flops that hold GUARD, LEAD and the sizer's base for one
+  request are clocked in every cycle of the workload and take 0.220 to
+  0.225 mW of the sign-off's workload power at 115 MHz and 0.242 mW in the
+  grade (runs/setting-reads.rst).
 - The released layouts hold one clock net (two on the 125 MHz grade) from a
   root buffer to a clock gate without ``USE CLOCK``. The 1,024-LLID
   derivative marks every clock net, and the released layouts are not made
@@ -860,13 +895,13 @@ describes it, where there is one.
 5.3 Compact derivative
 ----------------------
 
-- The north-east corner of the middle pair is the most crowded place, with 7
+- The north corners of the middle pair are the most crowded places, with 7
   gcell edges above their adjusted capacity at global routing of revision A
-  against the flow's limit of 10 (runs/power-recovery.rst). A small change of
-  the cells at the clock roots moved it to 11 in one run.
+  (run compact_a8) against the flow's limit of 10, under partial blockages of
+  40% at four corners. Without them the mended RTL gave 11.
 - Its static drop leaves the chip less of a shared 3% budget than the frozen
   design's (integration notes, section 5).
-- The worst setup slack, 0.206 ns, is under the 0.30 ns that the sizing stage
+- The worst setup slack, 0.276 ns, is under the 0.30 ns that the sizing stage
   keeps, on paths that the repair left there and that sizes could not lift.
   The smaller tree buffers lengthen the register clock by about 0.3 ns at the
   slow corner, which every clock gating check pays (runs/power-recovery.rst).
@@ -880,6 +915,9 @@ describes it, where there is one.
   (runs/revision-a.rst).
 - In revision B the other spare flip-flops of the two bands run with the
   ``cfg_regs`` clock, which costs 0.18 mW at the workload against revision A.
+  With the flip-flops of the settings mend, revision B's workload
+  standard-cell power, 19.647 mW, misses the plan's target of 19.526 mW
+  (``signoff/pending``).
 
 5.4 125 MHz grade
 -----------------
@@ -890,13 +928,15 @@ The weaknesses of the grade are described in runs/grade-125.rst.
   sizer's overhead sum that sizes could not lift. Only a new synthesis for a
   shorter clock shortens it.
 - The gcell edges above capacity moved between 4 and 19 with small changes of
-  the layout, so the grade's 5 hold for its own layout only.
-- The capture lead costs 417 hold buffers more than revision A, and the
-  grade's worst path, from a capture row into the sizer, carries one.
+  the layout, so the grade's 5 (run compact_g9) hold for its own layout only.
+- Its sign-off power, 27.862 mW, is 0.038 mW under the goal of 27.9 mW.
+- The capture lead costs hold buffers: the grade has 1,440 against revision
+  A's 476 (runs compact_g9 and compact_a8). Its worst path, +0.245 ns, runs
+  from the receive payload into the sizer's stage 1.
 - The sharper register tree takes about 0.2 mW more than the power goal
   allowed for it.
-- Its static drop on VDD, 0.75%, is the highest of the compact derivative, at
-  the north-west corner of ``u_reg_state``.
+- Its static drop on VDD, 1.00%, is the highest of the designs, at the
+  north-west corner of ``u_reg_state``.
 
 5.5 1,024-LLID derivative
 -------------------------
@@ -910,9 +950,10 @@ runs/derivative-1024.rst.
   moves. The refused ONU is refused again until a retirement changes the
   table. Revision B of the derivative removes these refusals (section 5.6),
   and the 512-LLID designs keep the rule.
-- The passage east of the middle pair is held only in global placement, so
-  its placed share (43.3%) is checked and its routed one is not.
-- The cells and macros fill 70.7% of the core against the 68% planned, since
+- The passage east of the middle pair is held in global placement and in
+  the placement after stitching, so its placed share (26.4%) is checked and
+  its routed one is not.
+- The cells and macros fill 70.8% of the core against the 68% planned, since
   the plan's estimate left out the scan flip-flops.
 - The first route of each run missed setup by up to 0.47 ns before the
   repair.

@@ -628,6 +628,86 @@ fix and the figures before and after.
      - 0
      - 608,058 / 641,810 / 652,092 / 652,092 / 667,260 / 661,430 / 671,722
      - release-1.6.rst
+   * - full_r2
+     - frozen design from the mended RTL, released core, GDS and sign-off, PASS
+     - 0.000 (+0.427)
+     - 0.000
+     - +0.333
+     - +0.113
+     - 2
+     - 0
+     - 611,226
+     - setting-reads.rst
+   * - eco_r3
+     - kit update and ECO on full_r2, GDS and sign-off, PASS
+     - 0.000 (+0.296)
+     - 0.000
+     - +0.313
+     - +0.111
+     - --
+     - 0
+     - 645,139
+     - setting-reads.rst
+   * - compact_a8
+     - revision A from the mended RTL, released core, 40% corner boxes, port buffer held, GDS and sign-off, PASS
+     - 0.000 (+0.276)
+     - 0.000
+     - +0.333
+     - +0.107
+     - 7
+     - 0
+     - 652,531
+     - setting-reads.rst
+   * - compact_b4
+     - revision B on compact_a8, change list remapped, final stage, GDS and sign-off, PASS
+     - 0.000 (+0.276)
+     - 0.000
+     - +0.333
+     - +0.108
+     - --
+     - 0
+     - 652,531
+     - setting-reads.rst
+   * - compact_g8
+     - grade from the mended RTL, four north corners held to 30%, GDS and sign-off, FAIL on power_mw (27.934 mW)
+     - 0.000 (+0.094)
+     - 0.000
+     - --
+     - +0.108
+     - 7
+     - 0
+     - 668,759
+     - setting-reads.rst
+   * - compact_g9
+     - grade from the mended RTL, u_reg_state's north corners held to 30%, GDS and sign-off, PASS
+     - 0.000 (+0.245)
+     - 0.000
+     - +0.300
+     - +0.115
+     - 5
+     - 0
+     - 671,627
+     - setting-reads.rst
+   * - llid_t7
+     - derivative from the mended RTL, passage held after stitching, GDS and sign-off, PASS
+     - 0.000 (+0.322)
+     - 0.000
+     - +0.321
+     - +0.099
+     - 0
+     - 0
+     - 665,322
+     - setting-reads.rst
+   * - llid_b2
+     - functional ECO on llid_t7 (revision B), final stage, GDS and sign-off, PASS
+     - 0.000 (+0.324)
+     - 0.000
+     - +0.266
+     - +0.087
+     - --
+     - 0
+     - 672,134
+     - setting-reads.rst
 
 WNS is the worst negative slack, 0.000 when every path meets timing. The
 worst slack itself is given in parentheses. The place-repair row was entered
@@ -662,3 +742,10 @@ by a functional ECO on llid_t6's sized layout with 8 threads in
 nets were routed incrementally on the routed layout, where the router
 reported no violation. Its eco stage had -3.309 ns of setup slack before the
 repair (runs/eco-1024.rst).
+
+Runs full_r2 to llid_b2 are the seven designs built again from the RTL in
+which each request takes each setting once. Each ran with 8 threads from an
+empty build folder in its design's own folder and was signed off with
+``--record``. Run compact_g8's record was replaced by compact_g9's, and its
+slow-corner hold was not kept. Run compact_g9 was first made in a folder of
+its own as a trial and is the same to the byte.

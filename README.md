@@ -35,53 +35,56 @@ The RTL and testbench of the compact derivative's revision B, of the
 to copies of `rtl/` and `tb/`, which stay as released. What each derivative changes for software and for the chip is
 given in the integration notes, section 9.
 
-## Status: release 1.6
+## Status: working build after the settings mend, not a release
 
-Release 1.6 is signed off. Each of its seven designs gives **SIGNOFF PASS**
-with the release bars of the sign-off command, with the `record` check and
-every own check passing, in one `make release` from a clean checkout of
-commit "Specify revision B of the 1,024-LLID derivative and record run
-llid_b1" with no build folder, in 144 min 51 s (the release 1.6 record). Its
-seven layouts are the same to the byte as the working build's. Between that
-commit and the release commit "Record release 1.6 from one clean-checkout
-make release" only documents changed. Nothing is open, and
-`signoff/pending` is empty.
+The seven designs of the working build are laid out from RTL in which each
+request takes each setting once (interface specification, section 9), with
+the release of fabric_rst_n timed like the other AHB inputs (runs full_r2 to
+llid_b2, runs/setting-reads.rst). Each gives **SIGNOFF PASS** with the
+`record` check in a build that started empty, from the sources of commit
+"Hold the grade's u_sla corners to 40% again", and every own check passes.
+Revision B of the compact derivative misses the plan's workload
+standard-cell power target (19.647 mW against 19.526 mW), which
+`signoff/pending` lists. No clean-checkout `make release` has been run on
+these layouts, so release 1.6 remains the last release. The scripts and
+patches of the post-ECO design and of both revisions B all run on the new
+layouts, and none is left unused.
 
 The table gives the specification's targets against the figures of each
 design and the run that gave them. Slacks are at the slow corner with 5% OCV
 and 115 MHz, the grade's at 125 MHz, and hold is also given at the fast
-corner. The power figures
-of the first two columns are those of the release 1.3 run. The verification
-document gives the full table with each design's limits, checks and run
-commits in section 4.3, and the known weaknesses in section 5.
+corner. The verification document gives the full table with each design's
+limits, checks and run commits in section 4.3, and the known weaknesses in
+section 5.
 
 | Target | Limit | Frozen | Post-ECO | Compact A | Compact B | 125 MHz grade | 1,024 LLIDs | 1,024 B | Check |
 |---|---|---|---|---|---|---|---|---|---|
-| Run | -- | full_r1 | eco_r2 | compact_a7 | compact_b3 | compact_g7 | llid_t6 | llid_b1 | -- |
-| Logic cells (in all), 12 windows | about 31,000 | 31,006 (32,367) | same netlist | 31,179 (32,696) | A's cells | 31,900 (33,315) | 31,878 (33,281) | 32,278 (33,721) | synthesis |
+| Run | -- | full_r2 | eco_r3 | compact_a8 | compact_b4 | compact_g9 | llid_t7 | llid_b2 | -- |
+| Logic cells (in all), 12 windows | about 31,000 | 31,163 (32,490) | same netlist | 31,235 (32,646) | A's cells | 31,976 (33,210) | 31,819 (33,177) | 32,641 (34,071) | synthesis |
 | REPORT interval, cycles | at most 4 | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | bench |
 | GATE interval, cycles | at most 4 | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | bench |
 | REPORT to GATE, cycles | at most 10 | 8 | 8 | 8 | 8 | 8 | 8 | 8 | bench |
-| Setup, ns | at least 0 | +0.786 | +0.365 | +0.206 | +0.206 | +0.278 | +0.270 | +0.179 | sign-off |
-| Hold, fast / slow, ns | at least 0 | +0.110 / +0.366 | +0.113 / +0.365 | +0.122 / +0.351 | +0.121 / +0.351 | +0.108 / +0.339 | +0.104 / +0.318 | +0.093 / +0.256 | sign-off |
-| Scan shift at 25 MHz, setup / hold, ns | at least 0 | +6.971 / +0.110 | +6.957 / +0.113 | +6.783 / +0.122 | +6.746 / +0.121 | +6.065 / +0.108 | +7.076 / +0.104 | +7.042 / +0.093 | sign-off |
-| Static IR drop, VDD / VSS | at most 3% | 0.075 / 0.055% | 0.077 / 0.058% | 0.49 / 0.21% | 0.49 / 0.21% | 0.75 / 0.15% | 0.16 / 0.11% | 0.16 / 0.11% | sign-off |
-| DRC (kit's extra rules once), LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off, extra DRC run |
+| Setup, ns | at least 0 | +0.427 | +0.296 | +0.276 | +0.276 | +0.245 | +0.322 | +0.324 | sign-off |
+| Hold, fast / slow, ns | at least 0 | +0.113 / +0.333 | +0.111 / +0.313 | +0.107 / +0.333 | +0.108 / +0.333 | +0.115 / +0.300 | +0.099 / +0.321 | +0.087 / +0.266 | sign-off |
+| Scan shift at 25 MHz, setup / hold, ns | at least 0 | +6.531 / +0.113 | +6.753 / +0.111 | +6.969 / +0.107 | +6.822 / +0.108 | +6.265 / +0.115 | +6.877 / +0.099 | +6.881 / +0.087 | sign-off |
+| Removal of fabric_rst_n's release, fast / slow, ns | at least 0 | +0.158 / +0.473 | +0.159 / +0.477 | +0.116 / +0.403 | +0.116 / +0.403 | +0.283 / +0.820 | +0.110 / +0.368 | +0.110 / +0.367 | sign-off |
+| Static IR drop, VDD / VSS | at most 3% | 0.069 / 0.062% | 0.072 / 0.066% | 0.77 / 0.17% | 0.77 / 0.17% | 1.00 / 0.16% | 0.12 / 0.13% | 0.12 / 0.13% | sign-off |
+| DRC, LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off |
 | Die area, um2 | at most 2,543,200 (compact 2,120,000, 1,024 LLIDs 2,800,000) | 2,543,132 | 2,543,132 | 2,112,092 | 2,112,092 | 2,112,092 | 2,796,941 | 2,796,941 | sign-off |
-| Starting utilization, aspect ratio | 53% (compact about 65%), 1.3:1 | 53.0%, 1.30 | same outline | 65.4%, 1.30 | same outline | 65.7%, 1.30 | 70.7%, 1.30 | same outline | floorplan check |
-| Spare cells, share and reach | about 1.5%, 180 um | -- | -- | 1.55%, 161.0 um | 19 of 588 used | 1.55%, 158.7 um | 1.47%, 169.6 um | none used or moved | floorplan check |
-| Masks changed from revision A | Metal1 to Metal3, Via1, Via2 | -- | -- | -- | 37 nets | -- | -- | all, 1,453 cells added | sign-off |
-| Workload cell power, mW | compact: 10% below compact_a1/b1 | 19.537 | 20.042 | 19.201 (-11.5%) | 19.383 (-10.7%) | 21.993 | 20.139 | 20.197 | power check |
-| Idle cell power, mW | compact: 22% below compact_a1/b1 | 1.990 | 2.055 | 1.989 (-34.1%) | 1.990 (-34.0%) | 2.363 | 2.280 | 2.311 | power check |
-| Idle share of full load | at most 15% | 10.18% | 10.25% | 10.36% | 10.26% | 10.75% | 11.32% | 11.44% | power check |
-| Sign-off workload power, mW | goal 24.80, grade 27.9, 1,024 LLIDs 28.5 | 24.8 | 25.3 | 24.37 | 24.55 | 27.62 | 26.97 | 27.03 | sign-off |
-| Line / branch coverage | at least 90% | 99.85 / 99.27% | 99.85 / 99.27% | 99.85 / 99.27% | 99.85 / 99.27% | 99.85 / 99.27% | 99.85 / 99.27% | 99.86 / 99.29% | sign-off |
-| Mutants caught, all / control | 85 / 70% | 90 / 70% | 90 / 70% | 90 / 70% | 90 / 70% | 90 / 70% | 90 / 75% | 90 / 75% | sign-off |
-| SRAM clock lead, slow / fast, ns | about 1.0 / 0.45 | 1.128 / 0.473 | 1.144 / 0.478 | 1.113 / 0.408 | 1.113 / 0.408 | 1.077 / 0.417 | 1.090 / 0.418 | 1.093 / 0.418 | clock check |
+| Starting utilization, aspect ratio | 53% (compact about 65%), 1.3:1 | 53.1%, 1.30 | same outline | 65.5%, 1.30 | same outline | 65.7%, 1.30 | 70.8%, 1.30 | same outline | floorplan check |
+| Spare cells, share and reach | about 1.5%, 180 um | -- | -- | 1.54%, 158.7 um | 19 of 588 used | 1.53%, 159.5 um | 1.47%, 169.6 um | none used or moved | floorplan check |
+| Masks changed from revision A | Metal1 to Metal3, Via1, Via2 | -- | -- | -- | 37 nets | -- | -- | all, ECO on the routed layout | sign-off |
+| Workload cell power, mW | compact: at most 19.526 (10% below compact_a1/b1) | 20.068 | 20.601 | 19.468 (-10.3%) | **19.647 (-9.4%), missed** | G_WORK | 20.617 | 20.694 | power check |
+| Idle cell power, mW | compact: at most 2.352 (22% below compact_a1/b1) | 2.263 | 2.343 | 2.228 (-26.1%) | 2.228 (-26.1%) | G_IDLE | 2.434 | 2.494 | power check |
+| Idle share of full load | at most 15% | 11.28% | 11.37% | 11.45% | 11.34% | G_RATIO | 11.80% | 12.05% | power check |
+| Sign-off workload power, mW | goal 24.80, grade 27.9, 1,024 LLIDs 28.5 | 25.28 | 25.81 | 24.57 | 24.75 | 27.86 | 27.42 | 27.50 | sign-off |
+| Line / branch coverage | at least 90% | 99.85 / 99.27% | 99.85 / 99.27% | 99.85 / 99.27% | 99.85 / 99.27% | 99.85 / 99.27% | 99.85 / 99.27% | 99.86 / 99.28% | sign-off |
+| Mutants caught, all / control | 85 / 70% | 90 / 75% | 90 / 75% | 90 / 75% | 90 / 70% | 90 / 75% | 90 / 75% | 90 / 75% | sign-off |
+| SRAM clock lead, slow / fast, ns | about 1.0 / 0.45 | 1.036 / 0.425 | 1.046 / 0.428 | 1.046 / 0.373 | 1.046 / 0.373 | 1.031 / 0.404 | 1.066 / 0.408 | 1.077 / 0.412 | clock check |
 | Scan chains shifted bit for bit | 8 | 8 pass | 8 pass | 8 pass | 8 pass | 8 pass | 8 pass | 8 pass | scan simulation |
 | No control output unknown after reset | none | pass | pass | pass | pass | pass | pass | pass | four-state simulation |
-| Banned cells | none after the ECO | 13,823 | 0 | 0 | 0 | 0 | 0 | 0 | cell check |
-| Hold buffers, share of cell area | under 8% | 0.12% | 0.18% | 1.08% | 1.08% | 1.62% | 0.46% | 0.45% | cell check |
+| Banned cells | none after the ECO | 13,603 | 0 | 0 | 0 | 0 | 0 | 0 | cell check |
+| Hold buffers, share of cell area | under 8% | 0.13% | 0.21% | 0.66% | 0.66% | 1.95% | 0.45% | 0.45% | cell check |
 | Layout netlist equal to the RTL | proved | placed | -- | placed, final | final | placed, final | placed, final | final | equivalence |
 | Outline, pins and macros through the ECO | unchanged | -- | unchanged | -- | unchanged | A's | own | unchanged | sign-off, views |
 
