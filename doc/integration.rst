@@ -180,26 +180,25 @@ counted from its TopMetal2 pins to its cells. This is the block's share.
 The drops of the levels add, so the chip's grid and package must hold their
 own drop to the block's pins within what the chip's total budget leaves. With
 a total of 5%, for example, the chip may lose 2% up to each instance. At the
-workload's power the block's own static drop is 0.075% on VDD and 0.055% on
-VSS in the frozen design (run full_r1), and 0.077% and 0.058% after the ECO
-(run eco_r2), with the supply held ideal at its TopMetal2 pins. The compact
-derivative's grid has half as many straps. Its drop was 1.15% on VDD and
-0.20% on VSS in release 1.1 (run compact_r6), and a chip total of 3% then left
-the chip 1.85% on VDD up to each instance. The drops of the later designs are
-listed below, with what a chip total of 3% leaves the chip on VDD.
+workload's power the block's own static drop is 0.069% on VDD and 0.062% on
+VSS in the frozen design (run full_r2), and 0.072% and 0.066% after the ECO
+(run eco_r3), with the supply held ideal at its TopMetal2 pins. The compact
+derivative's grid has half as many straps. The drops of the other designs
+are listed below, with what a chip total of 3% leaves the chip on VDD.
 
-=======================  ===========  ======  ======  ==================
-Design                   Run          VDD     VSS     Left to the chip
-=======================  ===========  ======  ======  ==================
-Compact, revision A      compact_a7   0.49%   0.21%   2.51%
-Compact, revision B      compact_b3   0.49%   0.21%   2.51%
-Compact, 125 MHz grade   compact_g7   0.75%   0.15%   2.25%
-1,024 LLIDs              llid_t6      0.16%   0.11%   2.84%
-=======================  ===========  ======  ======  ==================
+=========================  ===========  ======  ======  ==================
+Design                     Run          VDD     VSS     Left to the chip
+=========================  ===========  ======  ======  ==================
+Compact, revision A        compact_a8   0.77%   0.17%   2.23%
+Compact, revision B        compact_b4   0.77%   0.17%   2.23%
+Compact, 125 MHz grade     compact_g9   1.00%   0.16%   2.00%
+1,024 LLIDs                llid_t7      0.12%   0.13%   2.88%
+1,024 LLIDs, revision B    llid_b2      0.12%   0.13%   2.88%
+=========================  ===========  ======  ======  ==================
 
 The compact derivative's drop leaves the chip less of a shared budget than
-the frozen design's. The grade's highest drop on VDD lies at the north-west
-corner of ``u_reg_state``.
+the frozen design's. Its highest drop on VDD, and the grade's, lies at the
+north edge of ``u_reg_state``, near its west end.
 
 6 Hand-off views
 ================

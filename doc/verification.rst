@@ -718,7 +718,7 @@ that gives it are listed below.
      - 20.601 mW
      - 19.468 mW (-10.3%)
      - **19.647 mW (-9.4%), missed** (``signoff/pending``)
-     - G_WORK at 125 MHz
+     - 22.247 mW at 125 MHz
      - 20.617 mW
      - 20.694 mW
      - ``make idle-power``
@@ -728,7 +728,7 @@ that gives it are listed below.
      - 2.343 mW
      - 2.228 mW (-26.1%)
      - 2.228 mW (-26.1%)
-     - G_IDLE at 125 MHz
+     - 2.623 mW at 125 MHz
      - 2.434 mW
      - 2.494 mW
      - ``make idle-power``
@@ -738,7 +738,7 @@ that gives it are listed below.
      - 11.37%
      - 11.45%
      - 11.34%
-     - G_RATIO
+     - 11.79%
      - 11.80%
      - 12.05%
      - ``make idle-power``
@@ -936,7 +936,7 @@ The weaknesses of the grade are described in runs/grade-125.rst.
 - The sharper register tree takes about 0.2 mW more than the power goal
   allowed for it.
 - Its static drop on VDD, 1.00%, is the highest of the designs, at the
-  north-west corner of ``u_reg_state``.
+  north edge of ``u_reg_state``, near its west end.
 
 5.5 1,024-LLID derivative
 -------------------------

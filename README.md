@@ -74,9 +74,9 @@ section 5.
 | Starting utilization, aspect ratio | 53% (compact about 65%), 1.3:1 | 53.1%, 1.30 | same outline | 65.5%, 1.30 | same outline | 65.7%, 1.30 | 70.8%, 1.30 | same outline | floorplan check |
 | Spare cells, share and reach | about 1.5%, 180 um | -- | -- | 1.54%, 158.7 um | 19 of 588 used | 1.53%, 159.5 um | 1.47%, 169.6 um | none used or moved | floorplan check |
 | Masks changed from revision A | Metal1 to Metal3, Via1, Via2 | -- | -- | -- | 37 nets | -- | -- | all, ECO on the routed layout | sign-off |
-| Workload cell power, mW | compact: at most 19.526 (10% below compact_a1/b1) | 20.068 | 20.601 | 19.468 (-10.3%) | **19.647 (-9.4%), missed** | G_WORK | 20.617 | 20.694 | power check |
-| Idle cell power, mW | compact: at most 2.352 (22% below compact_a1/b1) | 2.263 | 2.343 | 2.228 (-26.1%) | 2.228 (-26.1%) | G_IDLE | 2.434 | 2.494 | power check |
-| Idle share of full load | at most 15% | 11.28% | 11.37% | 11.45% | 11.34% | G_RATIO | 11.80% | 12.05% | power check |
+| Workload cell power, mW | compact: at most 19.526 (10% below compact_a1/b1) | 20.068 | 20.601 | 19.468 (-10.3%) | **19.647 (-9.4%), missed** | 22.247 | 20.617 | 20.694 | power check |
+| Idle cell power, mW | compact: at most 2.352 (22% below compact_a1/b1) | 2.263 | 2.343 | 2.228 (-26.1%) | 2.228 (-26.1%) | 2.623 | 2.434 | 2.494 | power check |
+| Idle share of full load | at most 15% | 11.28% | 11.37% | 11.45% | 11.34% | 11.79% | 11.80% | 12.05% | power check |
 | Sign-off workload power, mW | goal 24.80, grade 27.9, 1,024 LLIDs 28.5 | 25.28 | 25.81 | 24.57 | 24.75 | 27.86 | 27.42 | 27.50 | sign-off |
 | Line / branch coverage | at least 90% | 99.85 / 99.27% | 99.85 / 99.27% | 99.85 / 99.27% | 99.85 / 99.27% | 99.85 / 99.27% | 99.85 / 99.27% | 99.86 / 99.28% | sign-off |
 | Mutants caught, all / control | 85 / 70% | 90 / 75% | 90 / 75% | 90 / 75% | 90 / 70% | 90 / 75% | 90 / 75% | 90 / 75% | sign-off |
