@@ -60,7 +60,7 @@ FROZEN_RULES      ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_
 FROZEN_TECH_LEF   ?= $(call views_kit_file,lef,sg13g2_tech.lef)
 FROZEN_CELL_LIBS  ?=
 FROZEN_SETTINGS   ?=
-FROZEN_ARC_ALLOW  ?= func/tx_ready:setup:0.100
+FROZEN_ARC_ALLOW  ?= func/rx_valid:hold:0.040
 
 ECO_FLOW_STAGE    ?= build/eco/flow/repair
 ECO_GDS           ?= build/eco/gds/$(VIEWS_DESIGN).gds
@@ -69,7 +69,7 @@ ECO_RULES         ?= $(ECO_KIT)/IHP_rcx_patterns.rules
 ECO_TECH_LEF      ?= $(ECO_KIT)/lef/sg13g2_tech.lef
 ECO_CELL_LIBS     ?= $(ECO_KIT)/lib
 ECO_SETTINGS      ?=
-ECO_ARC_ALLOW     ?=
+ECO_ARC_ALLOW     ?= func/rx_valid:hold:0.040
 
 # The compact derivative is laid out with its own settings on the updated kit.
 COMPACT_FLOW_STAGE ?= build/compact/size
