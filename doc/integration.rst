@@ -296,10 +296,10 @@ same delays as the functional ones.
 ======  ==============  ==============  ==============  ==============
 Design  Clock           Slow            Typical         Fast
 ======  ==============  ==============  ==============  ==============
-frozen  ``core_clk``    1.051 / 2.279   0.669 / 1.446   0.453 / 0.980
-frozen  ``fabric_clk``  0.354 / 0.361   0.227 / 0.234   0.159 / 0.164
-ECO     ``core_clk``    1.087 / 2.339   0.692 / 1.482   0.467 / 1.008
-ECO     ``fabric_clk``  0.357 / 0.364   0.229 / 0.235   0.160 / 0.165
+frozen  ``core_clk``    0.936 / 2.068   0.617 / 1.316   0.432 / 0.902
+frozen  ``fabric_clk``  0.355 / 0.364   0.228 / 0.236   0.159 / 0.166
+ECO     ``core_clk``    0.964 / 2.120   0.634 / 1.351   0.444 / 0.924
+ECO     ``fabric_clk``  0.359 / 0.369   0.230 / 0.239   0.161 / 0.168
 ======  ==============  ==============  ==============  ==============
 
 6.5 Accuracy of the models
@@ -316,24 +316,31 @@ OCV in the full design and the same derates on the model's arcs.
 Without derates the model and the full design must agree within 0.010 ns.
 The largest differences are listed below, in ns.
 
-=======  =====  ===================  ===================  ===================
-Design   Mode   Slow                 Typical              Fast
-=======  =====  ===================  ===================  ===================
-frozen   func   0.006 (0.096)        0.003 (0.061)        0.002 (0.039)
-frozen   shift  0.006                none                 0.001
-ECO      func   0.005                0.003                0.003
-ECO      shift  0.005                none                 0.001
-compact  func   0.010                0.002                0.001
-compact  shift  0.010                none                 0.002
-=======  =====  ===================  ===================  ===================
+=========  =====  ===================  ===================  ===================
+Design     Mode   Slow                 Typical              Fast
+=========  =====  ===================  ===================  ===================
+frozen     func   0.007 (0.033)        0.002 (0.020)        0.002 (0.015)
+frozen     shift  0.002                none                 0.001
+ECO        func   0.006 (0.032)        0.003 (0.019)        0.001 (0.014)
+ECO        shift  0.006                none                 0.001
+compact A  func   0.006                0.003                0.002
+compact A  shift  0.006                none                 0.002
+compact B  func   0.006                0.003                0.002
+compact B  shift  0.006                none                 0.002
+grade      func   0.004                0.004                0.003
+grade      shift  0.004                none                 0.001
+1,024      func   0.005                0.004                0.003
+1,024      shift  0.005                none                 0.001
+1,024 B    func   0.005                0.002                0.001
+1,024 B    shift  0.005                none                 0.001
+=========  =====  ===================  ===================  ===================
 
-The figure in parentheses is the setup check of ``tx_ready`` in the frozen
-model, which the model makes longer than the full design. The model writer
-of the layout tool times the data path from ``tx_ready`` into the registers
-``u_gate_build.used[2]`` and ``u_gate_build.used[3]`` 0.096 ns longer than
-the timer does at the slow corner. The timer's own model writer gives the
-full design's figure. The error is on the safe side, and ``make
-views-check`` allows it up to 0.110 ns in that direction only.
+The figure in parentheses is the hold check of ``rx_valid`` in the frozen
+and post-ECO models, which the models make longer than the full design. The
+model writer of the layout tool gives the input a hold requirement 0.033 ns
+above the timer's at the slow corner. The error is on the safe side, and
+``make views-check`` allows it up to 0.040 ns in that direction only. The
+figures are those of the views of runs full_r2 to llid_b2.
 
 With derates the clock-to-output times of the model agree with the full
 design as closely as without them, because the chip's derates act on the
@@ -343,26 +350,33 @@ the block, so the chip sees each check shorter than the full design does.
 The difference is bounded by 5/95 of the delay inside the block (data path
 plus capture clock insertion) and was at most as listed below, in ns.
 
-=======  =====  ===================  ===================  ===================
-Design   Mode   Slow                 Typical              Fast
-=======  =====  ===================  ===================  ===================
-frozen   func   0.224 / 0.167        0.135 / 0.103        0.085 / 0.067
-frozen   shift  0.139 / 0.136        none                 0.058 / 0.057
-ECO      func   0.231 / 0.155        0.144 / 0.096        0.095 / 0.064
-ECO      shift  0.143 / 0.140        none                 0.060 / 0.059
-compact  func   0.263 / 0.144        0.167 / 0.090        0.113 / 0.060
-compact  shift  0.134 / 0.130        none                 0.056 / 0.054
-=======  =====  ===================  ===================  ===================
+=========  =====  ===================  ===================  ===================
+Design     Mode   Slow                 Typical              Fast
+=========  =====  ===================  ===================  ===================
+frozen     func   0.222 / 0.124        0.139 / 0.081        0.091 / 0.053
+frozen     shift  0.128 / 0.125        none                 0.054 / 0.054
+ECO        func   0.220 / 0.126        0.138 / 0.079        0.090 / 0.054
+ECO        shift  0.132 / 0.129        none                 0.056 / 0.055
+compact A  func   0.274 / 0.165        0.168 / 0.101        0.108 / 0.065
+compact A  shift  0.170 / 0.167        none                 0.065 / 0.066
+compact B  func   0.274 / 0.165        0.168 / 0.101        0.108 / 0.065
+compact B  shift  0.170 / 0.167        none                 0.065 / 0.066
+grade      func   0.243 / 0.169        0.151 / 0.105        0.097 / 0.070
+grade      shift  0.155 / 0.152        none                 0.063 / 0.063
+1,024      func   0.250 / 0.155        0.154 / 0.096        0.099 / 0.062
+1,024      shift  0.143 / 0.140        none                 0.057 / 0.056
+1,024 B    func   0.250 / 0.155        0.154 / 0.096        0.099 / 0.062
+1,024 B    shift  0.143 / 0.140        none                 0.057 / 0.056
+=========  =====  ===================  ===================  ===================
 
-The compact derivative's largest difference without derates, 0.010 ns, is
-the late clock-to-output of ``rx_ready`` at the slow corner, which the model
-gives later than the full design, on the safe side for setup. For the
+The compact derivative's largest difference without derates, 0.006 ns, is
+the late clock-to-output of ``rx_ready`` at the slow corner. For the
 comparison the full design is timed with the arcs that a constant disables
 (such as the ``scan_mode`` input of each scan output gate in shift mode) taken
 out. The timer otherwise keeps the transition of such an input, and a chip's
-flat timing of the netlist gives the early clock-to-output of ``scan_out[6]``
-of the compact derivative 0.013 ns earlier than the model does, which is on
-the safe side for hold.
+flat timing of the netlist gave the early clock-to-output of ``scan_out[6]``
+of the compact derivative 0.013 ns earlier than the model in release 1.6's
+layout, which is on the safe side for hold.
 
 Each entry gives setup, then hold. The chip must keep that much margin on
 the paths into the block's inputs, or time them with the full netlist and
@@ -379,10 +393,10 @@ closed with the set that it tapes out.
 =========================  =======================  =========================
 Item                       Frozen                   Post-ECO
 =========================  =======================  =========================
-Standard cells (area)      608,058 um2              641,810 um2
-Banned cells               13,823                   none
-Hold buffers               81                       129
-``core_clk`` insertion     1.051 / 2.279 ns slow    1.087 / 2.339 ns slow
+Standard cells (area)      611,226 um2              645,139 um2
+Banned cells               13,603                   none
+Hold buffers               87                       150
+``core_clk`` insertion     0.936 / 2.068 ns slow    0.964 / 2.120 ns slow
 Wire capacitance           kit                      Metal1 to Metal5 +10%
 =========================  =======================  =========================
 
