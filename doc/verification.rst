@@ -858,9 +858,8 @@ block's share of the chip's drop (integration notes, section 5). Every target
 and goal is met except revision B's workload standard-cell power, which
 misses the plan's target by 0.121 mW and is listed in ``signoff/pending``.
 
-The kit's extra DRC rules (862 rules) were run once on each GDS of release
-1.6 and earlier with no marker (runs/extra-drc.rst); they were not run on
-the layouts of these runs.
+The kit's extra DRC rules (862 rules) were run once on the GDS of each of
+these runs with no marker (runs/extra-drc.rst).
 
 5 Known weaknesses of the designs
 =================================

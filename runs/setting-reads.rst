@@ -225,5 +225,12 @@ Open
   the unmended RTL; the run by hand above did.
 - The empty windows have no probe line; their case is shown by the window
   order assertion on the unmended RTL.
-- The hand-off views were written and read back again on the new layouts
-  (runs/views.rst) only where that record says so.
+- The hand-off views of the seven layouts were written and read back
+  (runs/views.rst). The frozen and post-ECO models give ``rx_valid`` a hold
+  requirement 0.033 and 0.032 ns above the full design's, on the safe side,
+  which the views check now allows up to 0.040 ns.
+- The kit's extra DRC rules (862 rules) ran once on each of the seven GDS
+  files with no marker (runs/extra-drc.rst). Seven of them at once with CI
+  and the views ran the machine out of memory, and the operating system
+  killed the checks of the frozen, post-ECO and 1,024-LLID revision B
+  layouts; run again three at a time, they passed.

@@ -69,7 +69,7 @@ section 5.
 | Scan shift at 25 MHz, setup / hold, ns | at least 0 | +6.531 / +0.113 | +6.753 / +0.111 | +6.969 / +0.107 | +6.822 / +0.108 | +6.265 / +0.115 | +6.877 / +0.099 | +6.881 / +0.087 | sign-off |
 | Removal of fabric_rst_n's release, fast / slow, ns | at least 0 | +0.158 / +0.473 | +0.159 / +0.477 | +0.116 / +0.403 | +0.116 / +0.403 | +0.283 / +0.820 | +0.110 / +0.368 | +0.110 / +0.367 | sign-off |
 | Static IR drop, VDD / VSS | at most 3% | 0.069 / 0.062% | 0.072 / 0.066% | 0.77 / 0.17% | 0.77 / 0.17% | 1.00 / 0.16% | 0.12 / 0.13% | 0.12 / 0.13% | sign-off |
-| DRC, LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off |
+| DRC (kit's extra rules once), LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off |
 | Die area, um2 | at most 2,543,200 (compact 2,120,000, 1,024 LLIDs 2,800,000) | 2,543,132 | 2,543,132 | 2,112,092 | 2,112,092 | 2,112,092 | 2,796,941 | 2,796,941 | sign-off |
 | Starting utilization, aspect ratio | 53% (compact about 65%), 1.3:1 | 53.1%, 1.30 | same outline | 65.5%, 1.30 | same outline | 65.7%, 1.30 | 70.8%, 1.30 | same outline | floorplan check |
 | Spare cells, share and reach | about 1.5%, 180 um | -- | -- | 1.54%, 158.7 um | 19 of 588 used | 1.53%, 159.5 um | 1.47%, 169.6 um | none used or moved | floorplan check |
