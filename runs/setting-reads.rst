@@ -209,6 +209,10 @@ change stages of both revisions B (``eco/revb/anchors.py`` on the new anchor
 nets, touched-net slack +0.979 ns; the ECO of the 1,024-LLID derivative's
 revision B with its frozen table of 674 removed cells and 21 new flip-flops).
 
+The layout pictures of the frozen, post-ECO, revision A, grade and 1,024-LLID
+layouts in ``doc/`` are those that ``make`` wrote for these runs
+(``build/*/gds/layout.png``).
+
 Open
 ====
 

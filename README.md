@@ -9,7 +9,7 @@ AHB-Lite. The block is about 31,000 standard cells and six single-port SRAMs
 on IHP SG13G2, with a 115 MHz core clock and a 50 MHz configuration clock.
 The OLT chip uses four copies, one per PON port.
 
-The routed layout of the frozen design, 1,813.44 x 1,402.38 um:
+The routed layout of the frozen design (run full_r2), 1,813.44 x 1,402.38 um:
 
 ![Routed layout](doc/layout.png)
 
