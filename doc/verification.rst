@@ -511,8 +511,13 @@ in place of the derivative's, a clean clone of commit "Name run llid_b1 and
 its commit among the runs of the verification document's results" ran it in
 19 min 50 s on an otherwise idle machine, and clean clones of earlier
 commits of release 1.6 in 21 min 4 s and 21 min 26 s while the release run
-shared the machine. The idle time is under the 20 minutes that CI aims at,
-so the derivative's placement and placed equivalence stay in CI. The
+shared the machine. With the bench self-test and the longer runs of the
+write sweeps, a clean clone of commit "Show the layouts of runs full_r2,
+eco_r3, compact_a8, compact_g9 and llid_t7" ran it in 28 min 35 s on an
+otherwise idle machine, over the 20 minutes that CI aims at, and in
+34 min 34 s and 68 min 9 s while extra DRC runs, the views and sign-offs
+shared the machine. The bench's runs take about 30 s together against
+about 12 s before, and the sign-off's mutant check repeats them. The
 layouts of both revisions B, the grade and the 1,024-LLID derivative, and
 the derivative's bench self-tests, run in ``make signoff``.
 

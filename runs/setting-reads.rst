@@ -179,8 +179,21 @@ west corner of u_reg_state, none at the corners of u_sla. Those two corners
 went back to 40%, as before the mend, and run compact_g9 passed with 5
 edges, 3 of them at the north-east corner of u_sla.
 
-The figures below are those of the sign-off of each run, against release
-1.6 (runs/release-1.6.rst). Slacks are the worst of the functional mode.
+The last line of each sign-off was:
+
+.. code-block:: text
+
+   SIGNOFF PASS mpcp_dba: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS mpcp_dba_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS mpcp_dba_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS mpcp_dba_compact_b: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS mpcp_dba_compact_125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS mpcp_dba_1024: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS mpcp_dba_1024_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The record check is not applicable because ``--record`` writes the figures
+instead of comparing them. The figures below are those of the sign-off of
+each run, against release 1.6 (runs/release-1.6.rst). Slacks are the worst of the functional mode.
 
 ================  ===========  ===========  ===========  ===========  ===========  ===========  ===========
 Figure            full_r2      eco_r3       compact_a8   compact_b4   compact_g9   llid_t7      llid_b2
@@ -227,6 +240,8 @@ Open
   0.242 mW in the grade; the rest follows from each new layout.
 - The bench self-test does not reach the sizing run's REPORT_TIME sweep on
   the unmended RTL; the run by hand above did.
+- CI took 28 min 35 s from a clean clone on an otherwise idle machine, over
+  the 20 minutes that it aims at (verification document, section 4.2).
 - The empty windows have no probe line; their case is shown by the window
   order assertion on the unmended RTL.
 - The hand-off views of the seven layouts were written and read back

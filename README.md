@@ -133,8 +133,10 @@ floorplan check and the placed netlist's equivalence proof for the frozen
 design, revision A, the grade and the 1,024-LLID derivative, and revision
 B's function checks for both derivatives, with the self-tests of the
 project's checks and the document check. The verification document,
-section 4.2, lists it in full. A clean clone ran the CI entry point
-(`.ci/run`) in 19 min 50 s on an otherwise idle machine. The layouts of both revisions B, the grade and the
+section 4.2, lists it in full. A clean clone of commit "Show the layouts of
+runs full_r2, eco_r3, compact_a8, compact_g9 and llid_t7" ran the CI entry
+point (`.ci/run`) in 28 min 35 s on an otherwise idle machine, over the 20
+minutes that CI aims at. The layouts of both revisions B, the grade and the
 1,024-LLID derivative run in `make signoff`, as do the 1,024-LLID
 derivative's bench self-tests.
 
