@@ -804,4 +804,7 @@ REPORT against a REGISTER_REQ from the    A REPORT that read the LLID as registe
 same MAC                                  at E1 is granted, even if the REGISTER_REQ
                                           makes the LLID pending before the GATE is
                                           sent.
+Configuration write of a grant history    The order is free.
+word against the history write of a
+grant for the same LLID
 ========================================  ===========================================
