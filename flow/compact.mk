@@ -14,10 +14,15 @@ COMPACT_SIGNOFF  := signoff/$(DESIGN)_compact.toml
 COMPACT_MAKE     := $(MAKE) BUILD=$(COMPACT) SETTINGS=$(COMPACT_SETTINGS) FLOW_KIT=$(KIT) FINAL_STAGE=size \
                     SIGNOFF=$(COMPACT_SIGNOFF) SIGNOFF_OUT=build/signoff/compact
 
+# The targets of workload and idle standard-cell power in mW of both
+# revisions, 10% and 22% below runs compact_a1 and compact_b1 (plan, section
+# 17.1), which the power check holds
+COMPACT_POWER_TARGETS := CHECKS_WORKLOAD_MAX_MW=19.526 CHECKS_IDLE_MAX_MW=2.352
+
 # Own checks on the routed and sized derivative, as for the post-ECO design
 COMPACT_CHECKS   := CHECKS_FLOW=$(COMPACT) CHECKS_STAGE=size CHECKS_CHAINS=$(COMPACT)/stitch/chains.txt \
                     CHECKS_SYNTH=$(COMPACT)/synth/$(DESIGN).v CHECKS_BUILD=build/checks/compact \
-                    CHECKS_RULES=$(KIT)/IHP_rcx_patterns.rules
+                    CHECKS_RULES=$(KIT)/IHP_rcx_patterns.rules $(COMPACT_POWER_TARGETS)
 
 .PHONY: compact-synth compact-floorplan compact-global compact-place compact-cts compact-global-route \
         compact-size compact-gds compact-early compact-equiv compact-equiv-final compact-check-floorplan compact-check-floorplan-selftest \

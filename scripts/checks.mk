@@ -20,6 +20,11 @@ CHECKS_CHAINS        ?= $(CHECKS_FLOW)/stitch/chains.txt
 CHECKS_SYNTH         ?= $(CHECKS_FLOW)/synth/mpcp_dba.v
 CHECKS_RULES         ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
+# Targets of workload and idle standard-cell power in mW, for a design that
+# has them (scripts/idle_power.tcl)
+CHECKS_WORKLOAD_MAX_MW ?=
+CHECKS_IDLE_MAX_MW     ?=
+
 # Sources and testbench as the design description lists them
 CHECKS_DESIGN        ?= design.json
 checks_design         = $(shell $(CHECKS_PYTHON) -c "import json; design = json.load(open('$(CHECKS_DESIGN)')); print($(1))")
@@ -207,12 +212,14 @@ $(POWER_SPEF): $(CHECKS_ROUTED) $(CHECKS_RULES) scripts/power_extract.tcl
 	$(call checks_run,power_extract,env CHECKS_LAYOUT=$(CHECKS_LAYOUT) CHECKS_SPEF=$@ CHECKS_RULES=$(CHECKS_RULES) \
 	    CHECKS_THREADS=$(CHECKS_THREADS) $(EXTRACT_TOOL) scripts/power_extract.tcl)
 
-# Prints the powers and the ratio. The check passes on the closing PASS line,
-# which the script prints only after every input was read.
+# Prints the powers and the ratio, and holds the ratio and any power targets.
+# The check passes on the closing PASS line, which the script prints only
+# after every input was read.
 # $(call idle_power,FOLDER)
 define idle_power
 	@env CHECKS_NETLIST=$(CHECKS_NETLIST) CHECKS_SPEF=$(POWER_SPEF) CHECKS_SDC=constraints/mpcp_dba.func.sdc \
 	    CHECKS_WORKLOAD_ACTIVITY=$(1)/workload.saif CHECKS_IDLE_ACTIVITY=$(1)/idle.saif CHECKS_REPORTS=$(1) \
+	    CHECKS_WORKLOAD_MAX_MW=$(CHECKS_WORKLOAD_MAX_MW) CHECKS_IDLE_MAX_MW=$(CHECKS_IDLE_MAX_MW) \
 	    $(POWER_TOOL) scripts/idle_power.tcl > $(1)/power.log 2>&1; \
 	grep '^idle_power:' $(1)/power.log || echo "idle_power: FAIL no result, see $(1)/power.log"
 endef

@@ -6,6 +6,22 @@ package require json
 
 set limit 0.15
 
+# The compact derivative's targets of workload and idle standard-cell power,
+# in mW (plan, section 17.1), where the design has them: CHECKS_WORKLOAD_MAX_MW
+# and CHECKS_IDLE_MAX_MW. A value that is not a positive number stops the
+# check.
+set targets {}
+foreach {run name} {workload CHECKS_WORKLOAD_MAX_MW idle CHECKS_IDLE_MAX_MW} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set value $::env($name)
+        if {![string is double -strict $value] || $value <= 0.0} {
+            puts "idle_power: FAIL target $name is '$value', not a positive number of mW"
+            exit 1
+        }
+        lappend targets $run $value
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Inputs
 # -----------------------------------------------------------------------------
@@ -84,8 +100,22 @@ if {$power(workload) <= 0.0} {
     exit 1
 }
 set ratio [expr {$power(idle) / $power(workload)}]
+set faults 0
+set verdicts [list [format "ratio %.2f%%, the limit is %.0f%%" [expr {100 * $ratio}] [expr {100 * $limit}]]]
 if {$ratio > $limit} {
-    puts [format "idle_power: FAIL ratio %.2f%%, the limit is %.0f%%" [expr {100 * $ratio}] [expr {100 * $limit}]]
+    puts "idle_power: FAIL [lindex $verdicts 0]"
+    incr faults
+}
+foreach {run target} $targets {
+    set text [format "%s standard cells %.3f mW, the target is at most %.3f mW" \
+                  $run [expr {$power($run) * 1e3}] $target]
+    lappend verdicts $text
+    if {$power($run) * 1e3 > $target} {
+        puts "idle_power: FAIL $text"
+        incr faults
+    }
+}
+if {$faults > 0} {
     exit 1
 }
-puts [format "idle_power: PASS ratio %.2f%%, the limit is %.0f%%" [expr {100 * $ratio}] [expr {100 * $limit}]]
+puts "idle_power: PASS [join $verdicts {; }]"

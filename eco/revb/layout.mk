@@ -30,7 +30,8 @@ COMPACT_B_MAKE := $(MAKE) BUILD=$(COMPACT_B) SETTINGS=$(COMPACT_SETTINGS) FLOW_K
 # the change moves no flip-flop and no scan connection.
 COMPACT_B_CHECKS := CHECKS_FLOW=$(COMPACT_B) CHECKS_STAGE=final CHECKS_CHAINS=$(COMPACT)/stitch/chains.txt \
                     CHECKS_SYNTH=$(COMPACT_B)/synth/$(DESIGN).v CHECKS_BUILD=build/checks/compact_b \
-                    CHECKS_RULES=$(KIT)/IHP_rcx_patterns.rules CHECKS_DESIGN=eco/revb/design.json
+                    CHECKS_RULES=$(KIT)/IHP_rcx_patterns.rules CHECKS_DESIGN=eco/revb/design.json \
+                    $(COMPACT_POWER_TARGETS)
 
 .PHONY: drc-extra-compact-b compact-b-anchors revb-anchors revb-anchors-selftest compact-b-layout compact-b-equiv compact-b-check-cells compact-b-check-clocks signoff-compact-b \
         signoff-compact-b-block compact-b-selftest compact-b-touched-slack compact-b-equiv-selftest revb-layout revb-touched-slack revb-gate-twins revb-gate-twins-selftest revb-equiv revb-equiv-selftest revb-apply-selftest revb-splice-selftest
