@@ -786,3 +786,31 @@ constraints, and every design laid out again.
      - The release is timed like the other AHB inputs, 11 ns for recovery
        and a minimum delay of zero for removal, in both modes.
      - Sign-off slack (recovery and removal) of every design
+
+The power run of revision B after that mend showed one fault of revision B's
+change (specification, section 17.4), which was mended in its change list
+alone, on the same revision A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-49
+     - Revision B put the spare gates of two bands on the ``cfg_regs``
+       gate's enable, so the 25 unused spare flip-flops of those bands and
+       their subtrees ran whenever ``cfg_regs`` did: 0.18 mW at the
+       workload, which with the mend's 48 flip-flops took revision B to
+       19.647 mW against its target of 19.526 mW (run compact_b4).
+     - medium
+     - Each spare gate takes that enable ANDed with the condition under
+       which its bit can change: a status write or ``REG_COMPLETED`` for
+       ``irq_status[6]``, an enable write for ``irq_enable[6]``, built from
+       spare cells.
+     - The power check's targets on revision B (``make idle-power``), the
+       spare gate check of the proof's clock edit and its self-test
+       (``revb-spare-gates``, ``revb-spare-gates-selftest``)

@@ -1203,7 +1203,10 @@ registers of revision B's RTL onto spare cells and the clusters' tie cells,
 and written as a list of connections. The cones are those of
 ``irq_status[6]``, ``irq_enable[6]``, ``irq``, the enable of the ``cfg_regs``
 clock gate and bit 6 of the read data in the core, and bit 0 of ``ID`` in the
-fabric half. The registers of ``cfg_regs`` run on that gated clock, so an
+fabric half. The two spare clock gates that clock the new bits take the
+``cfg_regs`` gate's enable ANDed with a status write or ``REG_COMPLETED``
+for ``irq_status[6]``, and with an enable write for ``irq_enable[6]``
+(section 17.4). The registers of ``cfg_regs`` run on that gated clock, so an
 enabled bit 6 set alone would never raise ``irq`` if the enable did not take
 it.
 
@@ -1357,9 +1360,13 @@ cells, the OR gates and the tie nets are held by every stage; the gates are
 left free, since the tree builder stops at a held clock pin, and the tree
 stage balances each gate's subtree like any other gated branch. A change that
 takes a spare flip-flop moves its band's gate enable from the tie-low to the
-enable that the RTL gives the register (revision B: the ``cfg_regs`` gate's
-enable), and a second enable or a free-running clock takes the spare OR gate
-or the tie-high, within 20 um of the gate (design review, DR-28).
+enable that the RTL gives the register: the enable of its unit's gate ANDed
+with the condition under which the register can take a new value, so that
+the band runs only in those cycles (design review, DR-49). Revision B builds
+both ANDs from spare cells of cluster ``spare_15``, beside the conditions, and
+runs the two enables from there to the gates. A second enable or a
+free-running clock takes the spare OR gate or the tie-high, within 20 um of
+the gate (design review, DR-28).
 
 The floorplan check reports the gates with the clusters (``spare_gates``,
 ``spare_gate_enables``, ``spare_clocks``), and its self-test fails on a gate
@@ -1372,9 +1379,12 @@ on their tie-low nets to 1: in shift mode that is what the gates' latches
 hold, and in functional mode it times the spare flip-flops as if their gates
 were open, on the safe side. A gate whose enable a change has moved is timed
 by that enable. The equivalence proof of revision B, which finds no partner
-in the RTL for a second gate on the ``cfg_regs`` enable, clocks the new
-flip-flops from the ``cfg_regs`` gate on its copy of the netlist, after a
-check that each spare gate used is a twin of that gate.
+in the RTL for the spare gates, clocks the new flip-flops from the
+``cfg_regs`` gate on its copy of the netlist, after a check that each spare
+gate used gives its flip-flop the values that the ``cfg_regs`` gate would:
+the same cell with the same clock and test enable, open only where that gate
+is, and shut only where the flip-flop's next value is its own
+(``eco/revb/spare_gates.py``).
 
 17.5 Sizing stage
 -----------------

@@ -14,14 +14,44 @@
 # nearest to spare_23, net6219 and net6232, already drive 8.
 
 # The spare clock gates of the two flip-flops' bands, spare_cg_ls (spare_15)
-# and spare_cg_ln (spare_23), take their enable from the enable net of the
-# cfg_regs clock gate, _10035_, beside them at the root, in place of their
-# tie-low cells. The new bits are then clocked when the RTL's gated clock of
-# cfg_regs runs, as revision B's RTL has them.
+# and spare_cg_ln (spare_23), take the enable of the cfg_regs clock gate,
+# _10035_, ANDed with the condition under which the new bit can change, in
+# place of their tie-low cells. Each bit is then clocked only in a cycle in
+# which the RTL's gated clock of cfg_regs runs and the bit may take a new
+# value; in every other cycle of that clock its next value is its own, so the
+# register holds what the RTL gives it, and the other spare flip-flops of the
+# band stay dark. The AND gates are built in spare_15, beside the two
+# conditions, from the inverted enable and NOR gates of the cluster's top
+# row, which leave its AND-OR-invert gates and their tie-low wiring as they
+# are:
+#   status gate = _10035_ & (status write | ev_reg_completed)
+#               = ~(~_10035_ | ~(status write | ev_reg_completed))
+#   enable gate = _10035_ & enable write = ~(~_10035_ | ~_09905_)
+disconnect spare_15_inv1 A
+connect    spare_15_inv1 A _10035_
+connect    spare_15_inv1 Y revb_unit_enable_n
+disconnect spare_15_nor21 A
+disconnect spare_15_nor21 B
+connect    spare_15_nor21 A revb_status_write
+connect    spare_15_nor21 B u_reg_ctrl.ev_reg_completed
+connect    spare_15_nor21 Y revb_status_idle
+disconnect spare_15_nor22 A
+disconnect spare_15_nor22 B
+connect    spare_15_nor22 A revb_unit_enable_n
+connect    spare_15_nor22 B revb_status_idle
+connect    spare_15_nor22 Y revb_status_gate
+disconnect spare_15_inv3 A
+connect    spare_15_inv3 A _09905_
+connect    spare_15_inv3 Y revb_enable_write_n
+disconnect spare_15_nor20 A
+disconnect spare_15_nor20 B
+connect    spare_15_nor20 A revb_unit_enable_n
+connect    spare_15_nor20 B revb_enable_write_n
+connect    spare_15_nor20 Y revb_enable_gate
 disconnect spare_cg_ls GATE
-connect    spare_cg_ls GATE _10035_
+connect    spare_cg_ls GATE revb_status_gate
 disconnect spare_cg_ln GATE
-connect    spare_cg_ln GATE _10035_
+connect    spare_cg_ln GATE revb_enable_gate
 
 # irq_status[6] on spare_15's core_clk flip-flop
 #   next = (irq_status[6] & ~(status write & cr_wdata[6])) | ev_reg_completed
@@ -59,12 +89,15 @@ connect    spare_15_sdfrbp0 RESET_B net6164
 
 # irq_enable[6] on spare_23's core_clk flip-flop
 #   next = enable write ? cr_wdata[6] : irq_enable[6], _09905_ the enable write
+#   The multiplexer selects on the inverted enable write of the spare gate's
+#   enable, revb_enable_write_n, so that _09905_ takes one new load and stays
+#   within the fanout limit of 8.
 disconnect spare_23_mux20 A0
 disconnect spare_23_mux20 A1
 disconnect spare_23_mux20 S
-connect    spare_23_mux20 A0 spare_23_q0
-connect    spare_23_mux20 A1 u_cfg_cdc.cr_wdata_q\[6\]
-connect    spare_23_mux20 S _09905_
+connect    spare_23_mux20 A0 u_cfg_cdc.cr_wdata_q\[6\]
+connect    spare_23_mux20 A1 spare_23_q0
+connect    spare_23_mux20 S revb_enable_write_n
 connect    spare_23_mux20 X revb_enable_next
 disconnect spare_23_sdfrbp0 D
 disconnect spare_23_sdfrbp0 RESET_B

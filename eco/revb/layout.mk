@@ -34,7 +34,7 @@ COMPACT_B_CHECKS := CHECKS_FLOW=$(COMPACT_B) CHECKS_STAGE=final CHECKS_CHAINS=$(
                     $(COMPACT_POWER_TARGETS)
 
 .PHONY: drc-extra-compact-b compact-b-anchors revb-anchors revb-anchors-selftest compact-b-layout compact-b-equiv compact-b-check-cells compact-b-check-clocks signoff-compact-b \
-        signoff-compact-b-block compact-b-selftest compact-b-touched-slack compact-b-equiv-selftest revb-layout revb-touched-slack revb-gate-twins revb-gate-twins-selftest revb-equiv revb-equiv-selftest revb-apply-selftest revb-splice-selftest
+        signoff-compact-b-block compact-b-selftest compact-b-touched-slack compact-b-equiv-selftest revb-layout revb-touched-slack revb-spare-gates revb-spare-gates-selftest revb-equiv revb-equiv-selftest revb-apply-selftest revb-splice-selftest
 
 # Revision A is brought up to date by its own make first.
 compact-b-layout: compact-gds
@@ -121,18 +121,19 @@ revb-touched-slack: $(REVB_FINAL_RC) eco/revb/touched_slack.tcl
 	$(call run,touched_slack,env REVB_TOUCHED=$(REVB_TOUCHED) $(LAYOUT) eco/revb/touched_slack.tcl)
 	@grep "^touched_slack:" $(BUILD)/logs/touched_slack.log
 
-# The two spare clock gates that clock the new flip-flops must be twins of
-# the cfg_regs gate, so that the proof below may take the flip-flops' clock
-# from that gate's output (eco/revb/equiv_clock.sed).
-REVB_TWINS := $(PYTHON) eco/revb/gate_twins.py --unit u_cg_cfg_regs.u_cell --edit eco/revb/equiv_clock.sed \
-              --pair spare_cg_ls:spare_15_sdfrbp0 --pair spare_cg_ln:spare_23_sdfrbp0
+# The spare clock gates that clock the new flip-flops must give them the
+# values that the cfg_regs gate would, so that the proof below may take the
+# flip-flops' clock from that gate's output (eco/revb/equiv_clock.sed).
+REVB_SPARE_GATES = $(PYTHON) eco/revb/spare_gates.py --liberty $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                   --unit $(1) --edit eco/revb/equiv_clock.sed \
+                   --pair spare_cg_ls:spare_15_sdfrbp0 --pair spare_cg_ln:spare_23_sdfrbp0
 
-revb-gate-twins: $(REVB_FINAL) eco/revb/gate_twins.py eco/revb/equiv_clock.sed
-	$(REVB_TWINS) --def $(REVB_FINAL)
+revb-spare-gates: $(REVB_FINAL) eco/revb/spare_gates.py eco/revb/anchors.py eco/revb/equiv_clock.sed
+	$(call REVB_SPARE_GATES,u_cg_cfg_regs.u_cell) --def $(REVB_FINAL)
 
 # The final netlist against revision B's RTL, in functional mode, with the
 # new flip-flops clocked from the cfg_regs gate on the proof's copy
-revb-equiv: $(REVB_FINAL) $(NETLIST) revb-gate-twins
+revb-equiv: $(REVB_FINAL) $(NETLIST) revb-spare-gates
 	$(call run,equiv_final,$(EQUIV) --folder $(BUILD)/equiv/final --netlist $(BUILD)/final/$(DESIGN).v \
 	    --hints $(EQUIV_HINTS) --edit eco/revb/equiv_clock.sed $(RTL))
 	@tail -n 1 $(BUILD)/logs/equiv_final.log
@@ -189,15 +190,24 @@ revb-anchors-selftest: $(REVB_START) eco/revb/anchors.py
 	    cat $(BUILD)/logs/anchors_selftest.log; echo "revb-anchors-selftest: failed for another reason"; exit 1; }
 	@echo "revb-anchors-selftest: failed as it must"
 
-# The twin check must fail on revision A's layout, where the spare gates'
-# enables are still on their tie-low nets.
-revb-gate-twins-selftest: $(REVB_START) eco/revb/gate_twins.py eco/revb/equiv_clock.sed
+# The spare gate check must fail on revision A's layout, where the spare
+# gates are shut and the flip-flops' D pins tied low, at the hold of each
+# flip-flop, and on the final layout against the grant_alloc gate, whose
+# enable the spare gates' enables do not follow.
+revb-spare-gates-selftest: $(REVB_START) $(REVB_FINAL) eco/revb/spare_gates.py eco/revb/anchors.py \
+                           eco/revb/equiv_clock.sed
 	@mkdir -p $(BUILD)/logs
-	@if $(REVB_TWINS) --def $(REVB_START) > $(BUILD)/logs/gate_twins_selftest.log 2>&1; then \
-	    echo "revb-gate-twins-selftest: revision A's gates passed"; exit 1; fi
-	@grep -q '^FAIL  enable' $(BUILD)/logs/gate_twins_selftest.log || { \
-	    cat $(BUILD)/logs/gate_twins_selftest.log; echo "revb-gate-twins-selftest: failed for another reason"; exit 1; }
-	@echo "revb-gate-twins-selftest: failed as it must"
+	@if $(call REVB_SPARE_GATES,u_cg_cfg_regs.u_cell) --def $(REVB_START) \
+	        > $(BUILD)/logs/spare_gates_selftest_a.log 2>&1; then \
+	    echo "revb-spare-gates-selftest: revision A's gates passed"; exit 1; fi
+	@test "$$(grep -c '^FAIL  hold' $(BUILD)/logs/spare_gates_selftest_a.log)" = 2 || { \
+	    cat $(BUILD)/logs/spare_gates_selftest_a.log; echo "revb-spare-gates-selftest: revision A failed for another reason"; exit 1; }
+	@if $(call REVB_SPARE_GATES,u_cg_grant_alloc.u_cell) --def $(REVB_FINAL) \
+	        > $(BUILD)/logs/spare_gates_selftest_unit.log 2>&1; then \
+	    echo "revb-spare-gates-selftest: the grant_alloc gate passed"; exit 1; fi
+	@test "$$(grep -c '^FAIL  enable' $(BUILD)/logs/spare_gates_selftest_unit.log)" = 2 || { \
+	    cat $(BUILD)/logs/spare_gates_selftest_unit.log; echo "revb-spare-gates-selftest: the grant_alloc gate failed for another reason"; exit 1; }
+	@echo "revb-spare-gates-selftest: failed as it must"
 
 # The splice must refuse a routed scratch DEF in which one branch lost its
 # wiring, since the net is then not in one piece with its pins.
@@ -224,7 +234,7 @@ compact-b-touched-slack: compact-b-layout
 	$(COMPACT_B_MAKE) revb-touched-slack
 
 compact-b-selftest: compact-b-layout
-	$(COMPACT_B_MAKE) revb-apply-selftest revb-splice-selftest revb-gate-twins-selftest revb-anchors-selftest
+	$(COMPACT_B_MAKE) revb-apply-selftest revb-splice-selftest revb-spare-gates-selftest revb-anchors-selftest
 
 compact-b-anchors: compact-gds
 	$(COMPACT_B_MAKE) revb-anchors
