@@ -190,7 +190,7 @@ are listed below, with what a chip total of 3% leaves the chip on VDD.
 Design                     Run          VDD     VSS     Left to the chip
 =========================  ===========  ======  ======  ==================
 Compact, revision A        compact_a8   0.77%   0.17%   2.23%
-Compact, revision B        compact_b4   0.77%   0.17%   2.23%
+Compact, revision B        compact_b7   0.77%   0.17%   2.23%
 Compact, 125 MHz grade     compact_g9   1.00%   0.16%   2.00%
 1,024 LLIDs                llid_t7      0.12%   0.13%   2.88%
 1,024 LLIDs, revision B    llid_b2      0.12%   0.13%   2.88%

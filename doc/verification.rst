@@ -145,7 +145,7 @@ which must fail at ``ID`` in the ``registers`` and ``reset_fabric`` runs,
 and on revision A's ``cfg_regs`` with only ``ID`` raised, which must fail at
 REG_COMPLETED in the runs that check it. Both fail as they must.
 
-The sign-off of revision B (run compact_b4, runs/setting-reads.rst) ran the
+The sign-off of revision B (run compact_b7, runs/revision-b-power.rst) ran the
 patched bench on its RTL, its synthesized netlist and its final routed
 netlist:
 
@@ -439,13 +439,17 @@ checks run on the designs listed below.
        revision B
    * - Capture lead
      - 125 MHz grade
+   * - Workload and idle standard-cell power against the targets of the
+       plan, section 17.1, with the idle power ratio
+     - revisions A and B
    * - Read arcs from the macro pins to the capture rows, hold buffers on
        paths short of setup slack
      - 1,024 LLIDs and its revision B
    * - Macros' places
      - post-ECO, revision B
-   * - Final netlist proved equal to revision B's RTL, self-tests of the
-       change stages
+   * - Final netlist proved equal to revision B's RTL (the compact
+       derivative's with the spare gate check of the proof's clock edit),
+       self-tests of the change stages
      - revision B, and the 1,024-LLID derivative's revision B (with the
        frozen table against the ECO's lists)
    * - The testbench's self-test on mutants and the probe cases
@@ -527,7 +531,9 @@ the derivative's bench self-tests, run in ``make signoff``.
 The figures of each design come from the runs listed below, laid out in a
 build that started empty, from the sources of commit "Hold the grade's
 u_sla corners to 40% again", and signed off with ``--record``
-(runs/setting-reads.rst). They have not been through a clean-checkout
+(runs/setting-reads.rst). Revision B of the compact derivative was then laid
+out again in the same build, on the same revision A, with its spare gates'
+new enables (run compact_b7, runs/revision-b-power.rst). They have not been through a clean-checkout
 ``make release``; release 1.6's figures are given in its record
 (runs/release-1.6.rst).
 
@@ -548,8 +554,8 @@ u_sla corners to 40% again", and signed off with ``--record``
      - compact_a8
      - runs/setting-reads.rst
    * - compact, revision B
-     - compact_b4
-     - runs/setting-reads.rst
+     - compact_b7
+     - runs/revision-b-power.rst
    * - compact, 125 MHz grade
      - compact_g9
      - runs/setting-reads.rst
@@ -622,7 +628,7 @@ that gives it are listed below.
      - +0.427 ns
      - +0.296 ns
      - +0.276 ns
-     - +0.276 ns
+     - +0.281 ns
      - +0.245 ns at 125 MHz
      - +0.322 ns
      - +0.324 ns
@@ -652,7 +658,7 @@ that gives it are listed below.
      - +0.158 / +0.473 ns
      - +0.159 / +0.477 ns
      - +0.116 / +0.403 ns
-     - +0.116 / +0.403 ns
+     - +0.116 / +0.402 ns
      - +0.283 / +0.820 ns
      - +0.110 / +0.368 ns
      - +0.110 / +0.367 ns
@@ -702,7 +708,7 @@ that gives it are listed below.
      - --
      - --
      - 28 clusters, 9,855.8 um2 (1.54%), 158.7 um; 5 spare clock gates
-     - 19 of 588 used, 2 of 5 spare gates
+     - 24 of 588 used, 2 of 5 spare gates
      - 28 clusters, 9,855.8 um2 (1.53%), 159.5 um; 5 spare clock gates
      - 27 clusters, 9,503.8 um2 (1.47%), 169.6 um; 8 spare clock gates
      - revision A's, none used or moved
@@ -712,7 +718,7 @@ that gives it are listed below.
      - --
      - --
      - --
-     - 37 nets on Metal1 to Metal3; base layers and Via3 to TopMetal2 unchanged
+     - 42 nets on Metal1 to Metal3; base layers and Via3 to TopMetal2 unchanged
      - --
      - --
      - functional ECO on all layers, base layers included
@@ -722,7 +728,7 @@ that gives it are listed below.
      - 20.068 mW
      - 20.601 mW
      - 19.468 mW (-10.3%)
-     - **19.647 mW (-9.4%), missed** (``signoff/pending``)
+     - 19.477 mW (-10.2%)
      - 22.247 mW at 125 MHz
      - 20.617 mW
      - 20.694 mW
@@ -742,7 +748,7 @@ that gives it are listed below.
      - 11.28%
      - 11.37%
      - 11.45%
-     - 11.34%
+     - 11.44%
      - 11.79%
      - 11.80%
      - 12.05%
@@ -752,7 +758,7 @@ that gives it are listed below.
      - 25.28 mW
      - 25.81 mW
      - 24.57 mW (clock 4.96 mW)
-     - 24.75 mW (clock 5.07 mW)
+     - 24.58 mW (clock 4.96 mW)
      - 27.86 mW (clock 6.26 mW), goal at most 27.9 mW
      - 27.42 mW (clock 5.83 mW, SRAMs 7.39 mW), goal at most 28.5 mW
      - 27.50 mW (clock 5.84 mW, SRAMs 7.39 mW), goal at most 28.5 mW
@@ -832,7 +838,7 @@ that gives it are listed below.
      - placed netlist
      - --
      - placed and final (sized) netlist
-     - final netlist against revision B's RTL, the new flip-flops clocked from the ``cfg_regs`` gate on the proof's copy, its spare gates checked as twins of that gate
+     - final netlist against revision B's RTL, the new flip-flops clocked from the ``cfg_regs`` gate on the proof's copy, its spare gates checked against that gate (``eco/revb/spare_gates.py``)
      - placed and final (sized) netlist
      - placed and final (sized) netlist against the patched RTL
      - final netlist against revision B's synthesized netlist and RTL
@@ -842,7 +848,7 @@ that gives it are listed below.
      - --
      - --
      - --
-     - +0.979 ns
+     - +0.427 ns
      - --
      - --
      - --
@@ -917,11 +923,13 @@ describes it, where there is one.
 - A detour of one clock net after the tree stage can move the SRAM clock
   spread by 0.1 ns, which only the routed report shows
   (runs/revision-a.rst).
-- In revision B the other spare flip-flops of the two bands run with the
-  ``cfg_regs`` clock, which costs 0.18 mW at the workload against revision A.
-  With the flip-flops of the settings mend, revision B's workload
-  standard-cell power, 19.647 mW, misses the plan's target of 19.526 mW
-  (``signoff/pending``).
+- Revision B's spare gate enables are formed in cluster ``spare_15`` and run
+  about 480 um to the gates at the clock roots on Metal2 and Metal3. The
+  clock gating check at ``spare_cg_ln``'s enable is the worst slack through
+  a touched net, +0.427 ns, and a later metal-only fix that adds to that
+  path has that much room.
+- Revision B's workload standard-cell power, 19.477 mW, is 0.049 mW under
+  the plan's target of 19.526 mW.
 
 5.4 125 MHz grade
 -----------------

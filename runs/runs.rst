@@ -708,6 +708,36 @@ fix and the figures before and after.
      - 0
      - 672,134
      - setting-reads.rst
+   * - compact_b5
+     - revision B on compact_a8 with narrowed spare gate enables, branch routing stopped on 8 violations
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 8
+     - 652,531
+     - revision-b-power.rst
+   * - compact_b6
+     - the same with NOR gates for the status enable, final stage, GDS and sign-off, FAIL on fanout (_09905_, 9)
+     - 0.000 (+0.281)
+     - 0.000
+     - +0.333
+     - +0.108
+     - --
+     - 0
+     - 652,531
+     - revision-b-power.rst
+   * - compact_b7
+     - the same with the enable multiplexer on the inverted enable write, final stage, GDS and sign-off, PASS
+     - 0.000 (+0.281)
+     - 0.000
+     - +0.333
+     - +0.108
+     - --
+     - 0
+     - 652,531
+     - revision-b-power.rst
 
 WNS is the worst negative slack, 0.000 when every path meets timing. The
 worst slack itself is given in parentheses. The place-repair row was entered
@@ -720,9 +750,10 @@ compact_t1 stopped at global route, where the slacks are the layout tool's
 estimates, and the hold at fast was repaired after routing. The run
 compact_r3 stopped on 12 gcell edges above their adjusted capacity.
 
-Runs compact_b1 to compact_b3 have no global route of their own: their
+Runs compact_b1 to compact_b7 have no global route of their own: their
 branches were routed in a scratch session on revision A's layout
-(runs/revision-b.rst). Run compact_a2x ran with 4 threads in a folder of its
+(runs/revision-b.rst). The DRC column of run compact_b5 counts the branch
+router's violations in that session. Run compact_a2x ran with 4 threads in a folder of its
 own; every other compact run used 8.
 
 The compact_g rows are the 125 MHz grade's, timed with its 8.000 ns clock.

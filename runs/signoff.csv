@@ -113,14 +113,14 @@ mpcp_dba_compact_b,core_area_um2,1.3518e+06
 mpcp_dba_compact_b,die_area_um2,2.11209e+06
 mpcp_dba_compact_b,excepted_endpoints,2382
 mpcp_dba_compact_b,exceptions,18
-mpcp_dba_compact_b,hold_slack_ns,0.107573
+mpcp_dba_compact_b,hold_slack_ns,0.10755
 mpcp_dba_compact_b,max_delays_ns,28.695
 mpcp_dba_compact_b,period_ns,8.695
-mpcp_dba_compact_b,power_mw,24.7472
-mpcp_dba_compact_b,setup_slack_ns,0.27624
+mpcp_dba_compact_b,power_mw,24.5804
+mpcp_dba_compact_b,setup_slack_ns,0.280655
 mpcp_dba_compact_b,synth_cells,32574
 mpcp_dba_compact_b,timed_endpoints,22057
-mpcp_dba_compact_b,wire_length_um,3.00782e+06
+mpcp_dba_compact_b,wire_length_um,3.0092e+06
 mpcp_dba_eco,bench_gate_interval_cycles,4
 mpcp_dba_eco,bench_idle_end_ns,353132
 mpcp_dba_eco,bench_idle_start_ns,5300

@@ -40,15 +40,20 @@ given in the integration notes, section 9.
 The seven designs of the working build are laid out from RTL in which each
 request takes each setting once (interface specification, section 9), with
 the release of fabric_rst_n timed like the other AHB inputs (runs full_r2 to
-llid_b2, runs/setting-reads.rst). Each gives **SIGNOFF PASS** with the
-`record` check in a build that started empty, from the sources of commit
-"Hold the grade's u_sla corners to 40% again", and every own check passes.
-Revision B of the compact derivative misses the plan's workload
-standard-cell power target (19.647 mW against 19.526 mW), which
-`signoff/pending` lists. No clean-checkout `make release` has been run on
-these layouts, so release 1.6 remains the last release. The scripts and
+llid_b2, runs/setting-reads.rst). Revision B of the compact derivative was
+then laid out again on the same revision A, with spare gates that run its
+two new bits only in the cycles in which they can change, and meets the
+plan's workload standard-cell power target (run compact_b7,
+runs/revision-b-power.rst). Each design gives **SIGNOFF PASS** with the
+`record` check, and every own check passes; all but revision B were laid out
+in a build that started empty, from the sources of commit "Hold the grade's
+u_sla corners to 40% again". No clean-checkout `make release` has been run
+on these layouts, so release 1.6 remains the last release. The scripts and
 patches of the post-ECO design and of both revisions B all run on the new
-layouts, and none is left unused.
+layouts. The spare gate twin check `eco/revb/gate_twins.py` stays in the
+tree outside the build and CI: revision B's proof no longer rests on it,
+and it runs at commit "Give the CI time of a clean clone with the new bench
+runs: 28 min 35 s".
 
 The table gives the specification's targets against the figures of each
 design and the run that gave them. Slacks are at the slow corner with 5% OCV
@@ -59,25 +64,25 @@ section 5.
 
 | Target | Limit | Frozen | Post-ECO | Compact A | Compact B | 125 MHz grade | 1,024 LLIDs | 1,024 B | Check |
 |---|---|---|---|---|---|---|---|---|---|
-| Run | -- | full_r2 | eco_r3 | compact_a8 | compact_b4 | compact_g9 | llid_t7 | llid_b2 | -- |
+| Run | -- | full_r2 | eco_r3 | compact_a8 | compact_b7 | compact_g9 | llid_t7 | llid_b2 | -- |
 | Logic cells (in all), 12 windows | about 31,000 | 31,163 (32,490) | same netlist | 31,235 (32,646) | A's cells | 31,976 (33,210) | 31,819 (33,177) | 32,641 (34,071) | synthesis |
 | REPORT interval, cycles | at most 4 | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | bench |
 | GATE interval, cycles | at most 4 | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | bench |
 | REPORT to GATE, cycles | at most 10 | 8 | 8 | 8 | 8 | 8 | 8 | 8 | bench |
-| Setup, ns | at least 0 | +0.427 | +0.296 | +0.276 | +0.276 | +0.245 | +0.322 | +0.324 | sign-off |
+| Setup, ns | at least 0 | +0.427 | +0.296 | +0.276 | +0.281 | +0.245 | +0.322 | +0.324 | sign-off |
 | Hold, fast / slow, ns | at least 0 | +0.113 / +0.333 | +0.111 / +0.313 | +0.107 / +0.333 | +0.108 / +0.333 | +0.115 / +0.300 | +0.099 / +0.321 | +0.087 / +0.266 | sign-off |
 | Scan shift at 25 MHz, setup / hold, ns | at least 0 | +6.531 / +0.113 | +6.753 / +0.111 | +6.969 / +0.107 | +6.822 / +0.108 | +6.265 / +0.115 | +6.877 / +0.099 | +6.881 / +0.087 | sign-off |
-| Removal of fabric_rst_n's release, fast / slow, ns | at least 0 | +0.158 / +0.473 | +0.159 / +0.477 | +0.116 / +0.403 | +0.116 / +0.403 | +0.283 / +0.820 | +0.110 / +0.368 | +0.110 / +0.367 | sign-off |
+| Removal of fabric_rst_n's release, fast / slow, ns | at least 0 | +0.158 / +0.473 | +0.159 / +0.477 | +0.116 / +0.403 | +0.116 / +0.402 | +0.283 / +0.820 | +0.110 / +0.368 | +0.110 / +0.367 | sign-off |
 | Static IR drop, VDD / VSS | at most 3% | 0.069 / 0.062% | 0.072 / 0.066% | 0.77 / 0.17% | 0.77 / 0.17% | 1.00 / 0.16% | 0.12 / 0.13% | 0.12 / 0.13% | sign-off |
 | DRC (kit's extra rules once), LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off |
 | Die area, um2 | at most 2,543,200 (compact 2,120,000, 1,024 LLIDs 2,800,000) | 2,543,132 | 2,543,132 | 2,112,092 | 2,112,092 | 2,112,092 | 2,796,941 | 2,796,941 | sign-off |
 | Starting utilization, aspect ratio | 53% (compact about 65%), 1.3:1 | 53.1%, 1.30 | same outline | 65.5%, 1.30 | same outline | 65.7%, 1.30 | 70.8%, 1.30 | same outline | floorplan check |
-| Spare cells, share and reach | about 1.5%, 180 um | -- | -- | 1.54%, 158.7 um | 19 of 588 used | 1.53%, 159.5 um | 1.47%, 169.6 um | none used or moved | floorplan check |
-| Masks changed from revision A | Metal1 to Metal3, Via1, Via2 | -- | -- | -- | 37 nets | -- | -- | all, ECO on the routed layout | sign-off |
-| Workload cell power, mW | compact: at most 19.526 (10% below compact_a1/b1) | 20.068 | 20.601 | 19.468 (-10.3%) | **19.647 (-9.4%), missed** | 22.247 | 20.617 | 20.694 | power check |
+| Spare cells, share and reach | about 1.5%, 180 um | -- | -- | 1.54%, 158.7 um | 24 of 588 used | 1.53%, 159.5 um | 1.47%, 169.6 um | none used or moved | floorplan check |
+| Masks changed from revision A | Metal1 to Metal3, Via1, Via2 | -- | -- | -- | 42 nets | -- | -- | all, ECO on the routed layout | sign-off |
+| Workload cell power, mW | compact: at most 19.526 (10% below compact_a1/b1) | 20.068 | 20.601 | 19.468 (-10.3%) | 19.477 (-10.2%) | 22.247 | 20.617 | 20.694 | power check |
 | Idle cell power, mW | compact: at most 2.352 (22% below compact_a1/b1) | 2.263 | 2.343 | 2.228 (-26.1%) | 2.228 (-26.1%) | 2.623 | 2.434 | 2.494 | power check |
-| Idle share of full load | at most 15% | 11.28% | 11.37% | 11.45% | 11.34% | 11.79% | 11.80% | 12.05% | power check |
-| Sign-off workload power, mW | goal 24.80, grade 27.9, 1,024 LLIDs 28.5 | 25.28 | 25.81 | 24.57 | 24.75 | 27.86 | 27.42 | 27.50 | sign-off |
+| Idle share of full load | at most 15% | 11.28% | 11.37% | 11.45% | 11.44% | 11.79% | 11.80% | 12.05% | power check |
+| Sign-off workload power, mW | goal 24.80, grade 27.9, 1,024 LLIDs 28.5 | 25.28 | 25.81 | 24.57 | 24.58 | 27.86 | 27.42 | 27.50 | sign-off |
 | Line / branch coverage | at least 90% | 99.85 / 99.27% | 99.85 / 99.27% | 99.85 / 99.27% | 99.85 / 99.27% | 99.85 / 99.27% | 99.85 / 99.27% | 99.86 / 99.28% | sign-off |
 | Mutants caught, all / control | 85 / 70% | 90 / 75% | 90 / 75% | 90 / 75% | 90 / 70% | 90 / 75% | 90 / 75% | 90 / 75% | sign-off |
 | SRAM clock lead, slow / fast, ns | about 1.0 / 0.45 | 1.036 / 0.425 | 1.046 / 0.428 | 1.046 / 0.373 | 1.046 / 0.373 | 1.031 / 0.404 | 1.066 / 0.408 | 1.077 / 0.412 | clock check |
