@@ -1640,7 +1640,10 @@ enables are tied, so they have no check of their own; their clocks arrive at
 gates), no earlier than the unit gates beside them (1.11 to 1.56 ns). A later fix that gives a
 spare gate a unit's enable therefore meets that unit's check at the root or
 a better one, less the enable's new branch of a few tens of micrometres
-inside the cluster (design review, DR-32).
+inside the cluster (design review, DR-32). An enable ANDed with the
+register's own condition, as revision B's are (section 17.4), is formed in a
+cluster and runs from there to the gate: on revision B it runs about 480 um
+and leaves the gating check +0.427 ns at 115 MHz (run compact_b7).
 
 19 Derivative with 1,024 LLIDs
 ==============================

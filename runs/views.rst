@@ -476,3 +476,15 @@ the frozen model's setup check of ``tx_ready`` was in the layouts of release
 direction only, and ``make views-check-frozen views-check-eco`` then passed.
 The other designs' models agree within 0.006 ns without derates. The
 largest differences are listed in the integration notes, section 6.5.
+
+Revision B with its narrowed spare gate enables
+================================================
+
+``make views-compact_b views-check-compact_b views-check-revisions`` wrote
+and read revision B's views again from run compact_b7's final stage, with 8
+threads, while the extra DRC rules ran on its GDS. Every reader check
+passed and revision B's LEF equals revision A's. The models agree with the
+full design within 0.006 ns without derates (0.274 ns with OCV at the slow
+corner), as before; the worst slacks that the readers give at the slow
+corner are +0.281 ns of setup and +0.333 ns of hold in the functional mode.
+The views of the other six designs were not written again.
