@@ -79,17 +79,18 @@ Gate                       Enable                                           Cell
 
 In every other cycle of the ``cfg_regs`` clock a bit's next value is its own,
 so each register takes the values that revision B's RTL gives it. The
-equivalence proof still clocks the two flip-flops from the ``cfg_regs``
-gate's output on its copy of the netlist (``eco/revb/equiv_clock.sed``). The
-check that made that edit sound, ``eco/revb/gate_twins.py``, required each
-spare gate's enable to be the ``cfg_regs`` enable net itself and would fail
-on the new layout; ``eco/revb/spare_gates.py`` takes its place. It checks the
-cell, clock and test enable as before, and, for every value of the inputs of
-the change's own logic, that a spare gate is open only where the ``cfg_regs``
-gate is, and that where the ``cfg_regs`` gate is open and the spare gate
-shut, the flip-flop's D equals its Q. Its self-test fails on revision A's
-layout at the hold of both flip-flops (gates shut, D tied low), and on the
-final layout against the ``grant_alloc`` gate at both enables.
+equivalence proof still clocks the two flip-flops from the ``cfg_regs`` gate's
+output on its copy of the netlist (``eco/revb/equiv_clock.sed``). The check
+that made that edit sound, ``eco/revb/gate_twins.py``, required each spare
+gate's enable to be the ``cfg_regs`` enable net itself, and fails on run
+compact_b7's layout at both enables; ``eco/revb/spare_gates.py`` takes its
+place. It checks the cell, clock and test enable as before, and, for every
+value of the inputs of the change's own logic, that a spare gate is open only
+where the ``cfg_regs`` gate is, and that where the ``cfg_regs`` gate is open
+and the spare gate shut, the flip-flop's D equals its Q. Its self-test fails
+on revision A's layout at the hold of both flip-flops (gates shut, D tied
+low), and on the final layout against the ``grant_alloc`` gate at both
+enables.
 
 Runs
 ====
