@@ -43,6 +43,7 @@ drc_extra_compact_125       125 MHz grade (run compact_g9)        862          0
 drc_extra_llid1024          1,024-LLID derivative (run llid_t7)   862          0         65.3 min
 drc_extra_revb1024          the derivative's revision B           862          0         29.9 min
                             (run llid_b2)
+drc_extra_compact_b         revision B (run compact_b7)           862          0         32.3 min
 ==========================  ====================================  ===========  ========  ==========
 
 The rows of revisions A and B come from ``make drc-extra-compact`` and ``make
@@ -57,11 +58,14 @@ took 10 to 45 minutes each, in parallel, while other runs shared the machine.
 Density was not checked in any run (the configuration does not ask for it),
 and the SRAM macros are the kit's black boxes, not checked inside.
 
-The last seven rows are the layouts of the settings mend
+The seven rows before the last are the layouts of the settings mend
 (runs/setting-reads.rst). Four of them ran at once with the three others,
 CI and the views, and the machine ran out of memory: the operating system
 killed the KLayout runs of full_r2, eco_r3 and llid_b2 after about an hour,
-and those three were run again together, which gave the rows above.
+and those three were run again together, which gave the rows above. The
+last row is revision B with its narrowed spare gate enables
+(runs/revision-b-power.rst), run by ``make drc-extra-compact-b`` beside the
+views of the same layout and a CI run from a clean clone.
 
 No marker was found, so no flow change followed, and the routine setting
 stays off for the time it saves. The setting's comment names this record.

@@ -179,6 +179,12 @@ Revision B's workload power is 0.009 mW above revision A's (run compact_a8),
 and 0.049 mW under the target. Only one change was tried, and it met the
 target.
 
+The kit's extra DRC rules (862) ran once on run compact_b7's GDS with no
+marker in 32.3 min (runs/extra-drc.rst), and revision B's views were written
+and read back (runs/views.rst). A clean clone of commit "Record run
+compact_b7: revision B at 19.477 mW of workload power, signed off" ran the
+CI entry point with exit status 0 in 36 min 28 s, beside the extra DRC run.
+
 Not run
 =======
 
