@@ -78,7 +78,7 @@ FINAL_STAGE ?= repair
 FINAL       := $(BUILD)/$(FINAL_STAGE)/$(DESIGN).def
 FINAL_RC    := $(BUILD)/$(FINAL_STAGE)/parasitics/fast.spef
 
-.PHONY: function release probes probes-selftest bench-selftest drc-extra-frozen drc-extra-eco signoff signoff-frozen signoff-eco signoff-eco-block check-eco-floorplan check-eco-clocks signoff-block check-clocks check-clocks-selftest all synth floorplan scan pdn global stitch place cts global_route route repair gds equiv equiv-selftest \
+.PHONY: function release probes probes-selftest faults-selftest bench-selftest drc-extra-frozen drc-extra-eco signoff signoff-frozen signoff-eco signoff-eco-block check-eco-floorplan check-eco-clocks signoff-block check-clocks check-clocks-selftest all synth floorplan scan pdn global stitch place cts global_route route repair gds equiv equiv-selftest \
         size equiv-final run-hold-setup run-sram-arcs check-floorplan check-floorplan-selftest check-spares-selftest check-constraints-selftest early ci model clean FORCE
 
 all: gds check-floorplan
@@ -456,7 +456,12 @@ bench-selftest:
 probes-selftest:
 	$(MAKE) -f tests/probes.mk probes-selftest
 
-ci: function probes probes-selftest bench-selftest place early check-floorplan check-floorplan-selftest check-constraints-selftest \
+# One-line RTL faults that the bench must show at the ports, with the RTL's
+# assertions off
+faults-selftest:
+	$(MAKE) -f tests/faults.mk faults-selftest
+
+ci: function probes probes-selftest faults-selftest bench-selftest place early check-floorplan check-floorplan-selftest check-constraints-selftest \
     check-clocks-selftest check-eco-selftest kit-update-selftest equiv \
     compact-place compact-early compact-check-floorplan compact-check-floorplan-selftest compact-equiv \
     compact-b-ci compact-125-place compact-125-early compact-125-check-floorplan compact-125-check-floorplan-selftest \

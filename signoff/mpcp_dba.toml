@@ -13,3 +13,15 @@ design  = "design.json"
 synth = "build/flow/synth/mpcp_dba.v"
 def   = "build/flow/repair/mpcp_dba.def"
 gds   = "build/flow/gds/mpcp_dba.gds"
+
+# -----------------------------------------------------------------------------
+# Planted faults
+# -----------------------------------------------------------------------------
+# A window booked ahead of every kept window must move each kept entry up by
+# one place; with the head entry's form on entry 1 the old entry 0 is lost.
+# The windows run books such windows and must fail. The project's own
+# self-test (make faults-selftest) runs the same patch with the RTL's
+# assertions off and requires the failure at the ports.
+[[fault]]
+patch = "tests/cases/fault_window_head_moved.patch"
+fails = "bench:run/test=windows"

@@ -13,6 +13,8 @@ BENCH_DIR     := build/tb
 BENCH_TOP     := mpcp_dba_tb
 BENCH_PERIOD  := 8.695
 BENCH_JOBS    ?= 3
+# Extra plusargs of the Verilator runs, for the self-tests
+BENCH_ARGS    ?=
 BENCH_RUNS    ?= workload latency registration windows sizing wrap backpressure \
                  reset_core reset_fabric idle races registers
 
@@ -62,7 +64,7 @@ bench: $(BENCH_BINARY)
 	@failed=0; for run in $(BENCH_RUNS); do \
 	    log=$(BENCH_DIR)/logs/$$run.log; \
 	    start=$$(date +%s.%N); \
-	    $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    $(BENCH_BINARY) +test=$$run $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then verdict=PASS; \
 	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
