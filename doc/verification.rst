@@ -46,7 +46,8 @@ latency           isolated REPORTs after idle with ``tx_ready`` high; the figure
 registration      discovery, registration, re-registration, MACs that share a
                   first hash, relocation walks, refusals, retirement, quarantine
                   and reuse of an LLID
-windows           software bookings and every refusal, a full table with the
+windows           software bookings and every refusal, bookings ahead of every
+                  kept window (section 2.4), a full table with the
                   discovery entry kept, the guard after a window end; GUARD
                   written against a REPORT grant pushed past a booking and
                   against a discovery window held in slot B for a credit;
@@ -112,6 +113,19 @@ Mutants caught, control        15 of 20        14 of 20
 
 The time of all runs together is the sum of the twelve runs' wall times in
 that sign-off, on a machine shared with another sign-off.
+
+The windows run then took the bookings ahead of every kept window of
+section 2.4 (commit "Book windows ahead of every kept window in the windows
+run, and plant the fault it catches"). With that bench, the seven designs
+were built again with 8 threads in a build folder that started empty, from
+the sources of commit "List the planted-fault self-test and the program
+that runs it in the tools' notes", and ``make signoff`` of each gave
+**SIGNOFF PASS**, without ``--record``. Every figure that
+``runs/signoff.csv`` holds for them was the same to its recorded digits, so
+the figures of the table above and those of section 4.3 stand; the frozen
+design's ``faults`` check, which plants the fault of section 2.4, passed,
+and every own check passed. The windows run took 2.9 s in Verilator against
+2.8 s before.
 
 1.4 Netlists
 ------------
@@ -405,6 +419,55 @@ rule, and failed with a poll grant for an LLID that was no longer registered.
 The case is timed by the bench from the sweep's schedule, so a change of the
 sweep's timing can move it out of the window where the rule matters.
 
+2.4 A one-line fault outside the mutant draw
+--------------------------------------------
+
+Before the case below was added, every run passed on the RTL with this
+one-line fault of ``rtl/resv_windows.sv``: the head entry's form given to
+entry 1 instead of entry 0 (``if (i == 1) begin : g_head``). Entry 0 then
+takes the form of the middle entries, which acts as the head's, since an
+entry takes its lower neighbour only when the insert lands below it. Entry
+1 takes the head's form and no longer takes entry 0 when a window is
+inserted at entry 0 with no expiry in the same update, so the old entry 0 is
+lost while the count still rises. Every booking of the windows run lay after
+the windows kept at the time, and no run reached that insert.
+
+The windows run now freezes the time, takes the candidate T, and books
+[T+2000, T+2400) into an empty table, then [T+1000, T+1400) and
+[T+200, T+600) ahead of the kept windows. It then requires a booking on each
+of the three windows to be refused as an overlap, a REPORT grant whose
+candidate T+1100 lies inside the window that moved up to start at
+T+1400+GUARD, and ``WINDOWS_USED`` to read 0 once the time has passed all
+three.
+
+On the RTL with the fault, the windows run fails in Verilator at the
+``table_count`` assertion of ``resv_windows`` at the first insert ahead of a
+kept window, and in the simulator at the same assertion. With the RTL's
+assertions off (``+verilator+noassert``) it fails at the ports of
+``mpcp_dba``: ``BOOK_STATUS`` answers accepted for the booking on the window
+kept through two bookings ahead of it and for the one kept through one, the
+scoreboard rejects the REPORT grant placed inside the lost window, and
+``WINDOWS_USED`` reads 2 against 0 after the windows' ends. The 1,024-LLID
+derivative, whose patches leave ``resv_windows`` as it is, failed the same
+way with its patched RTL and bench in a run made by hand, with the same
+first error.
+
+``make faults-selftest`` (in CI, ``tests/faults.mk``) applies the fault as
+``tests/cases/fault_window_head_moved.patch`` to a copy of ``rtl/`` and
+requires the windows run, with the RTL's assertions off, to fail with that
+first error. The frozen design's sign-off configuration plants the same
+patch as a fault whose windows run must fail (the sign-off's ``faults``
+check). Both were run with the bench from before the case and both failed:
+the self-test because the windows run passed, the sign-off check because no
+item of the windows run went from pass to fail.
+
+The fault changes the constant that a generate condition compares with its
+index, which is settled when the design is elaborated. By the sign-off's
+description of its draw, which changes the RTL as Yosys reads it, such a
+fault is not drawn; this is reasoning from that description, not a run.
+Other generate conditions and constant indices of the RTL were not
+searched for faults of the same kind.
+
 3 Protocol models
 =================
 
@@ -475,9 +538,10 @@ listed below.
    * - all
      - the sign-off function checks on the sources (locked limits, design
        description, all testbench runs, coverage, mutants), the testbench
-       with the probes bound into the RTL and their mutant self-test, and
-       the bench self-test of the write sweeps on the RTL before the mend
-       (``make bench-selftest``)
+       with the probes bound into the RTL and their mutant self-test, the
+       one-line faults that the bench must show at the ports (``make
+       faults-selftest``, section 2.4), and the bench self-test of the
+       write sweeps on the RTL before the mend (``make bench-selftest``)
    * - frozen, revision A, 125 MHz grade
      - the flow through placement with its constraint, macro and supply
        checks (revision A with its spare cells, the grade with its 8.000 ns

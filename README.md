@@ -47,7 +47,9 @@ plan's workload standard-cell power target (run compact_b7,
 runs/revision-b-power.rst). Each design gives **SIGNOFF PASS** with the
 `record` check, and every own check passes; all but revision B were laid out
 in a build that started empty, from the sources of commit "Hold the grade's
-u_sla corners to 40% again". No clean-checkout `make release` has been run
+u_sla corners to 40% again". With the windows run's bookings ahead of every
+kept window (verification document, section 2.4), all seven were built
+again and gave SIGNOFF PASS with the same figures. No clean-checkout `make release` has been run
 on these layouts, so release 1.6 remains the last release. The scripts and
 patches of the post-ECO design and of both revisions B all run on the new
 layouts. The spare gate twin check `eco/revb/gate_twins.py` stays in the
