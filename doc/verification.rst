@@ -118,8 +118,7 @@ The windows run then took the bookings ahead of every kept window of
 section 2.4 (commit "Book windows ahead of every kept window in the windows
 run, and plant the fault it catches"). With that bench, the seven designs
 were built again with 8 threads in a build folder that started empty, from
-the sources of commit "List the planted-fault self-test and the program
-that runs it in the tools' notes", and ``make signoff`` of each gave
+the sources of that commit, and ``make signoff`` of each gave
 **SIGNOFF PASS**, without ``--record``. Every figure that
 ``runs/signoff.csv`` holds for them was the same to its recorded digits, so
 the figures of the table above and those of section 4.3 stand; the frozen
