@@ -123,7 +123,7 @@ the sources of that commit, and ``make signoff`` of each gave
 ``runs/signoff.csv`` holds for them was the same to its recorded digits, so
 the figures of the table above and those of section 4.3 stand; the frozen
 design's ``faults`` check, which plants the fault of section 2.4, passed,
-and every own check passed. The windows run took 2.9 s in Verilator against
+and every own check passed. The windows run took 3.0 s in Verilator against
 2.8 s before.
 
 1.4 Netlists
@@ -431,7 +431,8 @@ inserted at entry 0 with no expiry in the same update, so the old entry 0 is
 lost while the count still rises. Every booking of the windows run lay after
 the windows kept at the time, and no run reached that insert.
 
-The windows run now freezes the time, takes the candidate T, and books
+The windows run now waits, after its write sweeps, until the table is
+empty, then freezes the time, takes the candidate T, and books
 [T+2000, T+2400) into an empty table, then [T+1000, T+1400) and
 [T+200, T+600) ahead of the kept windows. It then requires a booking on each
 of the three windows to be refused as an overlap, a REPORT grant whose
