@@ -115,11 +115,13 @@ The time of all runs together is the sum of the twelve runs' wall times in
 that sign-off, on a machine shared with another sign-off.
 
 The windows run then took the bookings ahead of every kept window of
-section 2.4 (commit "Book windows ahead of every kept window in the windows
-run, and plant the fault it catches"). With that bench, the seven designs
-were built again with 8 threads in a build folder that started empty, from
-the sources of that commit, and ``make signoff`` of each gave
-**SIGNOFF PASS**, without ``--record``. Every figure that
+section 2.4 (commits "Book windows ahead of every kept window in the windows
+run, and plant the fault it catches" and "Move the bookings ahead of every
+kept window after the windows run's write sweeps"). The seven designs were
+built again with 8 threads in a build folder that started empty, from the
+sources of the first of these commits (the second changes only the bench
+and documents), and ``make signoff`` of each, with the bench of the second,
+gave **SIGNOFF PASS**, without ``--record``. Every figure that
 ``runs/signoff.csv`` holds for them was the same to its recorded digits, so
 the figures of the table above and those of section 4.3 stand; the frozen
 design's ``faults`` check, which plants the fault of section 2.4, passed,
@@ -585,7 +587,11 @@ eco_r3, compact_a8, compact_g9 and llid_t7" ran it in 28 min 35 s on an
 otherwise idle machine, over the 20 minutes that CI aims at, and in
 34 min 34 s and 68 min 9 s while extra DRC runs, the views and sign-offs
 shared the machine. The bench's runs take about 30 s together against
-about 12 s before, and the sign-off's mutant check repeats them. The
+about 12 s before, and the sign-off's mutant check repeats them. With the
+bookings ahead of every kept window and ``make faults-selftest``, a clean
+clone of commit "Move the bookings ahead of every kept window after the
+windows run's write sweeps" ran it in 25 min 29 s while two sign-offs shared
+the machine. The
 layouts of both revisions B, the grade and the 1,024-LLID derivative, and
 the derivative's bench self-tests, run in ``make signoff``.
 
